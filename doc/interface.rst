@@ -1,0 +1,555 @@
+Interface of the delay-Doppler tracker
+======================================
+
+This manual gives what is seen at the ports and registers of the top
+``dd_tracker`` and of the partition ``corr_part``. Together with the numeric
+definitions in the specification (*Delay-Doppler tracker specification*,
+sections *Arithmetic* and *Block schedule*) it is enough to write a
+testbench and a reference model. All numbers are decimal unless written as
+``0x``. Bit fields are written high bit first.
+
+Top ports
+---------
+
+All signals are synchronous to the rising edge of ``clk`` unless the table
+says otherwise. The AXI4-Lite ports are synchronous to ``axi_aclk``, which is
+``clk`` divided by two.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Edge
+     - Description
+   * - ``clk``
+     - in
+     - 1
+     - south, centre
+     - Core clock, 1.0625 GHz (941 ps) in operation, 200 MHz in scan shift.
+   * - ``por_n``
+     - in
+     - 1
+     - south
+     - Power-on reset, active low, synchronous to ``clk``. Common to the four
+       trackers of the SoC. Resets everything, including the phase of the AXI
+       clock divider.
+   * - ``rst_n``
+     - in
+     - 1
+     - south
+     - Core reset, active low, synchronous to ``clk``.
+   * - ``axi_rst_n``
+     - in
+     - 1
+     - south
+     - AXI domain reset, active low, synchronous to ``clk``.
+   * - ``sample_i``, ``sample_q``
+     - in
+     - 8 each
+     - north
+     - Sample, two's complement.
+   * - ``sample_valid``
+     - in
+     - 1
+     - north
+     - One cycle per sample. Samples are at least 20 cycles apart in
+       operation.
+   * - ``nco_carrier_freq``
+     - out
+     - 32
+     - north
+     - Carrier NCO frequency word (see *NCO words*).
+   * - ``nco_code_freq``
+     - out
+     - 32
+     - north
+     - Code NCO frequency word.
+   * - ``nco_code_phase``
+     - out
+     - 16
+     - north
+     - Code NCO phase word.
+   * - ``nco_valid``
+     - out
+     - 1
+     - north
+     - One-cycle pulse. The three words are valid in that cycle and stay
+       unchanged until the next pulse.
+   * - ``meas_data``
+     - out
+     - 128
+     - south
+     - Measurement (see *Measurement*).
+   * - ``meas_valid``, ``meas_ready``
+     - out, in
+     - 1 each
+     - south
+     - Valid/ready handshake. A transfer happens in a cycle where both are
+       high. ``meas_data`` is stable while ``meas_valid`` is high.
+   * - ``axi_aclk``
+     - out
+     - 1
+     - south, beside ``clk``
+     - AXI clock, ``clk`` divided by two, forwarded to the control fabric.
+   * - ``axi_awaddr``, ``axi_araddr``
+     - in
+     - 16 each
+     - south
+     - Byte address. Bits 1 and 0 are ignored.
+   * - ``axi_awvalid``, ``axi_awready``, ``axi_wvalid``, ``axi_wready``,
+       ``axi_bvalid``, ``axi_bready``, ``axi_arvalid``, ``axi_arready``,
+       ``axi_rvalid``, ``axi_rready``
+     - in/out
+     - 1 each
+     - south
+     - AXI4-Lite handshakes (valids of the master and readies of the
+       response channels are inputs).
+   * - ``axi_wdata``, ``axi_wstrb``
+     - in
+     - 32, 4
+     - south
+     - Write data and byte strobes.
+   * - ``axi_bresp``, ``axi_rresp``
+     - out
+     - 2 each
+     - south
+     - ``00`` OKAY, ``10`` SLVERR.
+   * - ``axi_rdata``
+     - out
+     - 32
+     - south
+     - Read data.
+   * - ``scan_en``, ``test_mode``
+     - in
+     - 1 each
+     - south
+     - Both low in operation, both high in scan shift.
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 56 each
+     - south
+     - Scan chains. Bits 7 to 0 are the top's own chains, bits 8 + 12q to
+       19 + 12q are the chains of partition ``u_corr<q>``. ``scan_out`` is
+       low in operation.
+
+Resets
+------
+
+Every reset is synchronous and active low. A reset must be held low for at
+least the minimum length below, counted in ``clk`` cycles, so that every
+pipeline stage, including the reset's own retiming stages and those to the
+outer partitions, sees it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum length
+     - What it resets
+   * - ``por_n``
+     - 32 cycles
+     - Everything: core domain, AXI domain and the clock divider.
+   * - ``rst_n``
+     - 32 cycles
+     - The core domain of the top and of the four partitions. The divider and
+       ``axi_aclk`` keep running and the AXI domain keeps its state.
+   * - ``axi_rst_n``
+     - 16 cycles (8 AXI cycles)
+     - The AXI domain alone. Configuration, the code store and tracking are
+       unchanged.
+
+During and after each reset:
+
+* ``rst_n`` low: ``sample_valid`` is ignored, and ``meas_valid`` and
+  ``nco_valid`` are low. ``axi_awready`` and ``axi_arready`` are low while
+  the core is in reset and for at most 8 cycles after ``rst_n`` rises. An
+  AXI transfer that was accepted before the core reset and has not been
+  answered is answered with SLVERR (read data 0) once the core reset is
+  seen. All registers return to their reset values, the code store keeps its
+  contents, the map keeps stale contents, and the tracker starts again with
+  an empty sample ring (the first block needs 256 new samples).
+* ``axi_rst_n`` low: the AXI outputs ``axi_awready``, ``axi_wready``,
+  ``axi_bvalid``, ``axi_arready`` and ``axi_rvalid`` are low. The reset is
+  taken from ``clk`` and stretched so that the AXI domain sees at least 4 of
+  its own edges in reset, whatever the length of the pulse. After it,
+  ``axi_awready`` and ``axi_arready`` stay low until the core has finished
+  any access that it had started for a transfer of before the reset. That
+  access still takes effect (a write is done), but its response is
+  discarded, so a transfer accepted after the reset always gets its own
+  response.
+* ``por_n`` low: as ``rst_n`` and ``axi_rst_n`` together, and the divider
+  restarts so that the first rising edge of ``axi_aclk`` after ``por_n``
+  rises comes on the second rising edge of ``clk`` after the release.
+* The first AXI transfer, sample or measurement handshake may come in the
+  first cycle after the ready signal concerned is high again.
+
+Register map
+------------
+
+Registers are 32 bits wide, at byte offsets in the AXI address space.
+Unlisted bits read as 0 and ignore writes. Writes honour ``axi_wstrb`` bytes.
+A write to a read-only register is ignored with OKAY. An access to an
+address outside every region below, or a write to the map region, is
+answered with SLVERR, and reads then return 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Offset
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - ``0x0000``
+     - ``ID``
+     - RO
+     - ``0x0DD70001``
+     - Design identifier.
+   * - ``0x0004``
+     - ``CONTROL``
+     - RW
+     - ``0x00000A00``
+     - [0] ``MAP_HOLD``. [11:8] ``AIDING_SHIFT``.
+   * - ``0x0008``
+     - ``DWELL``
+     - RW
+     - 0
+     - [3:0] ``DWELL_M1``, the dwell length in blocks minus one.
+   * - ``0x000C``
+     - ``SCALE``
+     - RW
+     - ``0x00000807``
+     - [3:0] ``PROD_SHIFT``. [12:8] ``MAG_SHIFT``.
+   * - ``0x0010``
+     - ``SEGMENT``
+     - RW
+     - 0
+     - [1:0] ``SEGMENT_OFFSET``.
+   * - ``0x0014``
+     - ``STATUS``
+     - RO, W1C
+     - 0
+     - [0] ``HELD`` (RO): the map is held and complete. [1]
+       ``SAMPLE_OVERRUN`` (write 1 to clear): a sample was dropped. [2]
+       ``BLOCK_OVERRUN`` (write 1 to clear): a block was dropped.
+   * - ``0x0018``
+     - ``BLOCK_COUNT``
+     - RO
+     - 0
+     - [15:0] blocks completed since reset, which is also the number of the
+       next block.
+   * - ``0x001C``
+     - ``HELD_COUNT``
+     - RO
+     - 0
+     - [15:0] blocks completed while the map was held.
+   * - ``0x0020``
+     - ``MEAS_COUNT``
+     - RO
+     - 0
+     - [15:0] measurements formed. [31:16] measurements lost at ``meas_*``.
+   * - ``0x0024``
+     - ``MAP_COUNT``
+     - RO
+     - 0
+     - [15:0] blocks whose last code beat has been broadcast.
+   * - ``0x0028``
+     - ``CARRIER``
+     - RO
+     - 0
+     - Carrier word in force (the last issued ``nco_carrier_freq``).
+   * - ``0x002C``
+     - ``CODE_PHASE``
+     - RO
+     - 0
+     - [15:0] code phase word in force.
+
+Counters wrap. Writing ``CONTROL``, ``DWELL``, ``SCALE`` and ``SEGMENT``
+takes effect at the next block header that the top builds after the write's
+response, and a change of ``DWELL`` takes effect at the next dwell start.
+
+The code store occupies ``0x1000`` to ``0x1FFF``: the word at
+``0x1000 + 1024 s + 4 k`` holds bin k of the spectrum of code segment s,
+with the real part in bits [15:0] and the imaginary part in bits [31:16],
+two's complement. Firmware loads the complex conjugate of each segment's
+256-point spectrum, so the words are used as written. Reads return the
+stored word.
+
+The map occupies ``0x4000`` to ``0x7FFF`` and is read-only: the word at
+``0x4000 + 4 (1024 q + 128 b + l)`` returns in bits [15:0] the cell of
+partition q, bin b, lag l, and 0 in bits [31:16].
+
+AXI transfers
+-------------
+
+The slave takes a write when ``axi_awvalid`` and ``axi_wvalid`` are both
+high, and raises ``axi_awready`` and ``axi_wready`` together for one cycle.
+It holds at most one write and one read in progress; ``axi_awready`` stays
+low until the write's response has been taken, and ``axi_arready`` likewise
+for reads. Responses come in order of acceptance within each channel.
+
+Where requests meet on one address or resource, the outcome is:
+
+* A write and a read accepted in the same AXI cycle: the core serves the
+  write first, so the read returns the new value. In general the core serves
+  a waiting write before a waiting read.
+* Code store against code passes: the code store is read for every code
+  beat of a block's 8 passes, which follow each other without a gap. An AXI
+  access to the code store waits for a cycle outside the passes. A write
+  whose response has been sent therefore applies to every block whose code
+  passes start after it, and never changes part of a block.
+* Map reads against accumulation: a read is served on a free cycle of the
+  map's read port in the partition concerned, and returns the cell as it
+  was then. Outside a hold, cells are still being accumulated and a full
+  readout can mix two dwells. Under a hold (``STATUS.HELD`` = 1) no cell is
+  written and a readout is consistent.
+* Map reads under a hold: held blocks are not broadcast, so every broadcast
+  cycle is free for read requests, and a map read completes in about 20
+  cycles.
+* Map reads outside a hold wait for a broadcast cycle that carries neither
+  samples nor code, and can wait for one block's code passes (about 2,100
+  cycles).
+
+Measurement
+-----------
+
+One measurement is formed at the end of each dwell. It is offered on
+``meas_*`` with valid/ready. The top has the output register and one holding
+register: a measurement that finds both full is lost, and counted in
+``MEAS_COUNT[31:16]``. Measurements leave in the order formed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Description
+   * - [15:0]
+     - ``BLOCK``
+     - Number of the dwell's last block.
+   * - [31:16]
+     - ``PEAK``
+     - Value of the peak cell.
+   * - [38:32]
+     - ``LAG``
+     - Lag of the peak, 0 to 127.
+   * - [43:39]
+     - ``BIN``
+     - Doppler bin of the peak over the whole map, 8 q + b, 0 to 31.
+   * - [52:44]
+     - ``LAG_OFFSET``
+     - Interpolated lag offset, two's complement, in 1/256 lag.
+   * - [61:53]
+     - ``BIN_OFFSET``
+     - Interpolated Doppler offset, two's complement, in 1/256 bin.
+   * - [62]
+     - ``LAG_FLAG``
+     - The lag offset was forced to zero.
+   * - [63]
+     - ``BIN_FLAG``
+     - The Doppler offset was forced to zero.
+   * - [95:64]
+     - ``CARRIER``
+     - Carrier word in force during the dwell.
+   * - [111:96]
+     - ``CODE_PHASE``
+     - Code phase word in force during the dwell.
+   * - [115:112]
+     - ``DWELL_M1``
+     - Dwell length minus one.
+   * - [116]
+     - ``PEAK_SAT``
+     - The peak cell is saturated (65,535).
+   * - [117]
+     - ``RESTART``
+     - The predictor had fewer than three equally spaced measurements and
+       held its rates.
+   * - [127:118]
+     - ``SEQ``
+     - Sequence number of the measurement, counting lost ones, modulo 1,024.
+
+NCO words
+---------
+
+``nco_carrier_freq`` is the carrier frequency in units of the sample rate
+divided by 2\ :sup:`32`, so one Doppler bin of the 256-point transform is
+2\ :sup:`24`. ``nco_code_phase`` is the code phase in 1/256 sample.
+``nco_code_freq`` is the carrier-aided code frequency word,
+``nco_carrier_freq`` shifted right arithmetically by ``AIDING_SHIFT``. The
+words are issued once per dwell, with ``nco_valid``, at most 40 cycles
+after the dwell's last map write, and the down-converter applies them to the
+samples that follow the ``nco_valid`` cycle. After a reset all three words
+are 0.
+
+Partition ports
+---------------
+
+Names are those of a partition in R0, whose inner edge (toward the centre)
+is west. ``u_corr0`` and ``u_corr1`` are placed mirrored, so their inner edge
+faces east.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Edge (R0)
+     - Description
+   * - ``clk``
+     - in
+     - 1
+     - south, midpoint
+     - H-tree tap.
+   * - ``rst_n``
+     - in
+     - 1
+     - south
+     - Core reset, already retimed at the top.
+   * - ``part_id``
+     - in
+     - 2
+     - south
+     - Partition number q, tied at the top.
+   * - ``scan_en``, ``scan_in``, ``scan_out``
+     - in, in, out
+     - 1, 12, 12
+     - south
+     - Scan.
+   * - ``bc_in_data``
+     - in
+     - 40
+     - west
+     - Broadcast beat from the centre side.
+   * - ``bc_out_data``
+     - out
+     - 40
+     - east
+     - The same beat, two cycles later.
+   * - ``rc_in_valid``, ``rc_in_kind``, ``rc_in_data``
+     - in
+     - 1, 1, 92
+     - east
+     - Return chain from the outer partition.
+   * - ``rc_out_valid``, ``rc_out_kind``, ``rc_out_data``
+     - out
+     - 1, 1, 92
+     - west
+     - Return chain toward the centre.
+   * - ``nxi_lag_out_valid``, ``nxi_lag_out``
+     - out
+     - 1, 7
+     - west
+     - Lag request to the inner-side neighbour.
+   * - ``nxi_lag_in_valid``, ``nxi_lag_in``
+     - in
+     - 1, 7
+     - west
+     - Lag request from the inner-side neighbour.
+   * - ``nxi_value_out_valid``, ``nxi_value_out``
+     - out
+     - 1, 16
+     - west
+     - Answer to the inner-side neighbour.
+   * - ``nxi_value_in_valid``, ``nxi_value_in``
+     - in
+     - 1, 16
+     - west
+     - Answer from the inner-side neighbour.
+   * - ``nxo_*``
+     - as ``nxi_*``
+     -
+     - east
+     - The same four groups toward the outer-side neighbour.
+
+Every partition port is driven by a flip-flop next to the pin and every input
+is captured by a flip-flop next to the pin, except ``clk``, ``part_id`` and
+the scan ports.
+
+Broadcast beat
+--------------
+
+``bc_in_data[39:37]`` is the beat type and ``[36:0]`` its payload. Unused
+payload bits are 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Type
+     - Name
+     - Payload
+   * - 0
+     - idle
+     - none
+   * - 1
+     - header
+     - [15:0] block number. [16] ``WRITE``: cells of this block are
+       written. [17] ``FIRST``: the first block of a dwell, written without
+       adding. [18] ``LAST``: the last block of a dwell, whose peak is
+       reported. [22:19] ``PROD_SHIFT``. [27:23] ``MAG_SHIFT``.
+   * - 2
+     - sample
+     - [7:0] I, [15:8] Q.
+   * - 3
+     - code
+     - [15:0] real, [31:16] imaginary part of the code bin.
+   * - 4
+     - read
+     - [6:0] lag, [9:7] bin, [11:10] partition.
+
+Types 5 to 7 are not used. A block is sent as one header, 256 sample beats
+in consecutive cycles (oldest sample first), exactly 320 other beats, then
+2,048 code beats in consecutive cycles (8 passes of bins 0 to 255). Idle or
+read beats fill every other cycle. The next block's header may follow the
+last code beat directly. ``LAST`` is only set together with ``WRITE``.
+
+Return chain
+------------
+
+A beat is valid for one cycle. ``rc_*_kind`` is 0 for a peak record and 1
+for map read data.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits of a peak record
+     - Field
+   * - [15:0]
+     - Peak value
+   * - [22:16]
+     - Lag
+   * - [25:23]
+     - Bin within the partition
+   * - [27:26]
+     - Partition
+   * - [43:28]
+     - Cell at lag - 1 (0 where absent)
+   * - [59:44]
+     - Cell at lag + 1 (0 where absent)
+   * - [75:60]
+     - Cell at the next lower Doppler bin (0 where absent)
+   * - [91:76]
+     - Cell at the next higher Doppler bin (0 where absent)
+
+Read data carries the cell in bits [15:0] and 0 in bits [91:16]. Each
+partition sends one peak record for each dwell, the larger of its own peak
+and the record from its outer side, so the top receives two records, one
+from ``u_corr1`` and one from ``u_corr2``. Outer partitions receive their
+``rc_in_*`` tied low.
+
+Neighbour exchange
+------------------
+
+When a partition has written the last cell of a block whose header had
+``LAST`` set, it sends its peak lag on both sides (``nx*_lag_out_valid``
+high for one cycle). A partition that receives a lag answers, once its own
+last cell is written, with the cell of its edge bin at that lag: bin 0 to
+the neighbour at the lower Doppler side and bin 7 to the one at the higher
+side (``nx*_value_out_valid`` high for one cycle). For ``part_id`` 2 and 3
+the inner side is the lower one, and for ``part_id`` 0 and 1 the inner side
+is the higher one. ``u_corr0`` expects nothing on its lower side and
+``u_corr3`` nothing on its higher side; their outer ``nxo_*`` inputs are tied
+low. The inner sides of ``u_corr1`` and ``u_corr2`` are joined through one
+register in each direction at the top.

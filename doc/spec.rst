@@ -1,0 +1,279 @@
+Delay-Doppler tracker specification
+===================================
+
+The tracker correlates each block of 128 new samples of one inter-satellite
+link against a 128-chip code segment, over 128 code lags and 32 Doppler bins.
+It finds the correlation peak of each dwell, refines it by parabolic
+interpolation, and steers the link's carrier and code NCOs with a
+second-order predictor. It is built in ASAP7 at 1.0625 GHz (941 ps) as a top
+``dd_tracker`` and four copies of one hardened partition ``corr_part``. The
+ports, registers and beat formats are given in *Interface of the
+delay-Doppler tracker*.
+
+Operation
+---------
+
+Samples are written into a 256-entry ring. Each time 128 new samples have
+arrived, a block is complete, and its window is the last 256 samples, oldest
+first. The top broadcasts the window and then the conjugate spectrum of the
+block's code segment, once for each of the 8 fine Doppler bins, to the four
+partitions. Partition q mixes the window down by its quarter of the Doppler
+range, transforms it with a 256-point FFT and keeps the spectrum. For each
+fine bin d it multiplies the spectrum, shifted by d - 4 bins, by the code
+spectrum, transforms the product back through the same FFT pipeline, and
+accumulates the squared magnitude of lags 0 to 127 into its map slice of 8
+bins by 128 lags. At the end of a dwell each partition finds its peak and
+the peak's four neighbours, the peaks are reduced toward the centre, and the
+top interpolates the peak, forms a measurement and issues new NCO words.
+
+Block schedule
+--------------
+
+Blocks are numbered from 0 after a core reset. Block n is complete when
+sample 256 + 128 n (counting from 1) has been written into the ring, so
+the first block needs 256 samples. The code segment of block n is
+``(n + SEGMENT_OFFSET) mod 4``.
+
+The broadcast of a block takes one header beat, 256 sample beats, a gap of
+320 beats and 2,048 code beats, 2,625 cycles in all. At one sample every 21
+cycles a block completes every 2,688 cycles. A block that completes while
+the broadcast of the previous one is still in its code passes cannot be
+processed, because the ring is overwritten, and is dropped
+(``BLOCK_OVERRUN``).
+
+At a partition's FFT input the block occupies:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Cycles
+   * - Forward frame, 256 samples
+     - 256
+   * - Gap H: FFT latency L, spectrum write, spectrum read and multiply
+     - 320
+   * - Inverse frames, 8 passes of 256 bins
+     - 2,048
+   * - Total
+     - 2,624
+
+The FFT latency L, from a frame's first input to its first output, is at
+most 290 cycles, so the last forward output is written to the spectrum
+buffer before pass 0 reads its first bin, and the single-port spectrum
+buffer never sees a read and a write in one cycle.
+
+Each block is one of three kinds, given by the header:
+
+* Written (``WRITE`` = 1): its cells are accumulated. ``FIRST`` marks the
+  first block of a dwell, and ``LAST`` the last, after which the partitions
+  find the peak.
+* Settling (``WRITE`` = 0): processed but not written. The three blocks
+  that follow the last block of a dwell are settling blocks. Their windows
+  hold samples received under the NCO words in force before the update
+  that the dwell causes, which is issued within 40 cycles of the dwell's
+  last map write, before the window of the fourth block starts.
+* Held: not broadcast at all (see *Map hold*).
+
+A dwell is ``DWELL_M1 + 1`` written blocks. It starts with the first block
+that is neither settling nor held. The NCO words therefore never change
+during a dwell, and the words in force when its first block's header is
+built are those of every sample of the dwell.
+
+Map hold
+--------
+
+While ``CONTROL.MAP_HOLD`` is 1 no dwell starts. A dwell in progress
+finishes, its measurement is formed, and the map then keeps that dwell's
+cells. Blocks that complete meanwhile are counted in ``HELD_COUNT``, and are
+not broadcast, so the broadcast is free for map reads. ``STATUS.HELD`` is 1
+while the hold is set and no dwell is in progress. Held blocks count toward
+the three settling blocks. When the hold is cleared, the next block that is
+not settling starts a dwell.
+
+Arithmetic
+----------
+
+``W`` is the internal word length ``WORD_WIDTH``, 12 to 16 (14 as built).
+A complex word has a real and an imaginary part of W bits each, two's
+complement. ``>>`` is an arithmetic shift right. ``rnd(v, s)`` is
+``(v + 2^(s-1)) >> s`` for s > 0. Every rounding in the datapath is of this
+form (round half up).
+
+Twiddle table
+~~~~~~~~~~~~~
+
+For k = 0 to 255, ``T[k]`` has the real part ``floor(cos(2 pi k / 256) 2^(W-2)
++ 1/2)`` and the imaginary part ``floor(-sin(2 pi k / 256) 2^(W-2) + 1/2)``.
+The product of a complex word a with ``T[k]`` is
+``(rnd(a.re t.re - a.im t.im, W-2), rnd(a.re t.im + a.im t.re, W-2))``.
+
+Quarter mixer
+~~~~~~~~~~~~~
+
+Sample n of the window (n = 0 for the oldest) with parts i and q (8 bits)
+is mixed by partition p with the offset ``m = 8 p - 12`` bins. With
+``c = T[(m n) mod 256]``, the FFT input is
+``(rnd(i c.re - q c.im, 7), rnd(i c.im + q c.re, 7))``.
+
+Transform
+~~~~~~~~~
+
+The FFT is a radix-2\ :sup:`2` decimation-in-frequency transform of a
+256-element frame, computed by four stage pairs s = 0 to 3. Pair s works
+on consecutive blocks of ``M = 256 / 4^s`` elements, with ``Q = M / 4``.
+Within a block, elements are indexed by position j = 0 to M - 1:
+
+1. First butterfly: for j < M/2, ``u[j] = hb(x[j] + x[j + M/2])`` and
+   ``u[j + M/2] = hb(x[j] - x[j + M/2])``, where ``hb(v) = rnd(v, 1)`` on
+   each part. Both the sum and the difference are halved.
+2. For 3Q <= j < 4Q, u[j] is multiplied by -j: ``(re, im)`` becomes
+   ``(im, -re)``, exactly.
+3. Second butterfly, within each half h = 0, 1 with base b = h M / 2: for
+   j < Q, ``v[b + j] = hb(u[b + j] + u[b + j + Q])`` and
+   ``v[b + j + Q] = hb(u[b + j] - u[b + j + Q])``.
+4. For s < 3, the element at position ``g Q + n`` (quarter g, n < Q) is
+   multiplied by ``T[(n r_g 4^s) mod 256]`` with ``r = (0, 2, 1, 3)``.
+
+The result of pair 3 in stream order holds the transform at bit-reversed
+index: the element at position p is X[k] with k the 8-bit reversal of p.
+The transform is the DFT divided by 256, with every intermediate value
+rounded as above. No intermediate value can overflow: inputs are bounded
+by the mixer and the clamp of the code product.
+
+Code product
+~~~~~~~~~~~~
+
+In pass d (0 to 7) the k-th code beat carries ``C[k]``, and the partition
+reads the spectrum at bin ``(k + d - 4) mod 256``. With
+``sh = 8 + PROD_SHIFT``, the product ``P = X C`` (exact) is rounded by
+``rnd(., sh)`` on each part and each part is then clamped to
+``+-5 * 2^(W-4)``. The inverse frame's input is the conjugate of the
+clamped product.
+
+Magnitude and accumulation
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The output at stream position p of an inverse frame is lag
+``l = bitrev8(p)``. Only even p, for which l < 128, are used. The magnitude
+is ``v = min((y.re^2 + y.im^2) >> MAG_SHIFT, 65535)``. For a written block,
+cell (d, l) becomes v if the header had ``FIRST`` set, and
+``min(cell + v, 65535)`` otherwise. A cell of 65,535 counts as saturated.
+
+Peak and neighbours
+~~~~~~~~~~~~~~~~~~~
+
+After a block with ``LAST`` set, the peak of a partition is the cell of the
+largest value, and of equal values the one of lowest bin and then lowest
+lag. The four neighbours of a peak at (bin b, lag l) in partition q are the
+cells at lag l - 1 and l + 1 in bin b, and at lag l in the next lower and
+higher Doppler bins, where bin 0 of partition q has as lower neighbour bin 7
+of partition q - 1, and bin 7 has as higher neighbour bin 0 of partition
+q + 1. A neighbour at lag -1 or 128, below bin 0 of partition 0 or above
+bin 7 of partition 3 is absent and carried as 0. Of two peak records the one
+of larger value is kept, and of equal values the one of the lower partition.
+
+Interpolation
+~~~~~~~~~~~~~
+
+On each axis, with the peak C and its neighbours L (lower) and R (higher),
+the offset is ``sign(R - L) floor((2 N + D) / (2 D))`` in 1/256 of a lag or a
+bin, with ``N = 128 |R - L|`` and ``D = 2 C - L - R``. Its magnitude is at
+most 128. The offset is 0 and the axis flag is set where a neighbour is
+absent, where C, L or R is saturated, or where D = 0.
+
+Predictor
+~~~~~~~~~
+
+A measurement of a dwell ending with block t gives, modulo 2\ :sup:`32` and
+2\ :sup:`16`:
+
+* the carrier ``A = CARRIER + ((256 (BIN - 16) + BIN_OFFSET) << 16)``,
+* the code phase ``Q = CODE_PHASE + 256 LAG + LAG_OFFSET``,
+
+with the words in force during the dwell. The predictor keeps the last three
+pairs (A0, Q0), (A1, Q1), (A2, Q2) with their block numbers t0, t1, t2,
+oldest first, and the held rates Ra and Rq (0 after reset). A new
+measurement is appended. If the history then holds three entries and
+``t2 - t1 != t1 - t0`` (modulo 2\ :sup:`16`), the two older entries are
+dropped. With three entries the prediction is ``A' = 3 A2 - 3 A1 + A0``,
+``Q' = 3 Q2 - 3 Q1 + Q0``, and the held rates become ``Ra = A' - A2`` and
+``Rq = Q' - Q2``. With fewer, the prediction is ``A' = A2 + Ra`` and
+``Q' = Q2 + Rq``, and ``RESTART`` is set in the measurement. The NCO words
+are then ``nco_carrier_freq = A'``, ``nco_code_phase = Q'`` and
+``nco_code_freq = A' >> AIDING_SHIFT``, and they become the words in force.
+
+Top units
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Function
+   * - ``sample_intake``
+     - Registers the sample port into a 16-entry FIFO, writes the ring when
+       the broadcast is not reading it, with the 16-bit arrival index in the
+       upper half of each word, counts blocks and flags overruns.
+   * - ``sample_ring``
+     - 256x32 single-port SRAM.
+   * - ``code_store``
+     - 256x128 single-port SRAM. Word k holds bin k of segments 0 to 3. AXI
+       writes are read-modify-write outside the code passes.
+   * - ``bcast_seq``
+     - Decides each block's kind and flags, and sends the broadcast beats to
+       ``u_corr1`` and ``u_corr2``.
+   * - ``peak_merge``
+     - Takes the two return chains, keeps the larger peak record, and passes
+       read data to the AXI side.
+   * - ``peak_interp``
+     - Parabolic interpolation on both axes, with pipelined dividers.
+   * - ``track_predict``
+     - Second-order predictor and NCO words.
+   * - ``meas_out``
+     - Output and holding register of the measurement port.
+   * - ``axi_slave``, ``reg_file``
+     - AXI4-Lite slave in the AXI domain, registers and core-side access
+       sequencing in the core domain.
+   * - ``nbr_relay``
+     - One register each way between the inner sides of ``u_corr1`` and
+       ``u_corr2``.
+   * - ``clk_div2``, ``reset_ctrl``
+     - Divide-by-two clock enable and its clock gate, reset retiming and
+       distribution.
+
+Partition units
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Function
+   * - ``bcast_relay``
+     - Registers the incoming beat at the inner edge and sends it again from
+       a register at the outer edge.
+   * - ``quarter_mixer``
+     - Mixes each sample by the partition's offset.
+   * - ``fft256``
+     - Single-path delay-feedback pipeline, one element a cycle. The 128 and
+       64 delay lines are in the two 64x64 two-port SRAMs (two elements a
+       row for the 128 line), the shorter ones in flip-flops.
+   * - ``spectrum_buf``
+     - 256x32 single-port SRAM, written in natural order from the
+       bit-reversed forward output.
+   * - ``code_mult``
+     - Shifted spectrum bin times code bin, rounded and clamped.
+   * - ``map_accum``
+     - Squared magnitude, scaling and read-add-write into the two 128x64
+       two-port SRAMs. A word holds one lag of four bins (bins 0 to 3 in the
+       first SRAM, 4 to 7 in the second), written with the bin's 16-bit
+       mask.
+   * - ``peak_track``
+     - Running peak over the last block of a dwell, then reads of the peak's
+       neighbours.
+   * - ``nbr_xchg``
+     - Neighbour exchange of lags and edge-bin cells.
+   * - ``peak_chain``
+     - Merges its own record with the outer one and drives the return chain.
+   * - ``map_reader``
+     - Serves map read requests on free cycles of the read port.
