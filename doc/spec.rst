@@ -137,8 +137,10 @@ Within a block, elements are indexed by position j = 0 to M - 1:
 The result of pair 3 in stream order holds the transform at bit-reversed
 index: the element at position p is X[k] with k the 8-bit reversal of p.
 The transform is the DFT divided by 256, with every intermediate value
-rounded as above. No intermediate value can overflow: inputs are bounded
-by the mixer and the clamp of the code product.
+rounded as above. No intermediate value can overflow as long as each part
+of every input lies within +-5 * 2^(W-4) and its modulus within
+0.9 * 2^(W-1), which the mixer (modulus at most 127 sqrt(2) 2^(W-9)) and the
+clamp of the code product ensure.
 
 Code product
 ~~~~~~~~~~~~

@@ -1,0 +1,145 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it,
+working concrete cases through it by reading and arithmetic. A second set of
+cases was raised later on the plan and the requirements. Each finding below
+held for the plan unless its fix says otherwise, and the specification
+carries every fix. The last column names the test or run that covers the
+finding and its state.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Ref
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - At one sample every 21 cycles, 12 or 13 samples arrive during the
+       256-cycle sample burst, and a one-deep holding register loses about
+       11 of them every block.
+     - serious
+     - A 16-entry write FIFO in ``sample_intake``, drained into the ring
+       while the broadcast is not reading it.
+     - Bench run ``workload``: every measurement compared with the model,
+       and ``SAMPLE_OVERRUN`` and ``BLOCK_OVERRUN`` must stay clear.
+   * - R2
+     - The last forward outputs are written to the single-port spectrum
+       buffer in the cycles where pass 0 reads its first bins.
+     - serious
+     - A gap of 320 beats between the sample burst and pass 0 covers the
+       FFT latency (at most 290), the write pipeline and the read and
+       multiply pipeline.
+     - Assertion in ``spectrum_buf`` that a read and a write never meet, in
+       every bench run; model comparison of all 8 passes.
+   * - R3
+     - The first stage's feedback difference needs W + 1 bits a part, so two
+       elements do not fit a 64-bit delay-line row at W = 16.
+     - minor
+     - Every butterfly halves its sum and its difference with rounding (see
+       C3), so every value stays within W bits.
+     - FFT unit test at W = 12, 14 and 16 with full-scale frames; bench run
+       with full-scale input.
+   * - R4
+     - A core reset stopped the AXI clock and then reset the AXI domain,
+       so an accepted map read was never answered, and an AXI reset that
+       fell inside a core reset was never clocked.
+     - serious
+     - The AXI clock runs through a core reset (see C4). Accepted transfers
+       are answered with SLVERR. ``axi_rst_n`` is taken from ``clk`` and
+       stretched to 4 AXI edges.
+     - Bench reset runs: ``rst_n`` during a pending map read and a pending
+       code write, both resets together at minimum length from a random
+       start, and an access in the first cycle after each reset.
+   * - R5
+     - After an AXI reset, read data of a map read that was waiting in the
+       core completes a new transfer with the wrong cell.
+     - serious
+     - After ``axi_rst_n``, AWREADY and ARREADY stay low until the core's
+       slots are empty, and requests carry an epoch bit so unmatched read
+       data is discarded.
+     - Bench reset run: ``axi_rst_n`` during a pending map read and a
+       pending code write, followed at once by a different read.
+   * - R6
+     - With dwell 16 and a strong signal the peak and both Doppler
+       neighbours clip to 65,535, the denominator is zero and an arbitrary
+       offset reaches the carrier NCO.
+     - serious
+     - A cell at 65,535 counts as saturated. A saturated or absent cell or
+       a zero denominator gives a zero offset on that axis and a flag.
+     - Bench run with a high-amplitude dwell-16 case and map-edge peaks.
+   * - R7
+     - A finished dwell survives about 600 cycles, while reading a whole map
+       takes thousands.
+     - serious
+     - ``MAP_HOLD`` stops new dwells after the current one. Held blocks are
+       counted and not broadcast, so map reads use every broadcast cycle.
+     - Bench run ``hold_readout``: all 4,096 cells read under a hold and
+       compared with the model, then tracking resumes.
+   * - R8
+     - Partition insertion up to 595 ps and AXI insertion up to 420 ps give
+       at least 175 ps of skew on single-cycle AXI-to-core paths.
+     - serious
+     - Partition insertion budgeted at 460 ps or less, the AXI tree between
+       partition insertion minus 80 ps and 420 ps, skew measured over both
+       clocks together.
+     - Clock report of the flat design after the clock tree, at SS and FF
+       (not run yet).
+   * - R9
+     - Fed over all its M5 straps, the partition's IR run sees no drop along
+       M5, and the top's run stops at the via stacks.
+     - serious
+     - M8 straps over the partitions at 20 um pitch or less, and the
+       partition's IR run fed only at the landing points.
+     - Sign-off IR at both levels with those sources (not run yet).
+   * - C1
+     - The measurement outputs have 396 ps after the clock edge at port
+       ``clk`` while the registers are clocked about 460 ps after it.
+     - none
+     - The case does not hold as stated. Port budgets count from the mean
+       clock arrival at the port registers, which the SoC's clock balances
+       to, so insertion delay does not enter the budget.
+     - Sign-off slack on the port paths with propagated clocks (not run
+       yet).
+   * - C2
+     - The predictor ignores the NCO words that were in force when each
+       block was received, so the loop moves twice for one offset.
+     - serious
+     - Each dwell's words in force are added to its measurement before the
+       fit. The three blocks after a dwell are settling blocks, not
+       written, so no dwell holds samples from before the update.
+     - Bench run ``workload`` compares every NCO word with the model over
+       several dwells.
+   * - C3
+     - Halving only the first stage's difference gives odd outputs half the
+       gain.
+     - serious
+     - Both sum and difference are halved at every butterfly. The model's
+       transform is checked against a floating-point DFT.
+     - Model self-test against the DFT, and the FFT unit test.
+   * - C4
+     - Resetting one tracker's core stops the AXI clock that the control
+       fabric may run on, and restarts the divider in another phase.
+     - serious
+     - The divider runs through ``rst_n`` and takes its phase only from
+       ``por_n``. AWREADY and ARREADY are low while the core is in reset.
+     - Bench reset runs (``rst_n`` alone, with AXI traffic continuing).
+   * - C5
+     - After a map hold or a change of dwell length the measurements are
+       unequally spaced, and a fit with equal spacing throws the code NCO
+       off.
+     - serious
+     - Measurements carry their block number. Where the last two intervals
+       differ the older history is dropped and the held rates are used until
+       three equally spaced measurements exist.
+     - Predictor unit test, and the bench's hold run.
+   * - C6
+     - The top's IR analysis has no load for the partitions, so it omits
+       most of the current.
+     - serious
+     - The top's analysis loads each partition with the power of its own
+       sign-off run, including its SRAMs.
+     - Sign-off IR at the top (not run yet).
