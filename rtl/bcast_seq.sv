@@ -59,7 +59,13 @@ module bcast_seq
   logic [10:0] count;
   logic        last_code;
 
-  assign last_code = phase == CODE && count == 11'(CODE_LAST);
+  // flags the last code beat one cycle ahead, since a block decision waits on it
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      last_code <= 1'b0;
+    else
+      last_code <= phase == CODE && count == 11'(CODE_LAST - 1);
+  end
 
   // block kind
   logic        dwell_open;

@@ -40,18 +40,20 @@ module dd_tracker
 );
 
   // clocks
+  logic axi_enable;
   logic axi_edge;
   logic axi_clk;
 
   clk_div2 u_clk_div2 (
     .clk(clk),
     .por_n(por_n),
-    .enable(axi_edge)
+    .enable(axi_enable),
+    .axi_edge(axi_edge)
   );
 
   clock_gate u_axi_clock_gate (
     .clk(clk),
-    .enable(axi_edge),
+    .enable(axi_enable),
     .test_enable(test_mode),
     .gated_clk(axi_clk)
   );

@@ -103,14 +103,11 @@ module sample_intake (
         ring_primed <= 1'b1;
       completion_hold <= {completion_hold[0], completes};
       block_done <= completes;
-      if (completes)
+      if (block_done)
         block_count <= block_count + 16'd1;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (completes)
-      block_number <= block_count;
-  end
+  assign block_number = block_count;
 
 endmodule
