@@ -194,6 +194,10 @@ module dd_tracker_smoke_tb;
     @(posedge axi_aclk);
     check(cycle - start == 1, $sformatf("first axi_aclk edge on clk edge %0d after por_n rises", cycle - start + 1));
     repeat (20) @(posedge clk);
+    check(!$isunknown({nco_valid, meas_valid, axi_awready, axi_wready, axi_bvalid, axi_arready, axi_rvalid, scan_out}),
+          "control outputs known after reset");
+    check({nco_carrier_freq, nco_code_freq, nco_code_phase} == 80'd0, "nco words 0 after reset");
+    check(u_dut.bc_in[1] == 40'd0 && u_dut.bc_in[2] == 40'd0, "idle beats after reset");
 
     // registers
     axi_read(16'h0000, value, response);
