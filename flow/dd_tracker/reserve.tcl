@@ -1,0 +1,97 @@
+source [file join [file dirname [info script]] setup.tcl]
+read_stage 2_pdn
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set tech [[ord::get_db] getTech]
+proc microns {value} {
+    expr {$value / double([[ord::get_db_block] getDbUnitsPerMicron])}
+}
+proc centre_of {box} {
+    list [microns [expr {([$box xMin] + [$box xMax]) / 2}]] [microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# clock entry and the partitions' clock pins, west to east
+set entry [centre_of [[$block findBTerm clk] getBBox]]
+set taps {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "corr_part"} {
+        lappend taps [concat [centre_of [[$inst findITerm clk] getBBox]] [$inst getName]]
+    }
+}
+set taps [lsort -real -index 0 $taps]
+set part_bottom [lindex $taps 0 1]
+set core_bottom [microns [[$block getCoreArea] yMin]]
+
+# levels of the tree in the south margin
+# The trunk runs low in the margin, the branches just under the partitions, both on M6, joined by M7 risers.
+set corridor 0.64
+set buffer_box {3.24 0.81}
+set trunk_y [expr {$core_bottom + ($part_bottom - $core_bottom) / 3}]
+set branch_y [expr {$part_bottom - 1.5}]
+set branches {}
+foreach {west east} $taps {
+    lappend branches [list [expr {([lindex $west 0] + [lindex $east 0]) / 2}] $part_bottom]
+}
+
+# The root sits above the clock entry, at the midpoint of the branches, which is within a track of the pin.
+set root [list [expr {([lindex $branches 0 0] + [lindex $branches 1 0]) / 2}] [expr {$core_bottom + 0.81}]]
+if {abs([lindex $root 0] - [lindex $entry 0]) > 0.5} {
+    error "the clock entry is [lindex $entry 0] um, off the middle of the taps"
+}
+
+proc obstruct {layer x1 y1 x2 y2} {
+    global block tech dbu
+    odb::dbObstruction_create $block [$tech findLayer $layer] \
+        [expr {round(min($x1, $x2) * $dbu)}] [expr {round(min($y1, $y2) * $dbu)}] \
+        [expr {round(max($x1, $x2) * $dbu)}] [expr {round(max($y1, $y2) * $dbu)}]
+}
+proc keep_free {centre size} {
+    global block dbu
+    lassign $centre x y
+    lassign $size width height
+    odb::dbBlockage_create $block [expr {round(($x - $width / 2) * $dbu)}] [expr {round(($y - $height / 2) * $dbu)}] \
+        [expr {round(($x + $width / 2) * $dbu)}] [expr {round(($y + $height / 2) * $dbu)}]
+}
+
+# buffer sites
+keep_free $root $buffer_box
+foreach branch $branches {
+    keep_free $branch $buffer_box
+}
+
+# M6 corridors: trunk between the branch buffers, one branch under each pair of partitions
+set half [expr {$corridor / 2}]
+obstruct M6 [lindex $branches 0 0] [expr {$trunk_y - $half}] [lindex $branches 1 0] [expr {$trunk_y + $half}]
+foreach {west east} $taps {
+    obstruct M6 [lindex $west 0] [expr {$branch_y - $half}] [lindex $east 0] [expr {$branch_y + $half}]
+}
+
+# M7 risers: root to trunk, trunk to each branch buffer, branch to each tap
+obstruct M7 [expr {[lindex $root 0] - $half}] [lindex $root 1] [expr {[lindex $root 0] + $half}] $trunk_y
+foreach branch $branches {
+    obstruct M7 [expr {[lindex $branch 0] - $half}] $trunk_y [expr {[lindex $branch 0] + $half}] [lindex $branch 1]
+}
+foreach tap $taps {
+    obstruct M7 [expr {[lindex $tap 0] - $half}] $branch_y [expr {[lindex $tap 0] + $half}] [lindex $tap 1]
+}
+
+# planned wire from the root to each tap
+set lengths {}
+foreach tap $taps branch [list [lindex $branches 0] [lindex $branches 0] [lindex $branches 1] [lindex $branches 1]] {
+    set trunk [expr {abs([lindex $branch 0] - [lindex $root 0])}]
+    set leg [expr {abs([lindex $tap 0] - [lindex $branch 0])}]
+    set risers [expr {($trunk_y - [lindex $root 1]) + ([lindex $branch 1] - $trunk_y) + ([lindex $tap 1] - $branch_y)}]
+    set length [expr {$trunk + $leg + $risers}]
+    lappend lengths $length
+    utl::report [format "%s: trunk %.2f um, branch %.2f um, risers %.2f um, total %.2f um" \
+        [lindex $tap 2] $trunk $leg $risers $length]
+}
+set spread [expr {([tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths]) / [tcl::mathfunc::min {*}$lengths]}]
+utl::report [format "root to tap spread %.2f %%" [expr {100 * $spread}]]
+
+# The tree script reads the plan from the block, so it needs no copy of these figures.
+odb::dbStringProperty_create $block clock_tree_plan [list root $root trunk_y $trunk_y branch_y $branch_y \
+    branches $branches taps $taps corridor $corridor]
+
+write_stage 3_reserve
