@@ -178,6 +178,39 @@ module dd_tracker_smoke_tb;
       measurements <= measurements + 1;
   end
 
+  // block shape at the west inner partition
+  int beat_index = -1;
+  int block_seen = 0;
+  int shape_errors = 0;
+  int window_first = 0;
+  logic [39:0] west;
+
+  assign west = u_dut.bc_in[1];
+
+  always @(posedge clk) begin
+    if (west[39:37] == 3'd1) begin
+      if (beat_index >= 0 && beat_index < 2624)
+        shape_errors++;
+      beat_index <= 0;
+      block_seen <= block_seen + 1;
+      window_first <= 128 * int'(west[15:0]);
+    end else if (beat_index >= 0) begin
+      beat_index <= beat_index + 1;
+      if (beat_index < 256) begin
+        if (west[39:37] != 3'd2 || west[15:0] != {8'(5 * (window_first + beat_index) + 1), 8'(3 * (window_first + beat_index))})
+          shape_errors++;
+      end else if (beat_index < 576) begin
+        if (west[39:37] != 3'd0 && west[39:37] != 3'd4)
+          shape_errors++;
+      end else if (beat_index < 2624) begin
+        if (west[39:37] != 3'd3)
+          shape_errors++;
+      end else if (west[39:37] == 3'd2 || west[39:37] == 3'd3) begin
+        shape_errors++;
+      end
+    end
+  end
+
   logic [31:0] value;
   logic [1:0]  response;
   int          start;
@@ -244,6 +277,7 @@ module dd_tracker_smoke_tb;
     check(value >= 32'd4, $sformatf("BLOCK_COUNT is %0d", value));
     axi_read(16'h0014, value, response);
     check(value[2:1] == 2'b00, $sformatf("no overrun flagged, STATUS 0x%08x", value));
+    check(block_seen >= 4 && shape_errors == 0, $sformatf("%0d blocks with header, 256 samples, 320 gap and 2048 code beats, %0d errors", block_seen, shape_errors));
 
     // hold and a map read under it
     axi_write(16'h0004, 32'h0000_0A01, 4'b0001, response);
