@@ -1,0 +1,59 @@
+include tools/tools.mk
+
+# process kit
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+LIB_DIR = $(PLATFORM_DIR)/lib/NLDM
+VT_LIST = LVT RVT
+VT_TAGS = $(patsubst %VT,%,$(VT_LIST))
+LIBERTY = $(foreach vt,$(VT_LIST),$(LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+	$(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+	$(LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
+	$(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
+	$(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib)
+TECH_LEF = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+CELL_LEF = $(foreach tag,$(VT_TAGS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(tag)_1x_220121a.lef)
+export PLATFORM_DIR LIBERTY TECH_LEF CELL_LEF
+
+# correlation partition
+CORR = build/corr_part
+CORR_MACROS = fakeregfile_128x64 fakeram7_256x32 fakeregfile_64x64
+CORR_RTL = rtl/dd_pkg.sv $(filter-out rtl/dd_pkg.sv,$(wildcard rtl/*.sv))
+CORR_SDC = constraints/corr_part_func.sdc
+CORR_FLOW = flow/corr_part
+CORR_ENV = DESIGN=corr_part RESULTS=$(CORR) SDC=$(CORR_SDC) \
+	MACRO_LIBERTY="$(CORR_MACROS:%=$(LIB_DIR)/%.lib)" MACRO_LEF="$(CORR_MACROS:%=$(PLATFORM_DIR)/lef/%.lef)"
+
+.PHONY: synth floorplan pdn scan place check_floorplan clean
+
+synth: $(CORR)/synth/corr_part.v
+floorplan: $(CORR)/1_floorplan.odb
+pdn: $(CORR)/2_pdn.odb
+scan: $(CORR)/3_scan.odb
+place: $(CORR)/4_place.odb $(CORR)/reports/4_place.png
+
+$(CORR)/synth/corr_part.v: $(CORR_RTL) $(CORR_SDC) tools/synth.tcl tools/tools.mk
+	mkdir -p $(CORR)/synth
+	$(CORR_ENV) $(SYNTH) top=corr_part sdc=$(CORR_SDC) out=$(CORR)/synth $(CORR_RTL) > $(CORR)/synth/synth.log 2>&1
+
+$(CORR)/1_floorplan.odb: $(CORR)/synth/corr_part.v $(CORR_FLOW)/setup.tcl $(CORR_FLOW)/floorplan.tcl
+	$(CORR_ENV) $(PNR) $(CORR_FLOW)/floorplan.tcl > $(CORR)/1_floorplan.log 2>&1
+
+$(CORR)/2_pdn.odb: $(CORR)/1_floorplan.odb $(CORR_FLOW)/pdn.tcl
+	$(CORR_ENV) $(PNR) $(CORR_FLOW)/pdn.tcl > $(CORR)/2_pdn.log 2>&1
+
+$(CORR)/3_scan.odb: $(CORR)/2_pdn.odb $(CORR_FLOW)/scan.tcl
+	$(CORR_ENV) $(PNR) $(CORR_FLOW)/scan.tcl > $(CORR)/3_scan.log 2>&1
+
+$(CORR)/4_place.odb: $(CORR)/3_scan.odb $(CORR_FLOW)/place.tcl
+	$(CORR_ENV) $(PNR) $(CORR_FLOW)/place.tcl > $(CORR)/4_place.log 2>&1
+
+$(CORR)/reports/4_place.png: $(CORR)/4_place.odb $(CORR_FLOW)/picture.tcl
+	mkdir -p $(CORR)/reports
+	$(CORR_ENV) STAGE=4_place QT_QPA_PLATFORM=offscreen openroad -no_splash -exit $(CORR_FLOW)/picture.tcl > $(CORR)/reports/picture.log 2>&1
+
+clean:
+	rm -rf $(CORR)
+
+check_floorplan: $(CORR)/4_place.odb scripts/check_floorplan.py
+	python3 scripts/check_floorplan.py $(CORR)/4_place.def --settings $(CORR_FLOW)/setup.tcl \
+		$(foreach lef,$(TECH_LEF) $(CELL_LEF) $(CORR_MACROS:%=$(PLATFORM_DIR)/lef/%.lef),--lef $(lef))

@@ -1,0 +1,52 @@
+source [file dirname [info script]]/setup.tcl
+read_stage 3_scan
+
+# global placement
+# Timing-driven, from a fresh start, so the chains stitched on the first placement pull their flops
+# only as much as their nets weigh.
+global_placement -timing_driven -routability_driven -density 0.62
+
+# electrical repair
+estimate_parasitics -placement
+repair_design
+
+# legal placement
+detailed_placement
+improve_placement
+check_placement -verbose
+write_stage 4_place
+
+# reports
+set reports $results/reports
+file mkdir $reports
+estimate_parasitics -placement
+report_checks -path_delay max -group_path_count 20 -fields {fanout cap slew} -digits 1 > $reports/place_setup.rpt
+report_checks -path_delay min -group_path_count 20 -digits 1 > $reports/place_hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/place_electrical.rpt
+report_design_area > $reports/place_area.rpt
+report_cell_usage -verbose > $reports/place_cells.rpt
+check_setup -verbose > $reports/place_check_setup.rpt
+
+# cell mix
+# Threshold flavours by the master's suffix; taps, macros and fill don't count.
+set counts [dict create cells 0 flops 0 buffers 0 SL 0 L 0 R 0]
+foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] ne "CORE"} continue
+    set name [$master getName]
+    dict incr counts cells
+    if {[$master isSequential]} { dict incr counts flops }
+    if {[regexp {^(BUF|INV|HB)} $name]} { dict incr counts buffers }
+    if {[regexp {_ASAP7_75t_(SL|L|R)$} $name -> flavour]} { dict incr counts $flavour }
+}
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set summary [open $reports/place_summary.txt w]
+puts $summary "wns_ps [format %.1f [sta::worst_slack -max]]"
+puts $summary "tns_ps [format %.1f [sta::total_negative_slack -max]]"
+puts $summary "hold_wns_ps [format %.1f [sta::worst_slack -min]]"
+dict for {key value} $counts {
+    puts $summary "$key $value"
+}
+puts $summary "slvt_share_pct [format %.1f [expr {100.0 * [dict get $counts SL] / [dict get $counts cells]}]]"
+close $summary

@@ -1,0 +1,30 @@
+set design $::env(DESIGN)
+set results $::env(RESULTS)
+set platform $::env(PLATFORM_DIR)
+
+# slow corner
+foreach file [concat $::env(LIBERTY) $::env(MACRO_LIBERTY)] {
+    read_liberty $file
+}
+
+# cells for layout steps
+# Flops other than DFFHQN have no scan twin, and the xp sizes crowd the pins of the rows.
+set_dont_use {
+    DFFHQx4_ASAP7_75t_* DFFLQ*_ASAP7_75t_* DFFASRHQN*_ASAP7_75t_* DHL*_ASAP7_75t_* DLL*_ASAP7_75t_*
+    ICG*_ASAP7_75t_* *x1p*_ASAP7_75t_* *xp*_ASAP7_75t_*
+}
+
+# signals stay on M2 to M5, which the partition owns
+proc read_stage {stage} {
+    global results design platform
+    read_db $results/$stage.odb
+    read_sdc $::env(SDC)
+    source $platform/setRC.tcl
+    set_routing_layers -signal M2-M5 -clock M2-M5
+}
+
+proc write_stage {stage} {
+    global results
+    write_db $results/$stage.odb
+    write_def $results/$stage.def
+}
