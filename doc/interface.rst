@@ -44,7 +44,7 @@ says otherwise. The AXI4-Lite ports are synchronous to ``axi_aclk``, which is
      - in
      - 1
      - south
-     - AXI domain reset, active low, synchronous to ``clk``.
+     - AXI domain reset, active low, synchronous to ``axi_aclk``.
    * - ``sample_i``, ``sample_q``
      - in
      - 8 each
@@ -172,8 +172,8 @@ During and after each reset:
   an empty sample ring (the first block needs 256 new samples).
 * ``axi_rst_n`` low: the AXI outputs ``axi_awready``, ``axi_wready``,
   ``axi_bvalid``, ``axi_arready`` and ``axi_rvalid`` are low. The reset is
-  taken from ``clk`` and stretched so that the AXI domain sees at least 4 of
-  its own edges in reset, whatever the length of the pulse. After it,
+  stretched so that the AXI domain sees at least 4 of its own edges in
+  reset. After it,
   ``axi_awready`` and ``axi_arready`` stay low until the core has finished
   any access that it had started for a transfer of before the reset. That
   access still takes effect (a write is done), but its response is
@@ -231,7 +231,8 @@ answered with SLVERR, and reads then return 0.
      - ``STATUS``
      - RO, W1C
      - 0
-     - [0] ``HELD`` (RO): the map is held and complete. [1]
+     - [0] ``HELD`` (RO): the map is held and complete, and no block is
+       being broadcast. [1]
        ``SAMPLE_OVERRUN`` (write 1 to clear): a sample was dropped. [2]
        ``BLOCK_OVERRUN`` (write 1 to clear): a block was dropped.
    * - ``0x0018``
@@ -266,9 +267,10 @@ answered with SLVERR, and reads then return 0.
      - 0
      - [15:0] code phase word in force.
 
-Counters wrap. Writing ``CONTROL``, ``DWELL``, ``SCALE`` and ``SEGMENT``
-takes effect at the next block header that the top builds after the write's
-response, and a change of ``DWELL`` takes effect at the next dwell start.
+Counters wrap. A write to ``CONTROL``, ``DWELL``, ``SCALE`` or ``SEGMENT``
+applies to every block header that the top builds after the write's
+response. A header built while the write is in progress can see the old or
+the new value. A change of ``DWELL`` takes effect at the next dwell start.
 
 The code store occupies ``0x1000`` to ``0x1FFF``: the word at
 ``0x1000 + 1024 s + 4 k`` holds bin k of the spectrum of code segment s,

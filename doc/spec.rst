@@ -86,7 +86,10 @@ While ``CONTROL.MAP_HOLD`` is 1 no dwell starts. A dwell in progress
 finishes, its measurement is formed, and the map then keeps that dwell's
 cells. Blocks that complete meanwhile are counted in ``HELD_COUNT``, and are
 not broadcast, so the broadcast is free for map reads. ``STATUS.HELD`` is 1
-while the hold is set and no dwell is in progress. Held blocks count toward
+while the hold is set, no dwell is in progress and no block is being
+broadcast. A dwell is in progress from its first header until its
+measurement is formed. A settling block that started before the
+measurement still finishes its broadcast. Held blocks count toward
 the three settling blocks. When the hold is cleared, the next block that is
 not settling starts a dwell.
 

@@ -133,7 +133,7 @@ module bcast_seq
       if (held_block)
         held_count <= held_count + 16'd1;
       block_overrun_set <= drop;
-      held <= hold_now;
+      held <= hold_now && phase == IDLE;
     end
   end
 

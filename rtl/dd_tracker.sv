@@ -68,6 +68,7 @@ module dd_tracker
 
   reset_ctrl u_reset_ctrl (
     .clk(clk),
+    .axi_clk(axi_clk),
     .por_n(por_n),
     .rst_n(rst_n),
     .axi_rst_n(axi_rst_n),

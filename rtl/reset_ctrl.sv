@@ -1,5 +1,6 @@
 module reset_ctrl (
   input  logic       clk,
+  input  logic       axi_clk,
   input  logic       por_n,
   input  logic       rst_n,
   input  logic       axi_rst_n,
@@ -17,9 +18,17 @@ module reset_ctrl (
 
   always_ff @(posedge clk) begin
     core_pin_stage <= por_n && rst_n;
-    axi_pin_stage <= por_n && axi_rst_n;
     por_stage <= por_n;
   end
+
+  // The fabric drives the axi reset from axi_aclk, so its pin stage is on the axi clock.
+  always_ff @(posedge axi_clk) begin
+    axi_pin_stage <= axi_rst_n;
+  end
+
+  logic axi_reset_request;
+
+  assign axi_reset_request = !por_stage || !axi_pin_stage;
 
   // core reset
   always_ff @(posedge clk) begin
@@ -35,15 +44,14 @@ module reset_ctrl (
   end
 
   // axi reset, stretched over four edges of the axi clock
-  // The count runs only on edges that reach the axi domain, so a short pulse or one that falls while
-  // power-on reset stops the divider still resets the axi domain.
+  // The count runs only on edges that reach the axi domain, so the domain sees four edges in reset.
   logic [1:0] axi_edges_seen;
   logic       axi_release;
 
-  assign axi_release = axi_pin_stage && !axi_domain_rst_n && axi_edge && axi_edges_seen == 2'd3;
+  assign axi_release = !axi_reset_request && !axi_domain_rst_n && axi_edge && axi_edges_seen == 2'd3;
 
   always_ff @(posedge clk) begin
-    if (!axi_pin_stage) begin
+    if (axi_reset_request) begin
       axi_domain_rst_n <= 1'b0;
       axi_edges_seen <= 2'd0;
     end else if (!axi_domain_rst_n && axi_edge) begin
