@@ -262,7 +262,18 @@ def workload(width):
     sc.read(tm.REG_BLOCK_COUNT)
     sc.read(tm.REG_MAP_COUNT)
 
-    # throughput over the maps of blocks 1 to 14
+    # throughput over the maps of blocks 1 to 4
+    sc.emit(OP_FIGURE, tm.REG_MAP_COUNT, 1, 5)
+
+    # a code write in the passes of block 5 waits for their end, so it never
+    # reaches that block although block 5 uses its segment
+    sc.advance(sc.mid(5))
+    assert sc.model.blocks[5]["segment"] == 1 and sc.model.blocks[5]["write"]
+    address = tm.CODE_BASE + 1024 * 1 + 4 * 30
+    sc.write(address, 0x40004000)
+    sc.read(address)
+
+    # and over the maps of blocks 6 to 14
     sc.emit(OP_FIGURE, tm.REG_MAP_COUNT, 1, 15)
     sc.advance(sc.mid(15))
     sc.read(tm.REG_STATUS)
@@ -331,7 +342,8 @@ def hold_readout(width):
     sc.read(tm.REG_BLOCK_COUNT)
     sc.read(tm.REG_MAP_COUNT)
     sc.read(tm.REG_MEAS_COUNT)
-    assert sc.model.blocks[1]["kind"] == "written" and sc.model.blocks[2]["kind"] == "held"
+    kinds = [block["kind"] for block in sc.model.blocks]
+    assert kinds == ["written", "written", "settling", "held", "held"], kinds
 
     # whole map
     for cell in range(4 * tm.BINS * tm.LAGS):
@@ -375,7 +387,7 @@ def reset_core(width):
     sc.emit(OP_READ_NB, tm.MAP_BASE + 4 * 300, 0, 0xFFFFFFFF, RESP_SLVERR)
     address = tm.CODE_BASE + 4 * 7
     sc.emit(OP_WRITE_NB, address, sc.model.code_word(0, 7), 0xF, RESP_SLVERR)
-    sc.emit(OP_WAIT_CYCLES, 100)
+    sc.advance(sc.header(5) + 45)
     sc.emit(OP_EXPECT_PENDING, 3)
     sc.reset(RESET_CORE)
     sc.sync()
@@ -509,8 +521,8 @@ def reset_sweep(width):
                 sc.emit(OP_SWEEP, mask | (kind << 8) | (tm.REG_DWELL << 16), offset, data)
                 if mask == RESET_AXI:
                     if kind == 0:
-                        sc.model.write(tm.REG_DWELL, value)
                         sc.read_any(tm.REG_DWELL, old, value)
+                        sc.write(tm.REG_DWELL, value)
                     else:
                         sc.read(tm.REG_DWELL)
                 elif mask == RESET_CORE and kind == 0:

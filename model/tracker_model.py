@@ -350,6 +350,7 @@ class Tracker:
         self.dwell_position = 0
         self.dwell_m1 = 0
         self.settle = 0
+        self.busy_until = 0
         self.last_kind = None
 
     # samples and blocks
@@ -368,9 +369,10 @@ class Tracker:
         self.block_count += 1
         hold = self.control & 1
         record = {"number": number, "segment_sample": self.sample_count}
+        busy = self.sample_count < self.busy_until
         if self.in_dwell:
             kind = "written"
-        elif hold:
+        elif hold and not busy:
             kind = "held"
             self.held_count += 1
             if self.settle:
@@ -408,6 +410,7 @@ class Tracker:
         if last:
             self.in_dwell = False
             self.settle = SETTLE_BLOCKS
+            self.busy_until = self.sample_count + MEAS_FORMED
             self.finish_dwell(number)
 
     def finish_dwell(self, number):
@@ -520,7 +523,7 @@ class Tracker:
         if address == REG_SEGMENT:
             return self.segment, OKAY
         if address == REG_STATUS:
-            held = int(bool(self.control & 1) and not self.in_dwell and self.last_kind == "held")
+            held = int(bool(self.control & 1) and not self.in_dwell and now >= self.busy_until)
             return held | (self.sample_overrun << 1) | (self.block_overrun << 2), OKAY
         if address == REG_BLOCK_COUNT:
             return self.block_count & 0xFFFF, OKAY

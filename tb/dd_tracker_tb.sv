@@ -60,7 +60,6 @@ module dd_tracker_tb;
   logic meas_valid;
   logic meas_ready = 1'b1;
   logic axi_aclk;
-  logic axi_level = 1'b0;
   logic [15:0] axi_awaddr = '0;
   logic axi_awvalid = 1'b0;
   logic axi_awready;
@@ -323,24 +322,6 @@ module dd_tracker_tb;
     end
   end
 
-  // AXI clock running at half the core clock
-  int axi_quiet = 0;
-  bit axi_stopped = 1'b0;
-
-  always @(negedge clk) begin
-    if (!checks_on || por_n !== 1'b1 || axi_aclk !== axi_level) begin
-      axi_quiet = 0;
-    end else begin
-      axi_quiet++;
-      if (axi_quiet == 4 && !axi_stopped) begin
-        axi_stopped = 1'b1;
-        fail("axi_aclk is not toggling");
-        finish_run();
-      end
-    end
-    axi_level = axi_aclk;
-  end
-
   // outputs held low through a core reset
   always @(negedge clk) begin
     if (core_in_reset && cycle > core_reset_cycle + 8) begin
@@ -376,7 +357,8 @@ module dd_tracker_tb;
   longint first_aw_cycle = -1;
   longint first_ar_cycle = -1;
   logic [31:0] read_result = '0;
-  bit axi_high_seen = 1'b0;
+  bit axi_edge_seen = 1'b0;
+  int axi_quiet = 0;
   bit drop_pending = 1'b0;
   bit capture_awready = 1'b0;
   bit capture_wready = 1'b0;
@@ -395,9 +377,11 @@ module dd_tracker_tb;
   task automatic check_response(input request_t request, input logic [1:0] response,
                                 input logic [31:0] data);
     string what;
+    string direction;
     bit read;
     read = request.kind == 1;
-    what = $sformatf("%s %04h (line %0d)", read ? "read" : "write", request.address, request.line);
+    direction = read ? "read" : "write";
+    what = $sformatf("%s %04h (line %0d)", direction, request.address, request.line);
     if ($isunknown(response) || (read && $isunknown(data))) begin
       fail($sformatf("%s: unknown response or data", what));
       return;
@@ -575,19 +559,16 @@ module dd_tracker_tb;
     end
   endtask
 
+  // axi_aclk can be a short pulse, so its edges are caught as events and the
+  // outputs are captured at every falling edge of clk, before the next AXI edge
+  always @(posedge axi_aclk) begin
+    axi_edge_seen = 1'b1;
+  end
+
   always @(negedge clk) begin
-    if (axi_aclk !== 1'b1) begin
-      capture_awready = axi_awready === 1'b1;
-      capture_wready = axi_wready === 1'b1;
-      capture_bvalid = axi_bvalid === 1'b1;
-      capture_arready = axi_arready === 1'b1;
-      capture_rvalid = axi_rvalid === 1'b1;
-      capture_bresp = axi_bresp;
-      capture_rresp = axi_rresp;
-      capture_rdata = axi_rdata;
-      axi_high_seen = 1'b0;
-    end else if (!axi_high_seen) begin
-      axi_high_seen = 1'b1;
+    if (axi_edge_seen) begin
+      axi_edge_seen = 1'b0;
+      axi_quiet = 0;
       axi_edge();
     end
 
@@ -595,6 +576,25 @@ module dd_tracker_tb;
     if (drop_pending) begin
       drop_pending = 1'b0;
       drop_transfers();
+    end
+
+    capture_awready = axi_awready === 1'b1;
+    capture_wready = axi_wready === 1'b1;
+    capture_bvalid = axi_bvalid === 1'b1;
+    capture_arready = axi_arready === 1'b1;
+    capture_rvalid = axi_rvalid === 1'b1;
+    capture_bresp = axi_bresp;
+    capture_rresp = axi_rresp;
+    capture_rdata = axi_rdata;
+
+    if (!checks_on || por_n !== 1'b1) begin
+      axi_quiet = 0;
+    end else begin
+      axi_quiet++;
+      if (axi_quiet == 6) begin
+        fail("axi_aclk is not toggling");
+        finish_run();
+      end
     end
   end
 
@@ -737,6 +737,9 @@ module dd_tracker_tb;
     end
   endtask
 
+  longint figure_cycles = 0;
+  longint figure_maps = 0;
+
   task automatic run_figure(input int unsigned address, input int unsigned target);
     longint first_cycle;
     longint last_cycle;
@@ -744,7 +747,6 @@ module dd_tracker_tb;
     int last_value;
     int value;
     int previous;
-    real mean;
     first_cycle = -1;
     last_cycle = -1;
     first_value = 0;
@@ -767,7 +769,15 @@ module dd_tracker_tb;
     if (last_value <= first_value) begin
       fail("too few maps to measure the block interval");
     end else begin
-      mean = real'(last_cycle - first_cycle) / real'(last_value - first_value);
+      figure_cycles += last_cycle - first_cycle;
+      figure_maps += last_value - first_value;
+    end
+  endtask
+
+  task automatic report_figure();
+    real mean;
+    if (figure_maps > 0) begin
+      mean = real'(figure_cycles) / real'(figure_maps);
       $display("FIGURE block_cycles %0d", $rtoi(mean + 0.5));
       if (mean > 2700.0) fail($sformatf("%0.1f cycles between maps, above 2700", mean));
     end
@@ -950,6 +960,7 @@ module dd_tracker_tb;
     end
     $display("test %s: %0d samples, %0d measurements, %0d NCO updates, %0d cycles", test_name,
              sample_index, meas_seen, nco_seen, cycle);
+    report_figure();
     finish_run();
   end
 

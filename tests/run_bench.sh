@@ -9,6 +9,7 @@ test=hold_readout
 test=reset_core
 test=reset_axi
 test=reset_power,seed=3
+test=reset_power,seed=6
 test=reset_sweep
 test=saturation
 test=map_edges
