@@ -357,8 +357,8 @@ def hold_readout(width):
         sc.read(address)
         sc.write(address, data, strobe)
         sc.read(address)
-    for address in (tm.CODE_BASE, tm.CODE_BASE + 0xFFC, tm.CODE_BASE + 0x400):
-        sc.read(address)
+    for word in range(1024):
+        sc.read(tm.CODE_BASE + 4 * word)
 
     # release and track again
     sc.read(tm.REG_STATUS)
@@ -539,20 +539,26 @@ def reset_sweep(width):
 
 def saturation(width):
     sc = Scenario("saturation", width, seed=17)
-    sc.add_signal(tm.FRAME + tm.LAGS * 15 + 200, amplitude=100, doppler=4.2, delay=70.6, noise=4.0)
+
+    # strong dwells of 16 blocks on the boundaries between partitions 0 and 1,
+    # 1 and 2, and 2 and 3, so saturated cells tie across each merge
+    sc.add_signal(2304, amplitude=100, doppler=-8.0, delay=70.6, noise=4.0)
+    sc.add_signal(2432, amplitude=100, doppler=0.0, delay=20.4, noise=4.0)
+    sc.add_signal(2560, amplitude=100, doppler=8.0, delay=100.3, noise=4.0)
     sc.load_code()
     sc.configure(dwell_m1=15, prod_shift=0, mag_shift=6)
     sc.stream(True)
     sc.advance(sc.mid(8))
     sc.read(tm.REG_MEAS_COUNT)
-    sc.advance(sc.header(15) + 180)
+    sc.advance(sc.header(53) + 180)
     sc.read(tm.REG_MEAS_COUNT)
     sc.stream(False)
     result = measurements(sc)
-    assert len(result) == 1 and result[0]["BLOCK"] == 15 and result[0]["DWELL_M1"] == 15
-    flags = result[0]
-    assert flags["PEAK_SAT"] == 1 and flags["LAG_FLAG"] == 1 and flags["BIN_FLAG"] == 1
-    assert flags["LAG_OFFSET"] == 0 and flags["BIN_OFFSET"] == 0
+    assert [m["BLOCK"] for m in result] == [15, 34, 53]
+    assert [m["BIN"] for m in result] == [7, 15, 23], [m["BIN"] for m in result]
+    for m in result:
+        assert m["PEAK_SAT"] == 1 and m["LAG_FLAG"] == 1 and m["BIN_FLAG"] == 1
+        assert m["LAG_OFFSET"] == 0 and m["BIN_OFFSET"] == 0 and m["DWELL_M1"] == 15
     assert (sc.model.cells == tm.CELL_MAX).sum() > 1
     return sc
 
