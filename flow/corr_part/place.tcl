@@ -1,6 +1,14 @@
 source [file dirname [info script]]/setup.tcl
 read_stage 3_scan
 
+# every endpoint timed
+set reports $results/reports
+file mkdir $reports
+check_setup -verbose -unconstrained_endpoints > $reports/place_unconstrained.rpt
+if {[file size $reports/place_unconstrained.rpt] > 0} {
+    error "unconstrained endpoints, see $reports/place_unconstrained.rpt"
+}
+
 # global placement
 # Timing-driven, from a fresh start, so the chains stitched on the first placement pull their flops
 # only as much as their nets weigh.
@@ -14,11 +22,27 @@ repair_design
 detailed_placement
 improve_placement
 check_placement -verbose
+
+# supplies of the repair cells
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+global_connect
+set floating {}
+foreach inst [[ord::get_db_block] getInsts] {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+            lappend floating [$inst getName]/[[$iterm getMTerm] getName]
+        }
+    }
+}
+if {[llength $floating]} {
+    error "unconnected supply pins: [lrange $floating 0 9]"
+}
+check_power_grid -net VDD
+check_power_grid -net VSS
 write_stage 4_place
 
 # reports
-set reports $results/reports
-file mkdir $reports
 estimate_parasitics -placement
 report_checks -path_delay max -group_path_count 20 -fields {fanout cap slew} -digits 1 > $reports/place_setup.rpt
 report_checks -path_delay min -group_path_count 20 -digits 1 > $reports/place_hold.rpt
