@@ -43,7 +43,7 @@ read_sdc -read_dir /opt/signoff $option(sdc)
 # Reg-to-reg paths are built 5% longer than the constraints say, for the wires and repairs to come.
 set_layout_estimate -figures {derate 0.05}
 
-synthesize -effort high
+synthesize -effort high -stages $out/stages
 report_results
 write_netlist $out/$top.v
 report_cell_usage -flat > $out/cells.rpt
