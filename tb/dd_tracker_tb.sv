@@ -739,6 +739,8 @@ module dd_tracker_tb;
 
   longint figure_cycles = 0;
   longint figure_maps = 0;
+  realtime figure_from_ns = -1.0;
+  realtime figure_to_ns = 0.0;
 
   task automatic run_figure(input int unsigned address, input int unsigned target);
     longint first_cycle;
@@ -747,6 +749,7 @@ module dd_tracker_tb;
     int last_value;
     int value;
     int previous;
+    if (figure_from_ns < 0.0) figure_from_ns = $realtime;
     first_cycle = -1;
     last_cycle = -1;
     first_value = 0;
@@ -772,6 +775,7 @@ module dd_tracker_tb;
       figure_cycles += last_cycle - first_cycle;
       figure_maps += last_value - first_value;
     end
+    figure_to_ns = $realtime;
   endtask
 
   task automatic report_figure();
@@ -779,6 +783,8 @@ module dd_tracker_tb;
     if (figure_maps > 0) begin
       mean = real'(figure_cycles) / real'(figure_maps);
       $display("FIGURE block_cycles %0d", $rtoi(mean + 0.5));
+      $display("FIGURE steady_from_ns %0d", $rtoi(figure_from_ns));
+      $display("FIGURE steady_to_ns %0d", $rtoi(figure_to_ns));
       if (mean > 2700.0) fail($sformatf("%0.1f cycles between maps, above 2700", mean));
     end
   endtask
