@@ -190,6 +190,8 @@ class Scenario:
                 self.write(tm.CODE_BASE + 1024 * segment + 4 * bin_, word)
 
     def configure(self, dwell_m1, prod_shift, mag_shift, segment=0, control=None):
+        # the squared magnitude grows by four for each bit of word length
+        mag_shift += 2 * (self.model.width - 14)
         if control is not None:
             self.write(tm.REG_CONTROL, control)
         self.write(tm.REG_DWELL, dwell_m1)
@@ -565,12 +567,15 @@ def saturation(width):
 
 def map_edges(width):
     sc = Scenario("map_edges", width, seed=18)
-    sc.add_signal(4 * tm.LAGS, amplitude=40, doppler=-16.0, delay=0.0)
-    sc.add_signal(4 * tm.LAGS, amplitude=40, doppler=15.0, delay=127.0)
-    sc.add_signal(4 * tm.LAGS, amplitude=40, doppler=-15.7, delay=126.6)
-    sc.add_signal(3 * tm.LAGS + 200, amplitude=40, doppler=14.8, delay=0.3)
+
+    # segment offset 3 moves each block's segment 384 chips along the code
+    shift = -3 * tm.LAGS
+    sc.add_signal(4 * tm.LAGS, amplitude=40, doppler=-16.0, delay=0.0 + shift)
+    sc.add_signal(4 * tm.LAGS, amplitude=40, doppler=15.0, delay=127.0 + shift)
+    sc.add_signal(4 * tm.LAGS, amplitude=40, doppler=-15.7, delay=126.6 + shift)
+    sc.add_signal(3 * tm.LAGS + 200, amplitude=40, doppler=14.8, delay=0.3 + shift)
     sc.load_code()
-    sc.configure(dwell_m1=0, prod_shift=2, mag_shift=4)
+    sc.configure(dwell_m1=0, prod_shift=2, mag_shift=4, segment=3, control=0x00000300)
     sc.stream(True)
     sc.advance(sc.header(12) + 180)
     sc.read(tm.REG_MEAS_COUNT)
