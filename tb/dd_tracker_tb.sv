@@ -946,7 +946,7 @@ module dd_tracker_tb;
       fail("script has no header");
       finish_run();
     end
-    watchdog_limit = 100000 + 30 * longint'(script_a[0]) + 200 * longint'(script_op.size());
+    watchdog_limit = 2 * (30000 + 21 * longint'(script_a[0]) + 40 * longint'(script_op.size()));
 
     // power-on reset of all domains
     por_n = 1'b0;
