@@ -1,5 +1,3 @@
-"""Writes the bench runs' inputs and expected outputs into tests/cases/."""
-
 import argparse
 import os
 import re

@@ -1,5 +1,3 @@
-"""Self-test of the reference model against floating-point numpy."""
-
 import sys
 
 import numpy as np

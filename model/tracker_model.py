@@ -1,5 +1,3 @@
-"""Bit-accurate reference model of the delay-Doppler tracker."""
-
 import math
 
 import numpy as np

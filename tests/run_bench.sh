@@ -1,6 +1,4 @@
 #!/bin/sh
-# Regenerates the bench cases, checks them against the committed ones, builds the
-# top-level bench and runs every bench run as the sign-off command does.
 set -u
 cd "$(dirname "$0")/.."
 
