@@ -15,20 +15,37 @@ module sample_intake (
 );
 
   // sample port
+  // Two stages ahead of the reset check match the retiming of the core reset, so a sample is taken
+  // exactly when rst_n is high in its own cycle.
+  logic       pin_valid;
+  logic [7:0] pin_i;
+  logic [7:0] pin_q;
+  logic       aligned_valid;
+  logic [7:0] aligned_i;
+  logic [7:0] aligned_q;
   logic       arrived;
   logic [7:0] arrived_i;
   logic [7:0] arrived_q;
 
   always_ff @(posedge clk) begin
-    if (!rst_n)
-      arrived <= 1'b0;
-    else
-      arrived <= sample_valid;
+    pin_valid <= sample_valid;
+    pin_i <= sample_i;
+    pin_q <= sample_q;
+    aligned_valid <= pin_valid;
+    aligned_i <= pin_i;
+    aligned_q <= pin_q;
   end
 
   always_ff @(posedge clk) begin
-    arrived_i <= sample_i;
-    arrived_q <= sample_q;
+    if (!rst_n)
+      arrived <= 1'b0;
+    else
+      arrived <= aligned_valid;
+  end
+
+  always_ff @(posedge clk) begin
+    arrived_i <= aligned_i;
+    arrived_q <= aligned_q;
   end
 
   // arrival index, counting dropped samples too
