@@ -79,7 +79,7 @@ module frame_tracker
     element_imag <= out_imag;
   end
 
-  no_frame_lost: assert property (@(posedge clk) disable iff (!rst_n) !(out_start && queue_count == 2'd0))
+  no_frame_lost: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(out_start && queue_count == 2'd0))
     else $error("transform output frame without a tag");
 
 endmodule

@@ -59,7 +59,7 @@ module spectrum_buf
   end
 
   // the block schedule keeps the forward writes clear of the pass reads
-  no_read_during_write: assert property (@(posedge clk) disable iff (!rst_n) !(write_enable && read_enable))
+  no_read_during_write: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(write_enable && read_enable))
     else $error("spectrum buffer read and write in one cycle");
 
 endmodule

@@ -153,6 +153,12 @@ module corr_part_tb;
     always @(posedge clk)
       if (scan_out !== '0)
         fail($sformatf("partition %0d scan_out not low", q));
+
+    // control outputs known once the reset has reached every partition
+    always @(posedge clk)
+      if (outer_rst_n === 1'b1 && $isunknown({bc_out[q][39:37], rc_out_valid[q], nxi_lag_out_valid[q],
+                                               nxi_value_out_valid[q], nxo_lag_out_valid[q], nxo_value_out_valid[q]}))
+        fail($sformatf("partition %0d has an unknown control output", q));
   end
 
   // relay delay: two cycles at every partition
@@ -268,9 +274,11 @@ module corr_part_tb;
   int block_number = 0;
   int last_code_cycle;
 
+  // the stimulus resumes after the monitors of the same edge have run
   task automatic send(input logic [BEAT_WIDTH-1:0] beat);
     bc_top <= beat;
     @(posedge clk);
+    #0.1;
   endtask
 
   task automatic idle(input int count);
