@@ -256,12 +256,15 @@ module corr_part_tb;
   end
 
   // peak chain collisions seen in partition 1
-  int collisions = 0;
+  int forward_collisions = 0;
+  int own_collisions = 0;
 
-  always @(posedge clk)
-    if (g_part[1].u_corr.u_peak_chain.send_pending
-        && (g_part[1].u_corr.u_peak_chain.forward_read || g_part[1].u_corr.u_peak_chain.read_pending))
-      collisions++;
+  always @(posedge clk) begin
+    if (g_part[1].u_corr.u_peak_chain.send_pending && g_part[1].u_corr.u_peak_chain.forward_read)
+      forward_collisions++;
+    if (g_part[1].u_corr.u_peak_chain.send_pending && g_part[1].u_corr.u_peak_chain.read_pending)
+      own_collisions++;
+  end
 
   // stimulus
   logic [7:0]  sample_i [256];
@@ -449,7 +452,6 @@ module corr_part_tb;
     int seed;
     int saturated;
     int largest;
-    int sweep_hits;
     string dump_name;
 
     if (!$value$plusargs("seed=%d", seed))
@@ -546,30 +548,30 @@ module corr_part_tb;
     foreach (records[n])
       $display("record from side %0d: %s", records[n].source, show(records[n].data));
 
-    // one-block dwells with a map read timed against the record in partition 1
-    sweep_hits = 0;
-    for (int offset = -4; offset <= 4; offset++) begin
-      int start;
-      int read_part;
-      read_part = (offset % 2 == 0) ? 0 : 1;
-      clear_chain();
-      send_block(1'b1, 1'b1, 1'b1);
-      start = latency_inner + write_after_code - (read_part == 0 ? 13 : 9) + offset;
-      if (start > 0)
-        idle(start);
-      read_cell(read_part, 3, 17, value);
-      if (value != map_first[read_part][3][17])
-        fail($sformatf("sweep read returned %0d, map holds %0d", value, map_first[read_part][3][17]));
-      idle(100);
-      check_records(map_first, $sformatf("one-block dwell, read offset %0d", offset));
-      check_answers(map_first, $sformatf("one-block dwell, read offset %0d", offset));
+    // one-block dwells with a map read of partition 0 or 1 timed against the record in partition 1
+    for (int read_part = 0; read_part < 2; read_part++) begin
+      for (int offset = -3; offset <= 3; offset++) begin
+        int start;
+        clear_chain();
+        send_block(1'b1, 1'b1, 1'b1);
+        start = latency_inner + write_after_code - (read_part == 0 ? 13 : 9) + offset;
+        if (start > 0)
+          idle(start);
+        read_cell(read_part, 3, 17, value);
+        if (value != map_first[read_part][3][17])
+          fail($sformatf("sweep read returned %0d, map holds %0d", value, map_first[read_part][3][17]));
+        idle(100);
+        check_records(map_first, $sformatf("one-block dwell, read of partition %0d at offset %0d", read_part, offset));
+        check_answers(map_first, $sformatf("one-block dwell, read of partition %0d at offset %0d", read_part, offset));
+      end
     end
-    $display("read data and peak record met in partition 1 in %0d cycles", collisions);
-    if (collisions == 0)
-      fail("the sweep never made read data and a peak record meet");
+    $display("read data and peak record met in partition 1 in %0d cycles (forwarded) and %0d cycles (own)",
+             forward_collisions, own_collisions);
+    if (forward_collisions == 0 || own_collisions == 0)
+      fail("the sweep did not make both kinds of read data meet a peak record");
 
     for (int q = 0; q < 4; q++)
-      if (last_write_count[q] != 10)
+      if (last_write_count[q] != 15)
         fail($sformatf("partition %0d wrote the last cell of %0d LAST blocks", q, last_write_count[q]));
 
     if (errors == 0)
