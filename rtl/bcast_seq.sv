@@ -266,7 +266,7 @@ module bcast_seq
   always_comb begin
     case (kind_data)
       BEAT_SAMPLE: beat = {BEAT_SAMPLE, 21'd0, ring_word[15:0]};
-      BEAT_CODE: beat = {BEAT_CODE, 5'd0, code_word[32 * segment_data +: 32]};
+      BEAT_CODE: beat = {BEAT_CODE, 5'd0, code_word[{segment_data, 5'd0} +: 32]};
       BEAT_HEADER: beat = {BEAT_HEADER, 9'd0, payload_data};
       BEAT_READ: beat = {BEAT_READ, 9'd0, payload_data};
       default: beat = 40'd0;

@@ -93,15 +93,23 @@ module code_store (
   // merge of the written lane
   always_comb begin
     ram_write_data = code_word;
-    for (int b = 0; b < 4; b++) begin
-      if (op_strobe[b])
-        ram_write_data[32 * op_segment + 8 * b +: 8] = op_data[8 * b +: 8];
+    for (int segment = 0; segment < 4; segment++) begin
+      for (int b = 0; b < 4; b++) begin
+        if (op_segment == 2'(segment) && op_strobe[b])
+          ram_write_data[32 * segment + 8 * b +: 8] = op_data[8 * b +: 8];
+      end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (state == MERGE)
-      access_read_data <= code_word[32 * op_segment +: 32];
+    if (state == MERGE) begin
+      case (op_segment)
+        2'd0: access_read_data <= code_word[31:0];
+        2'd1: access_read_data <= code_word[63:32];
+        2'd2: access_read_data <= code_word[95:64];
+        default: access_read_data <= code_word[127:96];
+      endcase
+    end
   end
 
   always_ff @(posedge clk) begin

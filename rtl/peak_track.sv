@@ -126,9 +126,9 @@ module peak_track
   assign returned = return_valid[READ_LATENCY-1];
   assign below_bin = peak_bin - 3'd1;
   assign above_bin = peak_bin + 3'd1;
-  assign centre_cell = read_cells[16*peak_bin +: 16];
-  assign below_cell = read_cells[16*below_bin +: 16];
-  assign above_cell = read_cells[16*above_bin +: 16];
+  assign centre_cell = read_cells[{peak_bin, 4'd0} +: 16];
+  assign below_cell = read_cells[{below_bin, 4'd0} +: 16];
+  assign above_cell = read_cells[{above_bin, 4'd0} +: 16];
 
   always_ff @(posedge clk) begin
     if (returned && return_index[READ_LATENCY-1] == 2'd0)
