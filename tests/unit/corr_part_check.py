@@ -9,7 +9,8 @@ sys.path.insert(0, os.path.join(os.path.dirname(__file__), "..", "..", "model"))
 import tracker_model as model  # noqa: E402
 
 
-def main(path, width):
+def main(path):
+    width = 14
     samples = []
     cells = np.zeros((4, 8, 128), dtype=np.int64)
     with open(path) as dump:
@@ -17,6 +18,8 @@ def main(path, width):
             words = line.split()
             if words[0] == "shifts":
                 prod_shift, mag_shift = int(words[1]), int(words[2])
+                if len(words) > 3:
+                    width = int(words[3])
             elif words[0] == "beat":
                 samples.append([int(word) for word in words[1:]])
             elif words[0] == "cell":
@@ -33,4 +36,4 @@ def main(path, width):
 
 
 if __name__ == "__main__":
-    sys.exit(main(sys.argv[1], int(sys.argv[2]) if len(sys.argv) > 2 else 14))
+    sys.exit(main(sys.argv[1]))

@@ -497,7 +497,7 @@ module corr_part_tb;
     if ($value$plusargs("dump=%s", dump_name)) begin
       int file;
       file = $fopen(dump_name, "w");
-      $fdisplay(file, "shifts %0d %0d", prod_shift, mag_shift);
+      $fdisplay(file, "shifts %0d %0d %0d", prod_shift, mag_shift, WORD_WIDTH);
       for (int n = 0; n < 256; n++)
         $fdisplay(file, "beat %0d %0d %0d %0d", $signed(sample_i[n]), $signed(sample_q[n]), $signed(code_real[n]), $signed(code_imag[n]));
       foreach (map_first[q, b, l])
