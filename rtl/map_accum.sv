@@ -128,7 +128,7 @@ module map_accum
   logic [16:0] total;
   logic [15:0] new_cell;
 
-  assign old_cell = read_cells[16*bin_pipe[3] +: 16];
+  assign old_cell = read_cells[{bin_pipe[3], 4'd0} +: 16];
   assign total = {1'b0, old_cell} + {1'b0, magnitude};
   assign new_cell = first_pipe[3] ? magnitude : (total[16] ? 16'hFFFF : total[15:0]);
 
@@ -149,7 +149,7 @@ module map_accum
 
   always_ff @(posedge clk) begin
     ram_write_data <= {4{new_cell}};
-    ram_write_mask <= 64'hFFFF << (16 * bin_pipe[3][1:0]);
+    ram_write_mask <= 64'hFFFF << {bin_pipe[3][1:0], 4'd0};
   end
 
   assign write_valid = valid_pipe[4];

@@ -68,6 +68,6 @@ module map_reader (
 
   always_ff @(posedge clk)
     if (return_valid[READ_LATENCY-1])
-      data <= read_cells[16*return_bin[READ_LATENCY-1] +: 16];
+      data <= read_cells[{return_bin[READ_LATENCY-1], 4'd0} +: 16];
 
 endmodule
