@@ -2,4 +2,5 @@ THREADS = 4
 
 SYNTH = gatesyn tools/synth.tcl threads=$(THREADS)
 PNR = laypnr -threads $(THREADS) -no_splash -exit
-EQUIV = eqcheck --threads $(THREADS)
+EQUIV = eqcheck --config
+EQUIV_JOB = tools/equiv_netlists.yaml
