@@ -23,7 +23,7 @@ CORR_FLOW = flow/corr_part
 CORR_ENV = DESIGN=corr_part RESULTS=$(CORR) SDC=$(CORR_SDC) \
 	MACRO_LIBERTY="$(CORR_MACROS:%=$(LIB_DIR)/%.lib)" MACRO_LEF="$(CORR_MACROS:%=$(PLATFORM_DIR)/lef/%.lef)"
 
-.PHONY: synth floorplan pdn scan place check_floorplan clean
+.PHONY: synth floorplan pdn scan place check_floorplan equiv clean
 
 synth: $(CORR)/synth/corr_part.v
 floorplan: $(CORR)/1_floorplan.odb
@@ -53,6 +53,21 @@ $(CORR)/reports/4_place.png: $(CORR)/4_place.odb $(CORR_FLOW)/picture.tcl
 
 clean:
 	rm -rf $(CORR)
+
+# placed netlist against the synthesized one, register by register, with scan off
+comma = ,
+empty =
+space = $(empty) $(empty)
+equiv: $(CORR)/equiv/report.json
+
+$(CORR)/equiv/report.json: $(CORR)/4_place.odb $(EQUIV_JOB)
+	rm -rf $(CORR)/equiv
+	mkdir -p $(CORR)/equiv/in
+	cp $(CORR)/synth/corr_part.v $(CORR)/equiv/in/golden.v
+	cp $(CORR)/4_place.v $(CORR)/equiv/in/candidate.v
+	sed -e 's|@TOP@|corr_part|' -e 's|@THREADS@|$(THREADS)|' -e "s|@LIBERTY@|[$(subst $(space),$(comma) ,$(strip $(foreach lib,$(LIBERTY) $(CORR_MACROS:%=$(LIB_DIR)/%.lib),'$(lib)')))]|" \
+		$(EQUIV_JOB) > $(CORR)/equiv/job.yaml
+	cd $$(readlink -f $(CORR)/equiv) && $(EQUIV) job.yaml > run.log 2>&1
 
 check_floorplan: $(CORR)/4_place.odb scripts/check_floorplan.py
 	python3 scripts/check_floorplan.py $(CORR)/4_place.def --settings $(CORR_FLOW)/setup.tcl \

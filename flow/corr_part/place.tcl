@@ -41,6 +41,7 @@ if {[llength $floating]} {
 check_power_grid -net VDD
 check_power_grid -net VSS
 write_stage 4_place
+write_verilog $results/4_place.v
 
 # reports
 estimate_parasitics -placement
