@@ -46,6 +46,9 @@ set_input_delay {*}$outside -min 0 $south_inputs
 set_output_delay {*}$outside -max 2500 $south_outputs
 set_output_delay {*}$outside -min 0 $south_outputs
 
-# part_id is tied to a constant at the top for each copy and never switches, so its setup paths into the
-# quarter mixer are false; the hold check stays.
-set_false_path -setup -from [get_ports {part_id[*]}]
+# static input
+# part_id is tied to a constant at the top for each copy and never switches, so the quarter mixer and
+# the neighbour exchange read it through more logic than one cycle holds. A bound of two clock
+# periods keeps its wires short, and it has no hold check to meet.
+set_max_delay -ignore_clock_latency 1882 -from [get_ports {part_id[*]}]
+set_false_path -hold -from [get_ports {part_id[*]}]
