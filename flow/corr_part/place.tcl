@@ -53,23 +53,28 @@ report_cell_usage -verbose > $reports/place_cells.rpt
 check_setup -verbose > $reports/place_check_setup.rpt
 
 # cell mix
-# Threshold flavours by the master's suffix; taps, macros and fill don't count.
-set counts [dict create cells 0 flops 0 buffers 0 SL 0 L 0 R 0]
-foreach inst [[ord::get_db_block] getInsts] {
+# Threshold flavours go by the master's suffix. Utilization counts cells, taps and macros over the
+# core; the cell counts leave out taps and macros.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set counts [dict create cells 0 flops 0 buffers_inverters 0 SL 0 L 0 R 0]
+set area 0.0
+foreach inst [$block getInsts] {
     set master [$inst getMaster]
+    set area [expr {$area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
     if {[$master isBlock] || [$master getType] ne "CORE"} continue
     set name [$master getName]
     dict incr counts cells
     if {[$master isSequential]} { dict incr counts flops }
-    if {[regexp {^(BUF|INV|HB)} $name]} { dict incr counts buffers }
+    if {[regexp {^(BUF|INV|HB)} $name]} { dict incr counts buffers_inverters }
     if {[regexp {_ASAP7_75t_(SL|L|R)$} $name -> flavour]} { dict incr counts $flavour }
 }
-set block [ord::get_db_block]
 set core [$block getCoreArea]
 set summary [open $reports/place_summary.txt w]
 puts $summary "wns_ps [format %.1f [sta::worst_slack -max]]"
 puts $summary "tns_ps [format %.1f [sta::total_negative_slack -max]]"
 puts $summary "hold_wns_ps [format %.1f [sta::worst_slack -min]]"
+puts $summary "utilization_pct [format %.2f [expr {100 * $area / ([$core dx] * [$core dy] / double($dbu * $dbu))}]]"
 dict for {key value} $counts {
     puts $summary "$key $value"
 }
