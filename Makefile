@@ -25,7 +25,7 @@ CORR_ENV = DESIGN=corr_part RESULTS=$(CORR) SDC=$(CORR_SDC) \
 
 .PHONY: synth floorplan pdn scan place check_floorplan equiv clean
 
-synth: $(CORR)/synth/corr_part.v
+synth: $(CORR)/synth.v
 floorplan: $(CORR)/1_floorplan.odb
 pdn: $(CORR)/2_pdn.odb
 scan: $(CORR)/3_scan.odb
@@ -34,6 +34,10 @@ place: $(CORR)/4_place.odb $(CORR)/reports/4_place.png
 $(CORR)/synth/corr_part.v: $(CORR_RTL) $(CORR_SDC) tools/synth.tcl tools/tools.mk
 	mkdir -p $(CORR)/synth
 	$(CORR_ENV) $(SYNTH) top=corr_part sdc=$(CORR_SDC) out=$(CORR)/synth $(CORR_RTL) > $(CORR)/synth/synth.log 2>&1
+
+# the netlist where the sign-off configuration reads it
+$(CORR)/synth.v: $(CORR)/synth/corr_part.v
+	cp $< $@
 
 $(CORR)/1_floorplan.odb: $(CORR)/synth/corr_part.v $(CORR_FLOW)/setup.tcl $(CORR_FLOW)/floorplan.tcl
 	$(CORR_ENV) $(PNR) $(CORR_FLOW)/floorplan.tcl > $(CORR)/1_floorplan.log 2>&1
