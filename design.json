@@ -91,7 +91,8 @@
       "+test=saturation",
       "+test=map_edges",
       "+test=backpressure",
-      "+test=full_scale"
+      "+test=full_scale",
+      "+test=exchange"
     ]
   },
   "spec": "doc/spec.rst",

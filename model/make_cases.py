@@ -30,6 +30,9 @@ OP_SWEEP = 0x0E
 OP_READ_ANY = 0x0F
 OP_CHECK_BEFORE = 0x10
 OP_CHECK_ACCEPT = 0x11
+OP_LEARN = 0x12
+OP_RESET_AHEAD = 0x13
+OP_AXI_MODE = 0x14
 OP_END = 0x1F
 
 # expected response modes
@@ -173,6 +176,19 @@ class Scenario:
         self.emit(OP_READ if blocking else OP_READ_NB, address, data & mask, mask, response)
         return data
 
+    def read_settled(self, address):
+        """Register read once the stream has stopped and every measurement is formed."""
+        self.model.deliver()
+        data, response = self.model.read(address, self.now + 100000)
+        self.emit(OP_READ, address, data, 0xFFFFFFFF, response)
+
+    def read_unchecked(self, address):
+        self.emit(OP_READ, address, 0, 0, tm.OKAY)
+
+    def axi_mode(self, overlap_writes, overlap_reads, bready_delay=0, rready_delay=0):
+        self.emit(OP_AXI_MODE, int(overlap_writes) | (int(overlap_reads) << 1),
+                  bready_delay, rready_delay)
+
     def read_any(self, address, first, second, mask=0xFFFFFFFF):
         self.emit(OP_READ_ANY, address, first, second, mask)
 
@@ -216,6 +232,26 @@ class Scenario:
             if mask & RESET_STREAM_OFF:
                 self.stream_on = False
         self.emit(OP_RESET, mask, por, core, axi)
+
+    def reset_settled(self, mask):
+        """Reset with the stream stopped long after the last measurement."""
+        assert not self.stream_on
+        self.model.deliver()
+        self.reset_model_only()
+        del self.stream_i[self.fed:]
+        del self.stream_q[self.fed:]
+        self.emit(OP_RESET, mask, POR_LENGTH, CORE_LENGTH, AXI_LENGTH)
+
+    def reset_ahead(self, sample, ahead):
+        """Core reset ahead cycles before the NCO update that follows the given stream sample,
+        at the delay learned on an earlier dwell, so that the dwell's measurement is never formed."""
+        assert not self.stream_on and self.model.forming
+        self.model.forming.pop()
+        self.model.nco_words.pop()
+        self.reset_model_only()
+        del self.stream_i[self.fed:]
+        del self.stream_q[self.fed:]
+        self.emit(OP_RESET_AHEAD, sample, ahead, RESET_CORE)
 
     def reset_model_only(self):
         self.model.reset_core()
@@ -318,6 +354,23 @@ def hold_readout(width):
     sc.write(tm.MAP_BASE, 0x1)
     sc.write(tm.MAP_BASE + 0x3FFC, 0x1)
     sc.read(tm.REG_CONTROL + 2)
+
+    # the next transfer waits on the bus while the last response is held back
+    for flags, bready_delay, rready_delay in ((3, 3, 2), (3, 0, 0), (1, 1, 5), (2, 6, 0)):
+        sc.axi_mode(flags & 1, flags >> 1, bready_delay, rready_delay)
+        for step in range(4):
+            value = (bready_delay + 3 * step + rready_delay) & 0xF
+            sc.write(tm.REG_DWELL, value, blocking=False)
+            sc.write(tm.REG_SEGMENT, step, blocking=False)
+            sc.read(tm.REG_ID, blocking=False)
+            sc.read(tm.REG_SCALE, blocking=False)
+            sc.write(tm.REG_STATUS, 0x6, blocking=False)
+            sc.read(tm.REG_HELD_COUNT, blocking=False)
+        sc.sync()
+        sc.read(tm.REG_DWELL, blocking=False)
+        sc.read(tm.REG_SEGMENT, blocking=False)
+        sc.sync()
+    sc.axi_mode(False, False)
 
     # a write and a read taken together: the read sees the write
     old = sc.model.dwell
@@ -664,8 +717,68 @@ def full_scale(width):
     return sc
 
 
+EAST_DWELLS = [(5.3, 70.2), (7.3, 126.7), (2.6, 0.7), (12.4, 126.0), (0.2, 40.6), (8.1, 90.3),
+               (15.0, 55.5), (10.6, 0.0), (3.5, 20.8), (7.7, 110.4), (11.2, 64.0), (1.4, 100.9),
+               (13.8, 33.3), (6.2, 81.7), (9.4, 12.2), (4.8, 118.5), (14.1, 50.0)]
+
+
+def exchange(width):
+    sc = Scenario("exchange", width, seed=21)
+
+    # one dwell every four blocks, each with its peak in the east half
+    for doppler, delay in EAST_DWELLS:
+        sc.add_signal(4 * tm.LAGS, amplitude=40, doppler=doppler, delay=delay)
+    sc.load_code(segments=(0,))
+    sc.configure(dwell_m1=0, prod_shift=2, mag_shift=4)
+
+    # Samples 24 cycles apart leave the broadcast idle at each dwell's end, so map reads of
+    # partition 3 run across the peak records. Their start moves by one AXI cycle a dwell over
+    # a whole read period, so that read data meets the east record in some dwell.
+    sc.stream(True, gap=24)
+    for index in range(len(EAST_DWELLS)):
+        sc.advance(sc.header(4 * index))
+        sc.emit(OP_WAIT_CYCLES, 2800 + 2 * index)
+        for read in range(6):
+            sc.read_unchecked(tm.MAP_BASE + 4 * (3 * 1024 + 128 * read + 17 * index))
+    sc.advance(sc.header(4 * len(EAST_DWELLS) - 4) + 140)
+    sc.stream(False)
+    sc.read_settled(tm.REG_MEAS_COUNT)
+    result = measurements(sc)
+    assert len(result) == len(EAST_DWELLS) and result[-1]["SEQ"] == len(EAST_DWELLS) - 1
+    assert all(m["BIN"] >= 16 for m in result), [m["BIN"] for m in result]
+    places = [(m["BIN"], m["LAG"]) for m in result]
+    assert (23, 127) in places and any(lag == 1 for _, lag in places), places
+
+    # Core resets fall at every other cycle of the 40 before the NCO update of a dwell, where
+    # the neighbour exchange runs. The first dwell after each reset has its peak in bin 7 of
+    # partition 0, whose higher neighbour comes through the exchange.
+    def dwell(doppler, delay):
+        sc.configure(dwell_m1=0, prod_shift=2, mag_shift=4)
+        sc.add_signal(tm.FRAME, amplitude=40, doppler=doppler, delay=delay)
+        sc.stream(True)
+        sc.advance(sc.header(0))
+        sc.stream(False)
+        return sc.origin + sc.header(0) - 1
+
+    sc.reset_settled(RESET_CORE)
+    count = len(sc.model.delivered)
+    for ahead in range(40, 0, -2):
+        last = dwell(-9.3, 50.4 + ahead / 10)
+        sc.emit(OP_WAIT_CYCLES, 3100)
+        sc.emit(OP_LEARN, last)
+        sc.reset_settled(RESET_CORE)
+        last = dwell(-9.3, 80.0 - ahead / 10)
+        sc.reset_ahead(last, ahead)
+    dwell(-9.3, 50.4)
+    sc.emit(OP_WAIT_CYCLES, 3100)
+    sc.read_settled(tm.REG_MEAS_COUNT)
+    result = measurements(sc)[count:]
+    assert len(result) == 21 and all(m["BIN"] == 7 and m["BIN_FLAG"] == 0 for m in result), result
+    return sc
+
+
 CASES = [workload, hold_readout, reset_core, reset_axi, reset_power, reset_sweep,
-         saturation, map_edges, backpressure, full_scale]
+         saturation, map_edges, backpressure, full_scale, exchange]
 
 
 def main():

@@ -2,7 +2,7 @@
 
 module dd_tracker_tb;
 
-  localparam int SAMPLE_DEPTH = 16384;
+  localparam int SAMPLE_DEPTH = 32768;
   localparam int MEAS_DEPTH = 64;
   localparam int NCO_DEPTH = 64;
   localparam int ERROR_LIMIT = 20;
@@ -27,6 +27,9 @@ module dd_tracker_tb;
   localparam int OP_READ_ANY = 'h0F;
   localparam int OP_CHECK_BEFORE = 'h10;
   localparam int OP_CHECK_ACCEPT = 'h11;
+  localparam int OP_LEARN = 'h12;
+  localparam int OP_RESET_AHEAD = 'h13;
+  localparam int OP_AXI_MODE = 'h14;
   localparam int OP_END = 'h1F;
 
   // expected responses
@@ -131,6 +134,7 @@ module dd_tracker_tb;
 
   // expected data
   logic [15:0] samples [0:SAMPLE_DEPTH-1];
+  longint sample_cycle [0:SAMPLE_DEPTH-1];
   logic [127:0] expected_meas [0:MEAS_DEPTH-1];
   logic [95:0] expected_nco [0:NCO_DEPTH-1];
   int unsigned script_op [$];
@@ -211,6 +215,7 @@ module dd_tracker_tb;
       if (gap_count == 0) begin
         sample_valid = 1'b1;
         {sample_q, sample_i} = samples[sample_index];
+        sample_cycle[sample_index] = cycle;
         sample_index++;
         local_count++;
         gap_count = stream_gap - 1;
@@ -287,6 +292,8 @@ module dd_tracker_tb;
   // NCO port
   int nco_seen = 0;
   logic [79:0] nco_last = '0;
+  longint nco_cycle = -1;
+  longint nco_delay = -1;
 
   always @(negedge clk) begin
     if (checks_on && !core_in_reset) begin
@@ -311,6 +318,7 @@ module dd_tracker_tb;
           end
         end
         nco_seen++;
+        nco_cycle = cycle;
         nco_last = {nco_carrier_freq, nco_code_freq, nco_code_phase};
       end else if ({nco_carrier_freq, nco_code_freq, nco_code_phase} !== nco_last) begin
         fail("NCO words changed without nco_valid");
@@ -347,6 +355,16 @@ module dd_tracker_tb;
   request_t read_queue [$];
   request_t write_current;
   request_t read_current;
+  request_t write_next;
+  request_t read_next;
+  bit write_overlap = 1'b0;
+  bit read_overlap = 1'b0;
+  bit write_early = 1'b0;
+  bit read_early = 1'b0;
+  int bready_delay = 0;
+  int rready_delay = 0;
+  int bvalid_count = 0;
+  int rvalid_count = 0;
   int write_state = 0;
   int read_state = 0;
   bit aw_done = 1'b0;
@@ -455,8 +473,12 @@ module dd_tracker_tb;
   task automatic drop_transfers();
     if (write_state != 0) abandon(write_current);
     if (read_state != 0) abandon(read_current);
+    if (write_early) abandon(write_next);
+    if (read_early) abandon(read_next);
     write_state = 0;
     read_state = 0;
+    write_early = 1'b0;
+    read_early = 1'b0;
     axi_awvalid = 1'b0;
     axi_wvalid = 1'b0;
     axi_bready = 1'b0;
@@ -504,16 +526,45 @@ module dd_tracker_tb;
       end
       if (aw_done && w_done) begin
         write_state = 2;
-        axi_bready = 1'b1;
+        bvalid_count = 0;
+        axi_bready = bready_delay == 0;
       end
     end else if (write_state == 2) begin
-      if (capture_bvalid) begin
+      if (write_early && (capture_awready || capture_wready)) begin
+        fail($sformatf("axi_awready or axi_wready high before the response to the write of %04h was taken",
+                       write_current.address));
+      end
+      if (capture_bvalid && axi_bready) begin
         check_response(write_current, capture_bresp, '0);
         axi_bready = 1'b0;
         write_state = 0;
+      end else if (capture_bvalid) begin
+        bvalid_count++;
+        if (bvalid_count >= bready_delay) axi_bready = 1'b1;
+      end else if (bvalid_count > 0) begin
+        fail("axi_bvalid fell before axi_bready");
       end
     end else if (capture_bvalid) begin
       fail("write response with no write in progress");
+    end
+
+    // a write presented early is already on the bus when the response is taken
+    if (write_state == 0 && write_early) begin
+      write_current = write_next;
+      write_early = 1'b0;
+      aw_done = 1'b0;
+      w_done = 1'b0;
+      write_state = 1;
+    end
+    if (write_state == 2 && write_overlap && !write_early && write_queue.size() > 0) begin
+      write_next = write_queue.pop_front();
+      axi_awaddr = write_next.address;
+      axi_wdata = write_next.data;
+      axi_wstrb = write_next.strobe;
+      axi_awvalid = 1'b1;
+      axi_wvalid = 1'b1;
+      write_early = 1'b1;
+      issued++;
     end
     if (write_state == 0 && write_queue.size() > 0) begin
       write_current = write_queue.pop_front();
@@ -537,18 +588,41 @@ module dd_tracker_tb;
         ar_fire_cycle = edge_cycle;
         if (first_ar_cycle < 0) first_ar_cycle = edge_cycle;
         axi_arvalid = 1'b0;
-        axi_rready = 1'b1;
+        rvalid_count = 0;
+        axi_rready = rready_delay == 0;
         read_state = 2;
       end
     end else if (read_state == 2) begin
-      if (capture_rvalid) begin
+      if (read_early && capture_arready) begin
+        fail($sformatf("axi_arready high before the data of the read of %04h was taken",
+                       read_current.address));
+      end
+      if (capture_rvalid && axi_rready) begin
         read_result = capture_rdata;
         check_response(read_current, capture_rresp, capture_rdata);
         axi_rready = 1'b0;
         read_state = 0;
+      end else if (capture_rvalid) begin
+        rvalid_count++;
+        if (rvalid_count >= rready_delay) axi_rready = 1'b1;
+      end else if (rvalid_count > 0) begin
+        fail("axi_rvalid fell before axi_rready");
       end
     end else if (capture_rvalid) begin
       fail("read data with no read in progress");
+    end
+
+    if (read_state == 0 && read_early) begin
+      read_current = read_next;
+      read_early = 1'b0;
+      read_state = 1;
+    end
+    if (read_state == 2 && read_overlap && !read_early && read_queue.size() > 0) begin
+      read_next = read_queue.pop_front();
+      axi_araddr = read_next.address;
+      axi_arvalid = 1'b1;
+      read_early = 1'b1;
+      issued++;
     end
     if (read_state == 0 && read_queue.size() > 0) begin
       read_current = read_queue.pop_front();
@@ -633,6 +707,8 @@ module dd_tracker_tb;
         read_queue.delete();
         write_state = 0;
         read_state = 0;
+        write_early = 1'b0;
+        read_early = 1'b0;
         axi_awvalid = 1'b0;
         axi_wvalid = 1'b0;
         axi_arvalid = 1'b0;
@@ -907,6 +983,27 @@ module dd_tracker_tb;
           fail($sformatf("first accesses after the reset taken at cycles %0d and %0d, reset ended at %0d",
                          first_aw_cycle, first_ar_cycle, release_cycle));
         end
+      end
+      OP_LEARN: begin
+        if (nco_cycle < sample_cycle[a]) begin
+          fail($sformatf("no NCO update after sample %0d", a));
+        end else begin
+          nco_delay = nco_cycle - sample_cycle[a];
+        end
+      end
+      OP_RESET_AHEAD: begin
+        if (nco_delay < 0 || cycle >= sample_cycle[a] + nco_delay - longint'(b)) begin
+          fail($sformatf("reset %0d cycles ahead of the NCO update of sample %0d comes too late", b, a));
+        end
+        while (cycle < sample_cycle[a] + nco_delay - longint'(b)) next_cycle();
+        apply_reset(int'(c), 32, 32, 16);
+      end
+      OP_AXI_MODE: begin
+        wait_idle(3);
+        write_overlap = a[0];
+        read_overlap = a[1];
+        bready_delay = int'(b);
+        rready_delay = int'(c);
       end
       OP_END: begin
         start = cycle;

@@ -12,9 +12,10 @@ test=reset_sweep
 test=saturation
 test=map_edges
 test=backpressure
-test=full_scale"
+test=full_scale
+test=exchange"
 
-build=build/verif
+build=${BENCH_BUILD:-build/verif}
 mkdir -p "$build"
 status=0
 
