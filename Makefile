@@ -76,3 +76,8 @@ $(CORR)/equiv/report.json: $(CORR)/4_place.odb $(EQUIV_JOB)
 check_floorplan: $(CORR)/4_place.odb scripts/check_floorplan.py
 	python3 scripts/check_floorplan.py $(CORR)/4_place.def --settings $(CORR_FLOW)/setup.tcl \
 		$(foreach lef,$(TECH_LEF) $(CELL_LEF) $(CORR_MACROS:%=$(PLATFORM_DIR)/lef/%.lef),--lef $(lef))
+
+# checks that every landing is held to
+.PHONY: ci
+ci:
+	sh scripts/ci.sh

@@ -1,0 +1,44 @@
+#!/bin/sh
+# Every check that a landing is held to. Each step runs even when an earlier one fails, and the
+# last line counts them.
+cd "$(dirname "$0")/.."
+out=build/ci
+mkdir -p "$out"
+passed=0
+failed=0
+
+step() {
+    name=$1
+    shift
+    echo "== $name: $*"
+    if "$@" > "$out/$name.log" 2>&1; then
+        passed=$((passed + 1))
+        tail -n 3 "$out/$name.log"
+        echo "ci: $name passed"
+    else
+        failed=$((failed + 1))
+        tail -n 40 "$out/$name.log"
+        echo "ci: $name FAILED"
+    fi
+}
+
+# function: lock, design, bench and mutants at both levels
+step signoff_top signoff run signoff/dd_tracker.toml --only lock,design,bench,mutants --out "$out/signoff_top"
+step signoff_part signoff run signoff/corr_part.toml --only lock,design,bench,mutants --out "$out/signoff_part"
+
+# partition flow through placement, with its own checks of constraints, macros and supplies
+step partition_place make place
+
+# placed partition netlist against the RTL
+step partition_equiv make equiv
+
+# constraints and taps of each level before routing
+step early_part signoff run signoff/corr_part.toml --early build/corr_part/4_place.def --out "$out/early_part"
+step top_synth make top-synth
+step early_top signoff run signoff/dd_tracker.toml --early build/dd_tracker/synth.v --out "$out/early_top"
+
+# floorplan and scan targets of the placed partition
+step floorplan_check make check_floorplan
+
+echo "ci: $passed passed, $failed failed"
+[ "$failed" -eq 0 ]
