@@ -23,7 +23,7 @@ CORR_FLOW = flow/corr_part
 CORR_ENV = DESIGN=corr_part RESULTS=$(CORR) SDC=$(CORR_SDC) \
 	MACRO_LIBERTY="$(CORR_MACROS:%=$(LIB_DIR)/%.lib)" MACRO_LEF="$(CORR_MACROS:%=$(PLATFORM_DIR)/lef/%.lef)"
 
-.PHONY: synth floorplan pdn scan place check_floorplan equiv clean
+.PHONY: synth floorplan pdn scan place cts route gds check_floorplan equiv clean
 
 synth: $(CORR)/synth.v
 floorplan: $(CORR)/1_floorplan.odb
@@ -39,7 +39,7 @@ $(CORR)/synth/corr_part.v: $(CORR_RTL) $(CORR_SDC) tools/synth.tcl tools/tools.m
 $(CORR)/synth.v: $(CORR)/synth/corr_part.v
 	cp $< $@
 
-$(CORR)/1_floorplan.odb: $(CORR)/synth/corr_part.v $(CORR_FLOW)/setup.tcl $(CORR_FLOW)/floorplan.tcl
+$(CORR)/1_floorplan.odb: $(CORR)/synth/corr_part.v $(CORR_FLOW)/setup.tcl $(CORR_FLOW)/floorplan.tcl flow/common/checks.tcl
 	$(CORR_ENV) $(PNR) $(CORR_FLOW)/floorplan.tcl > $(CORR)/1_floorplan.log 2>&1
 
 $(CORR)/2_pdn.odb: $(CORR)/1_floorplan.odb $(CORR_FLOW)/pdn.tcl
@@ -55,22 +55,47 @@ $(CORR)/reports/4_place.png: $(CORR)/4_place.odb $(CORR_FLOW)/picture.tcl
 	mkdir -p $(CORR)/reports
 	$(CORR_ENV) STAGE=4_place QT_QPA_PLATFORM=offscreen openroad -no_splash -exit $(CORR_FLOW)/picture.tcl > $(CORR)/reports/picture.log 2>&1
 
+cts: $(CORR)/5_cts.odb
+route: $(CORR)/6_route.odb $(CORR)/reports/6_route.png
+gds: $(CORR)/final.gds
+
+$(CORR)/5_cts.odb: $(CORR)/4_place.odb $(CORR_FLOW)/cts.tcl
+	$(CORR_ENV) $(PNR) $(CORR_FLOW)/cts.tcl > $(CORR)/5_cts.log 2>&1
+
+# the route stage also writes final.def and final.v
+$(CORR)/6_route.odb: $(CORR)/5_cts.odb $(CORR_FLOW)/route.tcl
+	$(CORR_ENV) $(PNR) $(CORR_FLOW)/route.tcl > $(CORR)/6_route.log 2>&1
+
+$(CORR)/reports/6_route.png: $(CORR)/6_route.odb $(CORR_FLOW)/picture.tcl
+	$(CORR_ENV) STAGE=6_route QT_QPA_PLATFORM=offscreen openroad -no_splash -exit $(CORR_FLOW)/picture.tcl > $(CORR)/reports/picture_route.log 2>&1
+
+# The memories have no layout of their own, so they stay empty cells in the stream.
+CORR_GDS = $(foreach tag,$(VT_TAGS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(tag)_220121a.gds)
+$(CORR)/final.gds: $(CORR)/6_route.odb scripts/stream_gds.py
+	klayout -zz -r scripts/stream_gds.py -rd design=corr_part -rd def=$(CORR)/final.def -rd out=$@ \
+		-rd lefs="$(TECH_LEF) $(CELL_LEF) $(CORR_MACROS:%=$(PLATFORM_DIR)/lef/%.lef)" -rd gds="$(CORR_GDS)" \
+		-rd empty="fake.*" > $(CORR)/final_gds.log 2>&1
+
 clean:
 	rm -rf $(CORR)
 
-# placed netlist against the synthesized one, register by register, with scan off
+# placed netlist against the RTL, register by register, with scan off
+# The scan outputs exist only in the netlist, so they are taken off both sides.
 comma = ,
 empty =
 space = $(empty) $(empty)
+CORR_EQUIV_LIBS = $(LIBERTY) $(CORR_MACROS:%=$(LIB_DIR)/%.lib)
 equiv: $(CORR)/equiv/report.json
 
-$(CORR)/equiv/report.json: $(CORR)/4_place.odb $(EQUIV_JOB)
+$(CORR)/equiv/report.json: $(CORR)/4_place.odb tools/equiv_rtl.yaml scripts/drop_output.py
 	rm -rf $(CORR)/equiv
 	mkdir -p $(CORR)/equiv/in
-	cp $(CORR)/synth/corr_part.v $(CORR)/equiv/in/golden.v
-	cp $(CORR)/4_place.v $(CORR)/equiv/in/candidate.v
-	sed -e 's|@TOP@|corr_part|' -e 's|@THREADS@|$(THREADS)|' -e "s|@LIBERTY@|[$(subst $(space),$(comma) ,$(strip $(foreach lib,$(LIBERTY) $(CORR_MACROS:%=$(LIB_DIR)/%.lib),'$(lib)')))]|" \
-		$(EQUIV_JOB) > $(CORR)/equiv/job.yaml
+	$(REFERENCE) --top corr_part $(foreach lib,$(CORR_EQUIV_LIBS),--lib $(lib)) --remove-port scan_out \
+		-o $(CORR)/equiv/in/reference.v $(CORR_RTL) > $(CORR)/equiv/reference.log 2>&1
+	python3 scripts/drop_output.py scan_out < $(CORR)/4_place.v > $(CORR)/equiv/in/netlist.v
+	sed -e 's|@TOP@|corr_part|' -e 's|@THREADS@|$(THREADS)|' -e 's|@HINTS@|$(abspath $(CORR)/synth/stages)|' \
+		-e "s|@LIBERTY@|[$(subst $(space),$(comma) ,$(strip $(foreach lib,$(CORR_EQUIV_LIBS),'$(lib)')))]|" \
+		tools/equiv_rtl.yaml > $(CORR)/equiv/job.yaml
 	cd $$(readlink -f $(CORR)/equiv) && $(EQUIV) job.yaml > run.log 2>&1
 
 check_floorplan: $(CORR)/4_place.odb scripts/check_floorplan.py
