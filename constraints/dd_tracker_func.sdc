@@ -45,10 +45,9 @@ set nco_outputs [get_ports nco_*]
 set meas_inputs [get_ports -filter "direction == input" meas_*]
 set meas_outputs [get_ports -filter "direction == output" meas_*]
 set axi_inputs [get_ports -filter "direction == input" axi_*]
-set axi_inputs [lsearch -all -inline -not -exact $axi_inputs [get_ports axi_rst_n]]
 set axi_outputs [get_ports -filter "direction == output" axi_*]
 set axi_outputs [lsearch -all -inline -not -exact $axi_outputs [get_ports axi_aclk]]
-set other_inputs [get_ports {por_n rst_n axi_rst_n scan_en test_mode scan_in[*]}]
+set other_inputs [get_ports {por_n rst_n scan_en test_mode scan_in[*]}]
 set other_outputs [get_ports {scan_out[*]}]
 
 # budgets from the mean clock arrival
@@ -69,14 +68,13 @@ set_output_delay {*}$core_outside -max 515 $meas_outputs
 set_output_delay {*}$core_outside -min 0 $meas_outputs
 
 # axi4-lite on the forwarded clock
+# axi_rst_n comes from the fabric on axi_aclk and is captured on the AXI clock, so it shares the bus budget.
 set_input_delay {*}$axi_outside -max 940 $axi_inputs
 set_input_delay {*}$axi_outside -min 0 $axi_inputs
 set_output_delay {*}$axi_outside -max 940 $axi_outputs
 set_output_delay {*}$axi_outside -min 0 $axi_outputs
 
 # resets and scan
-# axi_rst_n is synchronous to clk and sampled there, since it must act while the AXI clock is stopped, so
-# it takes the core budget and not the AXI one.
 set_input_delay {*}$core_outside -max 470 $other_inputs
 set_input_delay {*}$core_outside -min 0 $other_inputs
 set_output_delay {*}$core_outside -max 470 $other_outputs
