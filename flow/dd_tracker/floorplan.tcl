@@ -7,7 +7,7 @@ foreach file [concat $::env(CELL_LEF) $::env(MACRO_LEF)] {
 }
 read_verilog $results/synth/$design.v
 link_design $design
-read_sdc $::env(SDC)
+read_constraints $::env(SDC)
 
 set block [ord::get_db_block]
 proc microns {value} {
@@ -239,4 +239,5 @@ place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 2 -min_distance 2 -mi
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
     -halo_width_x $halo -halo_width_y $halo
 
+check_macros
 write_stage 1_floorplan

@@ -55,7 +55,6 @@ add_pdn_connect -grid sram_grid -layers {M4 M5}
 add_pdn_connect -grid sram_grid -layers {M5 M8} -cut_pitch 0.078
 
 pdngen
-check_power_grid -net VDD
-check_power_grid -net VSS
+check_supplies
 
 write_stage 2_pdn

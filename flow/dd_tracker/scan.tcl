@@ -141,4 +141,5 @@ foreach chain $chains {
 }
 
 global_connect
+check_supply_pins
 write_stage 4_scan

@@ -1,6 +1,7 @@
 set design $::env(DESIGN)
 set results $::env(RESULTS)
 set platform $::env(PLATFORM_DIR)
+source [file join [file dirname [info script]] .. common checks.tcl]
 
 # slow corner
 foreach file [concat $::env(LIBERTY) $::env(MACRO_LIBERTY)] {
@@ -18,7 +19,7 @@ set_dont_use {
 proc read_stage {stage} {
     global results
     read_db $results/$stage.odb
-    read_sdc $::env(SDC)
+    read_constraints $::env(SDC)
     source $::env(PLATFORM_DIR)/setRC.tcl
     set_routing_layers -signal M2-M7 -clock M2-M7
 }

@@ -1,50 +1,82 @@
 # top level, with the four partitions as hard macros
 TOP = build/dd_tracker
 TOP_MACROS = fakeram_256x128 fakeram7_256x32
-TOP_RTL = $(CORR_RTL)
 TOP_SDC = constraints/dd_tracker_func.sdc
 TOP_FLOW = flow/dd_tracker
+CHECKS = flow/common/checks.tcl
+TOP_COMMON = $(TOP_FLOW)/setup.tcl $(CHECKS)
 
-# partition abstract
-PART_LEF ?= $(CORR)/abstract/corr_part.lef
-PART_LIB ?= $(CORR)/abstract/corr_part_slow.lib
+# the top's own RTL; the partition comes in as its views
+TOP_RTL = $(addprefix rtl/,dd_pkg.sv axi_slave.sv bcast_seq.sv clk_div2.sv clock_gate.sv code_store.sv \
+	meas_out.sv nbr_relay.sv offset_divider.sv peak_interp.sv peak_merge.sv reg_file.sv reset_ctrl.sv \
+	sample_intake.sv sample_ring.sv sram_1rw_256x128.sv sram_1rw_256x32.sv track_predict.sv dd_tracker.sv)
+
+# partition views, from the stage named here (the routed one once it exists)
+PART_STAGE ?= 4_place
+PART_VIEWS = $(CORR)/views
+PART_CORNERS = SS TT FF
+PART_LEF = $(PART_VIEWS)/corr_part.lef
+PART_LIB = $(PART_VIEWS)/corr_part_SS.lib
 
 # The partition's Liberty cell stands in for its RTL, so synthesis keeps corr_part as a macro.
 TOP_ENV = DESIGN=dd_tracker RESULTS=$(TOP) SDC=$(TOP_SDC) \
 	MACRO_LIBERTY="$(PART_LIB) $(TOP_MACROS:%=$(LIB_DIR)/%.lib)" \
 	MACRO_LEF="$(PART_LEF) $(TOP_MACROS:%=$(PLATFORM_DIR)/lef/%.lef)"
 
-.PHONY: top-synth top-floorplan top-pdn top-reserve top-scan top-place top-clean
+.PHONY: part-views top-synth top-floorplan top-pdn top-reserve top-scan top-place top-check-faults top-check-floorplan top-clean
 
-top-synth: $(TOP)/synth/dd_tracker.v
+part-views: $(PART_LEF) $(PART_CORNERS:%=$(PART_VIEWS)/corr_part_%.lib)
+
+# one session a corner, with only that corner's standard cells
+$(PART_VIEWS)/corr_part_%.lib: $(CORR)/$(PART_STAGE).odb $(CORR_FLOW)/views.tcl $(CORR_SDC)
+	mkdir -p $(PART_VIEWS)
+	$(CORR_ENV) STAGE=$(PART_STAGE) CORNER=$* LIBERTY="$(subst _SS_,_$*_,$(LIBERTY))" \
+		$(PNR) -log $(PART_VIEWS)/views_$*.log $(CORR_FLOW)/views.tcl > /dev/null
+
+$(PART_LEF): $(PART_VIEWS)/corr_part_SS.lib
+
+top-synth: $(TOP)/synth.v
 top-floorplan: $(TOP)/1_floorplan.odb
 top-pdn: $(TOP)/2_pdn.odb
 top-reserve: $(TOP)/3_reserve.odb
 top-scan: $(TOP)/4_scan.odb
-top-place: $(TOP)/5_place.odb $(TOP)/reports/5_place.png
+top-place: $(TOP)/synth.v $(TOP)/5_place.odb $(TOP)/reports/5_place.png
 
 $(TOP)/synth/dd_tracker.v: $(TOP_RTL) $(TOP_SDC) $(PART_LIB) tools/synth.tcl tools/tools.mk
 	mkdir -p $(TOP)/synth
 	$(TOP_ENV) $(SYNTH) top=dd_tracker sdc=$(TOP_SDC) out=$(TOP)/synth $(TOP_RTL) > $(TOP)/synth/synth.log 2>&1
 
-$(TOP)/1_floorplan.odb: $(TOP)/synth/dd_tracker.v $(PART_LEF) $(TOP_FLOW)/setup.tcl $(TOP_FLOW)/floorplan.tcl
-	$(TOP_ENV) $(PNR) -log $(TOP)/1_floorplan.log $(TOP_FLOW)/floorplan.tcl
+# the netlist where the sign-off configuration reads it
+$(TOP)/synth.v: $(TOP)/synth/dd_tracker.v
+	cp $< $@
 
-$(TOP)/2_pdn.odb: $(TOP)/1_floorplan.odb $(TOP_FLOW)/pdn.tcl
-	$(TOP_ENV) $(PNR) -log $(TOP)/2_pdn.log $(TOP_FLOW)/pdn.tcl
+$(TOP)/1_floorplan.odb: $(TOP)/synth/dd_tracker.v $(PART_LEF) $(TOP_FLOW)/floorplan.tcl $(TOP_COMMON)
+	$(TOP_ENV) $(PNR) -log $(TOP)/1_floorplan.log $(TOP_FLOW)/floorplan.tcl > /dev/null
 
-$(TOP)/3_reserve.odb: $(TOP)/2_pdn.odb $(TOP_FLOW)/reserve.tcl
-	$(TOP_ENV) $(PNR) -log $(TOP)/3_reserve.log $(TOP_FLOW)/reserve.tcl
+$(TOP)/2_pdn.odb: $(TOP)/1_floorplan.odb $(TOP_FLOW)/pdn.tcl $(TOP_COMMON)
+	$(TOP_ENV) $(PNR) -log $(TOP)/2_pdn.log $(TOP_FLOW)/pdn.tcl > /dev/null
 
-$(TOP)/4_scan.odb: $(TOP)/3_reserve.odb $(TOP_FLOW)/scan.tcl
-	$(TOP_ENV) $(PNR) -log $(TOP)/4_scan.log $(TOP_FLOW)/scan.tcl
+$(TOP)/3_reserve.odb: $(TOP)/2_pdn.odb $(TOP_FLOW)/reserve.tcl $(TOP_COMMON)
+	$(TOP_ENV) $(PNR) -log $(TOP)/3_reserve.log $(TOP_FLOW)/reserve.tcl > /dev/null
 
-$(TOP)/5_place.odb: $(TOP)/4_scan.odb $(TOP_FLOW)/place.tcl
-	$(TOP_ENV) $(PNR) -log $(TOP)/5_place.log $(TOP_FLOW)/place.tcl
+$(TOP)/4_scan.odb: $(TOP)/3_reserve.odb $(TOP_FLOW)/scan.tcl $(TOP_COMMON)
+	$(TOP_ENV) $(PNR) -log $(TOP)/4_scan.log $(TOP_FLOW)/scan.tcl > /dev/null
+
+$(TOP)/5_place.odb: $(TOP)/4_scan.odb $(TOP_FLOW)/place.tcl $(TOP_COMMON)
+	$(TOP_ENV) $(PNR) -log $(TOP)/5_place.log $(TOP_FLOW)/place.tcl > /dev/null
 
 $(TOP)/reports/5_place.png: $(TOP)/5_place.odb $(TOP_FLOW)/picture.tcl
 	mkdir -p $(TOP)/reports
 	$(TOP_ENV) STAGE=5_place QT_QPA_PLATFORM=offscreen openroad -no_splash -exit $(TOP_FLOW)/picture.tcl > $(TOP)/reports/picture.log 2>&1
 
 top-clean:
-	rm -rf $(TOP)
+	rm -rf $(TOP) $(PART_VIEWS)
+
+# each flow check seen to fail on a fault put into the placed top
+top-check-faults: $(TOP)/5_place.odb $(TOP_FLOW)/check_faults.tcl $(TOP_COMMON)
+	$(TOP_ENV) $(PNR) -log $(TOP)/check_faults.log $(TOP_FLOW)/check_faults.tcl > /dev/null
+
+# outline, partition row, channels and top chains of the placed top
+top-check-floorplan: $(TOP)/5_place.odb scripts/check_floorplan_top.py
+	python3 scripts/check_floorplan_top.py $(TOP)/5_place.def \
+		$(foreach lef,$(TECH_LEF) $(CELL_LEF) $(PART_LEF) $(TOP_MACROS:%=$(PLATFORM_DIR)/lef/%.lef),--lef $(lef))
