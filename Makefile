@@ -106,3 +106,4 @@ check_floorplan: $(CORR)/4_place.odb scripts/check_floorplan.py
 .PHONY: ci
 ci:
 	sh scripts/ci.sh
+include flow/dd_tracker/top.mk

@@ -40,7 +40,7 @@ top-floorplan: $(TOP)/1_floorplan.odb
 top-pdn: $(TOP)/2_pdn.odb
 top-reserve: $(TOP)/3_reserve.odb
 top-scan: $(TOP)/4_scan.odb
-top-place: $(TOP)/synth.v $(TOP)/5_place.odb $(TOP)/reports/5_place.png
+top-place: part-views $(TOP)/synth.v $(TOP)/5_place.odb $(TOP)/reports/5_place.png
 
 $(TOP)/synth/dd_tracker.v: $(TOP_RTL) $(TOP_SDC) $(PART_LIB) tools/synth.tcl tools/tools.mk
 	mkdir -p $(TOP)/synth
