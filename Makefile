@@ -73,7 +73,7 @@ $(CORR)/reports/6_route.png: $(CORR)/6_route.odb $(CORR_FLOW)/picture.tcl
 CORR_GDS = $(foreach tag,$(VT_TAGS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(tag)_220121a.gds)
 $(CORR)/final.gds: $(CORR)/6_route.odb scripts/stream_gds.py
 	klayout -zz -r scripts/stream_gds.py -rd design=corr_part -rd def=$(CORR)/final.def -rd out=$@ \
-		-rd lefs="$(TECH_LEF) $(CELL_LEF) $(CORR_MACROS:%=$(PLATFORM_DIR)/lef/%.lef)" -rd gds="$(CORR_GDS)" \
+		-rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lefs="$(TECH_LEF) $(CELL_LEF) $(CORR_MACROS:%=$(PLATFORM_DIR)/lef/%.lef)" -rd gds="$(CORR_GDS)" \
 		-rd empty="fake.*" > $(CORR)/final_gds.log 2>&1
 
 clean:

@@ -6,7 +6,7 @@ foreach lef [concat $::env(CELL_LEF) $::env(MACRO_LEF)] {
 }
 read_verilog $results/synth/$design.v
 link_design $design
-read_sdc $::env(SDC)
+read_constraints $::env(SDC)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 

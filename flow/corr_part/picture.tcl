@@ -3,4 +3,8 @@ foreach lef [concat $::env(CELL_LEF) $::env(MACRO_LEF)] {
     read_lef $lef
 }
 read_def $::env(RESULTS)/$::env(STAGE).def
-save_image -resolution 0.05 $::env(RESULTS)/reports/$::env(STAGE).png
+
+# about 1,100 pixels across
+set block [ord::get_db_block]
+set width [expr {[[$block getDieArea] dx] / double([$block getDbUnitsPerMicron])}]
+save_image -resolution [expr {$width / 1100.0}] $::env(RESULTS)/reports/$::env(STAGE).png

@@ -4,10 +4,7 @@ read_stage 3_scan
 # every endpoint timed
 set reports $results/reports
 file mkdir $reports
-check_setup -verbose -unconstrained_endpoints > $reports/place_unconstrained.rpt
-if {[file size $reports/place_unconstrained.rpt] > 0} {
-    error "unconstrained endpoints, see $reports/place_unconstrained.rpt"
-}
+check_constrained $reports/place_unconstrained.rpt
 
 # global placement
 # Timing-driven, from a fresh start, so the chains stitched on the first placement pull their flops
@@ -22,24 +19,13 @@ repair_design
 detailed_placement
 improve_placement
 check_placement -verbose
+check_macros
 
 # supplies of the repair cells
 add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
 global_connect
-set floating {}
-foreach inst [[ord::get_db_block] getInsts] {
-    foreach iterm [$inst getITerms] {
-        if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
-            lappend floating [$inst getName]/[[$iterm getMTerm] getName]
-        }
-    }
-}
-if {[llength $floating]} {
-    error "unconnected supply pins: [lrange $floating 0 9]"
-}
-check_power_grid -net VDD
-check_power_grid -net VSS
+check_supplies
 write_stage 4_place
 write_verilog $results/4_place.v
 
