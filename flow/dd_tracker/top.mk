@@ -80,3 +80,11 @@ top-check-faults: $(TOP)/5_place.odb $(TOP_FLOW)/check_faults.tcl $(TOP_COMMON)
 top-check-floorplan: $(TOP)/5_place.odb scripts/check_floorplan_top.py
 	python3 scripts/check_floorplan_top.py $(TOP)/5_place.def \
 		$(foreach lef,$(TECH_LEF) $(CELL_LEF) $(PART_LEF) $(TOP_MACROS:%=$(PLATFORM_DIR)/lef/%.lef),--lef $(lef))
+
+# clock tree: the H-tree to the partitions, then the top's own trees balanced to them
+TOP_CLOCK = $(TOP_FLOW)/corners.tcl $(TOP_FLOW)/clock_figures.tcl $(TOP_FLOW)/htree.tcl tools/layout_hooks.tcl $(CHECKS)
+.PHONY: top-cts
+top-cts: $(TOP)/6_cts.odb
+
+$(TOP)/6_cts.odb: $(TOP)/5_place.odb $(TOP_FLOW)/cts.tcl $(TOP_CLOCK) $(PART_CORNERS:%=$(PART_VIEWS)/corr_part_%.lib)
+	$(TOP_ENV) $(PNR) -log $(TOP)/6_cts.log $(TOP_FLOW)/cts.tcl > /dev/null
