@@ -3,5 +3,6 @@ corr_part_floorplan_01,before fe00181,placement (failed check),,,,,,
 corr_part_place_01,before cb9a946,placement,-30.5,-103.5,-9.3,not routed,not routed,5690.7
 corr_part_place_02,cb9a946 with flow before fe00181,placement,+7.7,0.0,-9.2,not routed,not routed,5708.3
 corr_part_place_03,fe00181,placement,+15.9,0.0,-9.2,not routed,not routed,5702.2
-corr_part_place_04,587aed5,placement,+15.8,0.0,-9.4,not routed,not routed,5702.0
+corr_part_place_04,587aed5,placement,+15.8,0.0,-9.4,not routed,not routed,5701.8
 dd_tracker_place_01,32ebb9e,placement,+55.2,0.0,+19.4,not routed,not routed,47672
+corr_part_place_05,7d475af,placement,+15.8,0.0,-9.4,not routed,not routed,5701.8
