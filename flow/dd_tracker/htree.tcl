@@ -49,7 +49,7 @@ foreach tap $taps planned [dict get $plan taps] {
 # The reserved corridors would also keep the tree's own wires out, and the buffer sites are filled here.
 foreach obstruction [$block getObstructions] {
     set box [$obstruction getBBox]
-    if {[microns [$box yMax]] <= $part_bottom && [[$box getTechLayer] getName] in {M6 M7}} {
+    if {[microns [$box yMax]] <= $part_bottom + 0.5 && [[$box getTechLayer] getName] in {M6 M7}} {
         odb::dbObstruction_destroy $obstruction
     }
 }

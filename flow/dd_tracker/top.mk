@@ -28,9 +28,11 @@ TOP_ENV = DESIGN=dd_tracker RESULTS=$(TOP) SDC=$(TOP_SDC) \
 part-views: $(PART_LEF) $(PART_CORNERS:%=$(PART_VIEWS)/corr_part_%.lib)
 
 # one session a corner, with only that corner's standard cells
+# The routed partition is timed on its own extracted parasitics, so its views carry the built tree's insertion.
+PART_SPEF = $(if $(filter 6_route,$(PART_STAGE)),$(CORR)/6_route.spef)
 $(PART_VIEWS)/corr_part_%.lib: $(CORR)/$(PART_STAGE).odb $(CORR_FLOW)/views.tcl $(CORR_SDC)
 	mkdir -p $(PART_VIEWS)
-	$(CORR_ENV) STAGE=$(PART_STAGE) CORNER=$* LIBERTY="$(subst _SS_,_$*_,$(LIBERTY))" \
+	$(CORR_ENV) STAGE=$(PART_STAGE) CORNER=$* SPEF=$(PART_SPEF) LIBERTY="$(subst _SS_,_$*_,$(LIBERTY))" \
 		$(PNR) -log $(PART_VIEWS)/views_$*.log $(CORR_FLOW)/views.tcl > /dev/null
 
 $(PART_LEF): $(PART_VIEWS)/corr_part_SS.lib
@@ -88,3 +90,11 @@ top-cts: $(TOP)/6_cts.odb
 
 $(TOP)/6_cts.odb: $(TOP)/5_place.odb $(TOP_FLOW)/cts.tcl $(TOP_CLOCK) $(PART_CORNERS:%=$(PART_VIEWS)/corr_part_%.lib)
 	$(TOP_ENV) $(PNR) -log $(TOP)/6_cts.log $(TOP_FLOW)/cts.tcl > /dev/null
+
+# routing, fill and the final DEF and netlist
+.PHONY: top-route
+top-route: $(TOP)/6_route.odb
+
+$(TOP)/6_route.odb: $(TOP)/6_cts.odb $(TOP_FLOW)/route.tcl $(TOP_CLOCK)
+	$(TOP_ENV) $(PNR) -log $(TOP)/6_route.log $(TOP_FLOW)/route.tcl > /dev/null
+

@@ -1,0 +1,69 @@
+source [file join [file dirname [info script]] corners.tcl]
+source [file join [file dirname [info script]] .. .. tools layout_hooks.tcl]
+set ::clock_tree_built 1
+read_stage 6_cts
+set block [ord::get_db_block]
+set reports $results/reports
+file mkdir $reports
+set_wire_rc -clock -layer M5
+
+# H-tree on M6 and M7
+set htree_names [lmap net [$block getNets] {
+    if {![string match clk_htree_* [$net getName]]} continue
+    $net getName
+}]
+if {[llength $htree_names] != 3} {
+    error "expected the H-tree's root and two branch nets, found $htree_names"
+}
+keep_net_layers $htree_names M6-M7
+
+# global route
+# An overflow stops the stage here, before any time goes into detailed routing.
+global_route -congestion_report_file $reports/route_congestion.rpt
+estimate_parasitics -global_routing
+write_slacks $reports/global_route_summary.txt
+
+# repair on the global routes
+global_route -start_incremental
+repair_design
+repair_timing -setup
+repair_timing -hold -hold_margin 5
+detailed_placement
+global_route -end_incremental
+check_placement -verbose
+
+# detailed route
+detailed_route -output_drc $reports/route_drc.rpt -verbose 1
+
+# fill
+# Plain fill cells only, so no metal is added beside the routed wires.
+set fillers {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+filler_placement $fillers
+check_placement -verbose
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+global_connect
+check_supplies
+check_macros
+
+# database before extraction
+# extract_parasitics drops the router's patches from the session, so the layout is written first.
+write_stage 6_route
+file copy -force $results/6_route.def $results/final.def
+write_verilog -remove_cells $fillers $results/final.v
+detailed_route -check_only -output_drc $reports/route_drc_final.rpt
+
+# extracted timing at both corners
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $results/6_route.spef
+foreach corner $corners {
+    read_spef -corner $corner $results/6_route.spef
+}
+foreach corner $corners {
+    report_checks -path_delay max -scenes $corner -group_path_count 10 -fields {fanout cap slew} -digits 1 \
+        > $reports/route_setup_$corner.rpt
+    report_checks -path_delay min -scenes $corner -group_path_count 10 -digits 1 > $reports/route_hold_$corner.rpt
+}
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/route_electrical.rpt
+report_design_area > $reports/route_area.rpt
+write_slacks $reports/route_summary.txt
