@@ -18,8 +18,8 @@ proc register_clock_pins {clock} {
     return $pins
 }
 
-# the partition view's own tree, midway between its shortest and longest path, at the slew at its pin
-proc view_tree_delay {corner slew} {
+# the partition view's shortest and longest clock path inside, at the slew at its pin
+proc view_tree_paths {corner slew} {
     set file [regsub {_SS\.lib$} [lindex $::env(MACRO_LIBERTY) 0] "_${corner}.lib"]
     set stream [open $file]
     set text [read $stream]
@@ -54,7 +54,12 @@ proc view_tree_delay {corner slew} {
         }
         lappend delays $delay
     }
-    expr {([lindex $delays 0] + [lindex $delays 1]) / 2}
+    return $delays
+}
+
+# the partition's own tree, midway between its shortest and longest path
+proc view_tree_delay {corner slew} {
+    expr {[tcl::mathop::+ {*}[view_tree_paths $corner $slew]] / 2}
 }
 
 # {name arrival internal} at each partition clock pin

@@ -98,3 +98,8 @@ top-route: $(TOP)/6_route.odb
 $(TOP)/6_route.odb: $(TOP)/6_cts.odb $(TOP_FLOW)/route.tcl $(TOP_CLOCK)
 	$(TOP_ENV) $(PNR) -log $(TOP)/6_route.log $(TOP_FLOW)/route.tcl > /dev/null
 
+# clock figures against the specification's limits, on the routed top unless STAGE names another
+CLOCK_STAGE ?= 6_route
+.PHONY: top-clock-report
+top-clock-report: $(TOP)/$(CLOCK_STAGE).odb scripts/clock_report.tcl $(TOP_CLOCK)
+	$(TOP_ENV) STAGE=$(CLOCK_STAGE) $(PNR) -log $(TOP)/clock_report.log scripts/clock_report.tcl > /dev/null
