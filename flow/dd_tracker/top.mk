@@ -103,3 +103,17 @@ CLOCK_STAGE ?= 6_route
 .PHONY: top-clock-report
 top-clock-report: $(TOP)/$(CLOCK_STAGE).odb scripts/clock_report.tcl $(TOP_CLOCK)
 	$(TOP_ENV) STAGE=$(CLOCK_STAGE) $(PNR) -log $(TOP)/clock_report.log scripts/clock_report.tcl > /dev/null
+
+# GDS: the routed top streamed with the cells' layout, then the partition's own GDS in its cells
+# The memories have no layout of their own, so they stay empty cells in the stream.
+TOP_GDS = $(foreach tag,$(VT_TAGS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(tag)_220121a.gds)
+.PHONY: top-gds
+top-gds: $(TOP)/final.gds
+
+$(TOP)/final.gds: $(TOP)/6_route.odb $(CORR)/final.gds scripts/stream_gds.py scripts/merge_gds.py
+	klayout -zz -r scripts/stream_gds.py -rd design=dd_tracker -rd def=$(TOP)/final.def -rd out=$(TOP)/streamed.gds \
+		-rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt \
+		-rd lefs="$(TECH_LEF) $(CELL_LEF) $(PART_LEF) $(TOP_MACROS:%=$(PLATFORM_DIR)/lef/%.lef)" -rd gds="$(TOP_GDS)" \
+		-rd empty="fake.*|corr_part" > $(TOP)/final_gds.log 2>&1
+	klayout -zz -r scripts/merge_gds.py -rd top=$(TOP)/streamed.gds -rd blocks=$(CORR)/final.gds -rd out=$@ \
+		>> $(TOP)/final_gds.log 2>&1
