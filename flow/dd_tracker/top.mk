@@ -93,7 +93,7 @@ $(TOP)/6_cts.odb: $(TOP)/5_place.odb $(TOP_FLOW)/cts.tcl $(TOP_CLOCK) $(PART_COR
 
 # routing, fill and the final DEF and netlist
 .PHONY: top-route
-top-route: $(TOP)/6_route.odb
+top-route: $(TOP)/6_route.odb $(TOP)/reports/6_route.png
 
 $(TOP)/6_route.odb: $(TOP)/6_cts.odb $(TOP_FLOW)/route.tcl $(TOP_CLOCK)
 	$(TOP_ENV) $(PNR) -log $(TOP)/6_route.log $(TOP_FLOW)/route.tcl > /dev/null
@@ -117,3 +117,7 @@ $(TOP)/final.gds: $(TOP)/6_route.odb $(CORR)/final.gds scripts/stream_gds.py scr
 		-rd empty="fake.*|corr_part" > $(TOP)/final_gds.log 2>&1
 	klayout -zz -r scripts/merge_gds.py -rd top=$(TOP)/streamed.gds -rd blocks=$(CORR)/final.gds -rd out=$@ \
 		>> $(TOP)/final_gds.log 2>&1
+
+$(TOP)/reports/6_route.png: $(TOP)/6_route.odb $(TOP_FLOW)/picture.tcl
+	mkdir -p $(TOP)/reports
+	$(TOP_ENV) STAGE=6_route QT_QPA_PLATFORM=offscreen openroad -no_splash -exit $(TOP_FLOW)/picture.tcl > $(TOP)/reports/picture_route.log 2>&1
