@@ -282,3 +282,107 @@ Partition units
      - Merges its own record with the outer one and drives the return chain.
    * - ``map_reader``
      - Serves map read requests on free cycles of the read port.
+
+Floorplan
+---------
+
+The die has an aspect of 5:1 and lies between the down-converter on the
+north side and the control fabric on the south side. The partitions stand
+in one row, from west to east ``u_corr0`` and ``u_corr1`` (both mirrored
+about the Y axis), the centre region, then ``u_corr2`` and ``u_corr3``. A
+partition's inner edge therefore always faces the centre, and Doppler bins
+rise from west to east, so Doppler neighbours are also physical neighbours.
+The channels between the two partitions of a side are plain, with no logic
+but hold delay cells, and at most 12 um wide.
+
+Samples and NCO words use the north edge, and the AXI4-Lite port, the
+measurement port, the resets, scan and the clock use the south edge, with
+``clk`` at its centre and ``axi_aclk`` beside it. In the centre region the
+sample ring and the code store stand side by side, the sample intake and
+NCO registers toward the north and the AXI slave, measurement output,
+divider and clock root toward the south.
+
+Inside the partition the five SRAMs stand along the north edge in the order
+of the data flow from the inner edge: the two map SRAMs, the spectrum buffer
+and the two delay-line SRAMs. The broadcast enters and the return chain
+leaves at the inner edge, the relayed broadcast leaves at the outer edge,
+and ``clk`` is at the midpoint of the south edge. Pin positions are
+symmetric about the partition's vertical centre line, so one abstract and
+one set of port budgets serve both orientations.
+
+Partitions route signals on M2 to M5 and carry their own grid up to M5. The
+top routes signals up to M7 and builds the clock H-tree on M6 and M7. Power
+comes down from M9 and M8 straps, with M8 straps over the partitions at a
+pitch of 20 um or less, landing on the partitions' M5 straps through via
+stacks.
+
+Clocking
+--------
+
+``clk`` enters at the centre of the south edge. A scripted H-tree on M6 and
+M7 takes it from a root buffer above the pin to a branch buffer midway
+between the clock pins of each pair of partitions, and from there to the
+four partition clock pins, with equal cell types on each level and equal
+wire lengths from the root to each tap, within 2%. The top's own registers
+are clocked from the root by the clock tree builder, balanced to the
+partitions' insertion delay.
+
+The AXI clock ``axi_clk`` is the output of the clock gate in ``clk_div2``,
+whose enable toggles every core cycle, so it pulses on every second edge of
+``clk``. It is forwarded to the port ``axi_aclk``. Both clocks share the
+tree up to that gate, so paths between them are single-cycle paths of 941
+ps. The divider runs through a core reset and takes its phase from the
+power-on reset alone. In scan shift the gate's test enable passes ``clk``.
+
+Sizes and margins
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Derivation
+     - Value
+   * - Partition cells
+     - placed at a word length of 14 (run corr_part_place_04), taps aside
+     - 25,818
+   * - Partition core area
+     - cells, taps and SRAMs (5,702 um\ :sup:`2`) at 54% utilization
+     - 10,560 um\ :sup:`2`
+   * - Partition outline
+     - core at the aspect of the first estimate, with a 1.08 um margin and
+       mirror-symmetric pin tracks
+     - 111.618 x 97.2 um
+   * - Die
+     - four partitions, two channels of 10.8 um, the centre region and the
+       south margin for the clock root and trunk, at 5:1
+     - 544.05 x 108.81 um
+   * - Centre region
+     - die width less the partitions and channels
+     - 66.26 um
+   * - M8 pitch over the partitions
+     - partition height divided into five equal pitches, so each net lands
+       five times on every partition
+     - 19.36 um
+   * - Insertion to partition flops
+     - H-tree 130 ps and partition tree 330 ps at most, against 595 ps
+     - 460 ps at most
+   * - Insertion to AXI flops
+     - between partition insertion less 80 ps and 420 ps, so that the skew
+       over both clocks stays within 100 ps
+     - 380 to 420 ps
+   * - Static IR drop
+     - 3% per rail, shared between the levels, each SRAM at 1.5 mW
+     - 1.5% top, 1.5% partition
+   * - Broadcast to the outer partitions
+     - top launch, inner input, inner output, outer input
+     - 3 cycles, against 5
+   * - Last map write to ``nco_valid``
+     - outer partition to its record on the chain 12, inner merge and
+       record 3 more, top capture 1, top merge, interpolation and
+       prediction 14
+     - 30 cycles, against 40
+   * - Block period
+     - header, 256 samples, gap of 320 and 2,048 code beats, against 128
+       samples at one every 21 cycles
+     - 2,625 against 2,688 cycles
