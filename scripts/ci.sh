@@ -34,11 +34,12 @@ step partition_equiv make equiv
 
 # constraints and taps of each level before routing
 step early_part signoff run signoff/corr_part.toml --early build/corr_part/4_place.def --out "$out/early_part"
-step top_synth make top-synth
+step top_synth make part-views top-synth
 step early_top signoff run signoff/dd_tracker.toml --early build/dd_tracker/synth.v --out "$out/early_top"
 
-# floorplan and scan targets of the placed partition
+# floorplan and scan targets of the placed partition and the placed top
 step floorplan_check make check_floorplan
+step top_floorplan_check make top-place top-check-floorplan
 
 echo "ci: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]
