@@ -21,13 +21,30 @@ set_dont_use {
     ICG*_ASAP7_75t_* *x1p*_ASAP7_75t_* *xp*_ASAP7_75t_*
 }
 
-# The partitions own M1 to M5 inside their outlines, so the top routes to M7 and keeps M8 and M9 for power.
-# Clock nets that reach no register, the H-tree's trunk among them, keep to M6 and M7.
-proc read_stage {stage} {
-    global results platform
-    read_db $results/$stage.odb
+# both modes
+# Shift has paths of its own (the chains, and AXI inputs that count from clk's mean arrival in place of the
+# forwarded clock), so the repairs see it in scenes of its own at both corners. Commands without a scene
+# stay in func.
+proc read_modes {} {
+    set_mode func
     read_constraints $::env(SDC)
+    read_sdc -mode shift [regsub {_func\.sdc$} $::env(SDC) _shift.sdc]
+    set_mode func
+}
+
+proc read_stage {stage} {
+    global results platform corners
+    read_db $results/$stage.odb
+    read_modes
+    foreach corner $corners {
+        set libraries [lmap file [concat $::env(LIBERTY) $::env(MACRO_LIBERTY)] { regsub {_SS([_.])} $file "_${corner}\\1" }]
+        define_scene ${corner}_shift -mode shift -liberty $libraries
+    }
+    set_mode func
     source $platform/setRC.tcl
+
+    # The partitions own M1 to M5 inside their outlines, so the top routes to M7 and keeps M8 and M9 for
+    # power. Clock nets that reach no register, the H-tree's trunk among them, keep to M6 and M7.
     set_routing_layers -signal M2-M7 -clock M6-M7
 }
 
@@ -42,11 +59,13 @@ proc write_slacks {file} {
     global corners
     set stream [open $file w]
     foreach corner $corners {
-        foreach {side key} {max wns min hold_wns} {
-            with_output_to_variable text { report_checks -path_delay $side -scenes $corner -format slack_only }
-            set slacks [regexp -all -inline -line {^\S.*\s(-?[0-9]+\.[0-9]+)$} $text]
-            set worst [tcl::mathfunc::min {*}[lmap {line slack} $slacks { set slack }]]
-            puts $stream "${key}_${corner}_ps [format %.1f $worst]"
+        foreach mode {func shift} scene [list $corner ${corner}_shift] {
+            foreach {side key} {max wns min hold_wns} {
+                with_output_to_variable text { report_checks -path_delay $side -scenes $scene -format slack_only }
+                set slacks [regexp -all -inline -line {^\S.*\s(-?[0-9]+\.[0-9]+)$} $text]
+                set worst [tcl::mathfunc::min {*}[lmap {line slack} $slacks { set slack }]]
+                puts $stream "${key}_${mode}_${corner}_ps [format %.1f $worst]"
+            }
         }
     }
     puts $stream "tns_ps [format %.1f [sta::total_negative_slack -max]]"

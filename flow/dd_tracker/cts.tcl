@@ -108,7 +108,7 @@ detailed_placement
 
 # port budgets against the built tree
 set ::clock_tree_built 1
-read_constraints $::env(SDC)
+read_modes
 estimate_parasitics -placement
 
 # delay on a tap
@@ -188,7 +188,7 @@ close $stream
 utl::report [exec cat $reports/cts_clock.txt]
 
 # timing repair at both corners
-repair_design
+repair_design -slew_margin 5
 repair_timing -setup
 repair_timing -hold -hold_margin 5
 detailed_placement

@@ -25,7 +25,7 @@ write_slacks $reports/global_route_summary.txt
 
 # repair on the global routes
 global_route -start_incremental
-repair_design
+repair_design -slew_margin 5
 repair_timing -setup
 repair_timing -hold -hold_margin 5
 detailed_placement
