@@ -639,11 +639,13 @@ module dd_tracker_tb;
     axi_edge_seen = 1'b1;
   end
 
+  // nothing is judged before the first power-on reset has acted, since the
+  // netlist runs start from random states
   always @(negedge clk) begin
     if (axi_edge_seen) begin
       axi_edge_seen = 1'b0;
       axi_quiet = 0;
-      axi_edge();
+      if (checks_on) axi_edge();
     end
 
     // the master is reset with the AXI domain, after any handshake of the last edge
