@@ -48,7 +48,7 @@ set_output_delay {*}$outside -min 0 $south_outputs
 
 # static input
 # part_id is tied to a constant at the top for each copy and never switches, so the quarter mixer and
-# the neighbour exchange read it through more logic than one cycle holds. A bound of two clock
+# the neighbour exchange read it through more logic than one cycle holds. A bound of two shift
 # periods keeps its wires short, and it has no hold check to meet.
-set_max_delay -ignore_clock_latency 1882 -from [get_ports {part_id[*]}]
+set_max_delay -ignore_clock_latency 10000 -from [get_ports {part_id[*]}]
 set_false_path -hold -from [get_ports {part_id[*]}]

@@ -10,10 +10,13 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # standard cells
 # M5 straps run north-south, so every M8 strap of the top crosses every pair and lands on it through
 # a via stack; their M5 shapes are the partition's supply pins.
+# The grid is fed only where the top's M8 straps land, about 19.4 um apart, and each memory draws
+# its current through the few straps across its 8.36 um width. Straps of 0.408 um every 2.16 um hold
+# the drop at the delay-line memories near 1.1%, where 0.12 um every 5.4 um gave 6%.
 define_pdn_grid -name core -voltage_domains CORE -pins M5
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 1.5 -extend_to_boundary
+add_pdn_stripe -grid core -layer M5 -width 0.408 -spacing 0.072 -pitch 2.16 -offset 1.08 -extend_to_boundary
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 

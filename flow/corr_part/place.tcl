@@ -11,6 +11,11 @@ check_constrained $reports/place_unconstrained.rpt
 # only as much as their nets weigh.
 global_placement -timing_driven -routability_driven -density 0.62
 
+# port buffers
+# A buffer takes each switching port off the logic behind it, so its load and drive are the same in
+# every copy of the partition.
+buffer_ports
+
 # electrical repair
 estimate_parasitics -placement
 repair_design
