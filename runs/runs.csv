@@ -6,3 +6,6 @@ corr_part_place_03,fe00181,placement,+15.9,0.0,-9.2,not routed,not routed,5702.2
 corr_part_place_04,587aed5,placement,+15.8,0.0,-9.4,not routed,not routed,5701.8
 dd_tracker_place_01,32ebb9e,placement,+55.2,0.0,+19.4,not routed,not routed,47672
 corr_part_place_05,7d475af,placement,+15.8,0.0,-9.4,not routed,not routed,5701.8
+dd_tracker_place_02,a75e503 on routed partition views,placement,+72.4,0.0,+19.1,not routed,not routed,47677
+dd_tracker_route_01,7d475af,routing (func only),+69.4,0.0,+7.4,0,2 (M7 shorts at the tap risers),47945
+dd_tracker_route_02,a75e503,routing,+30.1,0.0,+11.1,0,0,47927
