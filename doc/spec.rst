@@ -207,6 +207,18 @@ dropped. With three entries the prediction is ``A' = 3 A2 - 3 A1 + A0``,
 are then ``nco_carrier_freq = A'``, ``nco_code_phase = Q'`` and
 ``nco_code_freq = A' >> AIDING_SHIFT``, and they become the words in force.
 
+The down-converter, for which the testbench stands in, removes the words in
+force from the samples it delivers. It mixes the signal down by
+``nco_carrier_freq`` in units of the sample rate divided by 2\ :sup:`32`,
+with its phase carried on across updates, and advances it by
+``nco_code_phase`` in 1/256 sample, both words read as two's complement. A
+signal that would peak at bin 16 + f and lag d under words of 0 therefore
+peaks at bin ``16 + f - nco_carrier_freq / 2^24`` and lag
+``d - nco_code_phase / 256``, so A and Q measure f and d whatever the words
+in force. The testbench applies a dwell's words from the window of the
+fourth block after the dwell, later than the down-converter, which only the
+settling blocks can see, and does not apply ``nco_code_freq``.
+
 Top units
 ---------
 
