@@ -33,6 +33,7 @@ OP_CHECK_ACCEPT = 0x11
 OP_LEARN = 0x12
 OP_RESET_AHEAD = 0x13
 OP_AXI_MODE = 0x14
+OP_CONVERGE = 0x15
 OP_END = 0x1F
 
 # expected response modes
@@ -86,14 +87,15 @@ def quantize(values):
 
 
 def code_signal(rng, start, count, amplitude, doppler, delay, noise=6.0,
-                doppler_rate=0.0, delay_rate=0.0, phase=0.3):
+                doppler_rate=0.0, delay_rate=0.0, phase=0.3, nco_turns=0.0, nco_delay=0.0):
     """Samples start to start + count - 1 after a core reset."""
     t = np.arange(start, start + count, dtype=np.float64)
-    position = t - (delay + delay_rate * t)
+    position = t - (delay + delay_rate * t) + nco_delay
     whole = np.floor(position).astype(np.int64)
     fraction = position - whole
     chip = (1 - fraction) * CHIPS[whole % 512] + fraction * CHIPS[(whole + 1) % 512]
     angle = 2 * np.pi * (doppler * t + 0.5 * doppler_rate * t * t) / tm.FRAME + phase
+    angle = angle - 2 * np.pi * nco_turns
     signal = amplitude * chip * np.exp(1j * angle)
     signal = signal + noise * (rng.normal(size=count) + 1j * rng.normal(size=count))
     return quantize(signal.real), quantize(signal.imag)
@@ -113,6 +115,7 @@ class Scenario:
         self.model_valid = True
         self.skip = set()
         self.stream_on = False
+        self.truth = None
 
     # stream
     def add_samples(self, sample_i, sample_q):
@@ -122,6 +125,74 @@ class Scenario:
     def add_signal(self, count, **arguments):
         start = len(self.stream_i) - self.origin
         self.add_samples(*code_signal(self.rng, start, count, **arguments))
+
+    # closed loop
+    def track(self, **truth):
+        """From here on the stream is the given signal under the NCO words in force."""
+        assert self.fed == len(self.stream_i)
+        self.truth = truth
+        self.loop_words = len(self.model.nco_words)
+        self.nco_accumulator = 0
+
+    def words_in_force(self, local):
+        # a dwell's words are applied from the window of the fourth block after it, so every
+        # settling block is made under the old words and every written block under its own
+        carrier, phase = 0, 0
+        for block, word, _, code_phase in self.model.nco_words[self.loop_words:]:
+            if local >= tm.LAGS * (block + tm.SETTLE_BLOCKS + 1):
+                carrier, phase = word, code_phase
+        return carrier, phase
+
+    def extend_loop(self):
+        """Adds samples up to the next window start, the model having taken every earlier one."""
+        local = len(self.stream_i) - self.origin
+        count = tm.LAGS - local % tm.LAGS
+        carrier, phase = self.words_in_force(local)
+        steps = np.arange(1, count + 1, dtype=np.int64)
+        accumulator = (self.nco_accumulator + steps * tm.to_signed(carrier, 32)) & 0xFFFFFFFF
+        self.nco_accumulator = int(accumulator[-1])
+        self.add_signal(count, nco_turns=accumulator / 2.0 ** 32,
+                        nco_delay=tm.to_signed(phase, 16) / 256, **self.truth)
+
+    def true_words(self, block, dwell_m1):
+        """Carrier and code phase words of the signal at the centre of a dwell's windows."""
+        centre = tm.LAGS * (2 * block - dwell_m1 + 2) / 2
+        doppler = self.truth["doppler"] + self.truth.get("doppler_rate", 0.0) * centre
+        delay = self.truth["delay"] + self.truth.get("delay_rate", 0.0) * centre
+        return int(round(doppler * 2 ** 24)) & 0xFFFFFFFF, int(round(delay * 256)) & 0xFFFF
+
+    def converge(self, first, bin_limit, lag_limit):
+        """Asserts and emits that every measurement from the given one on sits at bin 16 and
+        one lag, with the words in force within the limits (1/256 bin and lag) of the truth."""
+        self.model.deliver()
+        result = measurements(self)
+        for m in result:
+            start = tm.LAGS * (m["BLOCK"] - m["DWELL_M1"])
+            end = tm.LAGS * m["BLOCK"] + tm.FRAME - 1
+            words = (m["CARRIER"], m["CODE_PHASE"])
+            assert self.words_in_force(start) == self.words_in_force(end) == words, \
+                "%s: dwell of block %d made under other words" % (self.name, m["BLOCK"])
+        lag = result[first]["LAG"]
+        rows = []
+        failed = False
+        for index in range(first, len(result)):
+            m = result[index]
+            carrier, phase = self.true_words(m["BLOCK"], m["DWELL_M1"])
+            carrier_error = tm.to_signed(m["CARRIER"] - carrier, 32) / 2 ** 16
+            phase_error = tm.to_signed(m["CODE_PHASE"] - phase, 16)
+            bin_offset = tm.to_signed(m["BIN_OFFSET"], 9)
+            lag_offset = tm.to_signed(m["LAG_OFFSET"], 9)
+            good = (m["BIN"] == 16 and abs(bin_offset) <= bin_limit and abs(carrier_error) <= bin_limit
+                    and m["LAG"] == lag and abs(lag_offset) <= lag_limit
+                    and abs(phase_error) <= lag_limit)
+            failed |= not good
+            rows.append("block %5d bin %2d%+5d lag %3d%+5d carrier error %+8.1f code error %+6d%s"
+                        % (m["BLOCK"], m["BIN"], bin_offset, m["LAG"], lag_offset, carrier_error,
+                           phase_error, "" if good else "  off"))
+            self.emit(OP_CONVERGE, index, 16 | (lag << 8), carrier,
+                      phase | (bin_limit << 16) | (lag_limit << 24))
+        assert not failed, "%s: loop does not converge\n%s" % (self.name, "\n".join(rows))
+        return rows
 
     def header(self, block):
         """Local sample count at which block completes."""
@@ -138,8 +209,10 @@ class Scenario:
         """Waits until local samples have been written since the core reset."""
         target = self.origin + local
         assert target >= self.fed, "%s: time runs backwards" % self.name
-        assert target <= len(self.stream_i), "%s: stream too short" % self.name
+        assert self.truth or target <= len(self.stream_i), "%s: stream too short" % self.name
         while self.fed < target:
+            if self.fed == len(self.stream_i):
+                self.extend_loop()
             if self.fed not in self.skip:
                 self.model.sample(self.stream_i[self.fed], self.stream_q[self.fed])
             self.fed += 1
@@ -255,6 +328,7 @@ class Scenario:
 
     def reset_model_only(self):
         self.model.reset_core()
+        self.truth = None
         self.origin = self.fed
         self.now = 0
 
@@ -287,9 +361,7 @@ def measurements(scenario):
 
 def workload(width):
     sc = Scenario("workload", width, seed=11)
-    blocks = 17
-    sc.add_signal(tm.FRAME + tm.LAGS * blocks + 200, amplitude=40, doppler=-3.3,
-                  delay=40.4, doppler_rate=0.0004, delay_rate=0.003)
+    sc.track(amplitude=40, doppler=2.3, delay=40.4, doppler_rate=0.0002)
     sc.load_code()
     sc.configure(dwell_m1=1, prod_shift=2, mag_shift=4)
     sc.read(tm.REG_STATUS)
@@ -314,13 +386,18 @@ def workload(width):
     sc.advance(sc.mid(15))
     sc.read(tm.REG_STATUS)
     sc.read_counters()
-    sc.advance(sc.header(16) + 190)
+
+    # ten dwells, the last seven judged against the signal
+    sc.advance(sc.mid(30))
+    sc.read_counters()
+    sc.advance(sc.header(46) + 190)
     sc.read(tm.REG_STATUS)
     sc.read(tm.REG_MEAS_COUNT)
     sc.stream(False)
     result = measurements(sc)
-    assert [m["BLOCK"] for m in result] == [1, 6, 11, 16]
-    assert [m["RESTART"] for m in result] == [1, 1, 0, 0]
+    assert [m["BLOCK"] for m in result] == list(range(1, 47, 5))
+    assert [m["RESTART"] for m in result] == [1, 1] + [0] * 8
+    sc.converge(3, bin_limit=64, lag_limit=128)
     return sc
 
 

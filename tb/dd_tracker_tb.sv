@@ -30,6 +30,7 @@ module dd_tracker_tb;
   localparam int OP_LEARN = 'h12;
   localparam int OP_RESET_AHEAD = 'h13;
   localparam int OP_AXI_MODE = 'h14;
+  localparam int OP_CONVERGE = 'h15;
   localparam int OP_END = 'h1F;
 
   // expected responses
@@ -136,6 +137,7 @@ module dd_tracker_tb;
   logic [15:0] samples [0:SAMPLE_DEPTH-1];
   longint sample_cycle [0:SAMPLE_DEPTH-1];
   logic [127:0] expected_meas [0:MEAS_DEPTH-1];
+  logic [127:0] received_meas [0:MEAS_DEPTH-1];
   logic [95:0] expected_nco [0:NCO_DEPTH-1];
   int unsigned script_op [$];
   int unsigned script_a [$];
@@ -279,6 +281,7 @@ module dd_tracker_tb;
             fail($sformatf("measurement %0d differs (field expected/actual):%s",
                            meas_seen, field_diff(expected_meas[meas_seen], meas_data)));
           end
+          if (meas_seen < MEAS_DEPTH) received_meas[meas_seen] = meas_data;
           meas_seen++;
         end
         meas_waiting = meas_valid && !meas_ready;
@@ -856,6 +859,51 @@ module dd_tracker_tb;
     figure_to_ns = $realtime;
   endtask
 
+  // loop convergence, judged on the measurements received against the signal's truth
+  int unsigned converge_a [$];
+  int unsigned converge_b [$];
+  int unsigned converge_c [$];
+  int unsigned converge_d [$];
+
+  task automatic check_convergence();
+    logic [127:0] meas;
+    int index;
+    int bin_limit;
+    int lag_limit;
+    int carrier_error;
+    int phase_error;
+    int bin_offset;
+    int lag_offset;
+    string place;
+    for (int entry = 0; entry < converge_a.size(); entry++) begin
+      index = int'(converge_a[entry]);
+      bin_limit = int'(converge_d[entry][23:16]);
+      lag_limit = int'(converge_d[entry][31:24]);
+      if (index >= meas_seen || index >= MEAS_DEPTH) begin
+        fail($sformatf("measurement %0d never came to judge the loop", index));
+        continue;
+      end
+      meas = received_meas[index];
+      carrier_error = int'($signed(meas[95:64] - converge_c[entry]));
+      phase_error = int'($signed(meas[111:96] - converge_d[entry][15:0]));
+      bin_offset = int'($signed(meas[61:53]));
+      lag_offset = int'($signed(meas[52:44]));
+      if (meas[43:39] != converge_b[entry][4:0] || meas[38:32] != converge_b[entry][14:8]
+          || bin_offset > bin_limit || -bin_offset > bin_limit
+          || lag_offset > lag_limit || -lag_offset > lag_limit
+          || carrier_error > (bin_limit << 16) || -carrier_error > (bin_limit << 16)
+          || phase_error > lag_limit || -phase_error > lag_limit) begin
+        place = $sformatf("bin %0d offset %0d, lag %0d offset %0d", meas[43:39], bin_offset,
+                          meas[38:32], lag_offset);
+        fail($sformatf("loop not converged at measurement %0d: %s, words %0d/256 bin and %0d/256 lag off the signal",
+                       index, place, carrier_error >>> 16, phase_error));
+      end
+    end
+    if (converge_a.size() > 0) begin
+      $display("loop judged over measurements %0d to %0d", converge_a[0], converge_a[$]);
+    end
+  endtask
+
   task automatic report_figure();
     real mean;
     if (figure_maps > 0) begin
@@ -1007,6 +1055,12 @@ module dd_tracker_tb;
         bready_delay = int'(b);
         rready_delay = int'(c);
       end
+      OP_CONVERGE: begin
+        converge_a.push_back(a);
+        converge_b.push_back(b);
+        converge_c.push_back(c);
+        converge_d.push_back(d);
+      end
       OP_END: begin
         start = cycle;
         while ((meas_seen < meas_total || nco_seen < nco_total) && cycle - start < 20000) begin
@@ -1065,6 +1119,7 @@ module dd_tracker_tb;
     end
     $display("test %s: %0d samples, %0d measurements, %0d NCO updates, %0d cycles", test_name,
              sample_index, meas_seen, nco_seen, cycle);
+    check_convergence();
     report_figure();
     finish_run();
   end
