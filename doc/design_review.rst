@@ -143,3 +143,14 @@ finding and its state.
      - The top's analysis loads each partition with the power of its own
        sign-off run, including its SRAMs.
      - Sign-off IR at the top (not run yet).
+   * - C7
+     - Found by the closed-loop workload: the code phase was measured from
+       lag 0, so the loop settled with the peak at the map's edge, where the
+       lower lag neighbour is absent and the lag offset is always forced to
+       zero. A drifting code delay then went unseen until the peak was lost.
+     - serious
+     - The code phase is measured from lag 64, as the carrier is from bin
+       16, so the loop settles at the centre of the map with both lag
+       neighbours present.
+     - Bench run ``workload``, closed loop with carrier and code drift, and
+       the predictor unit test.

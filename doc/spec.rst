@@ -193,9 +193,11 @@ A measurement of a dwell ending with block t gives, modulo 2\ :sup:`32` and
 2\ :sup:`16`:
 
 * the carrier ``A = CARRIER + ((256 (BIN - 16) + BIN_OFFSET) << 16)``,
-* the code phase ``Q = CODE_PHASE + 256 LAG + LAG_OFFSET``,
+* the code phase ``Q = CODE_PHASE + 256 (LAG - 64) + LAG_OFFSET``,
 
-with the words in force during the dwell. The predictor keeps the last three
+with the words in force during the dwell. Both are measured from the centre
+of the map (bin 16, lag 64), so the loop settles with the peak there and both
+neighbours of the peak on each axis stay inside the map. The predictor keeps the last three
 pairs (A0, Q0), (A1, Q1), (A2, Q2) with their block numbers t0, t1, t2,
 oldest first, and the held rates Ra and Rq (0 after reset). A new
 measurement is appended. If the history then holds three entries and
@@ -214,8 +216,8 @@ with its phase carried on across updates, and advances it by
 ``nco_code_phase`` in 1/256 sample, both words read as two's complement. A
 signal that would peak at bin 16 + f and lag d under words of 0 therefore
 peaks at bin ``16 + f - nco_carrier_freq / 2^24`` and lag
-``d - nco_code_phase / 256``, so A and Q measure f and d whatever the words
-in force. The testbench applies a dwell's words from the window of the
+``d - nco_code_phase / 256``, so A and Q measure f and d - 64 whatever the
+words in force. The testbench applies a dwell's words from the window of the
 fourth block after the dwell, later than the down-converter, which only the
 settling blocks can see, and does not apply ``nco_code_freq``.
 

@@ -159,7 +159,7 @@ class Scenario:
         centre = tm.LAGS * (2 * block - dwell_m1 + 2) / 2
         doppler = self.truth["doppler"] + self.truth.get("doppler_rate", 0.0) * centre
         delay = self.truth["delay"] + self.truth.get("delay_rate", 0.0) * centre
-        return int(round(doppler * 2 ** 24)) & 0xFFFFFFFF, int(round(delay * 256)) & 0xFFFF
+        return int(round(doppler * 2 ** 24)) & 0xFFFFFFFF, int(round((delay - 64) * 256)) & 0xFFFF
 
     def converge(self, first, bin_limit, lag_limit):
         """Asserts and emits that every measurement from the given one on sits at bin 16 and
@@ -361,7 +361,7 @@ def measurements(scenario):
 
 def workload(width):
     sc = Scenario("workload", width, seed=11)
-    sc.track(amplitude=40, doppler=2.3, delay=40.4, doppler_rate=0.0002)
+    sc.track(amplitude=40, doppler=2.3, delay=40.4, doppler_rate=0.0002, delay_rate=0.0001)
     sc.load_code()
     sc.configure(dwell_m1=1, prod_shift=2, mag_shift=4)
     sc.read(tm.REG_STATUS)

@@ -416,7 +416,7 @@ class Tracker:
                          self.dwell_m1, self.meas_formed & 0x3FF)
         carrier_meas = (self.carrier + (((256 * (fields["bin"] - 16) + fields["bin_offset"])
                                          << 16))) & 0xFFFFFFFF
-        phase_meas = (self.code_phase + 256 * fields["lag"] + fields["lag_offset"]) & 0xFFFF
+        phase_meas = (self.code_phase + 256 * (fields["lag"] - 64) + fields["lag_offset"]) & 0xFFFF
         next_carrier, next_phase, restart = self.predictor.update(carrier_meas, phase_meas, number)
         fields["restart"] = restart
         self.meas_formed += 1

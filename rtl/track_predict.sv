@@ -26,7 +26,7 @@ module track_predict (
 );
 
   // measured carrier and code phase
-  // 256 (BIN - 16) is the bin with its top bit inverted, read as signed and moved up a byte.
+  // 256 (BIN - 16) and 256 (LAG - 64) are the index with its top bit inverted, read as signed and moved up a byte.
   logic [15:0] bin_term;
   logic [15:0] lag_term;
   logic [31:0] measured_carrier;
@@ -35,7 +35,7 @@ module track_predict (
   logic        measured_valid;
 
   assign bin_term = {{3{!peak_bin[4]}}, !peak_bin[4], peak_bin[3:0], 8'd0} + {{7{bin_offset[8]}}, bin_offset};
-  assign lag_term = {1'b0, peak_lag, 8'd0} + {{7{lag_offset[8]}}, lag_offset};
+  assign lag_term = {!peak_lag[6], !peak_lag[6], peak_lag[5:0], 8'd0} + {{7{lag_offset[8]}}, lag_offset};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -90,7 +90,7 @@ class Predictor:
 
     def update(self, result, block, carrier, code_phase, dwell_m1, aiding_shift):
         carrier_measured = (carrier + ((256 * (result["bin"] - 16) + result["bin_offset"]) << 16)) % 2**32
-        code_measured = (code_phase + 256 * result["lag"] + result["lag_offset"]) % 2**16
+        code_measured = (code_phase + 256 * (result["lag"] - 64) + result["lag_offset"]) % 2**16
         self.history.append((carrier_measured, code_measured, block))
         self.history = self.history[-3:]
         if len(self.history) == 3:
