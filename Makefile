@@ -107,3 +107,4 @@ check_floorplan: $(CORR)/4_place.odb scripts/check_floorplan.py
 ci:
 	sh scripts/ci.sh
 include flow/dd_tracker/top.mk
+include mk/physical.mk
