@@ -9,7 +9,7 @@ set_routing_layers -signal M2-M5 -clock M4-M5
 
 # global route
 # An overflow stops the stage here, before any time goes into detailed routing.
-global_route -congestion_report_file $reports/route_congestion.rpt
+global_route -congestion_report_file $reports/route_congestion.rpt -verbose
 estimate_parasitics -global_routing
 write_slacks $reports/global_route_summary.txt
 

@@ -156,20 +156,28 @@ set pin [[lindex [[$block findBTerm scan_en] getBPins] 0] getBBox]
 
 # chain outputs
 # Each scan output is the chain's last QN gated by scan_en, so it stays low in operation as the RTL
-# has it, and the outputs need no exception in an equivalence check with scan_en at 0.
+# has it, and the outputs need no exception in an equivalence check with scan_en at 0. The gate drives
+# the port through a buffer of its own, because port buffering passes over a net that case analysis
+# holds at 0.
 for {set chain 0} {$chain < $chain_count} {incr chain} {
     set gate [odb::dbInst_create $block [$db findMaster AND2x2_ASAP7_75t_R] scan_out_gate_$chain]
+    set buffer [odb::dbInst_create $block [$db findMaster BUFx3_ASAP7_75t_R] scan_out_buffer_$chain]
     [$gate findITerm A] connect [lindex $ends $chain]
     [$gate findITerm B] connect [[[[lindex $branches $chain] getInst] findITerm Y] getNet]
-    set port [$block findBTerm "scan_out\[$chain\]"]
     set net [odb::dbNet_create $block scan_out_gate_${chain}_out]
     [$gate findITerm Y] connect $net
+    [$buffer findITerm A] connect $net
+    set port [$block findBTerm "scan_out\[$chain\]"]
+    set net [odb::dbNet_create $block scan_out_buffer_${chain}_out]
+    [$buffer findITerm Y] connect $net
     $port connect $net
-    [$gate findITerm VDD] connect [$block findNet VDD]
-    [$gate findITerm VSS] connect [$block findNet VSS]
     set pin [[lindex [$port getBPins] 0] getBBox]
-    $gate setLocation [$pin xMin] [[$block getCoreArea] yMin]
-    $gate setPlacementStatus PLACED
+    foreach inst [list $gate $buffer] {
+        [$inst findITerm VDD] connect [$block findNet VDD]
+        [$inst findITerm VSS] connect [$block findNet VSS]
+        $inst setLocation [$pin xMin] [[$block getCoreArea] yMin]
+        $inst setPlacementStatus PLACED
+    }
 }
 
 # the tree stays as built
