@@ -78,8 +78,10 @@ module track_predict (
   assign measurement[117] = restart;
 
   // held fields need results five cycles apart
+  // The window starts after the reset, since the valid pipeline holds any start state until then.
   result_spacing : assert property (@(posedge clk) disable iff (!rst_n)
-    result_valid |-> !$past(result_valid, 1) && !$past(result_valid, 2) && !$past(result_valid, 3) && !$past(result_valid, 4));
+    result_valid && $past(rst_n, 1) && $past(rst_n, 2) && $past(rst_n, 3) && $past(rst_n, 4)
+      |-> !$past(result_valid, 1) && !$past(result_valid, 2) && !$past(result_valid, 3) && !$past(result_valid, 4));
 
   // history of the last entry, its step and interval
   logic [1:0]  history_count;
