@@ -9,3 +9,6 @@ corr_part_place_05,7d475af,placement,+15.8,0.0,-9.4,not routed,not routed,5701.8
 dd_tracker_place_02,a75e503 on routed partition views,placement,+72.4,0.0,+19.1,not routed,not routed,47677
 dd_tracker_route_01,7d475af,routing (func only),+69.4,0.0,+7.4,0,2 (M7 shorts at the tap risers),47945
 dd_tracker_route_02,a75e503,routing,+30.1,0.0,+11.1,0,0,47927
+corr_part_route_01,9208495,routing (sign-off FAIL: 7 checks),+22.7,0.0,+5.3,0,0,5841
+corr_part_route_02,2bac7b0,routing (sign-off FAIL: gatesim and electrical),+13.8,0.0,+10.3,0,0,5874
+corr_part_route_03,cbdaa9f,routing (partial sign-off),+12.4,0.0,+7.8,0,0,5867
