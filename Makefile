@@ -108,3 +108,4 @@ ci:
 	sh scripts/ci.sh
 include flow/dd_tracker/top.mk
 include mk/physical.mk
+include mk/checks.mk

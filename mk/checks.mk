@@ -1,0 +1,56 @@
+# checks of the netlists and of the RTL in simulation
+CHECK_DIR = build/checks
+CHECK_RTL = rtl/dd_pkg.sv $(filter-out rtl/dd_pkg.sv,$(wildcard rtl/*.sv)) $(wildcard macros/*.v)
+VERILATOR_CHECK = verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --build-jobs 4
+
+.PHONY: scan-check x-check latency-check checks
+
+checks: scan-check x-check latency-check
+
+# scan shift through every chain, the partition alone and the top with its partitions flat
+# The newest netlist of each level is taken, which is the last stage run unless an earlier stage was run again.
+SCAN = $(CHECK_DIR)/scan
+SCAN_PART_NETLIST ?= $(firstword $(shell ls -t $(CORR)/final.v $(CORR)/4_place.v 2>/dev/null))
+SCAN_TOP_NETLIST ?= $(firstword $(shell ls -t $(TOP)/final.v $(TOP)/5_place.v 2>/dev/null))
+SCAN_MODELS = $(SCAN)/cells.v tests/scan/clock_gate_model.sv tests/scan/tap_cell_model.sv $(wildcard macros/fake*.v)
+
+$(SCAN)/cells.v: scripts/gen_cell_models.py
+	mkdir -p $(SCAN)
+	python3 scripts/gen_cell_models.py $@ $(LIBERTY)
+
+# The partition is built once as a block of its own, which keeps the build near a minute and a half.
+scan-check: $(SCAN)/cells.v
+	@test -n "$(SCAN_PART_NETLIST)" -a -n "$(SCAN_TOP_NETLIST)" || { echo "scan check: no placed netlist of both levels"; exit 1; }
+	@echo "scan check on $(SCAN_PART_NETLIST) and $(SCAN_TOP_NETLIST)"
+	python3 scripts/scan_check.py structure --part $(SCAN_PART_NETLIST) --top $(SCAN_TOP_NETLIST) \
+		--models $(SCAN_MODELS) --out $(SCAN)/chains.json
+	rm -rf $(SCAN)/obj
+	$(VERILATOR_CHECK) --hierarchical --threads 1 -CFLAGS -O0 --top-module scan_tb -Mdir $(SCAN)/obj -o scan_sim \
+		tests/scan/scan.vlt tests/scan/scan_tb.sv $(SCAN_MODELS) $(SCAN_PART_NETLIST) $(SCAN_TOP_NETLIST) \
+		> $(SCAN)/build.log 2>&1 \
+		|| { grep %Error $(SCAN)/build.log | head -20; echo "scan check: build failed, see $(SCAN)/build.log"; exit 1; }
+	$(SCAN)/obj/scan_sim +trace=$(SCAN)/trace.txt > $(SCAN)/run.log 2>&1
+	python3 scripts/scan_check.py compare --chains $(SCAN)/chains.json --trace $(SCAN)/trace.txt
+
+# control outputs known after the resets, in the four-state simulator
+XCHECK = $(CHECK_DIR)/xcheck
+XCHECK_ARGS ?=
+
+x-check:
+	@test -n "$(FOUR_STATE_SIM)" || { echo "x-check: FOUR_STATE_SIM names no simulator (tools/tools.mk)"; exit 1; }
+	mkdir -p $(XCHECK)
+	$(FOUR_STATE_SIM) --top xcheck_tb $(CHECK_RTL) tests/xcheck/xcheck_tb.sv $(XCHECK_ARGS) > $(XCHECK)/run.log 2>&1; \
+		grep -e '^ERROR' -e '^x-check' $(XCHECK)/run.log; grep -q '^x-check PASS' $(XCHECK)/run.log
+
+# broadcast and map-to-NCO latency on the workload case
+LATENCY = $(CHECK_DIR)/latency
+LATENCY_SOURCES ?= $(CHECK_RTL)
+LATENCY_ARGS ?=
+
+latency-check:
+	mkdir -p $(LATENCY)
+	$(VERILATOR_CHECK) --top-module latency_tb -Mdir $(LATENCY)/obj -o latency_sim $(LATENCY_SOURCES) \
+		tests/latency/latency_tb.sv > $(LATENCY)/build.log 2>&1 \
+		|| { grep %Error $(LATENCY)/build.log | head -20; echo "latency check: build failed, see $(LATENCY)/build.log"; exit 1; }
+	$(LATENCY)/obj/latency_sim $(LATENCY_ARGS) > $(LATENCY)/run.log 2>&1; \
+		grep -e '^ERROR' -e '^latency' $(LATENCY)/run.log; grep -q '^latency PASS' $(LATENCY)/run.log

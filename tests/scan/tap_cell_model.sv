@@ -1,0 +1,2 @@
+module TAPCELL_ASAP7_75t_R;
+endmodule
