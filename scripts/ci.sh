@@ -41,5 +41,10 @@ step early_top signoff run signoff/dd_tracker.toml --early build/dd_tracker/synt
 step floorplan_check make check_floorplan
 step top_floorplan_check make top-place top-check-floorplan
 
+# the project's own simulation checks: four-state outputs after reset, latencies, scan shift
+step x_check make x-check
+step latency_check make latency-check
+step scan_check make scan-check
+
 echo "ci: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]
