@@ -12,8 +12,8 @@ set_wire_rc -clock -layer M5
 set_routing_layers -signal M2-M5 -clock M4-M5
 
 # memory clock pins off the net
-# The tree builder gives macros a tree of their own, balanced apart from the flops, which clocked the
-# memories well ahead of their registers. They join the register tree once it stands.
+# The tree builder would put the macros on a tree of their own, balanced apart from the flops, so
+# their clock pins are taken off here and join the register tree once it stands.
 set clock_net [[$block findBTerm clk] getNet]
 set memory_clocks {}
 foreach inst [$block getInsts] {
