@@ -1,5 +1,6 @@
 """Put the layout of hardened blocks into the empty cells of their name in a streamed GDS."""
 
+import re
 import sys
 
 import pya
@@ -13,9 +14,43 @@ def same_layout(layout, first, second):
     return True
 
 
+def placements(def_file, master):
+    """Lower-left corners of the placed outlines of a master's instances, in microns."""
+    text = open(def_file).read()
+    units = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    found = []
+    pattern = r"-\s+(\S+)\s+" + re.escape(master) + r"\s+\+\s+(?:FIXED|PLACED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)"
+    for name, x, y in re.findall(pattern, text):
+        found.append((name, int(x) / units, int(y) / units))
+    return found
+
+
+def place_as_in_def(layout, top, block, def_file):
+    """Move each instance of the block so that its outline starts where the DEF places it."""
+    wanted = placements(def_file, block.name)
+    grid = layout.dbu
+    for inst in list(top.each_inst()):
+        if inst.cell_index != block.cell_index():
+            continue
+        box = inst.bbox()
+        corner = (box.left * grid, box.bottom * grid)
+        origin = (inst.trans.disp.x * grid, inst.trans.disp.y * grid)
+        match = [entry for entry in wanted if abs(entry[1] - corner[0]) < 1e-3 and abs(entry[2] - corner[1]) < 1e-3]
+        if match:
+            continue
+        # The stream places a cell that was empty then by its origin alone, so a mirrored copy lies one width off.
+        match = [entry for entry in wanted if abs(entry[1] - origin[0]) < 1e-3 and abs(entry[2] - origin[1]) < 1e-3]
+        if not match:
+            sys.exit(f"ERROR: a {block.name} at {origin} matches no placement in {def_file}")
+        shift = pya.Vector(inst.trans.disp.x - box.left, inst.trans.disp.y - box.bottom)
+        inst.transform(pya.Trans(shift))
+        print(f"{match[0][0]} moved by {shift.x * grid:.3f} {shift.y * grid:.3f} um to its place in the DEF")
+
+
 def main():
     layout = pya.Layout()
     layout.read(top_gds)
+    top = layout.top_cell()
     names = {cell.name: cell.cell_index() for cell in layout.each_cell()}
 
     for path in blocks.split():
@@ -59,6 +94,7 @@ def main():
             if layout.is_valid_cell_index(index) and layout.cell(index).parent_cells() == 0:
                 layout.prune_cell(index, -1)
         print(f"{path}: {block.name} merged, {replaced} copies of named cells replaced")
+        place_as_in_def(layout, top, target, def_file)
 
     errors = 0
     for cell in layout.each_cell():
@@ -72,4 +108,5 @@ def main():
 
 
 top_gds = globals()["top"]
+def_file = globals()["def"]
 main()

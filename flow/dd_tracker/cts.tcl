@@ -190,7 +190,7 @@ utl::report [exec cat $reports/cts_clock.txt]
 # timing repair at both corners
 repair_design -slew_margin 5
 repair_timing -setup
-repair_timing -hold -hold_margin 5
+repair_timing -hold -hold_margin 10
 detailed_placement
 check_placement -verbose
 global_connect

@@ -24,10 +24,11 @@ estimate_parasitics -global_routing
 write_slacks $reports/global_route_summary.txt
 
 # repair on the global routes
+# Hold gets 10 ps over its target, because sign-off's extraction read the routed top up to 4 ps worse at FF.
 global_route -start_incremental
 repair_design -slew_margin 5
 repair_timing -setup
-repair_timing -hold -hold_margin 5
+repair_timing -hold -hold_margin 10
 detailed_placement
 global_route -end_incremental
 check_placement -verbose

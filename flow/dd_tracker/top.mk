@@ -86,14 +86,14 @@ top-check-floorplan: $(TOP)/5_place.odb scripts/check_floorplan_top.py
 # clock tree: the H-tree to the partitions, then the top's own trees balanced to them
 TOP_CLOCK = $(TOP_FLOW)/corners.tcl $(TOP_FLOW)/clock_figures.tcl $(TOP_FLOW)/htree.tcl tools/layout_hooks.tcl $(CHECKS)
 .PHONY: top-cts
-top-cts: $(TOP)/6_cts.odb
+top-cts: $(TOP)/synth.v $(TOP)/6_cts.odb
 
 $(TOP)/6_cts.odb: $(TOP)/5_place.odb $(TOP_FLOW)/cts.tcl $(TOP_CLOCK) $(PART_CORNERS:%=$(PART_VIEWS)/corr_part_%.lib)
 	$(TOP_ENV) $(PNR) -log $(TOP)/6_cts.log $(TOP_FLOW)/cts.tcl > /dev/null
 
 # routing, fill and the final DEF and netlist
 .PHONY: top-route
-top-route: $(TOP)/6_route.odb $(TOP)/reports/6_route.png
+top-route: $(TOP)/synth.v $(TOP)/6_route.odb $(TOP)/reports/6_route.png
 
 $(TOP)/6_route.odb: $(TOP)/6_cts.odb $(TOP_FLOW)/route.tcl $(TOP_CLOCK)
 	$(TOP_ENV) $(PNR) -log $(TOP)/6_route.log $(TOP_FLOW)/route.tcl > /dev/null
@@ -108,14 +108,14 @@ top-clock-report: $(TOP)/$(CLOCK_STAGE).odb scripts/clock_report.tcl $(TOP_CLOCK
 # The memories have no layout of their own, so they stay empty cells in the stream.
 TOP_GDS = $(foreach tag,$(VT_TAGS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(tag)_220121a.gds)
 .PHONY: top-gds
-top-gds: $(TOP)/final.gds
+top-gds: $(TOP)/synth.v $(TOP)/final.gds
 
 $(TOP)/final.gds: $(TOP)/6_route.odb $(CORR)/final.gds scripts/stream_gds.py scripts/merge_gds.py
 	klayout -zz -r scripts/stream_gds.py -rd design=dd_tracker -rd def=$(TOP)/final.def -rd out=$(TOP)/streamed.gds \
 		-rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt \
 		-rd lefs="$(TECH_LEF) $(CELL_LEF) $(PART_LEF) $(TOP_MACROS:%=$(PLATFORM_DIR)/lef/%.lef)" -rd gds="$(TOP_GDS)" \
 		-rd empty="fake.*|corr_part" > $(TOP)/final_gds.log 2>&1
-	klayout -zz -r scripts/merge_gds.py -rd top=$(TOP)/streamed.gds -rd blocks=$(CORR)/final.gds -rd out=$@ \
+	klayout -zz -r scripts/merge_gds.py -rd top=$(TOP)/streamed.gds -rd def=$(TOP)/final.def -rd blocks=$(CORR)/final.gds -rd out=$@ \
 		>> $(TOP)/final_gds.log 2>&1
 
 $(TOP)/reports/6_route.png: $(TOP)/6_route.odb $(TOP_FLOW)/picture.tcl
