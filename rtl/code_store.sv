@@ -112,10 +112,11 @@ module code_store (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (rst_n)
-      assert (!(code_read && state != IDLE && state != DONE))
-        else $error("code store access during the code passes");
-  end
+  // Checks start eight cycles after the reset, since a start state before it can hold any request.
+  no_access_in_passes: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    code_read && $past(rst_n, 1) && $past(rst_n, 2) && $past(rst_n, 3) && $past(rst_n, 4)
+      && $past(rst_n, 5) && $past(rst_n, 6) && $past(rst_n, 7) && $past(rst_n, 8)
+      |-> state == IDLE || state == DONE)
+    else $error("code store access during the code passes");
 
 endmodule

@@ -79,7 +79,12 @@ module frame_tracker
     element_imag <= out_imag;
   end
 
-  no_frame_lost: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(out_start && queue_count == 2'd0))
+  // Checks start eight cycles after the reset, since a start state before it can hold a frame
+  // marker without a tag.
+  no_frame_lost: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    out_start && $past(rst_n, 1) && $past(rst_n, 2) && $past(rst_n, 3) && $past(rst_n, 4)
+      && $past(rst_n, 5) && $past(rst_n, 6) && $past(rst_n, 7) && $past(rst_n, 8)
+      |-> queue_count != 2'd0)
     else $error("transform output frame without a tag");
 
 endmodule

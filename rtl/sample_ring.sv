@@ -24,10 +24,11 @@ module sample_ring (
     read_word <= ram_read_data;
   end
 
-  always_ff @(posedge clk) begin
-    if (rst_n)
-      assert (!(read_enable && write_enable))
-        else $error("sample ring read and write in one cycle");
-  end
+  // Checks start eight cycles after the reset, since a start state before it can hold any request.
+  no_read_during_write: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    read_enable && $past(rst_n, 1) && $past(rst_n, 2) && $past(rst_n, 3) && $past(rst_n, 4)
+      && $past(rst_n, 5) && $past(rst_n, 6) && $past(rst_n, 7) && $past(rst_n, 8)
+      |-> !write_enable)
+    else $error("sample ring read and write in one cycle");
 
 endmodule

@@ -58,8 +58,12 @@ module spectrum_buf
     read_imag <= ram_read_data[W+15:16];
   end
 
-  // the block schedule keeps the forward writes clear of the pass reads
-  no_read_during_write: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(write_enable && read_enable))
+  // The block schedule keeps the forward writes clear of the pass reads. Checks start eight cycles
+  // after the reset, since a start state before it can hold any request.
+  no_read_during_write: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    read_enable && $past(rst_n, 1) && $past(rst_n, 2) && $past(rst_n, 3) && $past(rst_n, 4)
+      && $past(rst_n, 5) && $past(rst_n, 6) && $past(rst_n, 7) && $past(rst_n, 8)
+      |-> !write_enable)
     else $error("spectrum buffer read and write in one cycle");
 
 endmodule

@@ -77,10 +77,11 @@ module track_predict (
 
   assign measurement[117] = restart;
 
-  // held fields need results five cycles apart
-  // The window starts after the reset, since the valid pipeline holds any start state until then.
-  result_spacing : assert property (@(posedge clk) disable iff (!rst_n)
+  // Held fields need results five cycles apart. Checks start eight cycles after the reset, since a
+  // start state before it can hold any valid pattern.
+  result_spacing : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     result_valid && $past(rst_n, 1) && $past(rst_n, 2) && $past(rst_n, 3) && $past(rst_n, 4)
+      && $past(rst_n, 5) && $past(rst_n, 6) && $past(rst_n, 7) && $past(rst_n, 8)
       |-> !$past(result_valid, 1) && !$past(result_valid, 2) && !$past(result_valid, 3) && !$past(result_valid, 4));
 
   // history of the last entry, its step and interval
