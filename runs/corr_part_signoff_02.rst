@@ -42,8 +42,8 @@ nothing left under it:
      - 0 of 24
      - 24 of 24
    * - Static IR drop, VDD and VSS
-     - 0.74% and 0.62%
-     - within 1.5%, fed at 250 and 255 landing points
+     - not run whole
+     - 0.74% and 0.62%, fed at 250 and 255 landing points
    * - Power at SS, workload window
      - not run
      - 49.7 mW, an estimate since the memories' views are typical only
