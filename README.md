@@ -5,45 +5,70 @@ ranging receiver SoC. It correlates each block of 128 samples against a
 128-chip code segment over 128 lags and 32 Doppler bins, interpolates the
 peak of each dwell and steers the link's carrier and code NCOs. It is built
 in ASAP7 at 1.0625 GHz as a top `dd_tracker` and four copies of one hardened
-partition `corr_part`, with 22 SRAM macros.
+partition `corr_part`, joined by a scripted clock H-tree, with 22 SRAM
+macros.
 
-![Placed top, partitions west to east](runs/dd_tracker_place.png)
+![Routed top, partitions west to east](runs/dd_tracker_route.png)
 
-The placed top (run dd_tracker_place_01, commit 4cc78fe): the four
-partitions as abstracts in one row, the left pair mirrored, and the centre
-region with the sample ring, the code store and the top's logic.
+The routed top (run dd_tracker_route_03, commit 9ece938): the four
+partitions in one row, the left pair mirrored, and the centre region with the
+sample ring, the code store and the top's logic.
 
 ## Targets and results
 
-Figures are at the SS corner with 5% OCV and 30 ps of setup uncertainty.
-Placement figures use ideal clocks. Figures that rest on the SRAM macros'
-typical-only timing views are estimates.
+Timing is at SS with 5% OCV and 30 ps of setup uncertainty, and hold also at
+FF, with parasitics extracted from the routed layouts. Figures that rest on
+the SRAM macros' typical-only views (memory paths, power, IR drop) are
+estimates.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, partition placed | 941 ps | WNS +15.8 ps, estimate | corr_part_place_04, 587aed5 |
-| Core clock, top placed | 941 ps | WNS +55.2 ps, estimate | dd_tracker_place_01, 4cc78fe |
-| Throughput | 2,700 cycles a block | 2,688 | bench run workload, 62fcf42 |
-| Cells as placed, without taps | about 118,000 | 117,905 (4 x 25,818 + 14,633) | corr_part_place_04, dd_tracker_place_01 |
+| Partition timing, sign-off | 941 ps | setup +18.3 ps, hold +7.1 ps | corr_part_signoff_02, 0e2b111 |
+| Top timing, sign-off checks | 941 ps | setup +22.9 ps, hold +6.4 ps | dd_tracker_route_03, 9ece938 |
+| Flat timing of both levels, both modes | no negative slack | setup +13.9 ps, hold +10.3 ps | `make flat-timing`, f7a927b |
+| Hold on cross-partition paths | no negative slack | +21.3 ps at the worst, FF | `make flat-timing`, f7a927b |
+| Throughput | 2,700 cycles a block | 2,688 | bench run workload, badf32a |
+| Cells as placed, taps aside | about 118,000 | 117,905 (4 x 25,818 + 14,633) | corr_part_place_04, dd_tracker_place_01 |
 | SRAM macros | 22 | 22 | same |
-| Partition utilization | 54% | 54.8% | corr_part_place_04 |
-| SLVT share | 25% of cells | 0% | same runs |
-| Scan chain length | 500 flops | top 488, partition 493 | dd_tracker_place_01, corr_part_place_04 |
-| Bench mutants, top and partition | 85% of 30 | 87% and 100% | signoff mutants, 62fcf42 |
-| Tap spread, insertion, skew | 15 ps, 595 / 420 ps, 100 ps | not built yet | |
-| Hold buffers, IR drop, routed timing | 10% of area, 3%, 941 ps | not built yet | |
+| Partition utilization | 54% | 54.0% at the floorplan, 56.4% routed | corr_part_signoff_02 |
+| SLVT share | 25% of cells | 0% | `make share-check`, f7a927b |
+| Hold buffers | 10% of cell area | 2.0% | `make share-check`, f7a927b |
+| H-tree root-to-tap wire | within 2% | 1.19% | `make top-clock-report`, 9ece938 |
+| Tap-to-tap spread, SS and FF | 15 ps | 0.1 and 0.2 ps | same |
+| Insertion to partition flops, SS | 595 ps | 278 ps | same |
+| Insertion to AXI flops, SS | 420 ps | 296 ps | same |
+| Skew over both clocks, SS and FF | 100 ps | 39.5 and 18.0 ps | same |
+| Static IR drop, partition and top | 1.5% each, 3% together | 0.74% and 1.43% (estimates) | corr_part_signoff_02, dd_tracker_signoff_01 |
+| Broadcast to the outer partitions | 5 cycles | 3 | `make latency-check`, 4fe105f |
+| Last map write to NCO words | 40 cycles | 29 | same |
+| Scan chain length | 500 flops | 493 | `make scan-check`, 4fe105f |
+| Bench mutants caught, top and partition | 85% of 30 | 87% and 100% | corr_part_signoff_02 and signoff mutants, 62fcf42 |
 
-The design is not signed off. The open items stand in `signoff/pending`
-and `tb/pending`.
+The design is not signed off. The open items stand in `signoff/pending`:
+two DRC rules in supply vias (M6 pads of the top's via stacks and M4 shapes
+in the partition's grid vias), the partition's whole run on its final layout
+that the top's level check needs, and the top's recorded figures. The
+locked planned cell counts of both levels are twice the requirements'
+figures, which is listed there too.
 
 ## Use
 
 The test command is `make ci`, which `.ci/run` calls. It runs the sign-off
 command's lock, design, bench and mutant checks on both levels, the
 partition's flow through placement with its checks, the proof that the
-placed partition equals its RTL, the early constraint checks of both levels
-and the floorplan check. `make top-place` builds both levels through
-placement from a clean checkout.
+placed partition equals its RTL, the early constraint checks of both levels,
+the floorplan checks of both levels, and the four-state, latency and scan
+shift checks.
+
+| Target | What it does |
+|---|---|
+| `make place`, `make gds` | partition through placement, or to GDS |
+| `make top-place`, `make top-gds` | top through placement, or to GDS with the partitions merged |
+| `make top-clock-report` | H-tree lengths, tap spread, insertion and skew at SS and FF |
+| `make flat-timing`, `make share-check` | flat timing of both levels, utilization and cell shares |
+| `make scan-check`, `make x-check`, `make latency-check` | scan shift, four-state outputs after reset, latencies |
+| `make signoff` | every level from a clean checkout to GDS, the sign-off command and the checks above |
+| `make handoff` | GDS, LEF, Liberty, netlists, SPEF, SDC and the H-tree script in `build/handoff/` |
 
 The project needs the `signoff` command, the team's synthesis, layout,
 simulation and equivalence tools (see `tools/README.rst`), Verilator,
@@ -55,8 +80,9 @@ Python 3 with NumPy.
 | Folder | Contents |
 |---|---|
 | `doc/` | specification, interface manual, design review |
-| `rtl/`, `macros/` | RTL, and simulation models of the SRAM macros |
-| `model/`, `tb/`, `tests/` | reference model, testbench, generated cases and unit tests |
+| `rtl/`, `macros/` | RTL, and simulation models of the SRAM macros and the clock gate |
+| `model/`, `tb/`, `tests/` | reference model, testbench, generated cases, unit tests and project checks |
 | `constraints/`, `flow/`, `tools/` | constraints by level and mode, layout stages, tool scripts |
 | `signoff/`, `design.json`, `designs/` | sign-off configuration of both levels |
+| `scripts/`, `mk/` | project checks and their make targets |
 | `runs/` | record of the runs that decided something |
