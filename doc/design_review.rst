@@ -86,15 +86,18 @@ finding and its state.
      - Partition insertion budgeted at 460 ps or less, the AXI tree between
        partition insertion minus 80 ps and 420 ps, skew measured over both
        clocks together.
-     - Clock report of the flat design after the clock tree, at SS and FF
-       (not run yet).
+     - ``make top-clock-report`` on the routed top at SS and FF: partition
+       insertion 278 ps, AXI insertion 296 ps, skew over both clocks 39.5 ps
+       at SS (run dd_tracker_route_03).
    * - R9
      - Fed over all its M5 straps, the partition's IR run sees no drop along
        M5, and the top's run stops at the via stacks.
      - serious
      - M8 straps over the partitions at 20 um pitch or less, and the
        partition's IR run fed only at the landing points.
-     - Sign-off IR at both levels with those sources (not run yet).
+     - Sign-off IR at both levels with those sources: 0.74% in the partition
+       fed at 250 landing points (run corr_part_signoff_02) and 1.43% at the
+       top (run dd_tracker_signoff_01), both estimates.
    * - C1
      - The measurement outputs have 396 ps after the clock edge at port
        ``clk`` while the registers are clocked about 460 ps after it.
@@ -102,8 +105,8 @@ finding and its state.
      - The case does not hold as stated. Port budgets count from the mean
        clock arrival at the port registers, which the SoC's clock balances
        to, so insertion delay does not enter the budget.
-     - Sign-off slack on the port paths with propagated clocks (not run
-       yet).
+     - Sign-off slack on the port paths with propagated clocks, port skew
+       within 11 ps of the mean arrival (run dd_tracker_signoff_01).
    * - C2
      - The predictor ignores the NCO words that were in force when each
        block was received, so the loop moves twice for one offset.
@@ -142,7 +145,10 @@ finding and its state.
      - serious
      - The top's analysis loads each partition with the power of its own
        sign-off run, including its SRAMs.
-     - Sign-off IR at the top (not run yet).
+     - Sign-off IR at the top. The first run (dd_tracker_signoff_01) notes
+       that the partitions' power comes only from what their views and the
+       configuration state, so the case is still open until a run loads
+       each partition with its own measured power.
    * - C7
      - Found by the closed-loop workload: the code phase was measured from
        lag 0, so the loop settled with the peak at the map's edge, where the
