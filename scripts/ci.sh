@@ -22,9 +22,9 @@ step() {
     fi
 }
 
-# function: lock, design, bench and mutants at both levels
-step signoff_top signoff run signoff/dd_tracker.toml --only lock,design,bench,mutants --out "$out/signoff_top"
-step signoff_part signoff run signoff/corr_part.toml --only lock,design,bench,mutants --out "$out/signoff_part"
+# function: lock, design, bench, coverage and mutants at both levels
+step signoff_top signoff run signoff/dd_tracker.toml --only lock,design,bench,coverage,mutants --out "$out/signoff_top"
+step signoff_part signoff run signoff/corr_part.toml --only lock,design,bench,coverage,mutants --out "$out/signoff_part"
 
 # partition flow through placement, with its own checks of constraints, macros and supplies
 step partition_place make place
