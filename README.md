@@ -51,6 +51,15 @@ that the top's level check needs, and the top's recorded figures. The
 locked planned cell counts of both levels are twice the requirements'
 figures, which is listed there too.
 
+## RTL freeze
+
+The RTL is frozen at commit b8e83e5, the last one that changed `rtl/` or
+`macros/`. At freeze the partition outline is 111.618 x 97.2 um (core
+109.458 x 95.04 um), which gives 54.0% utilization of cells, taps and
+memories at the floorplan, and the die is 544.05 x 108.81 um (59,198 um2),
+5:1. After freeze an RTL change needs a reason from a report, a review or a
+failing test.
+
 ## Use
 
 The test command is `make ci`, which `.ci/run` calls. It runs the sign-off
