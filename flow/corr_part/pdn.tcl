@@ -27,6 +27,55 @@ define_pdn_grid -name memories -voltage_domains CORE -macro -cells {fakeram7_256
 add_pdn_connect -grid memories -layers {M4 M5}
 
 pdngen
+
+# pads of the vias onto memory rails
+# The grid makes the M4 pad of a via onto a memory's supply rail as tall as the rail (96 nm), and the
+# deck forbids M4 of an even multiple of the 24 nm minimum width. Cut pitch, array limits and fixed vias
+# leave that pad as it is, so each such via is redrawn with its pad cut to the height of its cuts.
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+set m4 [$tech findLayer M4]
+set v4 [$tech findLayer V4]
+set step [expr {2 * [$m4 getWidth]}]
+set trimmed {}
+foreach via [$block getVias] {
+    set pad ""
+    set cuts {}
+    foreach box [$via getBoxes] {
+        if {[$box getTechLayer] eq $m4} {
+            set pad $box
+        } elseif {[$box getTechLayer] eq $v4} {
+            lappend cuts [$box yMin] [$box yMax]
+        }
+    }
+    if {$pad eq "" || [llength $cuts] == 0 || [$pad getDY] % $step != 0} continue
+    set copy [odb::dbVia_create $block [$via getName]_trimmed]
+    foreach box [$via getBoxes] {
+        if {$box eq $pad} {
+            odb::dbBox_create $copy $m4 [$box xMin] [tcl::mathfunc::min {*}$cuts] [$box xMax] [tcl::mathfunc::max {*}$cuts]
+        } else {
+            odb::dbBox_create $copy [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+        }
+    }
+    dict set trimmed [$via getName] $copy
+}
+set count 0
+foreach net [list [$block findNet VDD] [$block findNet VSS]] {
+    foreach swire [$net getSWires] {
+        set vias [lmap box [$swire getWires] {
+            if {![$box isVia] || [$box getBlockVia] eq "NULL"} continue
+            if {![dict exists $trimmed [[$box getBlockVia] getName]]} continue
+            set box
+        }]
+        foreach box $vias {
+            lassign [$box getViaXY] x y
+            odb::dbSBox_create $swire [dict get $trimmed [[$box getBlockVia] getName]] $x $y [$box getWireShapeType]
+            odb::dbSBox_destroy $box
+            incr count
+        }
+    }
+}
+puts "grid vias with trimmed M4 pads: $count"
 check_power_grid -net VDD
 check_power_grid -net VSS
 
