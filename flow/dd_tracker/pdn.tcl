@@ -33,8 +33,17 @@ define_pdn_grid -name top_grid -voltage_domains CORE -pins M9
 add_pdn_stripe -grid top_grid -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid top_grid -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid top_grid -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
-add_pdn_stripe -grid top_grid -layer M8 -width $strap_width -spacing [expr {$strap_pitch / 2 - $strap_width}] \
-    -pitch $strap_pitch -offset $strap_offset -starts_with POWER
+
+# Each M8 strap is drawn as four pieces about its centre, so that the M6 pads of the via stacks below stay
+# under M6's 640 nm width limit. Four pieces keep at least the cuts of one 1.6 um strap, for the IR drop.
+# pdngen drops pieces that are 0.08 um apart, or wider than 0.5 um at 0.12 um apart.
+set piece_width 0.46
+set piece_gap 0.11
+foreach piece {-1.5 -0.5 0.5 1.5} {
+    add_pdn_stripe -grid top_grid -layer M8 -width $piece_width -spacing [expr {$strap_pitch / 2 - $piece_width}] \
+        -pitch $strap_pitch -offset [expr {$strap_offset + $piece * ($piece_width + $piece_gap)}] -starts_with POWER
+}
+
 add_pdn_stripe -grid top_grid -layer M9 -width $strap_width -spacing [expr {12.5 - $strap_width}] \
     -pitch 25 -offset 2 -starts_with POWER
 add_pdn_connect -grid top_grid -layers {M1 M2}
