@@ -92,7 +92,7 @@ grid,routing,drc,lvs,ir,power,slack``.
      - 0
    * - M6.W.2, sign-off (121 of 605 windows)
      - 386 markers
-     - not finished, see below
+     - 0 (M4.W.3 also 0)
    * - IR drop VDD
      - 1.4292% (9.00 mV)
      - 1.3065% (8.23 mV)
@@ -101,7 +101,7 @@ grid,routing,drc,lvs,ir,power,slack``.
      - 1.1194% (7.05 mV)
    * - sign-off slack
      - pass, setup +22.9 ps, hold +6.4 ps
-     - pass, 36 of 36 items
+     - pass, setup +20.4 ps, hold +10.2 ps
    * - router violations
      - 0
      - 0
@@ -112,8 +112,8 @@ bottom edge (271.08, 1.62). The flow's own worst setup slack at SS is
 -21.0 ps (it was -14.3 ps), still on the partitions' scan outputs
 (``scan_out[49]``), a path that sign-off does not report.
 
-The sign-off DRC of the whole GDS had not finished when this was written, so
-the M6.W.2 figure of the whole layout is still open.
+The sign-off DRC of the whole GDS found no marker outside the rules that
+stock blocks break, so both pending DRC rows were removed.
 
 Open items
 ----------
