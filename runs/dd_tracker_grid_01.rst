@@ -118,8 +118,6 @@ stock blocks break, so both pending DRC rows were removed.
 Open items
 ----------
 
-M4.W.3 in the partition's own M4-to-M5 grid via stays with the partition.
-
 The M8 strap centres lie at the core's bottom edge plus pdngen's offset,
 which is 0.8 um below the quarter pitch that the script of landing points
 assumes. The partition's IR feed points therefore sit on the upper edge of
