@@ -84,3 +84,8 @@ stopped, so rules other than M4, V4 and M5 were judged only in the
 sign-off's 36 sampled windows. The top has not been streamed or checked
 again with the new partition, so its M4.W.3 item stays open until its next
 run.
+
+A whole sign-off with ``--record`` passed every check it reached (placement,
+grid, routing, drc, lvs, power, ir, slack, rtl, equiv and 15 more) but was
+stopped after 33 minutes with gate-level simulation and mutants unfinished,
+so no row was recorded and the partition is not yet signed off on this GDS.
