@@ -81,9 +81,9 @@ on the rebuilt layout passed all ten.
 
 The full deck did not finish over the whole die in 25 minutes and was
 stopped, so rules other than M4, V4 and M5 were judged only in the
-sign-off's 36 sampled windows. The top has not been streamed or checked
-again with the new partition, so its M4.W.3 item stays open until its next
-run.
+sign-off's 36 sampled windows. The top's later run on the rebuilt
+partition (dd_tracker_grid_01) found no M4.W.3 marker in its windows, and
+its item was closed.
 
 A whole sign-off with ``--record`` passed every check it reached (placement,
 grid, routing, drc, lvs, power, ir, slack, rtl, equiv and 15 more) but was
