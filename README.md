@@ -24,7 +24,7 @@ estimates.
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
 | Partition timing, sign-off | 941 ps | setup +18.3 ps, hold +7.1 ps | corr_part_signoff_02, 0e2b111 |
-| Top timing, sign-off checks | 941 ps | setup +22.9 ps, hold +6.4 ps | dd_tracker_route_03, 9ece938 |
+| Top timing, sign-off checks | 941 ps | setup +20.4 ps, hold +10.2 ps | dd_tracker_grid_01, 421cc72 |
 | Flat timing of both levels, both modes | no negative slack | setup +13.9 ps, hold +10.3 ps | `make flat-timing`, f7a927b |
 | Hold on cross-partition paths | no negative slack | +21.3 ps at the worst, FF | `make flat-timing`, f7a927b |
 | Throughput | 2,700 cycles a block | 2,688 | bench run workload, badf32a |
@@ -38,18 +38,18 @@ estimates.
 | Insertion to partition flops, SS | 595 ps | 278 ps | same |
 | Insertion to AXI flops, SS | 420 ps | 296 ps | same |
 | Skew over both clocks, SS and FF | 100 ps | 39.5 and 18.0 ps | same |
-| Static IR drop, partition and top | 1.5% each, 3% together | 0.74% and 1.43% (estimates) | corr_part_signoff_02, dd_tracker_signoff_01 |
+| Static IR drop, partition and top | 1.5% each, 3% together | 0.74% and 1.31%, estimates, the top's without the partitions' current | corr_part_grid_01, dd_tracker_grid_01 |
 | Broadcast to the outer partitions | 5 cycles | 3 | `make latency-check`, 4fe105f |
 | Last map write to NCO words | 40 cycles | 29 | same |
 | Scan chain length | 500 flops | 493 | `make scan-check`, 4fe105f |
 | Bench mutants caught, top and partition | 85% of 30 | 87% and 100% | corr_part_signoff_02 and signoff mutants, 62fcf42 |
 
 The design is not signed off. The open items stand in `signoff/pending`:
-two DRC rules in supply vias (M6 pads of the top's via stacks and M4 shapes
-in the partition's grid vias), the partition's whole run on its final layout
-that the top's level check needs, and the top's recorded figures. The
-locked planned cell counts of both levels are twice the requirements'
-figures, which is listed there too.
+the top's IR run still loads no partition current and is fed over its M9
+pins rather than at the bump positions, so the top's drop is not yet known;
+the partition's whole run on its final grid, which the top's level check
+needs; and the top's recorded figures. The locked planned cell counts of
+both levels are twice the requirements' figures, which is listed there too.
 
 ## RTL freeze
 
