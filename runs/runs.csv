@@ -16,3 +16,4 @@ dd_tracker_route_03,9ece938 on the partition routed at 16:29,routing,+22.9 (sign
 corr_part_signoff_02,0e2b111 on the layout of cbdaa9f,sign-off (FAIL only on a stale pending row),+18.3,0.0,+7.1,0,0,4444
 corr_part_grid_01,1e2813d,routing (partial sign-off: 10 checks pass; M4.W.3 0 on the whole die),+18.3,0.0,+7.1,0,0,4444
 dd_tracker_grid_01,421cc72,routing (partial sign-off: grid routing drc lvs ir power slack pass),+20.4 (sign-off),0.0,+10.2 (sign-off),0,0 (router 0),47863
+corr_part_signoff_03,02b1b14,sign-off PASS,+18.3,0.0,+7.1,0,0,4444

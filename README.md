@@ -23,7 +23,7 @@ estimates.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Partition timing, sign-off | 941 ps | setup +18.3 ps, hold +7.1 ps | corr_part_signoff_02, 0e2b111 |
+| Partition sign-off | SIGNOFF PASS | PASS; setup +18.3 ps, hold +7.1 ps | corr_part_signoff_03, 02b1b14 |
 | Top timing, sign-off checks | 941 ps | setup +20.4 ps, hold +10.2 ps | dd_tracker_grid_01, 421cc72 |
 | Flat timing of both levels, both modes | no negative slack | setup +13.9 ps, hold +10.3 ps | `make flat-timing`, f7a927b |
 | Hold on cross-partition paths | no negative slack | +21.3 ps at the worst, FF | `make flat-timing`, f7a927b |
@@ -44,11 +44,12 @@ estimates.
 | Scan chain length | 500 flops | 493 | `make scan-check`, 4fe105f |
 | Bench mutants caught, top and partition | 85% of 30 | 87% and 100% | corr_part_signoff_02 and signoff mutants, 62fcf42 |
 
-The design is not signed off. The open items stand in `signoff/pending`:
+The partition `corr_part` is signed off (SIGNOFF PASS, run
+corr_part_signoff_03). The top and so the design are not. The open items stand in `signoff/pending`:
 the top's IR run still loads no partition current and is fed over its M9
 pins rather than at the bump positions, so the top's drop is not yet known;
-the partition's whole run on its final grid, which the top's level check
-needs; and the top's recorded figures. The locked planned cell counts of
+a whole run of the top on the signed-off partition, and the top's recorded
+figures. The locked planned cell counts of
 both levels are twice the requirements' figures, which is listed there too.
 
 ## RTL freeze
