@@ -104,7 +104,7 @@ check_floorplan: $(CORR)/4_place.odb scripts/check_floorplan.py
 
 # checks that every landing is held to
 .PHONY: ci
-ci:
+ci: tools-check
 	sh scripts/ci.sh
 include flow/dd_tracker/top.mk
 include mk/physical.mk
