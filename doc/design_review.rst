@@ -5,8 +5,12 @@ The plan was reviewed before design work by reviewers who had no part in it,
 working concrete cases through it by reading and arithmetic. A second set of
 cases was raised later on the plan and the requirements. Each finding below
 held for the plan unless its fix says otherwise, and the specification
-carries every fix. The last column names the test or run that covers the
-finding and its state.
+carries every fix to the plan. The last column names the test or run that
+covers the finding and its state.
+
+The cases P1 to P4 were raised on the revised power plan, read against the
+budgets with nothing run. D1 came from reading the routed top, and D2 from
+reading the CI entry.
 
 .. list-table::
    :header-rows: 1
@@ -160,3 +164,53 @@ finding and its state.
        neighbours present.
      - Bench run ``workload``, closed loop with carrier and code drift, and
        the predictor unit test.
+   * - P1
+     - The farthest landing points on the partitions, at the outer corners
+       of ``u_corr0`` and ``u_corr3``, are about 80 um of strap path from a
+       bump of their net (M8 in x and M9 in y), not 35 um. Scaled to that
+       path, the first plan's 0.4 ohm gives about 3.1% at an outer
+       partition corner.
+     - serious
+     - The top grid is derived from the bump map with the partitions'
+       current, and the top's IR analysis is fed only at the bumps.
+     - Top IR run with the partitions loaded (run dd_tracker_ir_01), its
+       worst points read at the partition corners. Not yet run.
+   * - P2
+     - Bump currents are unequal, about 35 mA over the middle of each
+       partition against about 18 mA in the centre column, which alone
+       gives 2.24% at 0.4 ohm.
+     - serious
+     - The top grid is derived from the current of the most heavily loaded
+       bump, not the mean.
+     - The current of each bump read from the IR run's current tables and
+       recorded (run dd_tracker_ir_01). Not yet run.
+   * - P3
+     - The top's own cells already dropped 8.25 mV near the north edge of
+       the centre region, and the drops add.
+     - serious
+     - The top grid is derived from the partitions' drop and the top's own
+       drop added together.
+     - The same IR run, its worst point in the centre region, with the
+       split between the partitions' part and the top's own part (run
+       dd_tracker_ir_01). Not yet run.
+   * - P4
+     - The top's share rose to 2.0% with no word that this is a re-split of
+       the 3% per rail, made together with the partition's cut to 1.0%.
+     - minor
+     - The specification says so where it derives the shares.
+     - The specification, *Sizes and margins*.
+   * - D1
+     - The flow's own timing and sign-off disagree on the partitions' scan
+       outputs in func mode. The flow finds -21 ps at SS on
+       ``scan_out[49]``, where the partition view's arc from ``clk`` to
+       ``scan_out`` is 605 ps against an output budget of 470 ps.
+     - serious
+     - open
+     - open
+   * - D2
+     - The CI entry ``.ci/run`` names the team's tools in its check of the
+       installed commands, outside the tools' own folder.
+     - minor
+     - The check of the team's tools moved into the tools' make include
+       (``make tools-check``), which ``make ci`` reaches as a prerequisite.
+     - CI (``make ci``).

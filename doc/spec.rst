@@ -348,6 +348,74 @@ tree up to that gate, so paths between them are single-cycle paths of 941
 ps. The divider runs through a core reset and takes its phase from the
 power-on reset alone. In scan shift the gate's test enable passes ``clk``.
 
+Power
+-----
+
+The SoC supplies the tracker from an area array of bumps over the die. The
+top carries the current of every level from the bumps down to the
+partitions' landing points.
+
+Bump map
+~~~~~~~~
+
+The bumps stand on a 50 um pitch in eleven columns and two rows, centred on
+the die. Positions are in die coordinates, with the origin at the die's
+lower-left corner. Column k (0 to 10) is at x = 22 + 50 k um. The south row
+(r = 0) is at y = 29.4 um and the north row (r = 1) at y = 79.4 um. VDD and
+VSS alternate in both directions. The bump in column k and row r is VDD
+where k + r is even and VSS where it is odd, which gives 11 bumps of each
+net.
+
+.. list-table:: Bump nets, by row and by column x (um)
+   :header-rows: 1
+
+   * - Row
+     - 22
+     - 72
+     - 122
+     - 172
+     - 222
+     - 272
+     - 322
+     - 372
+     - 422
+     - 472
+     - 522
+   * - North, y = 79.4
+     - VSS
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+   * - South, y = 29.4
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+     - VDD
+
+These 22 points are the top's only supply sources in its IR analysis. They
+are written into the top's sign-off configuration by
+``scripts/bump_sources.py``.
+
+Top grid
+~~~~~~~~
+
+The M8 and M9 straps carry power only, and the top keeps M6 and M7 for the
+H-tree and its signals.
+
 Sizes and margins
 -----------------
 
@@ -357,9 +425,6 @@ Sizes and margins
    * - Figure
      - Derivation
      - Value
-   * - Partition cells
-     - placed at a word length of 14 (run corr_part_place_04), taps aside
-     - 25,818
    * - Partition core area
      - cells, taps and SRAMs (5,702 um\ :sup:`2`) at 54% utilization
      - 10,560 um\ :sup:`2`
@@ -371,6 +436,12 @@ Sizes and margins
      - four partitions, two channels of 10.8 um, the centre region and the
        south margin for the clock root and trunk, at 5:1
      - 544.05 x 108.81 um
+   * - Partition area
+     - frozen outline, 10,849 um\ :sup:`2`, held within about 0.1%
+     - 10,838 to 10,860 um\ :sup:`2`
+   * - Die area
+     - frozen die, 59,198 um\ :sup:`2`, held within about 0.1%
+     - 59,140 to 59,260 um\ :sup:`2`
    * - Centre region
      - die width less the partitions and channels
      - 66.26 um
@@ -386,8 +457,8 @@ Sizes and margins
        over both clocks stays within 100 ps
      - 380 to 420 ps
    * - Static IR drop
-     - 3% per rail, shared between the levels, each SRAM at 1.5 mW
-     - 1.5% top, 1.5% partition
+     - 3% per rail, split between the levels, each SRAM at 1.5 mW
+     - 1.0% partition, 2.0% top
    * - Broadcast to the outer partitions
      - top launch, inner input, inner output, outer input
      - 3 cycles, against 5
@@ -400,3 +471,61 @@ Sizes and margins
      - header, 256 samples, gap of 320 and 2,048 code beats, against 128
        samples at one every 21 cycles
      - 2,625 against 2,688 cycles
+
+Cell counts
+~~~~~~~~~~~
+
+Cells are counted without tap cells, and the top's count holds only its own
+cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Estimate
+     - Measured
+     - Ceiling
+   * - Partition
+     - 26,000
+     - 24,901 synthesized (run corr_part_signoff_03), 25,818 placed (run
+       corr_part_place_04)
+     - 52,000
+   * - Top
+     - 14,000
+     - 14,633 placed (run dd_tracker_place_01)
+     - 28,000
+
+The estimates give 118,000 cells for the tracker. The ceiling is the largest
+planned size of a level. It is twice the estimate because synthesis settings
+alone move the count by about half, and a ceiling close to the estimate
+would then fail on a change of settings rather than of design.
+
+Static IR drop
+~~~~~~~~~~~~~~
+
+Each rail may drop 3% of the supply from the bumps to any cell, and the
+levels share it as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Share
+     - Measured
+   * - Partition
+     - 1.0%
+     - 0.74% on VDD and 0.62% on VSS, fed at the landing points (run
+       corr_part_signoff_03)
+   * - Top
+     - 2.0%
+     - 1.31% on VDD without the partitions' current (run dd_tracker_grid_01),
+       which is not yet the top's drop
+
+The shares were first 1.5% each. They were re-split together, the
+partition's to 1.0% and the top's to 2.0%, so they still add to 3% per
+rail. The top takes the larger share because it carries the partitions'
+current as well as its own from its bumps, about 213 mW at SS in all. That
+is four partitions at 49.7 mW each (run corr_part_signoff_03) and 14.4 mW
+of the top's own (run dd_tracker_signoff_01). The partition's measured drop
+leaves it room under 1.0%. The drops and powers here are estimates, because
+they rest on the SRAMs' typical-only views.

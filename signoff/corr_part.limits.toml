@@ -3,7 +3,7 @@ kit = "asap7"
 cells = 52000
 
 [limits]
-ir_drop_pct = 1.5
+ir_drop_pct = 1.0
 
 [routing]
 top_layer = "M5"
@@ -24,3 +24,8 @@ name = ["*"]
 modes = ["shift"]
 period_ns = 5.0
 uncertainty_ns = [0.008, 0.030]
+
+[[goal]]
+figure = "die_area_um2"
+min = 10838
+max = 10860

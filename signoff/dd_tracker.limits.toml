@@ -3,7 +3,7 @@ kit = "asap7"
 cells = 28000
 
 [limits]
-ir_drop_pct = 1.5
+ir_drop_pct = 2.0
 
 [routing]
 top_layer = "M7"
@@ -84,3 +84,8 @@ load_ff = 4.0
 [[goal]]
 figure = "bench_block_cycles"
 max = 2700
+
+[[goal]]
+figure = "die_area_um2"
+min = 59140
+max = 59260

@@ -28,7 +28,9 @@ estimates.
 | Flat timing of both levels, both modes | no negative slack | setup +13.9 ps, hold +10.3 ps | `make flat-timing`, f7a927b |
 | Hold on cross-partition paths | no negative slack | +21.3 ps at the worst, FF | `make flat-timing`, f7a927b |
 | Throughput | 2,700 cycles a block | 2,688 | bench run workload, badf32a |
-| Cells as placed, taps aside | about 118,000 | 117,905 (4 x 25,818 + 14,633) | corr_part_place_04, dd_tracker_place_01 |
+| Partition cells, taps aside | estimate 26,000, ceiling 52,000 | 24,901 synthesized, 25,818 placed | corr_part_signoff_03, corr_part_place_04 |
+| Top's own cells, taps aside | estimate 14,000, ceiling 28,000 | 14,633 placed | dd_tracker_place_01 |
+| Cells of the tracker, taps aside | estimate 118,000 | 117,905 placed (4 x 25,818 + 14,633) | corr_part_place_04, dd_tracker_place_01 |
 | SRAM macros | 22 | 22 | same |
 | Partition utilization | 54% | 54.0% at the floorplan, 56.4% routed | corr_part_signoff_02 |
 | SLVT share | 25% of cells | 0% | `make share-check`, f7a927b |
@@ -38,7 +40,7 @@ estimates.
 | Insertion to partition flops, SS | 595 ps | 278 ps | same |
 | Insertion to AXI flops, SS | 420 ps | 296 ps | same |
 | Skew over both clocks, SS and FF | 100 ps | 39.5 and 18.0 ps | same |
-| Static IR drop, partition and top | 1.5% each, 3% together | 0.74% and 1.31%, estimates, the top's without the partitions' current | corr_part_grid_01, dd_tracker_grid_01 |
+| Static IR drop, partition and top | 1.0% and 2.0%, 3% together | 0.74% and 1.31%, estimates, the top's without the partitions' current | corr_part_grid_01, dd_tracker_grid_01 |
 | Broadcast to the outer partitions | 5 cycles | 3 | `make latency-check`, 4fe105f |
 | Last map write to NCO words | 40 cycles | 29 | same |
 | Scan chain length | 500 flops | 493 | `make scan-check`, 4fe105f |
@@ -49,8 +51,7 @@ corr_part_signoff_03). The top and so the design are not. The open items stand i
 the top's IR run still loads no partition current and is fed over its M9
 pins rather than at the bump positions, so the top's drop is not yet known;
 a whole run of the top on the signed-off partition, and the top's recorded
-figures. The locked planned cell counts of
-both levels are twice the requirements' figures, which is listed there too.
+figures.
 
 ## RTL freeze
 
@@ -63,7 +64,8 @@ failing test.
 
 ## Use
 
-The test command is `make ci`, which `.ci/run` calls. It runs the sign-off
+The test command is `make ci`, which `.ci/run` calls. It first checks that
+the team's tools are installed (`make tools-check`), then runs the sign-off
 command's lock, design, bench and mutant checks on both levels, the
 partition's flow through placement with its checks, the proof that the
 placed partition equals its RTL, the early constraint checks of both levels,
