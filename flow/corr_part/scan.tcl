@@ -64,12 +64,22 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     set half [expr {[llength $strip] / 2}]
     set order [concat [serpentine [lrange $strip 0 [expr {$half - 1}]] 1] [serpentine [lrange $strip $half end] 0]]
 
-    # A chain never ends on the first stage of a synchroniser, whose capture may be metastable.
-    set last [lindex $order end]
-    if {[string match -nocase *sync* [$last getName]]} {
-        set order [concat [lrange $order 0 end-2] [list $last [lindex $order end-1]]]
+    # chain end
+    # The scan output gate is held at 0 in operation, so no repair times its input. On a flop with other
+    # loads the gate is left on whatever leaf of the net's repeaters the repair gives it (on the reset
+    # register, four repeaters down and 31 um from its pin), and the views carry that delay to the top.
+    # So the chain ends on the flop nearest its end whose QN has one load inside the partition, and never
+    # on the first stage of a synchroniser, whose capture may be metastable.
+    for {set index [expr {[llength $order] - 1}]} {$index >= 0} {incr index -1} {
+        set last [lindex $order $index]
+        set net [[$last findITerm QN] getNet]
+        if {[string match -nocase *sync* [$last getName]] || [llength [$net getBTerms]]} continue
+        if {[llength [$net getITerms]] == 2} break
     }
-    lappend chains $order
+    if {$index < 0} {
+        error "chain $chain has no flop with a single load to end on"
+    }
+    lappend chains [concat [lreplace $order $index $index] [list $last]]
     set start $end
 }
 
