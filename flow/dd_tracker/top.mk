@@ -108,7 +108,7 @@ top-clock-report: $(TOP)/$(CLOCK_STAGE).odb scripts/clock_report.tcl $(TOP_CLOCK
 # The memories have no layout of their own, so they stay empty cells in the stream.
 TOP_GDS = $(foreach tag,$(VT_TAGS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(tag)_220121a.gds)
 .PHONY: top-gds
-top-gds: $(TOP)/synth.v $(TOP)/final.gds
+top-gds: $(TOP)/synth.v $(TOP)/final.gds $(TOP)/dd_tracker.lef
 
 $(TOP)/final.gds: $(TOP)/6_route.odb $(CORR)/final.gds scripts/stream_gds.py scripts/merge_gds.py
 	klayout -zz -r scripts/stream_gds.py -rd design=dd_tracker -rd def=$(TOP)/final.def -rd out=$(TOP)/streamed.gds \
@@ -117,6 +117,10 @@ $(TOP)/final.gds: $(TOP)/6_route.odb $(CORR)/final.gds scripts/stream_gds.py scr
 		-rd empty="fake.*|corr_part" > $(TOP)/final_gds.log 2>&1
 	klayout -zz -r scripts/merge_gds.py -rd top=$(TOP)/streamed.gds -rd def=$(TOP)/final.def -rd blocks=$(CORR)/final.gds -rd out=$@ \
 		>> $(TOP)/final_gds.log 2>&1
+
+# abstract of the routed top, the view that the SoC places
+$(TOP)/dd_tracker.lef: $(TOP)/6_route.odb $(TOP_FLOW)/abstract.tcl
+	$(TOP_ENV) $(PNR) -log $(TOP)/abstract.log $(TOP_FLOW)/abstract.tcl > /dev/null
 
 $(TOP)/reports/6_route.png: $(TOP)/6_route.odb $(TOP_FLOW)/picture.tcl
 	mkdir -p $(TOP)/reports

@@ -80,7 +80,7 @@ shift checks.
 | `make flat-timing`, `make share-check` | flat timing of both levels, utilization and cell shares |
 | `make scan-check`, `make x-check`, `make latency-check` | scan shift, four-state outputs after reset, latencies |
 | `make signoff` | every level from a clean checkout to GDS, the sign-off command and the checks above |
-| `make handoff` | GDS, LEF, Liberty, netlists, SPEF, SDC and the H-tree script in `build/handoff/` |
+| `make handoff` | GDS, LEF, Liberty, netlists, SPEF, SDC, port budgets, the H-tree script and the sign-off, flat and clock reports in `build/handoff/` with a manifest, refusing a missing or stale file |
 
 The project needs the `signoff` command, the team's synthesis, layout,
 simulation and equivalence tools (see `tools/README.rst`), Verilator,
