@@ -10,10 +10,13 @@ add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# strap pitch over the partitions
-# Each partition's own IR analysis is fed only where the M8 straps land on its M5 pins, so the straps of
-# each net are at most 20 um apart and fit a whole number of times into the partition's height.
-set part_bottom ""
+# outlines
+set die [$block getDieArea]
+set die_width [expr {[$die dx] / double($dbu)}]
+set die_height [expr {[$die dy] / double($dbu)}]
+set core [$block getCoreArea]
+set core_left [expr {[$core xMin] / double($dbu)}]
+set core_bottom [expr {[$core yMin] / double($dbu)}]
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] eq "corr_part"} {
         set part_bottom [expr {[[$inst getBBox] yMin] / double($dbu)}]
@@ -21,11 +24,36 @@ foreach inst [$block getInsts] {
         break
     }
 }
-set core_bottom [expr {[[$block getCoreArea] yMin] / double($dbu)}]
-set strap_pitch [expr {floor($part_height / ceil($part_height / 20.0) / 0.08) * 0.08}]
-set strap_width 1.6
-set strap_offset [expr {$part_bottom + $strap_pitch / 4 - $strap_width / 2 - $core_bottom}]
-utl::report [format "M8 straps: pitch %.2f um from %.2f um" $strap_pitch [expr {$core_bottom + $strap_offset}]]
+
+# bump columns
+# The SoC's bumps form an area array on a 50 um pitch centred on the die, on a 0.1 um grid, with each
+# 16 um pad inside the die.
+set bump_pitch 50.0
+set bump_pad 16.0
+set bump_columns [expr {int(floor(($die_width - $bump_pad) / $bump_pitch)) + 1}]
+set first_column [expr {round(($die_width - $bump_pitch * ($bump_columns - 1)) / 2 * 10) / 10.0}]
+
+# Wide straps on M8 and M9 are drawn as sets of narrow pieces: the deck allows no wire over 2 um, and the
+# pieces keep the M6 pads of the via stacks below M6's 640 nm width limit. pdngen keeps pieces of
+# 0.46 um at 0.11 um apart.
+# Offsets place the centre lines of the pieces.
+set piece_width 0.46
+set piece_step 0.57
+
+# M9 over each bump column: a VDD set to the west of its centre line and a VSS set to the east, 1 um apart,
+# so the straps of both nets pass under every bump. Each set is 42 pieces (23.8 um) wide.
+set m9_pieces 42
+set m9_gap 1.0
+
+# M8 over the partitions: sets of eight pieces (4.45 um) for each net, repeating every tenth of the
+# partition's height (9.72 um) from a quarter step above its bottom edge, with VSS half a step above VDD.
+# Each piece lands on the partition's M5 supply pins.
+set m8_pieces 8
+set m8_pitch [expr {$part_height / 10}]
+set m8_set [expr {$m8_pieces * $piece_step - ($piece_step - $piece_width)}]
+set m8_first [expr {$part_bottom + $m8_pitch / 4 - $m8_set / 2 + $piece_width / 2}]
+utl::report [format "M8: %d pieces every %.2f um from %.3f um; M9: %d columns from %.1f um" \
+    $m8_pieces $m8_pitch $m8_first $bump_columns $first_column]
 
 # standard cell grid, with M8 and M9 over the whole die
 # M6 and M7 carry no supply at the top, so the clock tree and the signals keep both layers.
@@ -34,24 +62,28 @@ add_pdn_stripe -grid top_grid -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid top_grid -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid top_grid -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 
-# Each M8 strap is drawn as four pieces about its centre, so that the M6 pads of the via stacks below stay
-# under M6's 640 nm width limit. Four pieces keep at least the cuts of one 1.6 um strap, for the IR drop.
-# pdngen drops pieces that are 0.08 um apart, or wider than 0.5 um at 0.12 um apart.
-set piece_width 0.46
-set piece_gap 0.11
-foreach piece {-1.5 -0.5 0.5 1.5} {
-    add_pdn_stripe -grid top_grid -layer M8 -width $piece_width -spacing [expr {$strap_pitch / 2 - $piece_width}] \
-        -pitch $strap_pitch -offset [expr {$strap_offset + $piece * ($piece_width + $piece_gap)}] -starts_with POWER
+for {set piece 0} {$piece < $m8_pieces} {incr piece} {
+    set vdd_offset [expr {fmod($m8_first + $piece * $piece_step - $core_bottom, $m8_pitch)}]
+    set vss_offset [expr {fmod($vdd_offset + $m8_pitch / 2, $m8_pitch)}]
+    add_pdn_stripe -grid top_grid -layer M8 -width $piece_width -pitch $m8_pitch -offset $vdd_offset -nets VDD
+    add_pdn_stripe -grid top_grid -layer M8 -width $piece_width -pitch $m8_pitch -offset $vss_offset -nets VSS
 }
 
-add_pdn_stripe -grid top_grid -layer M9 -width $strap_width -spacing [expr {12.5 - $strap_width}] \
-    -pitch 25 -offset 2 -starts_with POWER
+for {set piece 0} {$piece < $m9_pieces} {incr piece} {
+    set vdd_centre [expr {$first_column - $m9_gap / 2 - $piece_width / 2 - $piece * $piece_step}]
+    set vss_centre [expr {$first_column + $m9_gap / 2 + $piece_width / 2 + $piece * $piece_step}]
+    set vdd_offset [expr {fmod($vdd_centre - $core_left + $bump_pitch, $bump_pitch)}]
+    add_pdn_stripe -grid top_grid -layer M9 -width $piece_width -pitch $bump_pitch -offset $vdd_offset -nets VDD
+    add_pdn_stripe -grid top_grid -layer M9 -width $piece_width -pitch $bump_pitch -offset [expr {$vss_centre - $core_left}] -nets VSS
+}
+
 add_pdn_connect -grid top_grid -layers {M1 M2}
 add_pdn_connect -grid top_grid -layers {M2 M5}
 
 # Default via arrays above M5 break the cut spacing of V6 and V8, so the cuts get an explicit pitch.
+# Two by two cuts at each M8 and M9 crossing hold the via drop far below the straps' own.
 add_pdn_connect -grid top_grid -layers {M5 M8} -cut_pitch 0.078
-add_pdn_connect -grid top_grid -layers {M8 M9} -cut_pitch 0.114
+add_pdn_connect -grid top_grid -layers {M8 M9} -cut_pitch 0.114 -max_rows 2 -max_columns 2
 
 # partitions: via stacks from M8 onto their M5 supply pins
 define_pdn_grid -name partition_grid -macro -cells corr_part -voltage_domains CORE -grid_over_pg_pins
