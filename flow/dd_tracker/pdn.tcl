@@ -82,7 +82,9 @@ add_pdn_connect -grid top_grid -layers {M2 M5}
 
 # Default via arrays above M5 break the cut spacing of V6 and V8, so the cuts get an explicit pitch.
 # Two by two cuts at each M8 and M9 crossing hold the via drop far below the straps' own.
-add_pdn_connect -grid top_grid -layers {M5 M8} -cut_pitch 0.078
+# Over the top's own logic and the SRAMs, each stack from M5 to M8 is one row of cuts, so its M6 and M7 pads
+# leave tracks between the M8 pieces for the signals over the centre.
+add_pdn_connect -grid top_grid -layers {M5 M8} -cut_pitch 0.078 -max_rows 1
 add_pdn_connect -grid top_grid -layers {M8 M9} -cut_pitch 0.114 -max_rows 2 -max_columns 2
 
 # partitions: via stacks from M8 onto their M5 supply pins
@@ -93,7 +95,7 @@ add_pdn_connect -grid partition_grid -layers {M5 M8} -cut_pitch 0.078
 define_pdn_grid -name sram_grid -macro -cells {fakeram.*} -voltage_domains CORE -halo 0.5
 add_pdn_stripe -grid sram_grid -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 0.6
 add_pdn_connect -grid sram_grid -layers {M4 M5}
-add_pdn_connect -grid sram_grid -layers {M5 M8} -cut_pitch 0.078
+add_pdn_connect -grid sram_grid -layers {M5 M8} -cut_pitch 0.078 -max_rows 1
 
 pdngen
 check_supplies

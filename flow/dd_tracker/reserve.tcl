@@ -40,11 +40,38 @@ if {abs([lindex $root 0] - [lindex $entry 0]) > 0.5} {
     error "the clock entry is [lindex $entry 0] um, off the middle of the taps"
 }
 
+# The grid's via stacks from M5 to M8 have pads on M6 and M7, so a corridor also takes out every stack
+# that it overlaps, with the stack's patches. The M8 straps there stay joined through M9.
+set cleared_stacks 0
 proc obstruct {layer x1 y1 x2 y2} {
-    global block tech dbu
-    odb::dbObstruction_create $block [$tech findLayer $layer] \
-        [expr {round(min($x1, $x2) * $dbu)}] [expr {round(min($y1, $y2) * $dbu)}] \
-        [expr {round(max($x1, $x2) * $dbu)}] [expr {round(max($y1, $y2) * $dbu)}]
+    global block tech dbu cleared_stacks
+    set left [expr {round(min($x1, $x2) * $dbu)}]
+    set bottom [expr {round(min($y1, $y2) * $dbu)}]
+    set right [expr {round(max($x1, $x2) * $dbu)}]
+    set top [expr {round(max($y1, $y2) * $dbu)}]
+    odb::dbObstruction_create $block [$tech findLayer $layer] $left $bottom $right $top
+    foreach net_name {VDD VSS} {
+        foreach wire [[$block findNet $net_name] getSWires] {
+            foreach box [$wire getWires] {
+                if {[$box xMax] <= $left || [$box xMin] >= $right || [$box yMax] <= $bottom || [$box yMin] >= $top} {
+                    continue
+                }
+                if {[$box isVia]} {
+                    set via [$box getBlockVia]
+                    if {$via eq "NULL"} {
+                        set via [$box getTechVia]
+                    }
+                    set stack [expr {[[$via getBottomLayer] getName] in {M5 M6 M7}}]
+                } else {
+                    set stack [expr {[[$box getTechLayer] getName] in {M6 M7}}]
+                }
+                if {$stack} {
+                    odb::dbSBox_destroy $box
+                    incr cleared_stacks
+                }
+            }
+        }
+    }
 }
 proc keep_free {centre size} {
     global block dbu
@@ -75,6 +102,10 @@ foreach branch $branches {
 foreach tap $taps {
     obstruct M7 [expr {[lindex $tap 0] - $half}] $branch_y [expr {[lindex $tap 0] + $half}] [lindex $tap 1]
 }
+
+utl::report "supply shapes taken out of the clock corridors: $cleared_stacks"
+check_power_grid -net VDD
+check_power_grid -net VSS
 
 # planned wire from the root to each tap
 set lengths {}
