@@ -84,7 +84,7 @@ add_pdn_connect -grid top_grid -layers {M2 M5}
 # Two by two cuts at each M8 and M9 crossing hold the via drop far below the straps' own.
 # Over the top's own logic and the SRAMs, each stack from M5 to M8 is one row of cuts, so its M6 and M7 pads
 # leave tracks between the M8 pieces for the signals over the centre.
-add_pdn_connect -grid top_grid -layers {M5 M8} -cut_pitch 0.078 -max_rows 1
+add_pdn_connect -grid top_grid -layers {M5 M8} -cut_pitch 0.078
 add_pdn_connect -grid top_grid -layers {M8 M9} -cut_pitch 0.114 -max_rows 2 -max_columns 2
 
 # partitions: via stacks from M8 onto their M5 supply pins
