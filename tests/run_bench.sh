@@ -63,5 +63,35 @@ for run in $runs; do
   fi
   printf '%-24s %-4s %6.1f s  %s\n' "$run" "$result" "$seconds" "$(grep -m 1 -e '^ERROR' -e 'FIGURE' "$log")"
 done
+
+# partition alone, with neighbours that answer at once
+part_runs="part=0,seed=1
+part=3,seed=2"
+part_files="$(python3 -c "import json; print(' '.join(json.load(open('designs/corr_part.json'))['files']))")"
+verilator --binary --timing -Wno-fatal -j 4 --top-module corr_part_exchange_tb \
+  -Mdir "$build/part_obj" -o bench $part_files $(ls macros/*.v) tb/corr_part_exchange_tb.sv > "$build/part_build.log" 2>&1
+if [ $? -ne 0 ]; then
+  grep '%Error' "$build/part_build.log" | head -20
+  echo "partition bench build failed"
+  exit 1
+fi
+for run in $part_runs; do
+  args=$(echo "$run" | tr ',' '\n' | sed 's/^/+/' | tr '\n' ' ')
+  log="$build/$(echo "$run" | tr '=,' '_-').log"
+  start=$(date +%s.%N)
+  timeout 60 "$build/part_obj/bench" $args +period_ns=0.941 > "$log" 2>&1
+  code=$?
+  end=$(date +%s.%N)
+  seconds=$(echo "$end - $start" | bc)
+  total=$(echo "$total + $seconds" | bc)
+  if [ $code -eq 0 ] && [ "$(grep -v -e '^- ' "$log" | tail -n 1)" = "BENCH PASS" ] \
+     && ! grep -q -e 'BENCH FAIL' -e '%Error' -e 'Assertion' "$log"; then
+    result=pass
+  else
+    result=FAIL
+    status=1
+  fi
+  printf '%-24s %-4s %6.1f s  %s\n' "$run" "$result" "$seconds" "$(grep -m 1 -e '^ERROR' "$log")"
+done
 printf 'all runs %.1f s\n' "$total"
 exit $status
