@@ -72,6 +72,74 @@ foreach corner $corners {
     check skew $corner [expr {[tcl::mathfunc::max {*}$all] - [tcl::mathfunc::min {*}$all]}] [dict get $limits skew]
 }
 
+# port registers of each interface
+# Ports are walked on the timer's arcs in func mode. Ports held constant in operation (scan_en, test_mode
+# and the top's own scan outputs) reach no register, and the partitions' scan ports end on a partition.
+set interfaces [dict create \
+    sample [list clk [get_ports sample_*]] \
+    nco [list clk [get_ports nco_*]] \
+    meas [list clk [get_ports meas_*]] \
+    axi [list axi_clk [lsearch -all -inline -not -exact [get_ports axi_*] [get_ports axi_aclk]]] \
+    reset_scan [list clk [get_ports {por_n rst_n scan_en test_mode scan_in[*] scan_out[*]}]]]
+
+proc port_registers {ports clock} {
+    set registers {}
+    foreach pin [register_clock_pins $clock] {
+        dict set registers [get_full_name [$pin instance]] $pin
+    }
+    set partitions [lmap cell [get_cells -filter "ref_name == corr_part" *] { get_full_name $cell }]
+    set found {}
+    set on_partition 0
+    set unreached {}
+    foreach port $ports {
+        if {[get_property $port direction] eq "input"} {
+            set ends [get_fanout -from $port -flat -endpoints_only]
+        } else {
+            set ends [get_fanin -to $port -flat -startpoints_only]
+        }
+        set hits 0
+        set partition 0
+        foreach pin $ends {
+            set cell [get_full_name [$pin instance]]
+            if {[dict exists $registers $cell]} {
+                dict set found $cell [dict get $registers $cell]
+                incr hits
+            } elseif {$cell in $partitions} {
+                set partition 1
+            }
+        }
+        if {$hits} continue
+        if {$partition} {
+            incr on_partition
+        } else {
+            lappend unreached [get_full_name $port]
+        }
+    }
+    list [dict values $found] [llength $ports] $on_partition [lsort -dictionary $unreached]
+}
+
+set port_pins {}
+foreach {name interface} $interfaces {
+    lassign $interface clock ports
+    lassign [port_registers $ports $clock] pins count on_partition unreached
+    dict set port_pins $name $pins
+    lappend rows [format "port_registers %-10s %d ports, %d end on a partition, %d reach no %s register%s" $name $count \
+        $on_partition [llength $unreached] $clock [expr {[llength $unreached] ? " ([join $unreached { }])" : ""}]]
+    if {![llength $pins]} {
+        lappend failures "port_insertion $name: its ports reach no $clock register"
+    }
+}
+foreach corner $corners {
+    dict for {name pins} $port_pins {
+        if {![llength $pins]} continue
+        set arrivals [lmap pin $pins { clock_arrival $pin $corner }]
+        lappend rows [format "port_insertion %-10s %-3s %6.1f ps (%.1f to %.1f) over %d registers" $name $corner \
+            [mean $arrivals] [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] [llength $arrivals]]
+    }
+    lappend rows [format "port_insertion %-10s %-3s %6.1f ps at the pin" axi_aclk $corner \
+        [clock_arrival [get_ports axi_aclk] $corner]]
+}
+
 # routed wire of one net as a graph: segment ends and vias are nodes, T-joins split the segments
 proc wire_graph {net} {
     set wire [$net getWire]
