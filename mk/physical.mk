@@ -9,7 +9,13 @@ FLAT_ENV = TOP_NETLIST=$(TOP)/final.v PART_NETLIST=$(CORR)/final.v \
 	TOP_SPEF=$(TOP)/6_route.spef PART_SPEF=$(CORR)/6_route.spef \
 	MACRO_LEF="$(FLAT_MACROS:%=$(PLATFORM_DIR)/lef/%.lef)" MACRO_LIBERTY="$(FLAT_MACROS:%=$(LIB_DIR)/%.lib)"
 
-.PHONY: flat-timing share-check signoff handoff
+.PHONY: flat-timing share-check sources-check signoff handoff
+
+# supply sources of both levels' IR analysis against the routed layouts
+# The top is fed at the bumps on its M9, and the partition where the top's M8 as drawn crosses its M5.
+sources-check:
+	python3 scripts/bump_sources.py $(TOP)/final.def --check signoff/dd_tracker.toml
+	python3 scripts/landing_points.py $(CORR)/final.def $(TOP)/final.def --check signoff/corr_part.toml
 
 # flat timing of both levels on their extracted parasitics, one session a mode and corner
 flat-timing:
@@ -37,7 +43,7 @@ share-check:
 	python3 scripts/share_check.py $(FLAT)/shares_corr_part.txt $(FLAT)/shares_dd_tracker.txt \
 		--copies 4 --utilization 54 --tolerance 3 --slvt 25 --hold 10
 
-# every level from its sources to GDS, the sign-off of each level, then the project's checks
+# every level from its sources to GDS, the sign-off of each level with its figures recorded, then the project's checks
 # A check that fails is noted and the rest still run. Checks kept in other includes run where they exist.
 SIGNOFF_OUT = build/signoff
 SIGNOFF_FAILED = $(SIGNOFF_OUT)/failed_checks
@@ -46,8 +52,9 @@ signoff:
 	mkdir -p $(SIGNOFF_OUT)
 	rm -f $(SIGNOFF_FAILED)
 	$(MAKE) PART_STAGE=6_route synth place route gds part-views top-place top-cts top-route top-gds
-	signoff run signoff/corr_part.toml --out $(SIGNOFF_OUT)/corr_part || echo corr_part >> $(SIGNOFF_FAILED)
-	signoff run signoff/dd_tracker.toml --out $(SIGNOFF_OUT)/dd_tracker || echo dd_tracker >> $(SIGNOFF_FAILED)
+	$(MAKE) sources-check || echo sources-check >> $(SIGNOFF_FAILED)
+	signoff run signoff/corr_part.toml --record --out $(SIGNOFF_OUT)/corr_part || echo corr_part >> $(SIGNOFF_FAILED)
+	signoff run signoff/dd_tracker.toml --record --out $(SIGNOFF_OUT)/dd_tracker || echo dd_tracker >> $(SIGNOFF_FAILED)
 	$(MAKE) flat-timing || echo flat-timing >> $(SIGNOFF_FAILED)
 	$(MAKE) share-check || echo share-check >> $(SIGNOFF_FAILED)
 	$(MAKE) PART_STAGE=6_route top-clock-report || echo top-clock-report >> $(SIGNOFF_FAILED)
