@@ -43,11 +43,18 @@ share-check:
 	python3 scripts/share_check.py $(FLAT)/shares_corr_part.txt $(FLAT)/shares_dd_tracker.txt \
 		--copies 4 --utilization 54 --tolerance 3 --slvt 25 --hold 10
 
+# current of each bump in the top's sign-off IR run
+.PHONY: bump-currents
+bump-currents:
+	python3 scripts/bump_currents.py $(SIGNOFF_OUT)/dd_tracker $(TOP)/final.def > $(SIGNOFF_OUT)/bump_currents.txt || \
+		{ tail -n 2 $(SIGNOFF_OUT)/bump_currents.txt; exit 1; }
+	tail -n 1 $(SIGNOFF_OUT)/bump_currents.txt
+
 # every level from its sources to GDS, the sign-off of each level with its figures recorded, then the project's checks
 # A check that fails is noted and the rest still run. Checks kept in other includes run where they exist.
 SIGNOFF_OUT = build/signoff
 SIGNOFF_FAILED = $(SIGNOFF_OUT)/failed_checks
-PROJECT_CHECKS = scan-check x-check latency-check
+PROJECT_CHECKS = scan-check x-check latency-check bump-currents
 signoff:
 	mkdir -p $(SIGNOFF_OUT)
 	rm -f $(SIGNOFF_FAILED)

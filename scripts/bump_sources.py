@@ -111,4 +111,5 @@ def main():
     print(f"{path}: bump points written")
 
 
-main()
+if __name__ == "__main__":
+    main()
