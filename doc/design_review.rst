@@ -99,9 +99,10 @@ reading the CI entry.
      - serious
      - M8 straps over the partitions at 20 um pitch or less, and the
        partition's IR run fed only at the landing points.
-     - Sign-off IR at both levels with those sources: 0.74% in the partition
-       fed at 250 landing points (run corr_part_signoff_02) and 1.43% at the
-       top (run dd_tracker_signoff_01), both estimates.
+     - Sign-off IR at both levels with those sources: 0.19% on VDD and 0.33%
+       on VSS in the partition, fed at the 4,000 and 4,080 landing points of
+       the top's M8 pieces as drawn (run corr_part_signoff_04), and 1.61% at
+       the top fed at the bumps (run dd_tracker_signoff_02), all estimates.
    * - C1
      - The measurement outputs have 396 ps after the clock edge at port
        ``clk`` while the registers are clocked about 460 ps after it.
@@ -149,10 +150,8 @@ reading the CI entry.
      - serious
      - The top's analysis loads each partition with the power of its own
        sign-off run, including its SRAMs.
-     - Sign-off IR at the top. The first run (dd_tracker_signoff_01) notes
-       that the partitions' power comes only from what their views and the
-       configuration state, so the case is still open until a run loads
-       each partition with its own measured power.
+     - Sign-off IR at the top: each partition counts with the 49.83 mW of
+       its own run, 213.7 mW in all (run dd_tracker_signoff_02).
    * - C7
      - Found by the closed-loop workload: the code phase was measured from
        lag 0, so the loop settled with the peak at the map's edge, where the
@@ -172,9 +171,12 @@ reading the CI entry.
        partition corner.
      - serious
      - The top grid is derived from the bump map with the partitions'
-       current, and the top's IR analysis is fed only at the bumps.
-     - Top IR run with the partitions loaded (run dd_tracker_ir_01), its
-       worst points read at the partition corners. Not yet run.
+       current: M9 sets of both nets under every bump column and M8 sets
+       every 9.72 um, each in 0.46 um pieces, and the top's IR analysis is
+       fed only at the bumps.
+     - Top IR run with the partitions loaded (run dd_tracker_ir_01): 1.61%
+       at worst, and at the outer corners of ``u_corr0`` and ``u_corr3``
+       7.58 mV (1.20%) at most.
    * - P2
      - Bump currents are unequal, about 35 mA over the middle of each
        partition against about 18 mA in the centre column, which alone
@@ -182,17 +184,20 @@ reading the CI entry.
      - serious
      - The top grid is derived from the current of the most heavily loaded
        bump, not the mean.
-     - The current of each bump read from the IR run's current tables and
-       recorded (run dd_tracker_ir_01). Not yet run.
+     - The current of each bump read from the IR run's current tables
+       (``make bump-currents``) and recorded: 24.0 to 35.5 mA (run
+       dd_tracker_ir_01).
    * - P3
      - The top's own cells already dropped 8.25 mV near the north edge of
        the centre region, and the drops add.
      - serious
      - The top grid is derived from the partitions' drop and the top's own
-       drop added together.
-     - The same IR run, its worst point in the centre region, with the
-       split between the partitions' part and the top's own part (run
-       dd_tracker_ir_01). Not yet run.
+       drop added together, and its M8 sets run to the die's edges, so the
+       north edge of the centre region has a VDD set.
+     - The same IR run: worst point in the centre region, 10.1 mV, of which
+       7.22 mV is the top's own part and 2.90 mV the partitions' (run
+       dd_tracker_ir_01). The own part is over its planned 0.5%, the sum
+       within 2.0%.
    * - P4
      - The top's share rose to 2.0% with no word that this is a re-split of
        the 3% per rail, made together with the partition's cut to 1.0%.
@@ -205,8 +210,13 @@ reading the CI entry.
        ``scan_out[49]``, where the partition view's arc from ``clk`` to
        ``scan_out`` is 605 ps against an output budget of 470 ps.
      - serious
-     - open
-     - open
+     - Both timers time the path through the view, whose arc is right only
+       in shift, since the view keeps scan_en free. The arc itself was long
+       because a chain ended on the reset register, and repair left the
+       scan output's gate on a far leaf of the reset tree. Each chain now
+       ends on a flop with a single load.
+     - Run corr_part_scan_01: the view's arc fell from 576 to 328 ps at SS,
+       and the partition's and the top's sign-off runs pass the path.
    * - D2
      - The CI entry ``.ci/run`` names the team's tools in its check of the
        installed commands, outside the tools' own folder.

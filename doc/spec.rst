@@ -406,15 +406,88 @@ net.
      - VSS
      - VDD
 
-These 22 points are the top's only supply sources in its IR analysis. They
-are written into the top's sign-off configuration by
-``scripts/bump_sources.py``.
+Each bump lands on the top's M9 straps under a 16 um square pad. The top's
+IR analysis is fed only there, at points 2 um apart on every M9 piece of the
+bump's net under its pad, which ``scripts/bump_sources.py`` writes into the
+top's sign-off configuration from the routed layout.
 
 Top grid
 ~~~~~~~~
 
 The M8 and M9 straps carry power only, and the top keeps M6 and M7 for the
-H-tree and its signals.
+H-tree and its signals. The grid is sized for the partitions' current, which
+the top carries from the bumps to their M5 supply pins.
+
+.. list-table:: Current and drop budget of the top, per rail
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Power at SS, 0.63 V
+     - 213 mW, four partitions at 49.8 mW and the top's own 14.4 mW
+   * - Current
+     - 339 mA, 30.8 mA a bump on average
+   * - Heaviest bump
+     - about 35 mA, over the middle of a partition
+   * - Top's share
+     - 2.0%, 12.6 mV
+   * - Partitions' current
+     - 1.5%, 9.5 mV
+   * - Top's own cells, centre region
+     - 0.5%, 3.2 mV
+
+The farthest landing points are the outer corners of ``u_corr0`` and
+``u_corr3``, about 80 um of strap path from a bump of their net (M8 in x and
+M9 in y). A first plan with single 1.6 um straps on a 25 um pitch gave each
+rail about 0.4 ohm over 35 um, so 3.1% over that path and 2.2% from the
+heaviest bump's current alone. M8 and M9 therefore carry as much metal as
+the deck allows, in sets of narrow pieces, because no wire may be wider than
+2 um and a via stack under a piece wider than 640 nm breaks M6's width
+limit. Each piece is 0.46 um wide, 0.11 um from the next.
+
+.. list-table:: Top grid
+   :header-rows: 1
+
+   * - Layer
+     - Straps
+     - Metal of each net
+   * - M9, vertical
+     - under every bump column a VDD set of 42 pieces (23.8 um) to the west of
+       the column's centre line and a VSS set to the east, 1 um apart, so both
+       nets pass under every bump
+     - 39% of the width
+   * - M8, horizontal
+     - sets of 8 pieces (4.45 um) for each net, every 9.72 um (a tenth of the
+       partition's height) from a quarter step above the partitions' bottom
+       edge, VSS half a step above VDD, across the whole die
+     - 38% of the height
+   * - M5
+     - the top's pairs of 0.12 um straps every 5.4 um, and 0.12 um straps every
+       2.16 um over the SRAMs
+     - 
+   * - M1, M2
+     - rails along the rows
+     - 
+
+At 0.401 ohm a square on M8 and M9, both sets give each net about 1.05 ohm a
+square in either direction. Spread from a 16 um pad over the 5,400 um2 that
+each bump serves, the heaviest bump drops about 6.6 mV (1.0%) across the
+grid, within the partitions' 1.5%. The top's IR run gives 7.9 mV (1.25%) for
+the partitions' part at worst, and bump currents from 24.0 mA in the centre
+column to 35.5 mA over the partitions (run dd_tracker_ir_01). The top's own
+cells take 7.2 mV (1.15%) west of the code store, more than their 0.5%, and
+the sum there is 10.1 mV (1.61%).
+
+Every M8 piece lands on each of the partitions' M5 supply straps through a
+via stack with up to six by five cuts, 4,000 landings for VDD and 4,080 for
+VSS on each partition. The pitch divides the partition's height, so every
+copy, mirrored or not, sees the same landings, and the partition's own IR
+analysis is fed at exactly these points. Over the top's own logic and the
+SRAMs each stack has one row of cuts, so its M6 and M7 pads leave routing
+tracks between the pieces, and the H-tree's corridors hold no stack at all.
+The sets continue to the die's edges, so the north edge of the centre
+region, where the first grid's worst drop lay, has a VDD set above the
+partitions' edge.
 
 Sizes and margins
 -----------------
@@ -514,18 +587,19 @@ levels share it as follows.
      - Measured
    * - Partition
      - 1.0%
-     - 0.74% on VDD and 0.62% on VSS, fed at the landing points (run
-       corr_part_signoff_03)
+     - 0.19% on VDD and 0.33% on VSS, fed at the top's 4,000 and 4,080
+       landing points (run corr_part_signoff_04)
    * - Top
      - 2.0%
-     - 1.31% on VDD without the partitions' current (run dd_tracker_grid_01),
-       which is not yet the top's drop
+     - 1.61% on VDD and 1.54% on VSS, fed at the bumps with every partition
+       loaded (run dd_tracker_signoff_02)
 
 The shares were first 1.5% each. They were re-split together, the
 partition's to 1.0% and the top's to 2.0%, so they still add to 3% per
 rail. The top takes the larger share because it carries the partitions'
 current as well as its own from its bumps, about 213 mW at SS in all. That
-is four partitions at 49.7 mW each (run corr_part_signoff_03) and 14.4 mW
-of the top's own (run dd_tracker_signoff_01). The partition's measured drop
-leaves it room under 1.0%. The drops and powers here are estimates, because
+is four partitions at 49.8 mW each (run corr_part_signoff_04) and 14.4 mW
+of the top's own, 213.7 mW in the top's run (dd_tracker_signoff_02). The
+worst drops of the two levels lie in different places, so their sum at any
+cell is below 1.61% + 0.33%. The drops and powers here are estimates, because
 they rest on the SRAMs' typical-only views.
