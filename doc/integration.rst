@@ -1,0 +1,537 @@
+Integration of the delay-Doppler tracker
+========================================
+
+The SoC carries one tracker for each inter-satellite link, four in all. Each
+is the same hard macro ``dd_tracker``, 544.05 x 108.81 um, with four copies
+of the partition ``corr_part`` inside it. The macro is delivered as GDS, an
+abstract, netlists, parasitics and constraints of both levels, with the
+sign-off reports that judged them (see *Hand-off set*). Ports, registers and
+reset behaviour are given in *Interface of the delay-Doppler tracker*, and
+the design in *Delay-Doppler tracker specification*.
+
+Instantiation
+-------------
+
+The tracker is placed in R0, with its north edge toward the link's
+down-converter and its south edge toward the control fabric. The hand-off
+was built and checked in R0 alone. Coordinates below are in the macro's own
+frame, with the origin at its lower-left corner.
+
+Signal pins are on M5, 24 nm wide and 84 nm deep from the die edge. Their
+positions were taken from the placed layout, where the floorplan fixes
+``clk`` and ``axi_aclk`` and places the other pins within the region of
+their group.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - Edge
+     - x (um)
+   * - ``sample_i``, ``sample_q``, ``sample_valid``
+     - north
+     - 261.3 to 283.6
+   * - ``nco_carrier_freq``, ``nco_code_freq``, ``nco_code_phase``,
+       ``nco_valid``
+     - north
+     - 285.1 to 300.6
+   * - ``clk``
+     - south
+     - 272.028
+   * - ``axi_aclk``
+     - south
+     - 273.948
+   * - ``axi_*`` other than ``axi_aclk``, including ``axi_rst_n``
+     - south
+     - 239.0 to 279.2
+   * - ``meas_data``, ``meas_valid``, ``meas_ready``
+     - south
+     - 257.0 to 305.1
+   * - ``por_n``, ``rst_n``, ``scan_en``, ``test_mode``
+     - south
+     - 258.4 to 261.9
+   * - ``scan_in[7:0]``, ``scan_out[7:0]`` (the top's chains)
+     - south
+     - 239.3 to 291.6
+   * - ``scan_in``, ``scan_out`` bits 8 + 12q to 19 + 12q, under
+       ``u_corr<q>``
+     - south
+     - 8.7 to 112.6 (q = 0), 131.1 to 235.1, 309.0 to 413.0,
+       431.4 to 535.4 (q = 3)
+   * - ``VDD``
+     - M9 straps, full height
+     - under each bump column at x = 22 + 50 k, a set of 42 pieces 0.46 um
+       wide on a 0.57 um step, from 0.5 um to 24.3 um west of the column
+   * - ``VSS``
+     - M9 straps, full height
+     - the same set east of each column, from 0.5 um to 24.3 um
+
+The supply straps are those of the layout of run dd_tracker_signoff_02. The
+region of 3 um on each side of ``clk`` holds no pin but ``axi_aclk``, and the
+die centre is at x = 272.025 um.
+
+The tracker ties what lies inside it, so the SoC ties nothing of the
+partitions. Each partition copy gets its own ``part_id`` (0 to 3, west to
+east) as a constant inside the tracker, and the outer partitions' unused
+return chain and neighbour inputs are tied low there too. The SoC holds
+``test_mode`` and ``scan_en`` low in operation. ``scan_in`` may be tied low
+or driven by the SoC's test controller, and ``scan_out`` is low in
+operation.
+
+Clocks and timing at the boundary
+---------------------------------
+
+Clock entry
+~~~~~~~~~~~
+
+``clk`` enters at the centre of the south edge and runs at 941 ps in
+operation and 5,000 ps in scan shift. The constraints drive it with a
+``BUFx4_ASAP7_75t_R`` and every other input with a ``BUFx2_ASAP7_75t_R``,
+and load every output with 4 fF. The insertion figures below hold for a
+clock edge no slower than that of a ``BUFx4_ASAP7_75t_R`` at the pin. A
+slower edge at ``clk`` moves the whole tree later, and the SoC must then add
+the difference to the insertion it balances to.
+
+Port budgets
+~~~~~~~~~~~~
+
+Budgets are the specification's limits for the top, as set in the
+constraints. An input budget is the time after the reference edge by which
+the SoC's data must be at the pin. An output budget is the part of the
+period that the tracker leaves to the SoC after the pin, before the next
+reference edge. The least of every budget is 0 ps, so each side holds its
+data at least until the reference edge.
+
+.. list-table:: Budgets in operation (func mode)
+   :header-rows: 1
+
+   * - Ports
+     - Reference
+     - Input (ps)
+     - Output (ps)
+   * - ``sample_*``, ``nco_*``
+     - ``clk``, mean register arrival
+     - 375
+     - 375
+   * - ``meas_*``
+     - ``clk``, mean register arrival
+     - 515
+     - 515
+   * - ``por_n``, ``rst_n``, ``scan_in``, ``scan_out``
+     - ``clk``, mean register arrival
+     - 470
+     - 470
+   * - ``axi_*``, ``axi_rst_n`` among them
+     - ``axi_aclk`` at its pin
+     - 940
+     - 940
+
+In scan shift every data port has 1,000 ps each way against ``clk``, and
+``axi_aclk`` carries a copy of ``clk``.
+
+The budgets on ``clk`` count from the mean arrival of ``clk`` at the top's
+own registers, not from the edge at the pin. The SoC must therefore clock
+its own registers on each interface at that mean insertion and count its
+share of each budget from it. The tracker's own timing takes each port
+register at its own arrival, and the port registers lie within 10 ps of the
+mean at SS and FF in the run below. A SoC that balances to an interface's
+port-register insertion in place of the mean must allow for the difference
+on both sides of that interface's budgets.
+
+The insertion is measured from the edge at the ``clk`` pin, with arrivals
+midway between early and late. A port register is one that an input of the
+interface reaches, or that reaches an output of the interface, through
+logic alone, in func mode. Each figure gives the mean over an interface's
+port registers, with the least and greatest in parentheses.
+
+.. list-table:: Port-register insertion
+   :header-rows: 1
+
+   * - Interface
+     - Clock of the port registers
+     - SS (ps)
+     - FF (ps)
+     - Run
+   * - Samples, 17 registers
+     - ``clk``
+     - 314.4 (313.9 to 315.0)
+     - 184.6 (184.1 to 185.4)
+     - ``make top-clock-report``, 209b3de
+   * - NCO words, 81 registers
+     - ``clk``
+     - 310.5 (302.0 to 314.8)
+     - 180.5 (172.8 to 184.3)
+     - ``make top-clock-report``, 209b3de
+   * - Measurement, 130 registers
+     - ``clk``
+     - 303.3 (301.6 to 305.9)
+     - 174.1 (171.8 to 176.7)
+     - ``make top-clock-report``, 209b3de
+   * - Resets and the top's scan inputs, 13 registers
+     - ``clk``
+     - 302.5 (300.7 to 304.0)
+     - 172.6 (166.6 to 174.9)
+     - ``make top-clock-report``, 209b3de
+   * - Mean over all 3,533 ``clk`` registers, the budgets' reference
+     - ``clk``
+     - 305.5 (299.9 to 316.4)
+     - 175.6 (165.9 to 185.4)
+     - ``make top-clock-report``, 209b3de
+   * - AXI4-Lite, all 117 registers, the 111 port registers among them
+     - ``axi_clk``
+     - 299.9 to 301.2
+     - 165.9 to 167.3
+     - ``make top-clock-report``, 209b3de
+   * - ``axi_aclk`` at its pin, the AXI budgets' reference
+     - ``axi_clk``
+     - 328.3
+     - 181.1
+     - ``make top-clock-report``, 209b3de
+
+The partitions' scan ports end on flops inside a partition, whose clock
+arrivals span 259.5 to 284.7 ps at SS and 165.4 to 181.7 ps at FF in the
+same run. ``scan_en``, ``test_mode`` and ``scan_out[7:0]`` are held constant
+in operation, and ``axi_awaddr[1:0]`` and ``axi_araddr[1:0]`` reach no
+register, so these ports have no port register.
+
+Forwarded AXI clock
+~~~~~~~~~~~~~~~~~~~
+
+``axi_aclk`` is the output of the clock gate in ``clk_div2``, forwarded to
+its pin beside ``clk``. Its period is 1,882 ps. It rises with every second
+rising edge of ``clk`` and falls with the next falling edge, so it is high
+for one high phase of ``clk`` (about 470 ps) and low for the remaining
+1,411 ps. The fabric's registers must accept that pulse.
+
+The AXI budgets count from the edge at the ``axi_aclk`` pin. The fabric's
+own insertion from that pin therefore falls within its share. It delays the
+fabric's launches into the tracker, which must still reach the pins within
+940 ps of the edge at the pin, and it delays the fabric's captures of the
+tracker's outputs, which can change as early as that edge. A fabric with
+much insertion behind ``axi_aclk`` needs hold delay on those captures.
+
+The divider takes its phase from ``por_n`` alone. It stops with
+``axi_aclk`` low within four ``clk`` cycles after ``por_n`` falls, and
+restarts when ``por_n`` rises, so the first rising edge of ``axi_aclk``
+comes on the second rising edge of ``clk`` after the release. ``por_n`` is
+common to the four trackers.
+Released in the same ``clk`` cycle at all four, within its 470 ps budget,
+it starts their dividers together, and the four AXI clocks then stay in
+phase, apart from the SoC's own ``clk`` skew between the trackers. A core
+reset (``rst_n``) of one tracker leaves its divider running.
+
+Resets
+------
+
+What each reset does alone, its minimum length and the order of events
+after ``por_n`` are given in *Interface of the delay-Doppler tracker*,
+section *Resets*. ``por_n`` and ``rst_n`` are synchronous to ``clk``, and
+``axi_rst_n`` to ``axi_aclk``, each with the budget of its group above.
+
+Power
+-----
+
+Bump map
+~~~~~~~~
+
+The top's IR analysis assumes the SoC's area array of bumps given in the
+specification, section *Bump map*: a 50 um pitch, eleven columns at
+x = 22 + 50 k um (k = 0 to 10) and two rows at y = 29.4 um (south, r = 0) and
+y = 79.4 um (north, r = 1), with VDD where k + r is even and VSS where it is
+odd. Each bump lands on the M9 straps of its net under a 16 um square pad,
+and points on those straps under the 22 pads are the only supply sources of
+the top's analysis.
+
+Static IR drop
+~~~~~~~~~~~~~~
+
+Each rail may drop 3% of the supply from the bumps to any cell. The
+partition has 1.0% of it and the top 2.0% (specification, section *Static
+IR drop*). The partition is analysed fed at its landing points under the
+top's M8 straps, and the top with each partition loaded by the power of its
+own sign-off run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Partition, share 1.0%
+     - Top, share 2.0%
+   * - VDD
+     - 0.19% (1.17 mV)
+     - 1.61% (10.1 mV)
+   * - VSS
+     - 0.33% (2.05 mV)
+     - 1.54% (9.72 mV)
+   * - Run
+     - corr_part_signoff_04
+     - dd_tracker_signoff_02
+
+Consumption
+~~~~~~~~~~~
+
+Power is taken at SS over the bench's workload, with parasitics extracted
+from the routed layouts.
+
+.. list-table:: Power at SS (mW)
+   :header-rows: 1
+
+   * - Group
+     - One partition
+     - Top's own
+   * - Clock tree
+     - 2.65
+     - 1.54
+   * - Registers
+     - 8.53
+     - 3.49
+   * - Other logic
+     - 4.71
+     - 0.33
+   * - SRAMs
+     - 33.94
+     - 8.99
+   * - Total
+     - 49.83
+     - 14.35
+   * - Run
+     - corr_part_signoff_04
+     - dd_tracker_signoff_02
+
+The tracker, four partitions and the top, takes 213.7 mW at SS.
+
+Every SRAM counts the power of its typical-only view with an assumed
+1.5 mW added on top, which is 7.5 mW of each partition's 33.94 mW. The power
+and IR figures are therefore estimates.
+
+Partition abstracts
+-------------------
+
+The top is laid out and timed on abstracts of the routed partition, and the
+same views are handed off for the SoC's own timing of the tracker as a
+hierarchy.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Contents
+   * - ``corr_part.lef``
+     - Outline, signal pins on M3 and M4, supply straps on M5, and the
+       layers M1 to M5 obstructed over the whole partition.
+   * - ``corr_part_SS.lib``, ``corr_part_TT.lib``, ``corr_part_FF.lib``
+     - Timing model at each corner, with the arcs from ``clk`` to every
+       output, the setup and hold of every input, and the partition's own
+       clock tree paths.
+
+The pin positions are symmetric about the partition's vertical centre line,
+so one abstract and one set of port budgets hold in both orientations. The
+western pair ``u_corr0`` and ``u_corr1`` is placed mirrored (MY), the
+eastern pair in R0. The partition's budgets are half the period on each
+side of every channel (470 ps in func mode), counted from the mean clock
+arrival at the partition's registers, and are listed in the hand-off's
+port budget file.
+
+The views are written from the routed partition on its own extracted
+parasitics, in one session for each corner, because a session with several
+corners gives every view the slow corner's clock-to-output. Each session
+reads a copy of the partition's func constraints without
+``set_driving_cell`` and without case analysis. The timing model would
+otherwise count the clock pin's driving cell into every arc, and the top
+drives the pins with its own cells. ``scan_en`` is left free, so one view
+serves both of the top's modes. The abstract is written in the SS session.
+
+The views leave out:
+
+* every path inside the partition, since only arcs at its boundary are
+  modelled,
+* power, which the views do not carry,
+* SRAM timing beyond the SRAMs' typical-only views, which are derated by
+  10% at every corner.
+
+Not checked, and estimates
+--------------------------
+
+* DRC judges a sample of windows of the die: 36 of the partition's 120
+  windows (run corr_part_signoff_04) and 121 of the top's 605 (run
+  dd_tracker_signoff_02).
+* LVS traces the metal and vias of the GDS to every pin, supplies included,
+  and extracts no device. The SRAMs have no layout and are black boxes,
+  whose pins alone are compared.
+* The SRAMs have typical-only timing views. Paths through them carry a
+  derate of 10% at every corner in place of 5%, and are estimates.
+* The IR analysis is static. Dynamic drop and current density
+  (electromigration) are not checked.
+* The top's sign-off times the partitions by their views, not flat. The flat
+  timing of both levels is a separate project check, whose reports are
+  handed off.
+* The partitions' timing views keep ``scan_en`` free, so the top times the
+  scan outputs in func mode too, where they carry no data in operation
+  (*Design review*, finding D1). The path passes in both modes.
+* Open items of the sign-off: none is listed. The release runs of both
+  levels (``--release``) have not been made yet.
+
+Hand-off set
+------------
+
+``make handoff`` collects the hand-off into ``build/handoff/`` from the
+final layouts and the runs that judged them. It builds nothing. A file that
+is missing, older than the layout it describes, or other than the one its
+sign-off run judged stops it with the file's name, and no folder is left.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+     - Written by
+   * - ``dd_tracker/dd_tracker.gds``
+     - Top with the four partitions merged in. The SRAMs are empty cells.
+     - ``make top-gds``
+   * - ``dd_tracker/dd_tracker.lef``
+     - Abstract of the routed top.
+     - ``make top-gds``
+   * - ``dd_tracker/dd_tracker.v``, ``dd_tracker/dd_tracker.spef``
+     - Netlist of the routed top without fill cells, and its parasitics.
+     - ``make top-route``
+   * - ``dd_tracker/dd_tracker_func.sdc``, ``dd_tracker/dd_tracker_shift.sdc``
+     - Constraints of the top in each mode.
+     - committed
+   * - ``dd_tracker/htree.tcl``, ``dd_tracker/clock_figures.tcl``
+     - The H-tree stage and the procedures it shares with the clock report.
+     - committed
+   * - ``corr_part/corr_part.lef``, ``corr_part/corr_part_<corner>.lib``
+     - Partition abstracts, corners SS, TT and FF.
+     - ``make part-views PART_STAGE=6_route``
+   * - ``corr_part/corr_part.v``, ``corr_part/corr_part.spef``
+     - Netlist of the routed partition and its parasitics.
+     - ``make route``
+   * - ``corr_part/corr_part_func.sdc``, ``corr_part/corr_part_shift.sdc``
+     - Constraints of the partition in each mode.
+     - committed
+   * - ``corr_part/corr_part_port_budgets.csv``
+     - Port budgets of the partition.
+     - ``scripts/handoff.py``
+   * - ``reports/signoff/<level>/report.json``
+     - Verdict, figures and checks of the level's sign-off.
+     - ``signoff run``
+   * - ``reports/signoff/<level>/timing/<mode>/<corner>/setup.rpt``,
+       ``hold.rpt``
+     - Sign-off timing, modes func and shift, corners SS, TT and FF.
+     - ``signoff run``
+   * - ``reports/signoff/<level>/ir/VDD.log``, ``VSS.log``,
+       ``VDD.voltage.csv``, ``VSS.voltage.csv``
+     - Static IR summary of each rail and the voltage at every cell pin.
+     - ``signoff run``
+   * - ``reports/flat/<mode>_<corner>/setup.rpt``, ``hold.rpt``,
+       ``cross_hold.rpt``
+     - Flat timing of both levels at SS and FF, and hold on the paths
+       between levels.
+     - ``make flat-timing``
+   * - ``reports/clock_report.txt``
+     - H-tree lengths, tap spread, insertion and skew at SS and FF.
+     - ``make top-clock-report``
+   * - ``MANIFEST``
+     - The commit and the source of every file.
+     - ``scripts/handoff.py``
+
+The kit has one set of RC rules, so each level's SPEF serves the SS, TT and
+FF corners alike.
+
+The hand-off is refused when any of these orders fails:
+
+* the partition's abstracts are older than its routed database or its
+  SPEF,
+* the partition's netlist or SPEF is older than its routed database,
+* the top's netlist is older than a partition abstract, on which the top is
+  laid out,
+* the top's netlist, SPEF, abstract or GDS is older than its routed
+  database, or its GDS older than the partition's GDS,
+* a sign-off report is older than the GDS or DEF of its level,
+* a flat timing report is older than a netlist or SPEF of either level,
+* the clock report is older than the top's routed database or a partition
+  abstract.
+
+Each sign-off ``report.json`` lists the SHA-256 of every layout file it
+read. The partition's must name its GDS and DEF as handed off, and the top's
+its own GDS and DEF, the partition's GDS and the four partition abstracts.
+
+Port budget file
+~~~~~~~~~~~~~~~~
+
+``corr_part_port_budgets.csv`` is generated by ``scripts/handoff.py`` at
+each hand-off, from the partition's sign-off configuration and the
+constraints of each of its modes, and says so in its first line. Lines that
+begin with ``#`` are comments. Times are in ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Column
+     - Contents
+   * - ``mode``
+     - ``func`` or ``shift``.
+   * - ``kind``
+     - ``clock`` (the clock pin and its period), ``delay`` (an input or
+       output budget), ``max_delay`` (a bound that leaves clock latency
+       out) or ``no_hold`` (an input without a hold check).
+   * - ``group``, ``ports``
+     - The port group of the constraints and its port patterns.
+   * - ``direction``
+     - ``input`` or ``output``.
+   * - ``reference``
+     - What the budget counts from, such as the mean arrival of ``clk``.
+   * - ``min_ps``, ``max_ps``
+     - The constraints' least and greatest delay, or the clock period.
+   * - ``limit_min_ps``, ``limit_max_ps``
+     - The sign-off configuration's limits on the delay.
+   * - ``driver``, ``load_ff``
+     - Driving cell of an input and load of an output.
+   * - ``sdc``
+     - The constraints file read.
+
+Manifest
+~~~~~~~~
+
+``MANIFEST`` begins with lines that start with ``#``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Line
+     - Contents
+   * - ``# hand-off of dd_tracker``
+     - Title.
+   * - ``# commit <hash>``
+     - The full hash of the commit checked out.
+   * - ``# tree clean`` or ``# tree dirty: <files>``
+     - Whether tracked files differ from the commit, and which.
+   * - ``# written <time> UTC``
+     - When the hand-off was collected.
+   * - ``# sign-off <report>: <verdict>, signoff <version>``
+     - The verdict of each sign-off run handed off, with ``, release`` for
+       a release run.
+   * - ``# note <text>``
+     - A note, such as the one on the SPEF corners.
+
+A tab-separated table follows, with a header line and one line for each
+file.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Column
+     - Contents
+   * - ``file``
+     - Path under ``build/handoff/``.
+   * - ``run``
+     - The make target or sign-off run that wrote the source, ``committed``
+       for a file of the repository, or ``scripts/handoff.py``.
+   * - ``source``
+     - Path of the source in the repository or the build.
+   * - ``bytes``
+     - Size of the copy.
+   * - ``source written (UTC)``
+     - Modification time of the source.
+   * - ``sha256``
+     - SHA-256 of the copy.
