@@ -328,7 +328,7 @@ Partitions route signals on M2 to M5 and carry their own grid up to M5. The
 top routes signals up to M7 and builds the clock H-tree on M6 and M7. Power
 comes down from M9 and M8 straps, with M8 straps over the partitions at a
 pitch of 20 um or less, landing on the partitions' M5 straps through via
-stacks.
+stacks (see *Top grid*).
 
 Clocking
 --------
@@ -519,9 +519,9 @@ Sizes and margins
      - die width less the partitions and channels
      - 66.26 um
    * - M8 pitch over the partitions
-     - partition height divided into five equal pitches, so each net lands
-       five times on every partition
-     - 19.36 um
+     - partition height divided into ten equal pitches, so every copy sees
+       the same landings and each net lands 80 times on every M5 strap
+     - 9.72 um
    * - Insertion to partition flops
      - H-tree 130 ps and partition tree 330 ps at most, against 595 ps
      - 460 ps at most

@@ -60,7 +60,10 @@ utl::report [format "M8: %d pieces every %.2f um from %.3f um; M9: %d columns fr
 define_pdn_grid -name top_grid -voltage_domains CORE -pins M9
 add_pdn_stripe -grid top_grid -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid top_grid -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid top_grid -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+
+# M5 pairs every 2.7 um: at 5.4 um the rails and M5 from the clock buffers west of the code store to the M8
+# pieces took 7.2 mV of the top's own drop.
+add_pdn_stripe -grid top_grid -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.3
 
 for {set piece 0} {$piece < $m8_pieces} {incr piece} {
     set vdd_offset [expr {fmod($m8_first + $piece * $piece_step - $core_bottom, $m8_pitch)}]
