@@ -17,3 +17,11 @@ corr_part_signoff_02,0e2b111 on the layout of cbdaa9f,sign-off (FAIL only on a s
 corr_part_grid_01,1e2813d,routing (partial sign-off: 10 checks pass; M4.W.3 0 on the whole die),+18.3,0.0,+7.1,0,0,4444
 dd_tracker_grid_01,421cc72,routing (partial sign-off: grid routing drc lvs ir power slack pass),+20.4 (sign-off),0.0,+10.2 (sign-off),0,0 (router 0),47863
 corr_part_signoff_03,02b1b14,sign-off PASS,+18.3,0.0,+7.1,0,0,4444
+corr_part_scan_01,58d6086,routing,+28.0,0.0,+10.3,0,0,5890
+corr_part_signoff_04,3770365,sign-off PASS,+34.2 (sign-off),0.0,+10.2 (sign-off),0,0,4467
+dd_tracker_route_04,3770365,routing (H-tree wire match 4.11% failed),+14.8,0.0,+9.8,0,0,47865
+dd_tracker_route_05,f0508b5 with one row of cuts in every top stack,routing,+75.8,0.0,+10.9,0,0,47857
+dd_tracker_route_06,4ad3459,routing,+29.4,0.0,+9.4,0,0,47846
+dd_tracker_signoff_02,4ad3459,sign-off FAIL on two closed pending rows,+35.8 (sign-off),0.0,+8.7 (sign-off),0,0,47846
+signoff_clean_01,8093c90,make signoff PASS at both levels,+35.8 (top sign-off),0.0,+8.7 (top sign-off),0,0,47846
+dd_tracker_route_07,a06b7e2,routing,+61.1,0.0,+8.6,0,0,47854
