@@ -15,3 +15,18 @@ corr_part,setup_slack_ns,0.034164
 corr_part,synth_cells,24901
 corr_part,timed_endpoints,24884
 corr_part,wire_length_um,141431
+dd_tracker,bench_block_cycles,2688
+dd_tracker,bench_steady_from_ns,25701
+dd_tracker,bench_steady_to_ns,62313
+dd_tracker,cell_area_um2,2549.65
+dd_tracker,core_area_um2,58494.2
+dd_tracker,die_area_um2,59198.1
+dd_tracker,excepted_endpoints,0
+dd_tracker,exceptions,4
+dd_tracker,hold_slack_ns,0.007561
+dd_tracker,period_ns,0.941
+dd_tracker,power_mw,213.727
+dd_tracker,setup_slack_ns,0.070344
+dd_tracker,synth_cells,12560
+dd_tracker,timed_endpoints,16168
+dd_tracker,wire_length_um,97945.6
