@@ -91,8 +91,8 @@ reading the CI entry.
        partition insertion minus 80 ps and 420 ps, skew measured over both
        clocks together.
      - ``make top-clock-report`` on the routed top at SS and FF: partition
-       insertion 278 ps, AXI insertion 296 ps, skew over both clocks 39.5 ps
-       at SS (run dd_tracker_route_03).
+       insertion 284.9 ps, AXI insertion 305.5 ps, skew over both clocks
+       48.0 ps at SS (run signoff_clean_02).
    * - R9
      - Fed over all its M5 straps, the partition's IR run sees no drop along
        M5, and the top's run stops at the via stacks.
@@ -101,8 +101,8 @@ reading the CI entry.
        partition's IR run fed only at the landing points.
      - Sign-off IR at both levels with those sources: 0.19% on VDD and 0.33%
        on VSS in the partition, fed at the 4,000 and 4,080 landing points of
-       the top's M8 pieces as drawn (run corr_part_signoff_04), and 1.61% at
-       the top fed at the bumps (run dd_tracker_signoff_02), all estimates.
+       the top's M8 pieces as drawn, and 1.35% at the top fed at the bumps
+       (run signoff_clean_02), all estimates.
    * - C1
      - The measurement outputs have 396 ps after the clock edge at port
        ``clk`` while the registers are clocked about 460 ps after it.
@@ -176,7 +176,8 @@ reading the CI entry.
        fed only at the bumps.
      - Top IR run with the partitions loaded (run dd_tracker_ir_01): 1.61%
        at worst, and at the outer corners of ``u_corr0`` and ``u_corr3``
-       7.58 mV (1.20%) at most.
+       7.58 mV (1.20%) at most. After the M5 step of run dd_tracker_ir_02,
+       1.26% on VDD and 1.35% on VSS (run signoff_clean_02).
    * - P2
      - Bump currents are unequal, about 35 mA over the middle of each
        partition against about 18 mA in the centre column, which alone
@@ -185,8 +186,8 @@ reading the CI entry.
      - The top grid is derived from the current of the most heavily loaded
        bump, not the mean.
      - The current of each bump read from the IR run's current tables
-       (``make bump-currents``) and recorded: 24.0 to 35.5 mA (run
-       dd_tracker_ir_01).
+       (``make bump-currents``) and recorded: 24.1 to 35.5 mA (runs
+       dd_tracker_ir_01 and signoff_clean_02).
    * - P3
      - The top's own cells already dropped 8.25 mV near the north edge of
        the centre region, and the drops add.
@@ -196,8 +197,10 @@ reading the CI entry.
        north edge of the centre region has a VDD set.
      - The same IR run: worst point in the centre region, 10.1 mV, of which
        7.22 mV is the top's own part and 2.90 mV the partitions' (run
-       dd_tracker_ir_01). The own part is over its planned 0.5%, the sum
-       within 2.0%.
+       dd_tracker_ir_01). With the top's M5 pairs every 2.7 um the own part
+       fell to 3.45 mV (0.55%) on VDD and 5.67 mV (0.90%) on VSS, at the
+       sample ring SRAM (run dd_tracker_ir_02), still over the planned 0.5%
+       on VSS, with the sum within 2.0%.
    * - P4
      - The top's share rose to 2.0% with no word that this is a re-split of
        the 3% per rail, made together with the partition's cut to 1.0%.

@@ -66,7 +66,7 @@ their group.
      - M9 straps, full height
      - the same set east of each column, from 0.5 um to 24.3 um
 
-The supply straps are those of the layout of run dd_tracker_signoff_02. The
+The supply straps are those of the layout of run signoff_clean_02. The
 region of 3 um on each side of ``clk`` holds no pin but ``axi_aclk``, and the
 die centre is at x = 272.025 um.
 
@@ -133,7 +133,7 @@ The budgets on ``clk`` count from the mean arrival of ``clk`` at the top's
 own registers, not from the edge at the pin. The SoC must therefore clock
 its own registers on each interface at that mean insertion and count its
 share of each budget from it. The tracker's own timing takes each port
-register at its own arrival, and the port registers lie within 10 ps of the
+register at its own arrival, and the port registers lie within 6 ps of the
 mean at SS and FF in the run below. A SoC that balances to an interface's
 port-register insertion in place of the mean must allow for the difference
 on both sides of that interface's budgets.
@@ -144,52 +144,44 @@ interface reaches, or that reaches an output of the interface, through
 logic alone, in func mode. Each figure gives the mean over an interface's
 port registers, with the least and greatest in parentheses.
 
-.. list-table:: Port-register insertion
+.. list-table:: Port-register insertion, run signoff_clean_02 (``make top-clock-report``)
    :header-rows: 1
 
    * - Interface
      - Clock of the port registers
      - SS (ps)
      - FF (ps)
-     - Run
    * - Samples, 17 registers
      - ``clk``
-     - 314.4 (313.9 to 315.0)
-     - 184.6 (184.1 to 185.4)
-     - ``make top-clock-report``, 209b3de
+     - 304.9 (304.4 to 305.4)
+     - 175.9 (175.5 to 176.7)
    * - NCO words, 81 registers
      - ``clk``
-     - 310.5 (302.0 to 314.8)
-     - 180.5 (172.8 to 184.3)
-     - ``make top-clock-report``, 209b3de
+     - 302.3 (300.8 to 304.2)
+     - 174.5 (172.4 to 175.8)
    * - Measurement, 130 registers
      - ``clk``
-     - 303.3 (301.6 to 305.9)
-     - 174.1 (171.8 to 176.7)
-     - ``make top-clock-report``, 209b3de
+     - 302.3 (300.1 to 304.0)
+     - 174.7 (172.5 to 176.3)
    * - Resets and the top's scan inputs, 13 registers
      - ``clk``
-     - 302.5 (300.7 to 304.0)
-     - 172.6 (166.6 to 174.9)
-     - ``make top-clock-report``, 209b3de
-   * - Mean over all 3,533 ``clk`` registers, the budgets' reference
+     - 301.6 (300.2 to 305.1)
+     - 173.3 (168.7 to 175.5)
+   * - All 3,533 ``clk`` registers, the budgets' reference
      - ``clk``
-     - 305.5 (299.9 to 316.4)
-     - 175.6 (165.9 to 185.4)
-     - ``make top-clock-report``, 209b3de
-   * - AXI4-Lite, all 117 registers, the 111 port registers among them
+     - 302.0 (298.6 to 308.2)
+     - 173.7 (167.5 to 178.2)
+   * - AXI4-Lite, 111 port registers of 117
      - ``axi_clk``
-     - 299.9 to 301.2
-     - 165.9 to 167.3
-     - ``make top-clock-report``, 209b3de
+     - 304.7 (304.0 to 305.5)
+     - 168.4 (167.5 to 169.1)
    * - ``axi_aclk`` at its pin, the AXI budgets' reference
      - ``axi_clk``
-     - 328.3
-     - 181.1
-     - ``make top-clock-report``, 209b3de
+     - 331.9
+     - 182.5
 
 The partitions' scan ports end on flops inside a partition, whose clock
-arrivals span 259.5 to 284.7 ps at SS and 165.4 to 181.7 ps at FF in the
+arrivals span 260.2 to 284.9 ps at SS and 165.9 to 181.6 ps at FF in the
 same run. ``scan_en``, ``test_mode`` and ``scan_out[7:0]`` are held constant
 in operation, and ``axi_awaddr[1:0]`` and ``axi_araddr[1:0]`` reach no
 register, so these ports have no port register.
@@ -259,13 +251,13 @@ own sign-off run.
      - Top, share 2.0%
    * - VDD
      - 0.19% (1.17 mV)
-     - 1.61% (10.1 mV)
+     - 1.26% (7.92 mV)
    * - VSS
      - 0.33% (2.05 mV)
-     - 1.54% (9.72 mV)
+     - 1.35% (8.53 mV)
    * - Run
-     - corr_part_signoff_04
-     - dd_tracker_signoff_02
+     - signoff_clean_02
+     - signoff_clean_02
 
 Consumption
 ~~~~~~~~~~~
@@ -281,10 +273,10 @@ from the routed layouts.
      - Top's own
    * - Clock tree
      - 2.65
-     - 1.54
+     - 1.55
    * - Registers
      - 8.53
-     - 3.49
+     - 3.52
    * - Other logic
      - 4.71
      - 0.33
@@ -293,12 +285,13 @@ from the routed layouts.
      - 8.99
    * - Total
      - 49.83
-     - 14.35
+     - 14.39
    * - Run
-     - corr_part_signoff_04
-     - dd_tracker_signoff_02
+     - signoff_clean_02
+     - signoff_clean_02
 
-The tracker, four partitions and the top, takes 213.7 mW at SS.
+The tracker, four partitions and the top, takes 213.7 mW at SS (run
+signoff_clean_02).
 
 Every SRAM counts the power of its typical-only view with an assumed
 1.5 mW added on top, which is 7.5 mW of each partition's 33.94 mW. The power
@@ -353,8 +346,7 @@ Not checked, and estimates
 --------------------------
 
 * DRC judges a sample of windows of the die: 36 of the partition's 120
-  windows (run corr_part_signoff_04) and 121 of the top's 605 (run
-  dd_tracker_signoff_02).
+  windows and 121 of the top's 605 (run signoff_clean_02).
 * LVS traces the metal and vias of the GDS to every pin, supplies included,
   and extracts no device. The SRAMs have no layout and are black boxes,
   whose pins alone are compared.

@@ -462,7 +462,7 @@ limit. Each piece is 0.46 um wide, 0.11 um from the next.
        edge, VSS half a step above VDD, across the whole die
      - 38% of the height
    * - M5
-     - the top's pairs of 0.12 um straps every 5.4 um, and 0.12 um straps every
+     - the top's pairs of 0.12 um straps every 2.7 um, and 0.12 um straps every
        2.16 um over the SRAMs
      - 
    * - M1, M2
@@ -473,10 +473,12 @@ At 0.401 ohm a square on M8 and M9, both sets give each net about 1.05 ohm a
 square in either direction. Spread from a 16 um pad over the 5,400 um2 that
 each bump serves, the heaviest bump drops about 6.6 mV (1.0%) across the
 grid, within the partitions' 1.5%. The top's IR run gives 7.9 mV (1.25%) for
-the partitions' part at worst, and bump currents from 24.0 mA in the centre
-column to 35.5 mA over the partitions (run dd_tracker_ir_01). The top's own
-cells take 7.2 mV (1.15%) west of the code store, more than their 0.5%, and
-the sum there is 10.1 mV (1.61%).
+the partitions' part at worst, and bump currents from 24.1 mA in the centre
+column to 35.5 mA over the partitions (runs dd_tracker_ir_01 and
+signoff_clean_02). With the top's M5 pairs every 5.4 um its own cells took
+7.2 mV (1.15%) beside the code store. Every 2.7 um, they take 3.45 mV (0.55%)
+on VDD and 5.67 mV (0.90%) on VSS, both at the sample ring SRAM, whose stacks
+have one row of cuts (run dd_tracker_ir_02).
 
 Every M8 piece lands on each of the partitions' M5 supply straps through a
 via stack with up to six by five cuts, 4,000 landings for VDD and 4,080 for
@@ -560,15 +562,17 @@ cells.
      - Ceiling
    * - Partition
      - 26,000
-     - 24,901 synthesized (run corr_part_signoff_03), 25,818 placed (run
-       corr_part_place_04)
+     - 24,901 synthesized, 26,374 placed
      - 52,000
    * - Top
      - 14,000
-     - 14,633 placed (run dd_tracker_place_01)
+     - 12,560 synthesized, 14,484 placed
      - 28,000
 
-The estimates give 118,000 cells for the tracker. The ceiling is the largest
+The measured counts are those of run signoff_clean_02. Synthesized counts
+leave out buffers and ties, and placed counts include the scan and repair
+cells of placement. The estimates give 118,000 cells for the tracker, and
+the placed design has 119,980. The ceiling is the largest
 planned size of a level. It is twice the estimate because synthesis settings
 alone move the count by about half, and a ceiling close to the estimate
 would then fail on a change of settings rather than of design.
@@ -588,18 +592,17 @@ levels share it as follows.
    * - Partition
      - 1.0%
      - 0.19% on VDD and 0.33% on VSS, fed at the top's 4,000 and 4,080
-       landing points (run corr_part_signoff_04)
+       landing points (run signoff_clean_02)
    * - Top
      - 2.0%
-     - 1.61% on VDD and 1.54% on VSS, fed at the bumps with every partition
-       loaded (run dd_tracker_signoff_02)
+     - 1.26% on VDD and 1.35% on VSS, fed at the bumps with every partition
+       loaded (run signoff_clean_02)
 
 The shares were first 1.5% each. They were re-split together, the
 partition's to 1.0% and the top's to 2.0%, so they still add to 3% per
 rail. The top takes the larger share because it carries the partitions'
 current as well as its own from its bumps, about 213 mW at SS in all. That
-is four partitions at 49.8 mW each (run corr_part_signoff_04) and 14.4 mW
-of the top's own, 213.7 mW in the top's run (dd_tracker_signoff_02). The
-worst drops of the two levels lie in different places, so their sum at any
-cell is below 1.61% + 0.33%. The drops and powers here are estimates, because
+is four partitions at 49.8 mW each and 14.4 mW of the top's own, 213.7 mW
+in the top's run (signoff_clean_02). The drops of the two levels add at
+most to 1.45% on VDD and 1.68% on VSS. The drops and powers here are estimates, because
 they rest on the SRAMs' typical-only views.

@@ -10,48 +10,53 @@ macros.
 
 ![Routed top, partitions west to east](runs/dd_tracker_route.png)
 
-The routed top (run dd_tracker_route_03, commit 9ece938): the four
+The routed top of run signoff_clean_02 (commit a06b7e2): the four
 partitions in one row, the left pair mirrored, and the centre region with the
-sample ring, the code store and the top's logic.
+sample ring, the code store and the top's logic, all under the M8 and M9
+power grid that feeds them from the SoC's bumps.
 
 ## Targets and results
 
 Timing is at SS with 5% OCV and 30 ps of setup uncertainty, and hold also at
 FF, with parasitics extracted from the routed layouts. Figures that rest on
 the SRAM macros' typical-only views (memory paths, power, IR drop) are
-estimates.
+estimates. Unless the table names another run, the figures come from run
+signoff_clean_02, a clean `make signoff` at commit a06b7e2.
 
-| Target | Limit | Measured | Run, commit |
+| Target | Limit | Measured | Run |
 |---|---|---|---|
-| Partition sign-off | SIGNOFF PASS | PASS; setup +18.3 ps, hold +7.1 ps | corr_part_signoff_03, 02b1b14 |
-| Top timing, sign-off checks | 941 ps | setup +20.4 ps, hold +10.2 ps | dd_tracker_grid_01, 421cc72 |
-| Flat timing of both levels, both modes | no negative slack | setup +13.9 ps, hold +10.3 ps | `make flat-timing`, f7a927b |
-| Hold on cross-partition paths | no negative slack | +21.3 ps at the worst, FF | `make flat-timing`, f7a927b |
-| Throughput | 2,700 cycles a block | 2,688 | bench run workload, badf32a |
-| Partition cells, taps aside | estimate 26,000, ceiling 52,000 | 24,901 synthesized, 25,818 placed | corr_part_signoff_03, corr_part_place_04 |
-| Top's own cells, taps aside | estimate 14,000, ceiling 28,000 | 14,633 placed | dd_tracker_place_01 |
-| Cells of the tracker, taps aside | estimate 118,000 | 117,905 placed (4 x 25,818 + 14,633) | corr_part_place_04, dd_tracker_place_01 |
+| Partition sign-off | SIGNOFF PASS | PASS; setup +34.2 ps, hold +10.2 ps | signoff_clean_02 |
+| Top sign-off | SIGNOFF PASS | PASS; setup +70.3 ps, hold +7.6 ps | signoff_clean_02 |
+| Flat timing of both levels, both modes, SS and FF | no negative slack | setup +28.0 ps, hold +3.2 ps | `make flat-timing`, signoff_clean_02 |
+| Hold on cross-partition paths | no negative slack | +20.1 ps at the worst, FF | same |
+| Throughput | 2,700 cycles a block | 2,688 | bench run workload, signoff_clean_02 |
+| Partition cells, taps aside | estimate 26,000, ceiling 52,000 | 24,901 synthesized, 26,374 placed | signoff_clean_02 |
+| Top's own cells, taps aside | estimate 14,000, ceiling 28,000 | 12,560 synthesized, 14,484 placed | signoff_clean_02 |
+| Cells of the tracker, taps aside | estimate 118,000 | 119,980 placed (4 x 26,374 + 14,484) | signoff_clean_02 |
 | SRAM macros | 22 | 22 | same |
-| Partition utilization | 54% | 54.0% at the floorplan, 56.4% routed | corr_part_signoff_02 |
-| SLVT share | 25% of cells | 0% | `make share-check`, f7a927b |
-| Hold buffers | 10% of cell area | 2.0% | `make share-check`, f7a927b |
-| H-tree root-to-tap wire | within 2% | 1.19% | `make top-clock-report`, 9ece938 |
-| Tap-to-tap spread, SS and FF | 15 ps | 0.1 and 0.2 ps | same |
-| Insertion to partition flops, SS | 595 ps | 278 ps | same |
-| Insertion to AXI flops, SS | 420 ps | 296 ps | same |
-| Skew over both clocks, SS and FF | 100 ps | 39.5 and 18.0 ps | same |
-| Static IR drop, partition and top | 1.0% and 2.0%, 3% together | 0.74% and 1.31%, estimates, the top's without the partitions' current | corr_part_grid_01, dd_tracker_grid_01 |
-| Broadcast to the outer partitions | 5 cycles | 3 | `make latency-check`, 4fe105f |
+| Partition utilization | 54% | 54.0% at the floorplan, 56.6% routed | `make share-check`, signoff_clean_02 |
+| SLVT share | 25% of cells | 0% | same |
+| Hold buffers | 10% of cell area | 2.2% | same |
+| H-tree root-to-tap wire | within 2% | 0.83% | `make top-clock-report`, signoff_clean_02 |
+| Tap-to-tap spread, SS and FF | 15 ps | 1.9 and 1.5 ps | same |
+| Insertion to partition flops, SS | 595 ps | 284.9 ps | same |
+| Insertion to AXI flops, SS | 420 ps | 305.5 ps | same |
+| Skew over both clocks, SS and FF | 100 ps | 48.0 and 15.7 ps | same |
+| Static IR drop of the partition, VDD and VSS | 1.0% | 0.19% and 0.33% | signoff_clean_02 |
+| Static IR drop of the top, fed at the bumps, VDD and VSS | 2.0% | 1.26% and 1.35% | signoff_clean_02 |
+| Power at SS | none | 213.7 mW, of which the partitions 4 x 49.8 mW | signoff_clean_02 |
+| Broadcast to the outer partitions | 5 cycles | 3 | `make latency-check`, signoff_clean_02 |
 | Last map write to NCO words | 40 cycles | 29 | same |
-| Scan chain length | 500 flops | 493 | `make scan-check`, 4fe105f |
-| Bench mutants caught, top and partition | 85% of 30 | 87% and 100% | corr_part_signoff_02 and signoff mutants, 62fcf42 |
+| Scan chain length | 500 flops | 493 | `make scan-check`, signoff_clean_02 |
+| Bench mutants caught, partition | 26 of 30, 14 of 20 in control | 30 and 19 | signoff_clean_02 |
+| Bench mutants caught, top | 26 of 30, 14 of 20 in control | 26 and 17 | signoff_clean_02 |
 
-The partition `corr_part` is signed off (SIGNOFF PASS, run
-corr_part_signoff_03). The top and so the design are not. The open items stand in `signoff/pending`:
-the top's IR run still loads no partition current and is fed over its M9
-pins rather than at the bump positions, so the top's drop is not yet known;
-a whole run of the top on the signed-off partition, and the top's recorded
-figures.
+Both levels are signed off: one `make signoff` from a clean checkout gave
+SIGNOFF PASS at the partition and at the top, and every project check
+passed (run signoff_clean_02). No item stands open in the sign-off's
+pending list. The runs and their records are in `runs/`, the surviving
+mutants of both levels, which no allowed stimulus was found to reveal, in
+run mutants_01.
 
 ## RTL freeze
 
@@ -79,7 +84,8 @@ shift checks.
 | `make top-clock-report` | H-tree lengths, tap spread, insertion and skew at SS and FF |
 | `make flat-timing`, `make share-check` | flat timing of both levels, utilization and cell shares |
 | `make scan-check`, `make x-check`, `make latency-check` | scan shift, four-state outputs after reset, latencies |
-| `make signoff` | every level from a clean checkout to GDS, the sign-off command and the checks above |
+| `make sources-check`, `make bump-currents` | IR sources of both levels against the routed layouts, and the current of each bump in the top's IR run |
+| `make signoff` | every level from a clean checkout to GDS, the sign-off command with `--record` and the checks above |
 | `make handoff` | GDS, LEF, Liberty, netlists, SPEF, SDC, port budgets, the H-tree script and the sign-off, flat and clock reports in `build/handoff/` with a manifest, refusing a missing or stale file |
 
 The project needs the `signoff` command, the team's synthesis, layout,
@@ -91,7 +97,7 @@ Python 3 with NumPy.
 
 | Folder | Contents |
 |---|---|
-| `doc/` | specification, interface manual, design review |
+| `doc/` | specification, interface manual, integration notes, design review |
 | `rtl/`, `macros/` | RTL, and simulation models of the SRAM macros and the clock gate |
 | `model/`, `tb/`, `tests/` | reference model, testbench, generated cases, unit tests and project checks |
 | `constraints/`, `flow/`, `tools/` | constraints by level and mode, layout stages, tool scripts |
