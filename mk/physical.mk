@@ -51,7 +51,7 @@ bump-currents:
 	tail -n 1 $(SIGNOFF_OUT)/bump_currents.txt
 
 # every level from its sources to GDS, the sign-off of each level with its figures recorded, then the project's checks
-# A check that fails is noted and the rest still run. Checks kept in other includes run where they exist.
+# A check that fails is noted and the rest still run.
 SIGNOFF_OUT = build/signoff
 SIGNOFF_FAILED = $(SIGNOFF_OUT)/failed_checks
 PROJECT_CHECKS = scan-check x-check latency-check bump-currents
@@ -66,11 +66,7 @@ signoff:
 	$(MAKE) share-check || echo share-check >> $(SIGNOFF_FAILED)
 	$(MAKE) PART_STAGE=6_route top-clock-report || echo top-clock-report >> $(SIGNOFF_FAILED)
 	for target in $(PROJECT_CHECKS); do \
-		if $(MAKE) -n $$target 2>&1 | grep -q "No rule to make target '$$target'"; then \
-			echo "$$target: no such target, skipped"; \
-		else \
-			$(MAKE) $$target || echo $$target >> $(SIGNOFF_FAILED); \
-		fi; \
+		$(MAKE) $$target || echo $$target >> $(SIGNOFF_FAILED); \
 	done
 	@if [ -s $(SIGNOFF_FAILED) ]; then echo "signoff FAIL: $$(tr '\n' ' ' < $(SIGNOFF_FAILED))"; exit 1; fi
 	@echo "signoff PASS"
