@@ -1,8 +1,8 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had no part in it,
-working concrete cases through it by reading and arithmetic. A second set of
+Before design work, concrete cases were worked through the plan by reading
+and arithmetic, independently of its writing. A second set of
 cases was raised later on the plan and the requirements. Each finding below
 held for the plan unless its fix says otherwise, and the specification
 carries every fix to the plan. The last column names the test or run that
@@ -28,8 +28,9 @@ reading the CI entry.
      - serious
      - A 16-entry write FIFO in ``sample_intake``, drained into the ring
        while the broadcast is not reading it.
-     - Bench run ``workload``: every measurement compared with the model,
-       and ``SAMPLE_OVERRUN`` and ``BLOCK_OVERRUN`` must stay clear.
+     - Bench run ``workload``, which compares every measurement with the
+       model and requires ``SAMPLE_OVERRUN`` and ``BLOCK_OVERRUN`` to stay
+       clear.
    * - R2
      - The last forward outputs are written to the single-port spectrum
        buffer in the cycles where pass 0 reads its first bins.
@@ -38,15 +39,15 @@ reading the CI entry.
        FFT latency (at most 290), the write pipeline and the read and
        multiply pipeline.
      - Assertion in ``spectrum_buf`` that a read and a write never meet, in
-       every bench run; model comparison of all 8 passes.
+       every bench run, and model comparison of all 8 passes.
    * - R3
      - The first stage's feedback difference needs W + 1 bits a part, so two
        elements do not fit a 64-bit delay-line row at W = 16.
      - minor
      - Every butterfly halves its sum and its difference with rounding (see
        C3), so every value stays within W bits.
-     - FFT unit test at W = 12, 14 and 16 with full-scale frames; bench run
-       with full-scale input.
+     - FFT unit test at W = 12, 14 and 16 with full-scale frames, and a
+       bench run with full-scale input.
    * - R4
      - A core reset stopped the AXI clock and then reset the AXI domain,
        so an accepted map read was never answered, and an AXI reset that
@@ -55,7 +56,7 @@ reading the CI entry.
      - The AXI clock runs through a core reset (see C4). Accepted transfers
        are answered with SLVERR. ``axi_rst_n`` is taken from ``clk`` and
        stretched to 4 AXI edges.
-     - Bench reset runs: ``rst_n`` during a pending map read and a pending
+     - Bench reset runs with ``rst_n`` during a pending map read and a pending
        code write, both resets together at minimum length from a random
        start, and an access in the first cycle after each reset.
    * - R5
@@ -65,7 +66,7 @@ reading the CI entry.
      - After ``axi_rst_n``, AWREADY and ARREADY stay low until the core's
        slots are empty, and requests carry an epoch bit so unmatched read
        data is discarded.
-     - Bench reset run: ``axi_rst_n`` during a pending map read and a
+     - Bench reset run with ``axi_rst_n`` during a pending map read and a
        pending code write, followed at once by a different read.
    * - R6
      - With dwell 16 and a strong signal the peak and both Doppler
@@ -81,8 +82,8 @@ reading the CI entry.
      - serious
      - ``MAP_HOLD`` stops new dwells after the current one. Held blocks are
        counted and not broadcast, so map reads use every broadcast cycle.
-     - Bench run ``hold_readout``: all 4,096 cells read under a hold and
-       compared with the model, then tracking resumes.
+     - Bench run ``hold_readout``, in which all 4,096 cells are read under a
+       hold and compared with the model before tracking resumes.
    * - R8
      - Partition insertion up to 595 ps and AXI insertion up to 420 ps give
        at least 175 ps of skew on single-cycle AXI-to-core paths.
@@ -90,7 +91,7 @@ reading the CI entry.
      - Partition insertion budgeted at 460 ps or less, the AXI tree between
        partition insertion minus 80 ps and 420 ps, skew measured over both
        clocks together.
-     - ``make top-clock-report`` on the routed top at SS and FF: partition
+     - ``make top-clock-report`` on the routed top at SS and FF gives partition
        insertion 284.9 ps, AXI insertion 305.5 ps, skew over both clocks
        48.0 ps at SS (run signoff_clean_02).
    * - R9
@@ -99,8 +100,8 @@ reading the CI entry.
      - serious
      - M8 straps over the partitions at 20 um pitch or less, and the
        partition's IR run fed only at the landing points.
-     - Sign-off IR at both levels with those sources: 0.19% on VDD and 0.33%
-       on VSS in the partition, fed at the 4,000 and 4,080 landing points of
+     - Sign-off IR at both levels with those sources gives 0.19% on VDD and
+       0.33% on VSS in the partition, fed at the 4,000 and 4,080 landing points of
        the top's M8 pieces as drawn, and 1.35% at the top fed at the bumps
        (run signoff_clean_02), all estimates.
    * - C1
@@ -150,10 +151,10 @@ reading the CI entry.
      - serious
      - The top's analysis loads each partition with the power of its own
        sign-off run, including its SRAMs.
-     - Sign-off IR at the top: each partition counts with the 49.83 mW of
-       its own run, 213.7 mW in all (run dd_tracker_signoff_02).
+     - Sign-off IR at the top, where each partition counts with the 49.83 mW
+       of its own run, 213.7 mW in all (run dd_tracker_signoff_02).
    * - C7
-     - Found by the closed-loop workload: the code phase was measured from
+     - The closed-loop workload found that the code phase was measured from
        lag 0, so the loop settled with the peak at the map's edge, where the
        lower lag neighbour is absent and the lag offset is always forced to
        zero. A drifting code delay then went unseen until the peak was lost.
@@ -171,11 +172,11 @@ reading the CI entry.
        partition corner.
      - serious
      - The top grid is derived from the bump map with the partitions'
-       current: M9 sets of both nets under every bump column and M8 sets
-       every 9.72 um, each in 0.46 um pieces, and the top's IR analysis is
-       fed only at the bumps.
-     - Top IR run with the partitions loaded (run dd_tracker_ir_01): 1.61%
-       at worst, and at the outer corners of ``u_corr0`` and ``u_corr3``
+       current. It has M9 sets of both nets under every bump column and M8
+       sets every 9.72 um, each in 0.46 um pieces, and the top's IR analysis
+       is fed only at the bumps.
+     - The top IR run with the partitions loaded (run dd_tracker_ir_01) gave
+       1.61% at worst, and at the outer corners of ``u_corr0`` and ``u_corr3``
        7.58 mV (1.20%) at most. After the M5 step of run dd_tracker_ir_02,
        1.26% on VDD and 1.35% on VSS (run signoff_clean_02).
    * - P2
@@ -186,8 +187,8 @@ reading the CI entry.
      - The top grid is derived from the current of the most heavily loaded
        bump, not the mean.
      - The current of each bump read from the IR run's current tables
-       (``make bump-currents``) and recorded: 24.1 to 35.5 mA (runs
-       dd_tracker_ir_01 and signoff_clean_02).
+       (``make bump-currents``) and recorded, 24.1 to 35.5 mA (run
+       signoff_clean_02).
    * - P3
      - The top's own cells already dropped 8.25 mV near the north edge of
        the centre region, and the drops add.
@@ -195,8 +196,8 @@ reading the CI entry.
      - The top grid is derived from the partitions' drop and the top's own
        drop added together, and its M8 sets run to the die's edges, so the
        north edge of the centre region has a VDD set.
-     - The same IR run: worst point in the centre region, 10.1 mV, of which
-       7.22 mV is the top's own part and 2.90 mV the partitions' (run
+     - The same IR run put the worst point of the centre region at 10.1 mV,
+       of which 7.22 mV is the top's own part and 2.90 mV the partitions' (run
        dd_tracker_ir_01). With the top's M5 pairs every 2.7 um the own part
        fell to 3.45 mV (0.55%) on VDD and 5.67 mV (0.90%) on VSS, at the
        sample ring SRAM (run dd_tracker_ir_02), still over the planned 0.5%
@@ -218,7 +219,7 @@ reading the CI entry.
        because a chain ended on the reset register, and repair left the
        scan output's gate on a far leaf of the reset tree. Each chain now
        ends on a flop with a single load.
-     - Run corr_part_scan_01: the view's arc fell from 576 to 328 ps at SS,
+     - In run corr_part_scan_01 the view's arc fell from 576 to 328 ps at SS,
        and the partition's and the top's sign-off runs pass the path.
    * - D2
      - The CI entry ``.ci/run`` names the team's tools in its check of the

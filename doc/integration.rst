@@ -206,9 +206,8 @@ The divider takes its phase from ``por_n`` alone. It stops with
 ``axi_aclk`` low within four ``clk`` cycles after ``por_n`` falls, and
 restarts when ``por_n`` rises, so the first rising edge of ``axi_aclk``
 comes on the second rising edge of ``clk`` after the release. ``por_n`` is
-common to the four trackers.
-Released in the same ``clk`` cycle at all four, within its 470 ps budget,
-it starts their dividers together, and the four AXI clocks then stay in
+common to the four trackers. Released in the same ``clk`` cycle at all
+four, within its 470 ps budget, it starts their dividers together, and the four AXI clocks then stay in
 phase, apart from the SoC's own ``clk`` skew between the trackers. A core
 reset (``rst_n``) of one tracker leaves its divider running.
 
@@ -227,7 +226,7 @@ Bump map
 ~~~~~~~~
 
 The top's IR analysis assumes the SoC's area array of bumps given in the
-specification, section *Bump map*: a 50 um pitch, eleven columns at
+specification, section *Bump map*, with a 50 um pitch, eleven columns at
 x = 22 + 50 k um (k = 0 to 10) and two rows at y = 29.4 um (south, r = 0) and
 y = 79.4 um (north, r = 1), with VDD where k + r is even and VSS where it is
 odd. Each bump lands on the M9 straps of its net under a 16 um square pad,
@@ -360,8 +359,8 @@ Not checked, and estimates
 * The partitions' timing views keep ``scan_en`` free, so the top times the
   scan outputs in func mode too, where they carry no data in operation
   (*Design review*, finding D1). The path passes in both modes.
-* Open items of the sign-off: none is listed. The release runs of both
-  levels (``--release``) have not been made yet.
+* No open item is listed in the sign-off. The release runs of both levels
+  (``--release``) have not been made yet.
 
 Hand-off set
 ------------

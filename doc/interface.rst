@@ -160,28 +160,27 @@ outer partitions, sees it.
      - The AXI domain alone. Configuration, the code store and tracking are
        unchanged.
 
-During and after each reset:
+During and after each reset the tracker behaves as follows.
 
-* ``rst_n`` low: ``sample_valid`` is ignored, and ``meas_valid`` and
-  ``nco_valid`` are low. ``axi_awready`` and ``axi_arready`` are low while
-  the core is in reset and for at most 8 cycles after ``rst_n`` rises. An
+* While ``rst_n`` is low, ``sample_valid`` is ignored, and ``meas_valid``
+  and ``nco_valid`` are low. ``axi_awready`` and ``axi_arready`` are low
+  while the core is in reset and for at most 8 cycles after ``rst_n`` rises. An
   AXI transfer that was accepted before the core reset and has not been
   answered is answered with SLVERR (read data 0) once the core reset is
   seen. All registers return to their reset values, the code store keeps its
   contents, the map keeps stale contents, and the tracker starts again with
   an empty sample ring (the first block needs 256 new samples).
-* ``axi_rst_n`` low: the AXI outputs ``axi_awready``, ``axi_wready``,
-  ``axi_bvalid``, ``axi_arready`` and ``axi_rvalid`` are low. The reset is
-  stretched so that the AXI domain sees at least 4 of its own edges in
-  reset. After it,
-  ``axi_awready`` and ``axi_arready`` stay low until the core has finished
-  any access that it had started for a transfer of before the reset. That
-  access still takes effect (a write is done), but its response is
-  discarded, so a transfer accepted after the reset always gets its own
-  response.
-* ``por_n`` low: as ``rst_n`` and ``axi_rst_n`` together, and the divider
-  restarts so that the first rising edge of ``axi_aclk`` after ``por_n``
-  rises comes on the second rising edge of ``clk`` after the release.
+* While ``axi_rst_n`` is low, the AXI outputs ``axi_awready``,
+  ``axi_wready``, ``axi_bvalid``, ``axi_arready`` and ``axi_rvalid`` are
+  low. The reset is stretched so that the AXI domain sees at least 4 of its
+  own edges in reset. After it, ``axi_awready`` and ``axi_arready`` stay
+  low until the core has finished any access that it had started for a
+  transfer of before the reset. That access still takes effect (a write is
+  done), but its response is discarded, so a transfer accepted after the
+  reset always gets its own response.
+* A low ``por_n`` acts as ``rst_n`` and ``axi_rst_n`` together, and the
+  divider restarts so that the first rising edge of ``axi_aclk`` after
+  ``por_n`` rises comes on the second rising edge of ``clk`` after the release.
 * The first AXI transfer, sample or measurement handshake may come in the
   first cycle after the ready signal concerned is high again.
 
@@ -272,14 +271,14 @@ applies to every block header that the top builds after the write's
 response. A header built while the write is in progress can see the old or
 the new value. A change of ``DWELL`` takes effect at the next dwell start.
 
-The code store occupies ``0x1000`` to ``0x1FFF``: the word at
+The code store occupies ``0x1000`` to ``0x1FFF``. The word at
 ``0x1000 + 1024 s + 4 k`` holds bin k of the spectrum of code segment s,
 with the real part in bits [15:0] and the imaginary part in bits [31:16],
 two's complement. Firmware loads the complex conjugate of each segment's
 256-point spectrum, so the words are used as written. Reads return the
 stored word.
 
-The map occupies ``0x4000`` to ``0x7FFF`` and is read-only: the word at
+The map occupies ``0x4000`` to ``0x7FFF`` and is read-only. The word at
 ``0x4000 + 4 (1024 q + 128 b + l)`` returns in bits [15:0] the cell of
 partition q, bin b, lag l, and 0 in bits [31:16].
 
@@ -288,28 +287,26 @@ AXI transfers
 
 The slave takes a write when ``axi_awvalid`` and ``axi_wvalid`` are both
 high, and raises ``axi_awready`` and ``axi_wready`` together for one cycle.
-It holds at most one write and one read in progress; ``axi_awready`` stays
+It holds at most one write and one read in progress. ``axi_awready`` stays
 low until the write's response has been taken, and ``axi_arready`` likewise
 for reads. Responses come in order of acceptance within each channel.
 
-Where requests meet on one address or resource, the outcome is:
+Where requests meet on one address or resource, the outcome is as follows.
 
-* A write and a read accepted in the same AXI cycle: the core serves the
-  write first, so the read returns the new value. In general the core serves
-  a waiting write before a waiting read.
-* Code store against code passes: the code store is read for every code
-  beat of a block's 8 passes, which follow each other without a gap. An AXI
-  access to the code store waits for a cycle outside the passes. A write
-  whose response has been sent therefore applies to every block whose code
-  passes start after it, and never changes part of a block.
-* Map reads against accumulation: a read is served on a free cycle of the
-  map's read port in the partition concerned, and returns the cell as it
-  was then. Outside a hold, cells are still being accumulated and a full
+* When a write and a read are accepted in the same AXI cycle, the core
+  serves the write first, so the read returns the new value. In general the
+  core serves a waiting write before a waiting read.
+* The code store is read for every code beat of a block's 8 passes, which
+  follow each other without a gap. An AXI access to the code store waits
+  for a cycle outside the passes. A write whose response has been sent
+  therefore applies to every block whose code passes start after it, and
+  never changes part of a block.
+* A map read is served on a free cycle of the map's read port in the
+  partition concerned, and returns the cell as it was then. Outside a hold, cells are still being accumulated and a full
   readout can mix two dwells. Under a hold (``STATUS.HELD`` = 1) no cell is
   written and a readout is consistent.
-* Map reads under a hold: held blocks are not broadcast, so every broadcast
-  cycle is free for read requests, and a map read completes in about 20
-  cycles.
+* Under a hold, held blocks are not broadcast, so every broadcast cycle is
+  free for read requests, and a map read completes in about 20 cycles.
 * Map reads outside a hold wait for a broadcast cycle that carries neither
   samples nor code, and can wait for one block's code passes (about 2,100
   cycles).
@@ -319,7 +316,7 @@ Measurement
 
 One measurement is formed at the end of each dwell. It is offered on
 ``meas_*`` with valid/ready. The top has the output register and one holding
-register: a measurement that finds both full is lost, and counted in
+register. A measurement that finds both full is lost, and counted in
 ``MEAS_COUNT[31:16]``. Measurements leave in the order formed.
 
 .. list-table::
@@ -552,6 +549,6 @@ the neighbour at the lower Doppler side and bin 7 to the one at the higher
 side (``nx*_value_out_valid`` high for one cycle). For ``part_id`` 2 and 3
 the inner side is the lower one, and for ``part_id`` 0 and 1 the inner side
 is the higher one. ``u_corr0`` expects nothing on its lower side and
-``u_corr3`` nothing on its higher side; their outer ``nxo_*`` inputs are tied
-low. The inner sides of ``u_corr1`` and ``u_corr2`` are joined through one
+``u_corr3`` nothing on its higher side. Their outer ``nxo_*`` inputs are
+tied low. The inner sides of ``u_corr1`` and ``u_corr2`` are joined through one
 register in each direction at the top.

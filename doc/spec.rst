@@ -50,7 +50,7 @@ At a partition's FFT input the block occupies:
      - Cycles
    * - Forward frame, 256 samples
      - 256
-   * - Gap H: FFT latency L, spectrum write, spectrum read and multiply
+   * - Gap H (FFT latency L, spectrum write, spectrum read and multiply)
      - 320
    * - Inverse frames, 8 passes of 256 bins
      - 2,048
@@ -64,15 +64,15 @@ buffer never sees a read and a write in one cycle.
 
 Each block is one of three kinds, given by the header:
 
-* Written (``WRITE`` = 1): its cells are accumulated. ``FIRST`` marks the
-  first block of a dwell, and ``LAST`` the last, after which the partitions
-  find the peak.
-* Settling (``WRITE`` = 0): processed but not written. The three blocks
-  that follow the last block of a dwell are settling blocks. Their windows
+* A written block (``WRITE`` = 1) has its cells accumulated. ``FIRST``
+  marks the first block of a dwell, and ``LAST`` the last, after which the
+  partitions find the peak.
+* A settling block (``WRITE`` = 0) is processed but not written. The three
+  blocks that follow the last block of a dwell are settling blocks. Their windows
   hold samples received under the NCO words in force before the update
   that the dwell causes, which is issued within 40 cycles of the dwell's
   last map write, before the window of the fourth block starts.
-* Held: not broadcast at all (see *Map hold*).
+* A held block is not broadcast at all (see *Map hold*).
 
 A dwell is ``DWELL_M1 + 1`` written blocks. It starts with the first block
 that is neither settling nor held. The NCO words therefore never change
@@ -129,8 +129,8 @@ Within a block, elements are indexed by position j = 0 to M - 1:
 1. First butterfly: for j < M/2, ``u[j] = hb(x[j] + x[j + M/2])`` and
    ``u[j + M/2] = hb(x[j] - x[j + M/2])``, where ``hb(v) = rnd(v, 1)`` on
    each part. Both the sum and the difference are halved.
-2. For 3Q <= j < 4Q, u[j] is multiplied by -j: ``(re, im)`` becomes
-   ``(im, -re)``, exactly.
+2. For 3Q <= j < 4Q, u[j] is multiplied by -j, which turns ``(re, im)``
+   into ``(im, -re)`` exactly.
 3. Second butterfly, within each half h = 0, 1 with base b = h M / 2: for
    j < Q, ``v[b + j] = hb(u[b + j] + u[b + j + Q])`` and
    ``v[b + j + Q] = hb(u[b + j] - u[b + j + Q])``.
@@ -138,7 +138,7 @@ Within a block, elements are indexed by position j = 0 to M - 1:
    multiplied by ``T[(n r_g 4^s) mod 256]`` with ``r = (0, 2, 1, 3)``.
 
 The result of pair 3 in stream order holds the transform at bit-reversed
-index: the element at position p is X[k] with k the 8-bit reversal of p.
+index. The element at position p is X[k], with k the 8-bit reversal of p.
 The transform is the DFT divided by 256, with every intermediate value
 rounded as above. No intermediate value can overflow as long as each part
 of every input lies within +-5 * 2^(W-4) and its modulus within
@@ -196,9 +196,9 @@ A measurement of a dwell ending with block t gives, modulo 2\ :sup:`32` and
 * the code phase ``Q = CODE_PHASE + 256 (LAG - 64) + LAG_OFFSET``,
 
 with the words in force during the dwell. Both are measured from the centre
-of the map (bin 16, lag 64), so the loop settles with the peak there and both
-neighbours of the peak on each axis stay inside the map. The predictor keeps the last three
-pairs (A0, Q0), (A1, Q1), (A2, Q2) with their block numbers t0, t1, t2,
+of the map (bin 16, lag 64), so the loop settles with the peak there and
+both neighbours of the peak on each axis stay inside the map. The predictor
+keeps the last three pairs (A0, Q0), (A1, Q1), (A2, Q2) with their block numbers t0, t1, t2,
 oldest first, and the held rates Ra and Rq (0 after reset). A new
 measurement is appended. If the history then holds three entries and
 ``t2 - t1 != t1 - t0`` (modulo 2\ :sup:`16`), the two older entries are
@@ -473,8 +473,8 @@ At 0.401 ohm a square on M8 and M9, both sets give each net about 1.05 ohm a
 square in either direction. Spread from a 16 um pad over the 5,400 um2 that
 each bump serves, the heaviest bump drops about 6.6 mV (1.0%) across the
 grid, within the partitions' 1.5%. The top's IR run gives 7.9 mV (1.25%) for
-the partitions' part at worst, and bump currents from 24.1 mA in the centre
-column to 35.5 mA over the partitions (runs dd_tracker_ir_01 and
+the partitions' part at worst (run dd_tracker_ir_01), and bump currents
+from 24.1 mA in the centre column to 35.5 mA over the partitions (run
 signoff_clean_02). With the top's M5 pairs every 5.4 um its own cells took
 7.2 mV (1.15%) beside the code store. Every 2.7 um, they take 3.45 mV (0.55%)
 on VDD and 5.67 mV (0.90%) on VSS, both at the sample ring SRAM, whose stacks
@@ -518,7 +518,8 @@ Sizes and margins
      - frozen die, 59,198 um\ :sup:`2`, held within about 0.1%
      - 59,140 to 59,260 um\ :sup:`2`
    * - Centre region
-     - die width less the partitions and channels
+     - die width less the partitions, the channels and the margins at the die's
+       east and west edges
      - 66.26 um
    * - M8 pitch over the partitions
      - partition height divided into ten equal pitches, so every copy sees
@@ -572,8 +573,8 @@ cells.
 The measured counts are those of run signoff_clean_02. Synthesized counts
 leave out buffers and ties, and placed counts include the scan and repair
 cells of placement. The estimates give 118,000 cells for the tracker, and
-the placed design has 119,980. The ceiling is the largest
-planned size of a level. It is twice the estimate because synthesis settings
+the placed design has 119,980. The ceiling is the largest planned size of
+a level. It is twice the estimate because synthesis settings
 alone move the count by about half, and a ceiling close to the estimate
 would then fail on a change of settings rather than of design.
 
@@ -604,5 +605,5 @@ rail. The top takes the larger share because it carries the partitions'
 current as well as its own from its bumps, about 213 mW at SS in all. That
 is four partitions at 49.8 mW each and 14.4 mW of the top's own, 213.7 mW
 in the top's run (signoff_clean_02). The drops of the two levels add at
-most to 1.45% on VDD and 1.68% on VSS. The drops and powers here are estimates, because
-they rest on the SRAMs' typical-only views.
+most to 1.45% on VDD and 1.68% on VSS. The drops and powers here are
+estimates, because they rest on the SRAMs' typical-only views.

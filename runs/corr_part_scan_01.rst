@@ -22,8 +22,9 @@ serpentine. Chain 5 ended on the partition's reset register
 (``reset_n$_DFF_P_``), whose output has 65 functional loads. Timing repair
 rebuffered that net in ``func``, where case analysis holds the scan output
 gate (``scan_out_gate_5``) at 0, so no repair timed the gate's data input,
-and the gate was left on a leaf of the reset tree 31 um away. The routed
-partition at SS, with the case analysis taken off:
+and the gate was left on a leaf of the reset tree 31 um away. The path in
+the routed partition at SS, with the case analysis taken off, is made up as
+follows.
 
 .. list-table::
    :header-rows: 1
@@ -50,7 +51,7 @@ Both timers time this path at the top through the partition's timing view,
 which is written with scan_en free so that one view serves both modes, and so
 carries the clk to scan_out arc in ``func`` too. The earlier top sign-off
 runs reported it and passed it (``output_setup/func/SS`` +23.0 ps on
-``u_corr2/scan_out[5]``); the flow read -18.1 ps on the later layout because
+``u_corr2/scan_out[5]``). The flow read -18.1 ps on the later layout because
 its reference register for the mean clock arrival differed by 49 ps. Inside
 the partition, sign-off holds every scan output constant in ``func`` (the
 gate's other input is scan_en at 0) and times it only in ``shift``, where it
@@ -63,7 +64,7 @@ Fix
 ---
 
 Each chain now ends on the flop nearest its end whose output has a single
-load inside the partition and drives no port; the first stages of
+load inside the partition and drives no port. The first stages of
 synchronisers are still skipped, and the stage stops if a chain has no such
 flop. Chains 0, 5 and 6 got new end flops. The stage was seen to stop on a
 chain made to have none.

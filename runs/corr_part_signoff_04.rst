@@ -3,7 +3,7 @@ Partition on the top's new grid
 
 The partition was rebuilt with the scan chain ends of run corr_part_scan_01
 and signed off whole with ``--record``, fed at the landing points of the
-top's re-planned grid (run dd_tracker_ir_01): every M8 piece of the top
+top's re-planned grid (run dd_tracker_ir_01). Every M8 piece of the top
 crosses every M5 supply strap of the partition, which gives 4,000 VDD and
 4,080 VSS feed points in place of 250 and 255.
 
@@ -42,12 +42,12 @@ crosses every M5 supply strap of the partition, which gives 4,000 VDD and
      - not set
      - 10,849
 
-Both worst drops are at the first delay-line register file of the FFT,
+Both worst drops are at the first delay-line register file of the FFT, at
 (106.35, 82.03). Power, IR drop and memory paths are estimates, because the
 memories have typical-only views. The deck judged 36 of the die's 120
 windows.
 
 The mutant check passed but left two survivors, a reset value in the first
 FFT stage's delay line (``rtl/fft_delay_sram_paired.sv``, line 21) and the
-reset value of ``reads_done`` in ``rtl/peak_track.sv`` (line 151); both are
+reset value of ``reads_done`` in ``rtl/peak_track.sv`` (line 151). Both are
 listed until the bench kills them.

@@ -14,21 +14,21 @@ The first grid had single 1.6 um M9 straps on a 25 um pitch and four M8
 pieces (1.84 um of metal) every 19.44 um for each net. Loaded with the
 partitions' 200 mW and fed at the bumps, the current from an outer partition
 corner runs about 80 um to a bump of its net, much of it along a single M9
-strap, and the heaviest bump carries about 35 mA. The review of the power
-plan put that at 3.1% of drop (P1, P2). The top's own cells already dropped
+strap, and the heaviest bump carries about 35 mA. Cases P1 and P2 of the
+*Design review* put that at 3.1% of drop. The top's own cells already dropped
 8.25 mV at the north edge of the centre region, where VDD cells above the
 last M8 strap were fed along 0.12 um M5 straps over 17 um (P3).
 
 Fix
 ---
 
-The specification's *Top grid* gives the new plan: under every bump column a
-VDD set of 42 M9 pieces to the west of its centre line and a VSS set to the
-east; M8 sets of 8 pieces for each net every 9.72 um across the die, each
-piece landing on the partitions' M5 supply pins; M8 and M9 drawn in 0.46 um
-pieces, since no wire may exceed 2 um. ``scripts/bump_sources.py`` writes
-the bump points into the top's configuration, and ``scripts/landing_points.py``
-now reads the partition's feed points from the top's M8 as drawn, 4,000 for
+The specification, section *Top grid*, gives the new plan. Under every bump
+column a VDD set of 42 M9 pieces lies to the west of its centre line and a
+VSS set to the east. M8 sets of 8 pieces for each net run every 9.72 um
+across the die, and each piece lands on the partitions' M5 supply pins. M8
+and M9 are drawn in 0.46 um pieces, since no wire may exceed 2 um.
+``scripts/bump_sources.py`` writes the bump points into the top's
+configuration, and ``scripts/landing_points.py`` now reads the partition's feed points from the top's M8 as drawn, 4,000 for
 VDD and 4,080 for VSS. The H-tree's corridors hold no supply stack, and the
 stacks over the SRAMs have one row of cuts, so the centre's signals keep M6.
 
@@ -143,5 +143,5 @@ Open
 The plan gave the top's own cells 0.5% of the 2.0% share. They take 7.22 mV
 (1.15%) at the worst point, while the partitions add only 2.90 mV there, so
 the sum holds 0.39% of margin but the split is not the planned one. The
-drop is static only: no dynamic drop or electromigration was analysed, and
+drop is static only. No dynamic drop or electromigration was analysed, and
 the IR run's current tables were read for the bumps only.

@@ -20,7 +20,7 @@ Fix
 
 The top's M5 pairs now repeat every 2.7 um. The SRAMs' own M5 straps and
 every M8 and M9 strap are unchanged, so the partition's feed points are the
-same. The top was rebuilt and routed (run dd_tracker_route_07): the router
+same. The top was rebuilt and routed (run dd_tracker_route_07). The router
 ended with no violation, setup improved to +61.1 ps in the flow's own
 timing, and the H-tree's wires match within 0.83%.
 
@@ -28,8 +28,8 @@ Results
 -------
 
 Both runs are ``signoff run --only power,ir`` on the routed layout of commit
-``a06b7e2``: one with each partition at the 49.835 mW of its own run
-(corr_part_signoff_04), one with the partitions at 0.001 mW. The figures are
+``a06b7e2``, one with each partition at the 49.835 mW of its own run
+(corr_part_signoff_04) and one with the partitions at 0.001 mW. The figures are
 estimates, since the SRAMs have typical-only views.
 
 .. code-block:: text
@@ -60,7 +60,7 @@ estimates, since the SRAMs have typical-only views.
      - 7.88 mV (1.25%)
    * - worst in the centre region, VDD
      - 10.1 mV
-     - 6.67 mV at ``clkbuf_leaf_0_clk_core`` (239.33, 5.13), own part 1.99
+     - 6.67 mV at ``clkbuf_leaf_0_clk_core`` (239.33, 5.13), own part 1.99 mV
 
 Open
 ----

@@ -58,14 +58,14 @@ mutant, a probe of all bench runs in a scratch copy, or reading the code.
        line 43)
      - In that stage the bit feeds only the compare with 32 and the counter,
        and every start clears the count, so both hit 32 in the same cycles.
-       Co-simulation, 3 seeds of 2 million cycles: no difference after the
-       delay line is flushed.
+       Co-simulation over 3 seeds of 2 million cycles showed no difference
+       after the delay line is flushed.
    * - 8
      - ``block_overrun_set`` loses its reset (``rtl/bcast_seq.sv``, line 99)
      - Its input is 0 from the second reset cycle, and its only reader is
        held in reset by the same reset. It shows only for a reset of one
        cycle, against the manual's 32. Co-simulation with resets of 2 to 40
-       cycles: no difference out of reset.
+       cycles showed no difference out of reset.
    * - 16
      - ``axi_edges_seen`` bit 0 forced to 1 (``rtl/reset_ctrl.sv``, line 54)
      - The AXI domain's reset stretch falls from 4 to 2 edges, but the slave
@@ -92,7 +92,7 @@ mutant, a probe of all bench runs in a scratch copy, or reading the code.
      - ``nxi_value_out`` updated in every cycle (``rtl/nbr_xchg.sv``,
        line 174)
      - The value changes only while its valid is low, and no reader takes it
-       then. Read in the code.
+       then. This was read in the code.
 
 No formal proof was run for any of them. They stay listed here as
 survivors of the bench.

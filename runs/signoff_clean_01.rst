@@ -24,7 +24,7 @@ then the project's checks.
      - SIGNOFF PASS at both levels, every project check passed
 
 The second run's layouts are the final ones, and ``runs/signoff.csv``
-holds its recorded figures. Its report lines:
+holds its recorded figures. Its report lines were these:
 
 .. code-block:: text
 

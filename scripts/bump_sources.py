@@ -6,9 +6,9 @@ import math
 import re
 import sys
 
-# the SoC's bump array: a 50 um pitch centred on the die on a 0.1 um grid, as many bumps as have their
-# 16 um square pad inside the die, VDD where column plus row is even, each bump landing on the M9 straps
-# under its pad
+# bump array of the SoC
+# The bumps stand on a 50 um pitch centred on the die on a 0.1 um grid, as many as have their 16 um square
+# pad inside the die. VDD is where column plus row is even, and each bump lands on the M9 straps under its pad.
 BUMP_PITCH = 50.0
 BUMP_GRID = 0.1
 PAD = 16.0

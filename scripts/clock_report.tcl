@@ -8,7 +8,7 @@ set dbu [$block getDbUnitsPerMicron]
 set reports $results/reports
 file mkdir $reports
 
-# parasitics: extracted where the stage has them
+# extracted parasitics where the stage has them
 if {[file exists $results/$stage.spef]} {
     foreach corner $corners {
         read_spef -corner $corner $results/$stage.spef
@@ -24,8 +24,8 @@ set limits {tap_spread 15 partition_insertion 595 axi_insertion 420 skew 100}
 set axi_window 80
 set htree_match 0.02
 
-# The partition views give the earliest and latest flop's clock path with the early and late derates;
-# dividing them out gives the nominal path, which is compared with the top's midway arrivals.
+# The partition views give the earliest and latest flop's clock path with the early and late derates.
+# Dividing them out gives the nominal path, which is compared with the top's midway arrivals.
 set ocv 0.05
 
 set rows {}
@@ -140,7 +140,8 @@ foreach corner $corners {
         [clock_arrival [get_ports axi_aclk] $corner]]
 }
 
-# routed wire of one net as a graph: segment ends and vias are nodes, T-joins split the segments
+# routed wire of one net as a graph
+# Segment ends and vias are nodes, and T-joins split the segments.
 proc wire_graph {net} {
     set wire [$net getWire]
     if {$wire eq "NULL"} {

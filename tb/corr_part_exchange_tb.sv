@@ -112,7 +112,7 @@ module corr_part_exchange_tb;
     end
   end
 
-  // sides: partitions 2 and 3 have the lower side inner, 0 and 3 have no outer neighbour
+  // partitions 2 and 3 have the lower side inner, and 0 and 3 have no outer neighbour
   function automatic bit side_present(input int side);
     return side == 0 || part == 1 || part == 2;
   endfunction

@@ -6,8 +6,8 @@ set dbu [$block getDbUnitsPerMicron]
 
 # scan flops
 # SDFHxN has the pins of DFFHQNxN and SE and SI, with the same QN, so the swap keeps the function and
-# the polarity of every register. The master can't be swapped in place across unlike pins: each flop
-# is made anew under its own name.
+# the polarity of every register. The master can't be swapped in place across unlike pins, so each
+# flop is made anew under its own name.
 set scan_en [$block findNet scan_en]
 set flops {}
 foreach inst [$block getInsts] {
@@ -121,9 +121,9 @@ foreach inst [lsort -unique $ties] {
 }
 
 # scan enable tree
-# Case analysis holds scan_en in both modes, so repairs see no slew on it: the tree is built here by
-# location, a leaf buffer for every 32 flops along each chain, a branch buffer for each chain and a
-# root beside the pin, and kept from later repairs.
+# Case analysis holds scan_en in both modes, so repairs see no slew on it. The tree is built here by
+# location, with a leaf buffer for every 32 flops along each chain, a branch buffer for each chain and
+# a root beside the pin, and is kept from later repairs.
 set leaf_size 32
 proc add_buffer {name master loads} {
     global block db dbu

@@ -33,21 +33,23 @@ set bump_pad 16.0
 set bump_columns [expr {int(floor(($die_width - $bump_pad) / $bump_pitch)) + 1}]
 set first_column [expr {round(($die_width - $bump_pitch * ($bump_columns - 1)) / 2 * 10) / 10.0}]
 
-# Wide straps on M8 and M9 are drawn as sets of narrow pieces: the deck allows no wire over 2 um, and the
-# pieces keep the M6 pads of the via stacks below M6's 640 nm width limit. pdngen keeps pieces of
+# Wide straps on M8 and M9 are drawn as sets of narrow pieces, because the deck allows no wire over 2 um
+# and the pieces keep the M6 pads of the via stacks below M6's 640 nm width limit. pdngen keeps pieces of
 # 0.46 um at 0.11 um apart.
 # Offsets place the centre lines of the pieces.
 set piece_width 0.46
 set piece_step 0.57
 
-# M9 over each bump column: a VDD set to the west of its centre line and a VSS set to the east, 1 um apart,
-# so the straps of both nets pass under every bump. Each set is 42 pieces (23.8 um) wide.
+# M9 over each bump column
+# A VDD set lies to the west of the column's centre line and a VSS set to the east, 1 um apart, so the
+# straps of both nets pass under every bump. Each set is 42 pieces (23.8 um) wide.
 set m9_pieces 42
 set m9_gap 1.0
 
-# M8 over the partitions: sets of eight pieces (4.45 um) for each net, repeating every tenth of the
-# partition's height (9.72 um) from a quarter step above its bottom edge, with VSS half a step above VDD.
-# Each piece lands on the partition's M5 supply pins.
+# M8 over the partitions
+# Each net has sets of eight pieces (4.45 um), repeating every tenth of the partition's height (9.72 um)
+# from a quarter step above its bottom edge, with VSS half a step above VDD. Each piece lands on the
+# partition's M5 supply pins.
 set m8_pieces 8
 set m8_pitch [expr {$part_height / 10}]
 set m8_set [expr {$m8_pieces * $piece_step - ($piece_step - $piece_width)}]
@@ -61,8 +63,9 @@ define_pdn_grid -name top_grid -voltage_domains CORE -pins M9
 add_pdn_stripe -grid top_grid -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid top_grid -layer M2 -width 0.018 -followpins
 
-# M5 pairs every 2.7 um: at 5.4 um the rails and M5 from the clock buffers west of the code store to the M8
-# pieces took 7.2 mV of the top's own drop.
+# M5 pairs every 2.7 um
+# At 5.4 um the rails and M5 from the clock buffers west of the code store to the M8 pieces took 7.2 mV
+# of the top's own drop.
 add_pdn_stripe -grid top_grid -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.3
 
 for {set piece 0} {$piece < $m8_pieces} {incr piece} {
@@ -90,11 +93,11 @@ add_pdn_connect -grid top_grid -layers {M2 M5}
 add_pdn_connect -grid top_grid -layers {M5 M8} -cut_pitch 0.078
 add_pdn_connect -grid top_grid -layers {M8 M9} -cut_pitch 0.114 -max_rows 2 -max_columns 2
 
-# partitions: via stacks from M8 onto their M5 supply pins
+# via stacks from M8 onto the partitions' M5 supply pins
 define_pdn_grid -name partition_grid -macro -cells corr_part -voltage_domains CORE -grid_over_pg_pins
 add_pdn_connect -grid partition_grid -layers {M5 M8} -cut_pitch 0.078
 
-# SRAMs: M5 straps across their M4 supply pins
+# M5 straps across the SRAMs' M4 supply pins
 define_pdn_grid -name sram_grid -macro -cells {fakeram.*} -voltage_domains CORE -halo 0.5
 add_pdn_stripe -grid sram_grid -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 0.6
 add_pdn_connect -grid sram_grid -layers {M4 M5}

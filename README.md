@@ -25,8 +25,8 @@ signoff_clean_02, a clean `make signoff` at commit a06b7e2.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Partition sign-off | SIGNOFF PASS | PASS; setup +34.2 ps, hold +10.2 ps | signoff_clean_02 |
-| Top sign-off | SIGNOFF PASS | PASS; setup +70.3 ps, hold +7.6 ps | signoff_clean_02 |
+| Partition sign-off | SIGNOFF PASS | PASS, setup +34.2 ps, hold +10.2 ps | signoff_clean_02 |
+| Top sign-off | SIGNOFF PASS | PASS, setup +70.3 ps, hold +7.6 ps | signoff_clean_02 |
 | Flat timing of both levels, both modes, SS and FF | no negative slack | setup +28.0 ps, hold +3.2 ps | `make flat-timing`, signoff_clean_02 |
 | Hold on cross-partition paths | no negative slack | +20.1 ps at the worst, FF | same |
 | Throughput | 2,700 cycles a block | 2,688 | bench run workload, signoff_clean_02 |
@@ -54,9 +54,9 @@ signoff_clean_02, a clean `make signoff` at commit a06b7e2.
 Both levels are signed off: one `make signoff` from a clean checkout gave
 SIGNOFF PASS at the partition and at the top, and every project check
 passed (run signoff_clean_02). No item stands open in the sign-off's
-pending list. The runs and their records are in `runs/`, the surviving
-mutants of both levels, which no allowed stimulus was found to reveal, in
-run mutants_01.
+pending list. The runs and their records are in `runs/`. The surviving
+mutants of both levels, which no allowed stimulus was found to reveal, are
+listed in run mutants_01.
 
 ## RTL freeze
 
