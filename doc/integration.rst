@@ -359,8 +359,8 @@ Not checked, and estimates
 * The partitions' timing views keep ``scan_en`` free, so the top times the
   scan outputs in func mode too, where they carry no data in operation
   (*Design review*, finding D1). The path passes in both modes.
-* No open item is listed in the sign-off. The release runs of both levels
-  (``--release``) have not been made yet.
+* No open item is listed in the sign-off, and the release runs of both
+  levels (``--release``) passed with nothing open (run release_01).
 
 Hand-off set
 ------------

@@ -58,6 +58,23 @@ pending list. The runs and their records are in `runs/`. The surviving
 mutants of both levels, which no allowed stimulus was found to reveal, are
 listed in run mutants_01.
 
+## Release 1.0
+
+Release 1.0 is the design at commit a06b7e2, whose layouts every figure
+above comes from. Later commits change only documents, run records, comments
+and the order of checks in `make signoff`. At that commit both levels are
+signed off by a clean `make signoff` (run signoff_clean_02), both pass the
+sign-off command's release bars with nothing open (`--release`, run
+release_01), and `make handoff` collects the full hand-off set from the
+final layouts with its manifest (see the integration notes).
+
+No item stands open in the sign-off's pending list. These stay listed as
+known weaknesses: the bench's surviving mutants (run mutants_01); the top's
+own cells take 0.90% of drop on VSS at the sample ring SRAM, over the 0.5%
+that the plan gives them inside the top's 2.0% (run dd_tracker_ir_02); the
+figures that rest on the SRAMs' typical-only views are estimates; the
+sign-off DRC judges a sample of windows; and the IR analysis is static.
+
 ## RTL freeze
 
 The RTL is frozen at commit b8e83e5, the last one that changed `rtl/` or
