@@ -21,7 +21,8 @@ Timing is at SS with 5% OCV and 30 ps of setup uncertainty, and hold also at
 FF, with parasitics extracted from the routed layouts. Figures that rest on
 the SRAM macros' typical-only views (memory paths, power, IR drop) are
 estimates. Unless the table names another run, the figures come from run
-signoff_clean_02, a clean `make signoff` at commit a06b7e2.
+signoff_clean_02, a clean `make signoff` at commit a06b7e2, and the release
+runs on the same layouts (run release_01) read the same sign-off figures.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
