@@ -69,3 +69,8 @@ The top's own part is now within 0.55% on VDD, but 0.90% on VSS at the
 sample ring SRAM, whose grid lands on M8 through stacks of one row of cuts
 to keep the centre's signals routable. Both rails keep more than 0.6% of
 margin to the top's 2.0%.
+
+A second row of cuts in the SRAMs' stacks was tried on the same layout. The
+own part on VSS fell only to 4.92 mV (0.78%) at the sample ring SRAM and on
+VDD rose to 3.65 mV, while the flow's setup slack fell from +61.1 to
++20.6 ps, so the one-row stacks were kept.
