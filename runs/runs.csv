@@ -26,3 +26,5 @@ dd_tracker_signoff_02,4ad3459,sign-off FAIL on two closed pending rows,+35.8 (si
 signoff_clean_01,8093c90,make signoff PASS at both levels,+35.8 (top sign-off),0.0,+8.7 (top sign-off),0,0,47846
 dd_tracker_route_07,a06b7e2,routing,+61.1,0.0,+8.6,0,0,47854
 signoff_clean_02,a06b7e2,make signoff PASS at both levels,+70.3 (top sign-off),0.0,+7.6 (top sign-off),0,0,47854
+dd_tracker_route_08,a06b7e2 with two rows of cuts over the SRAMs (not kept),routing,+20.6,0.0,+11.1,0,0,
+signoff_clean_03,b33921b,make signoff PASS at both levels,+70.3 (top sign-off),0.0,+7.6 (top sign-off),0,0,47854

@@ -1,7 +1,7 @@
 make signoff from a clean checkout
 ==================================
 
-``make signoff`` was run twice, each time in a fresh clone of the
+``make signoff`` was run three times, each time in a fresh clone of the
 repository with an empty build folder. It builds both levels from the RTL to
 GDS, checks both levels' IR sources against the routed layouts, runs the
 sign-off command on the partition and then the top with ``--record``, and
@@ -22,6 +22,11 @@ then the project's checks.
      - a06b7e2, the top's M5 pitch of run dd_tracker_ir_02
      - 1,811 s
      - SIGNOFF PASS at both levels, every project check passed
+   * - signoff_clean_03
+     - b33921b, after the style pass over comments
+     - 1,957 s
+     - SIGNOFF PASS at both levels, every project check passed, the same
+       DEF at both levels and the same recorded figures as signoff_clean_02
 
 The second run's layouts are the final ones, and ``runs/signoff.csv``
 holds its recorded figures. Its report lines were these:
