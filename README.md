@@ -55,15 +55,17 @@ runs on the same layouts (run release_01) read the same sign-off figures.
 Both levels are signed off: one `make signoff` from a clean checkout gave
 SIGNOFF PASS at the partition and at the top, and every project check
 passed (run signoff_clean_02). No item stands open in the sign-off's
-pending list. The runs and their records are in `runs/`. The surviving
-mutants of both levels, which no allowed stimulus was found to reveal, are
-listed in run mutants_01.
+pending list. The runs and their records are in `runs/`, and the surviving
+mutants of both levels, with what each changes, in run mutants_01.
 
 ## Release 1.0
 
 Release 1.0 is the design at commit a06b7e2, whose layouts every figure
-above comes from. Later commits change only documents, run records, comments
-and the order of checks in `make signoff`. At that commit both levels are
+above comes from. Later commits change only documents, run records,
+comments, and `make signoff`, which now fails on a missing check target
+where it skipped one. A clean `make signoff` at commit b33921b (run
+signoff_clean_03) gave the same DEF at both levels and the same recorded
+figures. At commit a06b7e2 both levels are
 signed off by a clean `make signoff` (run signoff_clean_02), both pass the
 sign-off command's release bars with nothing open (`--release`, run
 release_01), and `make handoff` collects the full hand-off set from the
