@@ -109,3 +109,4 @@ ci: tools-check
 include flow/dd_tracker/top.mk
 include mk/physical.mk
 include mk/checks.mk
+include mk/eco.mk

@@ -233,7 +233,9 @@ answered with SLVERR, and reads then return 0.
      - [0] ``HELD`` (RO): the map is held and complete, and no block is
        being broadcast. [1]
        ``SAMPLE_OVERRUN`` (write 1 to clear): a sample was dropped. [2]
-       ``BLOCK_OVERRUN`` (write 1 to clear): a block was dropped.
+       ``BLOCK_OVERRUN`` (write 1 to clear): a block was dropped. [3]
+       ``MEAS_LOST`` (write 1 to clear): a measurement was lost at
+       ``meas_*``.
    * - ``0x0018``
      - ``BLOCK_COUNT``
      - RO
@@ -249,7 +251,8 @@ answered with SLVERR, and reads then return 0.
      - ``MEAS_COUNT``
      - RO
      - 0
-     - [15:0] measurements formed. [31:16] measurements lost at ``meas_*``.
+     - [15:0] measurements formed. [31:16] measurements lost at
+       ``meas_*``, up to 65,535.
    * - ``0x0024``
      - ``MAP_COUNT``
      - RO
@@ -266,10 +269,21 @@ answered with SLVERR, and reads then return 0.
      - 0
      - [15:0] code phase word in force.
 
-Counters wrap. A write to ``CONTROL``, ``DWELL``, ``SCALE`` or ``SEGMENT``
+Counters wrap, except ``MEAS_COUNT[31:16]``, which stops at 65,535 and
+holds that value until a core reset. A write to ``CONTROL``, ``DWELL``, ``SCALE`` or ``SEGMENT``
 applies to every block header that the top builds after the write's
 response. A header built while the write is in progress can see the old or
 the new value. A change of ``DWELL`` takes effect at the next dwell start.
+
+Each of ``STATUS[3:1]`` is set by the event that it reports and cleared
+by a write to ``STATUS`` with ``axi_wstrb[0]`` high and a 1 in its bit. The
+write takes effect in the core cycle in which the core serves it. An event
+in that cycle leaves its flag set, so an event that comes after the read
+that firmware acts on is never cleared unseen. Writing 0 to a bit leaves it
+as it is. ``rst_n`` and ``por_n`` clear the flags, and ``axi_rst_n`` leaves
+them as they are. ``MEAS_LOST`` is set in the cycle in which
+``MEAS_COUNT[31:16]`` counts the loss, and on every later loss, also once
+the count has stopped at 65,535.
 
 The code store occupies ``0x1000`` to ``0x1FFF``. The word at
 ``0x1000 + 1024 s + 4 k`` holds bin k of the spectrum of code segment s,
@@ -316,8 +330,10 @@ Measurement
 
 One measurement is formed at the end of each dwell. It is offered on
 ``meas_*`` with valid/ready. The top has the output register and one holding
-register. A measurement that finds both full is lost, and counted in
-``MEAS_COUNT[31:16]``. Measurements leave in the order formed.
+register. A measurement that finds both full is lost. It is counted in
+``MEAS_COUNT[31:16]`` and sets ``STATUS.MEAS_LOST``. Its sequence number is
+still used, so the next measurement that leaves shows the gap in ``SEQ``.
+Measurements leave in the order formed.
 
 .. list-table::
    :header-rows: 1
@@ -552,3 +568,21 @@ is the higher one. ``u_corr0`` expects nothing on its lower side and
 ``u_corr3`` nothing on its higher side. Their outer ``nxo_*`` inputs are
 tied low. The inner sides of ``u_corr1`` and ``u_corr2`` are joined through one
 register in each direction at the top.
+
+Changes from release 1.0
+------------------------
+
+Release 1.1 changes two register fields and nothing else at the ports.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Field
+     - Release 1.0
+     - Release 1.1
+   * - ``STATUS[3]``
+     - Reads 0, writes are ignored.
+     - ``MEAS_LOST``, write 1 to clear, reset 0.
+   * - ``MEAS_COUNT[31:16]``
+     - Wraps from 65,535 to 0.
+     - Stops at 65,535.
