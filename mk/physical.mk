@@ -5,8 +5,10 @@ FLAT_CONSTRAINTS ?= constraints
 FLAT_MODES = func shift
 FLAT_CORNERS = SS FF
 FLAT_MACROS = $(sort $(CORR_MACROS) $(TOP_MACROS))
-FLAT_ENV = TOP_NETLIST=$(TOP)/final.v PART_NETLIST=$(CORR)/final.v \
-	TOP_SPEF=$(TOP)/6_route.spef PART_SPEF=$(CORR)/6_route.spef \
+FLAT_TOP ?= $(TOP)
+FLAT_TOP_SPEF ?= $(FLAT_TOP)/6_route.spef
+FLAT_ENV = TOP_NETLIST=$(FLAT_TOP)/final.v PART_NETLIST=$(CORR)/final.v \
+	TOP_SPEF=$(FLAT_TOP_SPEF) PART_SPEF=$(CORR)/6_route.spef \
 	MACRO_LEF="$(FLAT_MACROS:%=$(PLATFORM_DIR)/lef/%.lef)" MACRO_LIBERTY="$(FLAT_MACROS:%=$(LIB_DIR)/%.lib)"
 
 .PHONY: flat-timing share-check sources-check signoff handoff
@@ -33,14 +35,17 @@ flat-timing:
 # utilization of the partition, and SLVT and hold buffer shares of each level and of the die
 # The tolerance on utilization covers the tree and the repairs that come after the floorplan sized the core.
 SHARE_STAGE ?= 6_route
+SHARE_TOP ?= $(TOP)
+SHARE_TOP_STAGE ?= $(SHARE_STAGE)
 share-check:
 	mkdir -p $(FLAT)
-	for level in $(CORR) $(TOP); do \
-		DB=$$level/$(SHARE_STAGE).odb OUT=$(FLAT)/shares_$$(basename $$level).txt \
-			$(PNR) -log $(FLAT)/shares_$$(basename $$level).log scripts/share_check.tcl > /dev/null || \
-			{ tail -n 3 $(FLAT)/shares_$$(basename $$level).log; echo "share-check: $$level failed"; exit 1; }; \
+	for level in $(CORR)/$(SHARE_STAGE) $(SHARE_TOP)/$(SHARE_TOP_STAGE); do \
+		name=$$(basename $$(dirname $$level)); \
+		DB=$$level.odb OUT=$(FLAT)/shares_$$name.txt \
+			$(PNR) -log $(FLAT)/shares_$$name.log scripts/share_check.tcl > /dev/null || \
+			{ tail -n 3 $(FLAT)/shares_$$name.log; echo "share-check: $$level failed"; exit 1; }; \
 	done
-	python3 scripts/share_check.py $(FLAT)/shares_corr_part.txt $(FLAT)/shares_dd_tracker.txt \
+	python3 scripts/share_check.py $(FLAT)/shares_corr_part.txt $(FLAT)/shares_$(notdir $(SHARE_TOP)).txt \
 		--copies 4 --utilization 54 --tolerance 3 --slvt 25 --hold 10
 
 # current of each bump in the top's sign-off IR run
