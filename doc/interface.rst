@@ -278,12 +278,16 @@ the new value. A change of ``DWELL`` takes effect at the next dwell start.
 Each of ``STATUS[3:1]`` is set by the event that it reports and cleared
 by a write to ``STATUS`` with ``axi_wstrb[0]`` high and a 1 in its bit. The
 write takes effect in the core cycle in which the core serves it. An event
-in that cycle leaves its flag set, so an event that comes after the read
-that firmware acts on is never cleared unseen. Writing 0 to a bit leaves it
-as it is. ``rst_n`` and ``por_n`` clear the flags, and ``axi_rst_n`` leaves
-them as they are. ``MEAS_LOST`` is set in the cycle in which
-``MEAS_COUNT[31:16]`` counts the loss, and on every later loss, also once
-the count has stopped at 65,535.
+in that cycle or later leaves its flag set, and an earlier one is cleared
+with it. The number of core cycles from the AXI write to that cycle depends
+on the AXI clock's phase and on accesses still in progress, so it is not
+fixed at the ports. A flag that was already set when firmware read it can
+therefore be cleared together with a later event, which then shows only in
+``MEAS_COUNT`` (or, once that count has stopped, as a gap in ``SEQ``).
+Writing 0 to a bit leaves it as it is. ``rst_n`` and ``por_n`` clear the
+flags, and ``axi_rst_n`` leaves them as they are. ``MEAS_LOST`` is set in
+the cycle in which ``MEAS_COUNT[31:16]`` counts the loss, and on every later
+loss, also once the count has stopped at 65,535.
 
 The code store occupies ``0x1000`` to ``0x1FFF``. The word at
 ``0x1000 + 1024 s + 4 k`` holds bin k of the spectrum of code segment s,
@@ -332,7 +336,9 @@ One measurement is formed at the end of each dwell. It is offered on
 ``meas_*`` with valid/ready. The top has the output register and one holding
 register. A measurement that finds both full is lost. It is counted in
 ``MEAS_COUNT[31:16]`` and sets ``STATUS.MEAS_LOST``. Its sequence number is
-still used, so the next measurement that leaves shows the gap in ``SEQ``.
+still used, so the next measurement formed after the loss carries a ``SEQ``
+that skips the lost ones (modulo 1,024, so a run of 1,024 losses shows no
+gap).
 Measurements leave in the order formed.
 
 .. list-table::

@@ -66,7 +66,7 @@ ECO_FLAT = build/flat_eco1
 ECO_CHECK_DIR = build/checks_eco1
 ECO_CHECK_RTL = $(ECO_SRC)/rtl/dd_pkg.sv $(filter-out $(ECO_SRC)/rtl/dd_pkg.sv,$(wildcard $(ECO_SRC)/rtl/*.sv)) \
 	$(wildcard $(ECO_SRC)/macros/*.v)
-ECO_CHECKS = eco-flat-timing eco-share-check eco-clock-report eco-scan-check eco-x-check eco-latency-check
+ECO_CHECKS = eco-flat-timing eco-share-check eco-clock-report eco-scan-check eco-x-check eco-latency-check eco-bump-currents
 
 .PHONY: eco-checks $(ECO_CHECKS)
 eco-checks: $(ECO_CHECKS)
@@ -88,3 +88,14 @@ eco-x-check: eco-src
 
 eco-latency-check: eco-src
 	$(MAKE) latency-check CHECK_DIR=$(ECO_CHECK_DIR) CHECK_RTL="$(ECO_CHECK_RTL)"
+
+# abstract of the ECO's top, the view that the SoC places
+$(ECO)/dd_tracker.lef: $(ECO)/7_4_route.odb $(TOP_FLOW)/abstract.tcl
+	$(ECO_ENV) STAGE=7_4_route $(PNR) -log $(ECO)/abstract.log $(TOP_FLOW)/abstract.tcl > /dev/null
+
+eco-gds: $(ECO)/dd_tracker.lef
+
+eco-bump-currents:
+	python3 scripts/bump_currents.py $(SIGNOFF_OUT)/$(ECO_NAME) $(ECO)/final.def > $(SIGNOFF_OUT)/bump_currents_$(ECO_NAME).txt || \
+		{ tail -n 2 $(SIGNOFF_OUT)/bump_currents_$(ECO_NAME).txt; exit 1; }
+	tail -n 1 $(SIGNOFF_OUT)/bump_currents_$(ECO_NAME).txt

@@ -17,6 +17,7 @@ FLAT_ENV = TOP_NETLIST=$(FLAT_TOP)/final.v PART_NETLIST=$(CORR)/final.v \
 # The top is fed at the bumps on its M9, and the partition where the top's M8 as drawn crosses its M5.
 sources-check:
 	python3 scripts/bump_sources.py $(TOP)/final.def --check signoff/dd_tracker.toml
+	python3 scripts/bump_sources.py $(ECO)/final.def --check signoff/$(ECO_NAME).toml
 	python3 scripts/landing_points.py $(CORR)/final.def $(TOP)/final.def --check signoff/corr_part.toml
 
 # flat timing of both levels on their extracted parasitics, one session a mode and corner
@@ -55,7 +56,8 @@ bump-currents:
 		{ tail -n 2 $(SIGNOFF_OUT)/bump_currents.txt; exit 1; }
 	tail -n 1 $(SIGNOFF_OUT)/bump_currents.txt
 
-# every level from its sources to GDS, the sign-off of each level with its figures recorded, then the project's checks
+# every level from its sources to GDS, release 1.0 and then the ECO of release 1.1 on its routed top, the sign-off
+# of each with its figures recorded, then the project's checks on both tops
 # A check that fails is noted and the rest still run.
 SIGNOFF_OUT = build/signoff
 SIGNOFF_FAILED = $(SIGNOFF_OUT)/failed_checks
@@ -64,14 +66,16 @@ signoff:
 	mkdir -p $(SIGNOFF_OUT)
 	rm -f $(SIGNOFF_FAILED)
 	$(MAKE) PART_STAGE=6_route synth place route gds part-views top-place top-cts top-route top-gds
+	$(MAKE) PART_STAGE=6_route eco-src eco-synth eco-route eco-gds
 	$(MAKE) sources-check || echo sources-check >> $(SIGNOFF_FAILED)
 	signoff run signoff/corr_part.toml --record --out $(SIGNOFF_OUT)/corr_part || echo corr_part >> $(SIGNOFF_FAILED)
 	signoff run signoff/dd_tracker.toml --record --out $(SIGNOFF_OUT)/dd_tracker || echo dd_tracker >> $(SIGNOFF_FAILED)
+	signoff run signoff/$(ECO_NAME).toml --record --out $(SIGNOFF_OUT)/$(ECO_NAME) || echo $(ECO_NAME) >> $(SIGNOFF_FAILED)
 	$(MAKE) flat-timing || echo flat-timing >> $(SIGNOFF_FAILED)
 	$(MAKE) share-check || echo share-check >> $(SIGNOFF_FAILED)
 	$(MAKE) PART_STAGE=6_route top-clock-report || echo top-clock-report >> $(SIGNOFF_FAILED)
-	for target in $(PROJECT_CHECKS); do \
-		$(MAKE) $$target || echo $$target >> $(SIGNOFF_FAILED); \
+	for target in $(PROJECT_CHECKS) $(ECO_CHECKS) eco-unit; do \
+		$(MAKE) PART_STAGE=6_route $$target || echo $$target >> $(SIGNOFF_FAILED); \
 	done
 	@if [ -s $(SIGNOFF_FAILED) ]; then echo "signoff FAIL: $$(tr '\n' ' ' < $(SIGNOFF_FAILED))"; exit 1; fi
 	@echo "signoff PASS"

@@ -172,10 +172,9 @@ write_db $results/7_1_netlist.odb
 # placement on free sites
 # Every released cell is locked, so legalization moves only the new cells, each from the centre of the
 # released pins that it connects to.
-foreach inst $released {
-    if {![$inst isFixed]} {
-        $inst setPlacementStatus LOCKED
-    }
+set locked [lmap inst $released { expr {[$inst isFixed] ? [continue] : $inst} }]
+foreach inst $locked {
+    $inst setPlacementStatus LOCKED
 }
 set positioned {}
 proc connected_centre {inst} {
@@ -222,10 +221,8 @@ while {[llength $waiting]} {
     set waiting $left
 }
 detailed_placement
-foreach inst $released {
-    if {[$inst getPlacementStatus] eq "LOCKED"} {
-        $inst setPlacementStatus PLACED
-    }
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
 }
 check_placement -verbose
 foreach inst $added {
@@ -371,16 +368,22 @@ write_verilog -remove_cells $fillers $results/final.v
 detailed_route -check_only -output_drc $results/reports/eco1_route_drc_final.rpt
 
 # extracted timing at both corners
+# The port budgets count from the mean clock arrival, so the constraints are read again on the new parasitics.
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $results/7_4_route.spef
 foreach corner $corners {
     read_spef -corner $corner $results/7_4_route.spef
 }
+read_modes
 write_slacks $results/reports/eco1_route_summary.txt
-set endpoints [list [$flag findITerm D] [$read_bit findITerm D] [$flag findITerm SI] [$next_input getInst]]
+set new_pins [get_pins eco1_*/Y]
+set scan_ends [list [get_full_name [get_pins -of_objects [get_cells $flag_name] -filter "name == SI"]] \
+    [[$next_input getInst] getName]/SI]
 foreach corner $corners {
-    report_checks -path_delay max -scenes $corner -through [get_pins eco1_*/Y] -group_path_count 10 -digits 1 \
+    report_checks -path_delay max -scenes $corner -through $new_pins -group_path_count 10 -digits 1 \
         > $results/reports/eco1_setup_$corner.rpt
-    report_checks -path_delay min -scenes $corner -through [get_pins eco1_*/Y] -group_path_count 10 -digits 1 \
+    report_checks -path_delay min -scenes $corner -through $new_pins -group_path_count 10 -digits 1 \
         > $results/reports/eco1_hold_$corner.rpt
+    report_checks -path_delay min -scenes ${corner}_shift -to [get_pins $scan_ends] -group_path_count 2 -digits 1 \
+        > $results/reports/eco1_scan_hold_$corner.rpt
 }
