@@ -110,3 +110,4 @@ include flow/dd_tracker/top.mk
 include mk/physical.mk
 include mk/checks.mk
 include mk/eco.mk
+include mk/handoff_sdc.mk

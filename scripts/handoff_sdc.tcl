@@ -1,0 +1,165 @@
+source [file join [file dirname [info script]] .. flow common checks.tcl]
+source [file join [file dirname [info script]] .. flow dd_tracker clock_figures.tcl]
+foreach file [list $::env(DB) $::env(SPEF) $::env(SDC)] {
+    if {![file exists $file]} {
+        error "$file is missing: route the level first"
+    }
+}
+
+# slow and fast corners
+set corners {SS FF}
+define_corners {*}$corners
+foreach corner $corners {
+    foreach file [concat $::env(LIBERTY) $::env(MACRO_LIBERTY)] {
+        read_liberty -corner $corner [regsub {_SS([_.])} $file "_${corner}\\1"]
+    }
+}
+
+# routed database and its parasitics
+read_db $::env(DB)
+foreach corner $corners {
+    read_spef -corner $corner $::env(SPEF)
+}
+
+# committed constraints on the built tree
+# The SDC runs at global level, so its variables keep what it resolved in this session.
+set ::clock_tree_built 1
+read_constraints $::env(SDC)
+
+set stream [open $::env(SDC)]
+set lines [split [string trimright [read $stream] \n] \n]
+close $stream
+set code [lmap line $lines {
+    if {[regexp {^\s*#} $line]} continue
+    set line
+}]
+
+# budget references
+set references {}
+set unreferenced {}
+set arrival_notes {}
+foreach line $code {
+    if {![regexp {^\s*set\s+(\w+)\s+\[at_mean_arrival\s+(\w+)\]\s*$} $line -> name clock]} continue
+    if {[llength [lsearch -all -regexp $code "^\\s*set\\s+$name\\s"]] != 1} {
+        error "$::env(SDC): $name is set more than once, so its budgets' reference is unclear"
+    }
+    set words [set ::$name]
+    if {[lindex $words 0] ne "-clock" || [lindex $words 1] ne $clock || [llength $words] ni {2 4}} {
+        error "$::env(SDC): at_mean_arrival $clock gave '$words'"
+    }
+    if {[llength $words] == 2} {
+        dict set references $name "-clock $clock"
+        lappend unreferenced $clock
+        utl::report "$name: -clock $clock, no register on the clock"
+        continue
+    }
+    set pin [get_full_name [lindex $words 3]]
+    if {[regexp {[\{\}\\\s&]} $pin] || [get_full_name [get_pins $pin]] ne $pin} {
+        error "$::env(SDC): the reference pin of $name, $pin, can't be named in the SDC"
+    }
+    dict set references $name "-clock $clock -reference_pin \[get_pins {$pin}\]"
+    set arrivals [lmap corner $corners { format %.1f [clock_arrival [get_pins $pin] $corner] }]
+    set means [lmap corner $corners { format %.1f [mean_clock_arrival $clock $corner] }]
+    lappend arrival_notes [format "# %s's reference arrives at %s ps at SS and FF, against means of %s ps." \
+        $clock [join $arrivals " and "] [join $means " and "]]
+    utl::report "$name: -clock $clock -reference_pin $pin, arrival $arrivals ps, mean $means ps at $corners"
+}
+if {![dict size $references]} {
+    error "$::env(SDC) sets no budget from at_mean_arrival"
+}
+
+# cells found by type
+set lookups {}
+foreach line $code {
+    if {![regexp {^\s*set\s+(\w+)\s+\[get_cells\s[^\]]*-filter\s+"ref_name == (\w+)"} $line -> name type]} continue
+    set names [lmap cell [set ::$name] { get_full_name $cell }]
+    if {![llength $names] || [regexp {[\{\}\\]} $names]} {
+        error "$::env(SDC): the $type that $name finds can't be named in the SDC"
+    }
+    dict set lookups $name [list $type $names]
+    utl::report "$name: $type $names"
+}
+
+# stand-alone text, paragraph by paragraph
+proc is_comment {line} {
+    regexp {^\s*#} $line
+}
+
+set paragraphs {{}}
+foreach line $lines {
+    if {[string trim $line] eq ""} {
+        lappend paragraphs {}
+    } else {
+        lset paragraphs end [concat [lindex $paragraphs end] [list $line]]
+    }
+}
+
+set written {}
+foreach paragraph $paragraphs {
+    if {![llength $paragraph]} continue
+    set kept {}
+    set removed 0
+    foreach line $paragraph {
+        if {[regexp {^\s*source\s+(\S+)} $line -> file]} {
+            if {$file ne "/opt/signoff/sdc.tcl"} {
+                error "$::env(SDC) sources $file, which the stand-alone SDC can't hold"
+            }
+            # The helper propagates every clock once the tree is built, before it measures.
+            set block [list "# budget references" \
+                "# Each budget counts from the register clock pin nearest the clock's mean arrival over SS and FF" \
+                "# on the built tree, so every clock is propagated."]
+            lappend block {*}$arrival_notes
+            foreach clock $unreferenced {
+                lappend block "# $clock clocks no register, so its budgets count from the clock at its own source."
+            }
+            lappend written [join [concat $block {{set_propagated_clock [all_clocks]}}] \n]
+            incr removed
+            continue
+        }
+        if {[regexp {^\s*set\s+(\w+)\s} $line -> name] && [dict exists $references $name]} {
+            incr removed
+            continue
+        }
+        if {[regexp {^\s*set\s+(\w+)\s} $line -> name] && [dict exists $lookups $name]} {
+            lassign [dict get $lookups $name] type names
+            set stem [lindex [split $type _] 0]
+            set kept [lmap comment $kept {
+                if {[is_comment $comment] && [string first $stem $comment] >= 0} continue
+                set comment
+            }]
+            lappend kept "# It is named by its instance, the one $type of the routed database."
+            lappend kept "set $name \[get_cells {$names}\]"
+            continue
+        }
+        dict for {name words} $references {
+            regsub -all "\\{\\*\\}\\\$$name\\M" $line $words line
+        }
+        lappend kept $line
+    }
+    if {$removed && ![llength [lsearch -all -inline -not -regexp $kept {^\s*#}]]} continue
+    lappend written [join $kept \n]
+}
+set text [join $written \n\n]
+
+# nothing left of the helper or the lookups
+foreach line [split $text \n] {
+    if {[string first /opt/signoff $line] >= 0} {
+        error "the stand-alone SDC still names the sign-off install: $line"
+    }
+    if {[is_comment $line]} continue
+    if {[regexp {at_mean_arrival|mean_clock_arrival|ref_name|^\s*source\M|\{\*\}} $line]} {
+        error "the stand-alone SDC still depends on the sign-off helper: $line"
+    }
+    foreach name [dict keys $references] {
+        if {[regexp "\\\$$name\\M" $line]} {
+            error "the stand-alone SDC still reads \$$name: $line"
+        }
+    }
+}
+
+file mkdir [file dirname $::env(OUT)]
+set stream [open $::env(OUT) w]
+puts $stream "# generated by scripts/handoff_sdc.tcl from $::env(SDC) and the routed database $::env(DB)"
+puts $stream $text
+close $stream
+utl::report "wrote $::env(OUT)"
