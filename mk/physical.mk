@@ -80,9 +80,10 @@ signoff:
 	@if [ -s $(SIGNOFF_FAILED) ]; then echo "signoff FAIL: $$(tr '\n' ' ' < $(SIGNOFF_FAILED))"; exit 1; fi
 	@echo "signoff PASS"
 
-# hand-off of both levels: views, constraints, port budgets and the reports that judged them, with a manifest
-# It copies what the layout and sign-off runs left and rebuilds nothing, so a file that is missing, older than the
-# layout it describes, or not the one that sign-off judged stops it.
+# hand-off of release 1.1: the ECO's top and the partition, with views, stand-alone constraints, port budgets and the
+# reports that judged them, and a manifest
+# It copies what the layout and sign-off runs left and rebuilds nothing but the stand-alone constraints, so a file that
+# is missing, older than the layout it describes, or not the one that sign-off judged stops it.
 HANDOFF = build/handoff
 HANDOFF_MODES = func shift
 SIGNOFF_CORNERS = SS TT FF
@@ -90,36 +91,50 @@ SIGNOFF_REPORTS = report.json ir/VDD.log ir/VSS.log ir/VDD.voltage.csv ir/VSS.vo
 	$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(SIGNOFF_CORNERS),timing/$(mode)/$(corner)/setup.rpt timing/$(mode)/$(corner)/hold.rpt))
 FLAT_REPORTS = $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(foreach report,setup hold cross_hold,$(mode)_$(corner)/$(report).rpt)))
 PART_VIEW_FILES = corr_part.lef $(PART_CORNERS:%=corr_part_%.lib)
+HANDOFF_ECO = HANDOFF_TOP=$(ECO) HANDOFF_TOP_DB=$(ECO)/7_4_route.odb HANDOFF_TOP_SPEF=$(ECO)/7_4_route.spef
+HANDOFF_SDC_FILES = $(foreach level,dd_tracker corr_part,$(foreach mode,$(HANDOFF_MODES),$(level)/$(level)_$(mode).sdc))
 
 HANDOFF_FILES = \
-	--from 'make top-gds' dd_tracker/dd_tracker.gds=$(TOP)/final.gds dd_tracker/dd_tracker.lef=$(TOP)/dd_tracker.lef \
-	--from 'make top-route' dd_tracker/dd_tracker.v=$(TOP)/final.v dd_tracker/dd_tracker.spef=$(TOP)/6_route.spef \
+	--from 'make eco-gds' dd_tracker/dd_tracker.gds=$(ECO)/final.gds dd_tracker/dd_tracker.lef=$(ECO)/dd_tracker.lef \
+	--from 'make eco-route' dd_tracker/dd_tracker.v=$(ECO)/final.v dd_tracker/dd_tracker.spef=$(ECO)/7_4_route.spef \
 	--from 'make part-views PART_STAGE=6_route' $(foreach view,$(PART_VIEW_FILES),corr_part/$(view)=$(PART_VIEWS)/$(view)) \
 	--from 'make route' corr_part/corr_part.v=$(CORR)/final.v corr_part/corr_part.spef=$(CORR)/6_route.spef \
-	--from committed $(foreach level,dd_tracker corr_part,$(foreach mode,$(HANDOFF_MODES),$(level)/$(level)_$(mode).sdc=constraints/$(level)_$(mode).sdc)) \
-		dd_tracker/htree.tcl=$(TOP_FLOW)/htree.tcl dd_tracker/clock_figures.tcl=$(TOP_FLOW)/clock_figures.tcl \
-	$(foreach level,corr_part dd_tracker,--from 'signoff run signoff/$(level).toml' \
-		$(foreach report,$(SIGNOFF_REPORTS),reports/signoff/$(level)/$(report)=$(SIGNOFF_OUT)/$(level)/$(report))) \
-	--from 'make flat-timing' $(foreach report,$(FLAT_REPORTS),reports/flat/$(report)=$(FLAT)/$(report)) \
-	--from 'make top-clock-report' reports/clock_report.txt=$(TOP)/reports/clock_report.txt
+	--from 'make handoff-sdc $(HANDOFF_ECO)' $(foreach file,$(HANDOFF_SDC_FILES),$(file)=$(HANDOFF_SDC)/$(notdir $(file))) \
+	--from committed dd_tracker/htree.tcl=$(TOP_FLOW)/htree.tcl dd_tracker/clock_figures.tcl=$(TOP_FLOW)/clock_figures.tcl \
+	--from 'signoff run signoff/corr_part.toml' \
+		$(foreach report,$(SIGNOFF_REPORTS),reports/signoff/corr_part/$(report)=$(SIGNOFF_OUT)/corr_part/$(report)) \
+	--from 'signoff run signoff/$(ECO_NAME).toml' \
+		$(foreach report,$(SIGNOFF_REPORTS),reports/signoff/$(ECO_NAME)/$(report)=$(SIGNOFF_OUT)/$(ECO_NAME)/$(report)) \
+	--from 'make eco-flat-timing' $(foreach report,$(FLAT_REPORTS),reports/flat/$(report)=$(ECO_FLAT)/$(report)) \
+	--from 'make eco-clock-report' reports/clock_report.txt=$(ECO)/reports/clock_report.txt \
+	--from 'make handoff-sdc-check $(HANDOFF_ECO)' reports/handoff_sdc_check.txt=$(HANDOFF_SDC)/slacks_router/compare.txt
 
 # The partition's views come from its routed layout and parasitics, and the top is laid out on them. The top's GDS holds
-# the partition's final one. Reports come after the layout they judge, and the clock report also reads the views.
+# the partition's final one. Constraints and reports come after the layout they describe or judge, and the clock report
+# also reads the views.
 HANDOFF_ORDER = \
 	$(foreach input,$(CORR)/6_route.odb $(CORR)/6_route.spef,corr_part/corr_part.lef=$(input) 'corr_part/corr_part_*.lib=$(input)') \
 	corr_part/corr_part.v=$(CORR)/6_route.odb corr_part/corr_part.spef=$(CORR)/6_route.odb \
+	$(foreach input,$(CORR)/6_route.odb $(CORR)/6_route.spef,'corr_part/corr_part_*.sdc=$(input)') \
 	$(foreach view,$(PART_VIEW_FILES),dd_tracker/dd_tracker.v=$(PART_VIEWS)/$(view)) \
-	$(foreach view,dd_tracker.v dd_tracker.spef dd_tracker.lef dd_tracker.gds,dd_tracker/$(view)=$(TOP)/6_route.odb) \
+	$(foreach view,dd_tracker.v dd_tracker.spef dd_tracker.lef dd_tracker.gds,dd_tracker/$(view)=$(ECO)/7_4_route.odb) \
+	$(foreach input,$(ECO)/7_4_route.odb $(ECO)/7_4_route.spef $(PART_VIEWS)/corr_part_SS.lib $(PART_VIEWS)/corr_part_FF.lib,\
+		'dd_tracker/dd_tracker_*.sdc=$(input)') \
+	$(foreach file,$(HANDOFF_SDC_FILES),$(file)=constraints/$(notdir $(file))) \
 	dd_tracker/dd_tracker.gds=$(CORR)/final.gds \
-	$(foreach level,$(CORR) $(TOP),$(foreach input,final.gds final.def,'reports/signoff/$(notdir $(level))/*=$(level)/$(input)')) \
-	$(foreach input,$(TOP)/final.v $(TOP)/6_route.spef $(CORR)/final.v $(CORR)/6_route.spef,'reports/flat/*=$(input)') \
-	reports/clock_report.txt=$(TOP)/6_route.odb $(foreach view,$(PART_VIEW_FILES),reports/clock_report.txt=$(PART_VIEWS)/$(view))
+	$(foreach input,final.gds final.def,'reports/signoff/corr_part/*=$(CORR)/$(input)' 'reports/signoff/$(ECO_NAME)/*=$(ECO)/$(input)') \
+	$(foreach input,$(ECO)/final.v $(ECO)/7_4_route.spef $(CORR)/final.v $(CORR)/6_route.spef,'reports/flat/*=$(input)') \
+	reports/clock_report.txt=$(ECO)/7_4_route.odb $(foreach view,$(PART_VIEW_FILES),reports/clock_report.txt=$(PART_VIEWS)/$(view)) \
+	$(foreach file,$(HANDOFF_SDC_FILES),reports/handoff_sdc_check.txt=$(HANDOFF_SDC)/$(notdir $(file)))
 
 # Each sign-off report names the digest of every layout file it read, so it must name those handed off.
 HANDOFF_JUDGED = $(foreach input,$(CORR)/final.gds $(CORR)/final.def,reports/signoff/corr_part/report.json=$(input)) \
-	$(foreach input,$(TOP)/final.gds $(TOP)/final.def $(CORR)/final.gds $(PART_VIEW_FILES:%=$(PART_VIEWS)/%),reports/signoff/dd_tracker/report.json=$(input))
+	$(foreach input,$(ECO)/final.gds $(ECO)/final.def $(CORR)/final.gds $(PART_VIEW_FILES:%=$(PART_VIEWS)/%),\
+		reports/signoff/$(ECO_NAME)/report.json=$(input))
 
 handoff:
+	$(MAKE) handoff-sdc-check $(HANDOFF_ECO)
 	python3 scripts/handoff.py --out $(HANDOFF) $(HANDOFF_FILES) $(HANDOFF_ORDER:%=--after %) $(HANDOFF_JUDGED:%=--judged %) \
 		--budgets corr_part/corr_part_port_budgets.csv=signoff/corr_part.toml \
+		--note 'release 1.1: the top is the ECO of release 1.0 (signoff/$(ECO_NAME).toml), the partition is release 1.0'"'"'s' \
 		--note 'the kit has one RC set, so the SPEF of each level serves the SS, TT and FF corners'
