@@ -111,3 +111,4 @@ include mk/physical.mk
 include mk/checks.mk
 include mk/eco.mk
 include mk/handoff_sdc.mk
+include mk/eco_tests.mk
