@@ -607,3 +607,62 @@ is four partitions at 49.8 mW each and 14.4 mW of the top's own, 213.7 mW
 in the top's run (signoff_clean_02). The drops of the two levels add at
 most to 1.45% on VDD and 1.68% on VSS. The drops and powers here are
 estimates, because they rest on the SRAMs' typical-only views.
+
+Release 1.1 ECO
+---------------
+
+Release 1.1 changes two register fields of the top, as *Interface of the
+delay-Doppler tracker* gives them in *Changes from release 1.0*. The lost
+count in ``meas_out`` stops at 65,535, and ``reg_file`` gets the flag
+``STATUS.MEAS_LOST``, which ``meas_out``'s loss pulse sets. No port, no
+partition and no other register changes. The change is made as a
+functional ECO on the routed top of release 1.0, whose RTL, scripts and
+database stay as they are. The RTL change and the changes to the model,
+testbench and cases are patches in ``eco/``, which ``make eco-src`` applies
+to a copy of the released sources.
+
+The patched top is synthesized as release 1.0 was, and its netlist is the
+reference of the ECO's equivalence check. Resynthesis changes the next
+state of three groups of registers: ``lost[15:0]``, the new flag, and
+``read_result[3]``, which takes ``STATUS`` on a register read. The ECO
+stage does not copy those cones from the new netlist, because synthesis
+rebuilds the whole counter and read mux. It adds each change to the
+released cone instead.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Cells added
+     - Released cells rewired
+   * - Lost count stops at 65,535: the count's loads of ``losing`` (the
+       losing flop's QN, behind its buffers) take QN or all ones
+     - 3 OR5, 1 NOR3, 1 INV, 1 AO21
+     - 4 pins of the count's logic
+   * - ``MEAS_LOST``: set by ``losing``, cleared by ``STATUS``'s clear and
+       write data bit 3, reset by the core reset, the clear and reset taken
+       from the next-state gate of ``BLOCK_OVERRUN``
+     - 1 SDFHx1, 1 INV, 1 AO21, 1 AOI21
+     - none
+   * - ``STATUS`` read: the flag ORed into ``read_result[3]``'s next state
+       under a read start at address ``0x14``
+     - 3 AND5, 1 NOR2, 1 AND3, 2 INV, 1 AO31
+     - the D pin of ``read_result[3]``
+
+That is 18 cells, none removed or resized. The new cells are placed from
+the centre of the released pins that they connect to, and legalized with
+every released cell locked, so no released cell moves. The flag is clocked
+from the leaf of the nearest core flop (``status_block_overrun``) and put
+into the nearest top chain of the core clock that has room, behind that
+flop, so the chain grows from 488 to 489 flops. The buffers behind
+``losing`` also carry a scan link, which stays on them, because a gate on
+the link would corrupt shift when the count holds all ones. Only the nets
+whose pins changed lose their wires before incremental global and detailed
+routing, and fillers are removed before placement and laid again after
+routing.
+
+The ECO's sign-off configuration has the top's locked limits and a
+``[frozen]`` table whose start is the released routed top and which keeps
+its ports, pins, pin order, outline and placement. Its own targets are no
+cell moved, at most 10 cells removed, at most 60 cells added and at most
+200 nets rerouted.
