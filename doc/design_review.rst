@@ -10,7 +10,12 @@ covers the finding and its state.
 
 The cases P1 to P4 were raised on the revised power plan, read against the
 budgets with nothing run. D1 came from reading the routed top, and D2 from
-reading the CI entry.
+reading the CI entry. E1 to E5 were raised on the release 1.1 change: its
+RTL patch and the changed interface manual were read against the manual and
+against the released routed top, with small read-only analyses of the
+netlist, the DEF and the timing, and a unit simulation of the changed
+modules. The ECO stage was written alongside, and its first run was read as
+well.
 
 .. list-table::
    :header-rows: 1
@@ -228,3 +233,58 @@ reading the CI entry.
      - The check of the team's tools moved into the tools' make include
        (``make tools-check``), which ``make ci`` reaches as a prerequisite.
      - CI (``make ci``).
+   * - E1
+     - The released model and cases still describe release 1.0. The
+       backpressure case loses one measurement and then expects ``STATUS``
+       to read 0, where the patched RTL reads 8, and no case covers the
+       clear, a loss near a clear, saturation or ``axi_rst_n`` keeping the
+       flag. The top-level testbench cannot reach 65,535 losses, which need
+       at least 176 million cycles.
+     - serious
+     - The model, cases and testbench are patched for 1.1. Saturation and
+       the exact cycle of a clear are tested by unit benches of
+       ``meas_out`` and of the flag in ``reg_file``.
+     - All twelve bench runs on the patched design, with the backpressure
+       run extended, ``make eco-unit``, and the sign-off's faults check on
+       the ECO's changed lines (nine faults, all caught).
+   * - E2
+     - The ECO stage locked the released cells that were not fixed and
+       then set every locked cell to placed, which also released the tap
+       cells from their locked status. No tap moved, but a later placement
+       on the database could move them.
+     - minor
+     - Only the cells that the stage locked are set back to placed.
+     - The sign-off's frozen check (placement, no change) on the ECO's
+       final layout.
+   * - E3
+     - The ECO stage's own timing summary read the constraints before the
+       new parasitics, and showed -3.5 ps of shift hold at FF on
+       ``scan_in[6]``, a path that the ECO does not touch (the release
+       database read the same way gives the same figure). Its reports did
+       not cover the two new scan links.
+     - minor
+     - The constraints are read again after the parasitics, and the new
+       scan links are reported in shift at SS and FF. The router's session
+       still reads -3.0 ps on that port path, while the sign-off reads
+       +7.6 ps, as for release 1.0.
+     - The ECO's sign-off timing, and run dd_tracker_eco1_01.
+   * - E4
+     - The manual timed a clear only against the core cycle in which the
+       core serves the write, with no rule that a testbench at the ports
+       can aim at.
+     - minor
+     - The manual states that an event in the clear's cycle or later
+       survives and an earlier one is cleared, and that the number of
+       cycles from the AXI write is not fixed at the ports.
+     - The unit bench of the flag, which places events from three cycles
+       before to three after the serving cycle, and the backpressure run's
+       13 probes.
+   * - E5
+     - The manual said that an event after firmware's read is never cleared
+       unseen, which is false when the flag was already set at the read,
+       and that the next measurement to leave shows the gap in ``SEQ``,
+       while the two measurements already held leave first without one.
+     - minor
+     - Both sentences are corrected in the manual.
+     - Reading of the manual. The backpressure run checks ``SEQ`` across
+       losses.

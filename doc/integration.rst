@@ -7,7 +7,11 @@ of the partition ``corr_part`` inside it. The macro is delivered as GDS, an
 abstract, netlists, parasitics and constraints of both levels, with the
 sign-off reports that judged them (see *Hand-off set*). Ports, registers and
 reset behaviour are given in *Interface of the delay-Doppler tracker*, and
-the design in *Delay-Doppler tracker specification*.
+the design in *Delay-Doppler tracker specification*. This is release 1.1,
+whose top is release 1.0's routed top with a functional ECO (see *Release
+1.1 ECO* in the specification). Ports, pins, outline, partitions and
+placement are those of release 1.0, and only the registers ``STATUS`` and
+``MEAS_COUNT`` behave differently.
 
 Instantiation
 -------------
@@ -377,17 +381,20 @@ sign-off run judged stops it with the file's name, and no folder is left.
      - Contents
      - Written by
    * - ``dd_tracker/dd_tracker.gds``
-     - Top with the four partitions merged in. The SRAMs are empty cells.
-     - ``make top-gds``
+     - The ECO's top with the four partitions merged in. The SRAMs are
+       empty cells.
+     - ``make eco-gds``
    * - ``dd_tracker/dd_tracker.lef``
-     - Abstract of the routed top.
-     - ``make top-gds``
+     - Abstract of the ECO's routed top.
+     - ``make eco-gds``
    * - ``dd_tracker/dd_tracker.v``, ``dd_tracker/dd_tracker.spef``
-     - Netlist of the routed top without fill cells, and its parasitics.
-     - ``make top-route``
+     - Netlist of the ECO's routed top without fill cells, and its
+       parasitics.
+     - ``make eco-route``
    * - ``dd_tracker/dd_tracker_func.sdc``, ``dd_tracker/dd_tracker_shift.sdc``
-     - Constraints of the top in each mode.
-     - committed
+     - Stand-alone constraints of the top in each mode (see *Stand-alone
+       constraints*).
+     - ``make handoff-sdc``
    * - ``dd_tracker/htree.tcl``, ``dd_tracker/clock_figures.tcl``
      - The H-tree stage and the procedures it shares with the clock report.
      - committed
@@ -398,19 +405,19 @@ sign-off run judged stops it with the file's name, and no folder is left.
      - Netlist of the routed partition and its parasitics.
      - ``make route``
    * - ``corr_part/corr_part_func.sdc``, ``corr_part/corr_part_shift.sdc``
-     - Constraints of the partition in each mode.
-     - committed
+     - Stand-alone constraints of the partition in each mode.
+     - ``make handoff-sdc``
    * - ``corr_part/corr_part_port_budgets.csv``
      - Port budgets of the partition.
      - ``scripts/handoff.py``
-   * - ``reports/signoff/<level>/report.json``
+   * - ``reports/signoff/<run>/report.json``
      - Verdict, figures and checks of the level's sign-off.
      - ``signoff run``
-   * - ``reports/signoff/<level>/timing/<mode>/<corner>/setup.rpt``,
+   * - ``reports/signoff/<run>/timing/<mode>/<corner>/setup.rpt``,
        ``hold.rpt``
      - Sign-off timing, modes func and shift, corners SS, TT and FF.
      - ``signoff run``
-   * - ``reports/signoff/<level>/ir/VDD.log``, ``VSS.log``,
+   * - ``reports/signoff/<run>/ir/VDD.log``, ``VSS.log``,
        ``VDD.voltage.csv``, ``VSS.voltage.csv``
      - Static IR summary of each rail and the voltage at every cell pin.
      - ``signoff run``
@@ -418,16 +425,21 @@ sign-off run judged stops it with the file's name, and no folder is left.
        ``cross_hold.rpt``
      - Flat timing of both levels at SS and FF, and hold on the paths
        between levels.
-     - ``make flat-timing``
+     - ``make eco-flat-timing``
    * - ``reports/clock_report.txt``
      - H-tree lengths, tap spread, insertion and skew at SS and FF.
-     - ``make top-clock-report``
+     - ``make eco-clock-report``
+   * - ``reports/handoff_sdc_check.txt``
+     - Port slacks of the stand-alone constraints against the committed
+       ones.
+     - ``make handoff-sdc-check``
    * - ``MANIFEST``
      - The commit and the source of every file.
      - ``scripts/handoff.py``
 
-The kit has one set of RC rules, so each level's SPEF serves the SS, TT and
-FF corners alike.
+The sign-off runs are ``corr_part`` for the partition and
+``dd_tracker_eco1`` for the top. The kit has one set of RC rules, so each
+level's SPEF serves the SS, TT and FF corners alike.
 
 The hand-off is refused when any of these orders fails:
 
@@ -441,11 +453,37 @@ The hand-off is refused when any of these orders fails:
 * a sign-off report is older than the GDS or DEF of its level,
 * a flat timing report is older than a netlist or SPEF of either level,
 * the clock report is older than the top's routed database or a partition
-  abstract.
+  abstract,
+* a level's stand-alone constraints are older than its routed database, its
+  SPEF, the committed constraints they come from, or for the top the
+  partition's SS and FF views, and the port-slack comparison is older than
+  the constraints.
 
 Each sign-off ``report.json`` lists the SHA-256 of every layout file it
 read. The partition's must name its GDS and DEF as handed off, and the top's
 its own GDS and DEF, the partition's GDS and the four partition abstracts.
+
+Stand-alone constraints
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The committed constraints set each budget from the mean clock arrival with
+a procedure of the sign-off command's install, and find the AXI clock gate
+by its cell type, so a timer without that install cannot read them. The
+handed-off constraints are written by ``scripts/handoff_sdc.tcl`` from each
+level's routed database, with its parasitics at SS and FF, and say so in
+their first line. They keep the committed commands and grouping, name the
+register clock pin that each budget counts from (``-reference_pin``), name
+the clock gate by its instance (``u_axi_clock_gate.u_cell``) and propagate
+every clock. They match one layout, so they are written again for each.
+
+``make handoff-sdc-check`` times every port at SS and FF in both modes
+twice: on the routed database with the committed constraints, and in a
+plain session that reads only the kit's Liberty, the handed-off views,
+netlist and SPEF and the stand-alone constraints. It fails where a port's
+setup or hold slack differs by more than 2 ps. Timers differ in how they
+time an output budget that counts from a register pin: OpenSTA gave the
+output ports 10 to 41 ps more slack than the router, with either set of
+constraints (run handoff_sdc_01).
 
 Port budget file
 ~~~~~~~~~~~~~~~~

@@ -99,3 +99,8 @@ eco-bump-currents:
 	python3 scripts/bump_currents.py $(SIGNOFF_OUT)/$(ECO_NAME) $(ECO)/final.def > $(SIGNOFF_OUT)/bump_currents_$(ECO_NAME).txt || \
 		{ tail -n 2 $(SIGNOFF_OUT)/bump_currents_$(ECO_NAME).txt; exit 1; }
 	tail -n 1 $(SIGNOFF_OUT)/bump_currents_$(ECO_NAME).txt
+
+# picture of the ECO's routed top
+.PHONY: eco-picture
+eco-picture: $(ECO)/7_4_route.odb $(TOP_FLOW)/eco1_picture.tcl
+	$(ECO_ENV) QT_QPA_PLATFORM=offscreen openroad -no_splash -exit $(TOP_FLOW)/eco1_picture.tcl > $(ECO)/reports/picture.log 2>&1
