@@ -11,7 +11,9 @@ the design in *Delay-Doppler tracker specification*. This is release 1.1,
 whose top is release 1.0's routed top with a functional ECO (see *Release
 1.1 ECO* in the specification). Ports, pins, outline, partitions and
 placement are those of release 1.0, and only the registers ``STATUS`` and
-``MEAS_COUNT`` behave differently.
+``MEAS_COUNT`` behave differently. The figures below that name run
+signoff_clean_02 (release 1.0) were measured again on the ECO's top in run
+signoff_clean_04 and are unchanged to the digits given.
 
 Instantiation
 -------------

@@ -28,3 +28,5 @@ dd_tracker_route_07,a06b7e2,routing,+61.1,0.0,+8.6,0,0,47854
 signoff_clean_02,a06b7e2,make signoff PASS at both levels,+70.3 (top sign-off),0.0,+7.6 (top sign-off),0,0,47854
 dd_tracker_route_08,a06b7e2 with two rows of cuts over the SRAMs (not kept),routing,+20.6,0.0,+11.1,0,0,
 signoff_clean_03,b33921b,make signoff PASS at both levels,+70.3 (top sign-off),0.0,+7.6 (top sign-off),0,0,47854
+dd_tracker_eco1_01,5d6bc6e,ECO on the routed top of a06b7e2; sign-off PASS (dd_tracker_eco1),+70.3 (sign-off),0.0,+7.6 (sign-off),0,0,47856
+signoff_clean_04,719cac9,make signoff PASS on corr_part dd_tracker and dd_tracker_eco1,+70.3 (top sign-off),0.0,+7.6 (top sign-off),0,0,47856
