@@ -59,7 +59,8 @@ signoff_clean_04 rebuilt release 1.0 with the same DEF and figures.
 
 ## Release 1.1
 
-Release 1.1 is commit 719cac9. It changes two register fields of the top
+Release 1.1 is commit 719cac9. Later commits add only run records and
+documents. It changes two register fields of the top
 and nothing else at the ports: `MEAS_COUNT[31:16]` stops at 65,535 in
 place of wrapping, and `STATUS[3]` is the new flag `MEAS_LOST` (write 1 to
 clear), set when a measurement is lost at `meas_*`. The change is a
