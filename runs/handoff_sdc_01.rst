@@ -2,7 +2,7 @@ Stand-alone hand-off constraints
 ================================
 
 The committed constraints of both levels source the sign-off command's Tcl
-helper from its install and call ``at_mean_arrival`` for every port budget,
+procedures from its install and call ``at_mean_arrival`` for every port budget,
 and the top's func constraints find the AXI clock gate by its cell type. A
 timer without that install cannot read them. This run wrote constraints that
 stand alone and compared the port slacks that they give with those of the
@@ -18,8 +18,8 @@ read on the built tree and clocks propagated. It writes
 commands, comments and grouping and changes three things. Each budget names
 the reference pin that ``at_mean_arrival`` chose in that session, the clock
 gate is named by its instance (``u_axi_clock_gate.u_cell``), and a
-``set_propagated_clock [all_clocks]`` stands where the helper was sourced,
-since the helper propagates every clock before it measures. The first line
+``set_propagated_clock [all_clocks]`` stands where those procedures were sourced,
+since they propagate every clock before it measures. The first line
 names the script, the committed SDC and the database.
 
 .. list-table:: References chosen on the release 1.0 layouts
@@ -159,7 +159,7 @@ With OpenSTA as the plain timer the check failed with 4,072 differences.
 OpenSTA read the stand-alone SDCs without a message. By hand, OpenSTA with
 the committed SDC and the install gave the same port slacks as with the
 stand-alone SDC within 1.81 ps (``corr_part`` func SS, ``bc_in_data[13]``
-hold), the helper there choosing a reference register for each corner
+hold), the procedures there choosing a reference register for each corner
 alone. The differences are therefore those of the two timers.
 
 .. list-table::
