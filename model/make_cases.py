@@ -34,6 +34,10 @@ OP_LEARN = 0x12
 OP_RESET_AHEAD = 0x13
 OP_AXI_MODE = 0x14
 OP_CONVERGE = 0x15
+OP_SLIP = 0x16
+OP_LOSS_PROBE = 0x17
+OP_PROBE_CHECK = 0x18
+OP_SEEK = 0x19
 OP_END = 0x1F
 
 # expected response modes
@@ -304,6 +308,8 @@ class Scenario:
             del self.stream_q[self.fed:]
             if mask & RESET_STREAM_OFF:
                 self.stream_on = False
+        elif mask & RESET_AXI:
+            self.model.reset_axi()
         self.emit(OP_RESET, mask, por, core, axi)
 
     def reset_settled(self, mask):
@@ -736,6 +742,7 @@ def backpressure(width):
     result = measurements(sc)
     assert [m["SEQ"] for m in result] == [0, 1, 3]
     assert all(m["LAG"] in (60, 61) for m in result)
+    meas_lost(sc)
 
     # samples far too fast: both overrun flags, cleared one at a time
     start = len(sc.stream_i)
@@ -753,6 +760,114 @@ def backpressure(width):
     sc.reset(RESET_CORE)
     sc.read(tm.REG_STATUS)
     return sc
+
+
+# Clearing writes placed around losses, as (cycles of stream delay before the dwell, cycles from
+# the NCO update learned on the dwell before). The manual ties neither the loss nor the serving of
+# a write to a cycle that the bench sees, so the offsets span the cycles where the losses of the
+# 1.1 RTL fall, and the bench fails if they stop reaching both sides of the loss. A delay of one
+# cycle before each dwell moves the loss against the AXI clock, so that writes one offset apart
+# fall on consecutive core cycles.
+PROBE_PLAN = [(1, offset) for offset in range(-13, 0)]
+
+
+def meas_lost(sc):
+    """STATUS.MEAS_LOST and the lost count of release 1.1, from a lost measurement on."""
+    status = tm.REG_STATUS
+    assert sc.model.meas_lost == 1 and not sc.stream_on
+
+    # the core reset clears MEAS_LOST and the lost count; the stream goes on from the last
+    # sample waited for, since the accesses after it let the bench send a few more
+    sc.reset(RESET_CORE)
+    sc.emit(OP_SEEK, sc.fed)
+    sc.read(status)
+    sc.read(tm.REG_MEAS_COUNT)
+    blocks = 16 + 4 * len(PROBE_PLAN) + 12
+    sc.add_signal(tm.FRAME + tm.LAGS * blocks + 200, amplitude=40, doppler=4.4, delay=30.7)
+    sc.configure(dwell_m1=0, prod_shift=2, mag_shift=4)
+    sc.stream(True)
+    sc.advance(sc.mid(0))
+    sc.meas_ready(0)
+
+    # two measurements fill the output and holding registers, and none is lost
+    sc.advance(sc.mid(5))
+    sc.read(status)
+    sc.read(tm.REG_MEAS_COUNT)
+
+    # the third is lost: counted once, and MEAS_LOST set
+    sc.advance(sc.mid(9))
+    assert sc.model.meas_lost == 1
+    sc.read(tm.REG_MEAS_COUNT)
+    sc.read(status)
+
+    # writes that leave it: a 0 in its bit, the other flags' bits, no strobe on byte 0
+    sc.write(status, 0x0)
+    sc.read(status)
+    sc.write(status, 0xFFFFFFF7)
+    sc.read(status)
+    sc.write(status, 0x00000008, strobe=0xE)
+    sc.read(status)
+    sc.write(status, 0xFFFFFFFF, strobe=0xE)
+    sc.read(status)
+
+    # and the write that clears it, with the strobe of byte 0 alone
+    sc.write(status, 0x00000008, strobe=0x1)
+    sc.read(status)
+    assert sc.model.read(status)[0] == 0
+
+    # the next loss sets it again, and an AXI reset keeps it and the counts
+    sc.advance(sc.mid(13))
+    sc.read(tm.REG_MEAS_COUNT)
+    sc.read(status)
+    sc.reset(RESET_AXI)
+    sc.sync()
+    sc.read(status)
+    sc.read(tm.REG_MEAS_COUNT)
+    sc.emit(OP_LEARN, sc.origin + sc.header(12) - 1)
+    sc.write(status, 0xFFFFFFFF)
+    sc.read(status)
+
+    # One clearing write against each later loss, with a read of MEAS_COUNT taken with it. The
+    # model leaves the probe's write out, since whether it is served before, in or after the
+    # loss's cycle is what the bench judges: a read that has not yet counted the loss needs
+    # MEAS_LOST set afterwards, and one probe must show the loss counted with the flag still set.
+    # The write after each probe clears the flag for certain.
+    block = 16
+    for slip, offset in PROBE_PLAN:
+        if slip:
+            sc.emit(OP_SLIP, slip)
+        lost, formed = sc.model.meas_lost, sc.model.meas_formed
+        sc.emit(OP_LOSS_PROBE, sc.origin + sc.header(block) - 1, offset,
+                lost | (min(lost + 1, tm.LOST_MAX) << 16), formed | ((formed + 1) << 16))
+        sc.advance(sc.mid(block + 1))
+        assert sc.model.meas_lost == lost + 1 and sc.model.meas_formed == formed + 1
+        sc.emit(OP_LEARN, sc.origin + sc.header(block) - 1)
+        sc.write(status, 0x00000008)
+        sc.read(status)
+        sc.read(tm.REG_MEAS_COUNT)
+        block += 4
+    sc.emit(OP_PROBE_CHECK, len(PROBE_PLAN))
+
+    # losses go on: the formed count and the sequence numbers count them
+    sc.advance(sc.mid(block + 1))
+    sc.read(status)
+    sc.read(tm.REG_MEAS_COUNT)
+    sc.meas_ready(1)
+    sc.advance(sc.header(block + 4) + 180)
+    sc.read(tm.REG_MEAS_COUNT)
+    sc.read(status)
+    sc.stream(False)
+    result = measurements(sc)[3:]
+    lost = sc.model.meas_lost
+    assert [m["SEQ"] for m in result] == [0, 1, lost + 2], [m["SEQ"] for m in result]
+
+    # the power-on reset clears it and both counts
+    assert sc.model.read(status)[0] == tm.STATUS_MEAS_LOST
+    sc.reset(RESET_POR)
+    sc.sync()
+    sc.read(status)
+    sc.read(tm.REG_MEAS_COUNT)
+    sc.read(tm.REG_ID)
 
 
 def full_scale_window(partition, flip):

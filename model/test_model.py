@@ -123,6 +123,129 @@ def check_predictor():
         raise AssertionError("predictor after a gap gave %s" % (result,))
 
 
+def check_status_flags():
+    """STATUS[3:1] cycle by cycle: set, write 1 to clear with axi_wstrb[0], an event in the
+    cycle of the clearing write leaves its flag set, writing 0 leaves it."""
+    lost = tm.STATUS_MEAS_LOST
+    flags = tm.StatusFlags()
+    steps = [
+        # events, write data, write strobe, flags after
+        (lost, 0, 0, lost),
+        (0, 0, 0, lost),
+        (0, 0x00000000, 0xF, lost),
+        (0, 0xFFFFFFF7, 0xF, lost),
+        (0, 0x00000008, 0xE, lost),
+        (0, 0xFFFFFFFF, 0xE, lost),
+        (0, 0x00000008, 0x1, 0),
+        (lost, 0x00000008, 0xF, lost),
+        (0, 0x00000008, 0xF, 0),
+        (0, 0x00000008, 0xF, 0),
+        (tm.STATUS_SAMPLE_OVERRUN | lost, 0, 0, tm.STATUS_SAMPLE_OVERRUN | lost),
+        (0, 0x00000002, 0x1, lost),
+        (tm.STATUS_BLOCK_OVERRUN, 0x0000000E, 0x1, tm.STATUS_BLOCK_OVERRUN),
+        (lost, 0x0000000E, 0x1, lost),
+        (0, 0xFFFFFFFF, 0x1, 0),
+    ]
+    for index, (events, data, strobe, expected) in enumerate(steps):
+        if flags.cycle(events, data, strobe) != expected:
+            raise AssertionError("STATUS flags step %d gave %x, expected %x" % (index, flags.value, expected))
+    flags.cycle(lost)
+    flags.reset_axi()
+    if flags.value != lost:
+        raise AssertionError("axi_rst_n changed the STATUS flags")
+    flags.reset_core()
+    if flags.value != 0:
+        raise AssertionError("rst_n left STATUS flags set")
+
+
+def status(tracker):
+    return tracker.read(tm.REG_STATUS)[0]
+
+
+def check_lost_count():
+    """MEAS_COUNT[31:16] stops at 65,535 with MEAS_LOST set on every loss, [15:0] wraps,
+    and only a core reset clears the count and the flag."""
+    tracker = tm.Tracker()
+    tracker.meas_ready = 0
+    tracker.forming = [(0, word) for word in range(3)]
+    tracker.deliver()
+    if tracker.meas_lost != 1 or status(tracker) != tm.STATUS_MEAS_LOST or len(tracker.queue) != 2:
+        raise AssertionError("one loss: count %d, STATUS %x" % (tracker.meas_lost, status(tracker)))
+    if tracker.meas_count() != 1 << 16:
+        raise AssertionError("one loss: MEAS_COUNT %08x" % tracker.meas_count())
+    tracker.write(tm.REG_STATUS, 0x00000000)
+    tracker.write(tm.REG_STATUS, 0x00000008, strobe=0xE)
+    if status(tracker) != tm.STATUS_MEAS_LOST:
+        raise AssertionError("a write of 0 or without strobe 0 cleared MEAS_LOST")
+    tracker.write(tm.REG_STATUS, 0x00000008, strobe=0x1)
+    if status(tracker) != 0:
+        raise AssertionError("the clearing write left MEAS_LOST set")
+
+    # a loss in the cycle of the clearing write leaves it set
+    tracker.lose_measurement(write_data=0x8, write_strobe=0xF)
+    if tracker.meas_lost != 2 or status(tracker) != tm.STATUS_MEAS_LOST:
+        raise AssertionError("a loss in the cycle of the clearing write: STATUS %x" % status(tracker))
+
+    # up to the saturation and past it
+    tracker.forming = [(0, word) for word in range(tm.LOST_MAX - 3)]
+    tracker.deliver()
+    if tracker.meas_lost != tm.LOST_MAX - 1:
+        raise AssertionError("count %d short of saturation" % tracker.meas_lost)
+    tracker.write(tm.REG_STATUS, 0x8)
+    tracker.forming = [(0, 0)]
+    tracker.deliver()
+    if tracker.meas_count() >> 16 != 65535 or status(tracker) != tm.STATUS_MEAS_LOST:
+        raise AssertionError("the 65,535th loss: MEAS_COUNT %08x" % tracker.meas_count())
+    for _ in range(3):
+        tracker.write(tm.REG_STATUS, 0x8)
+        if status(tracker) != 0:
+            raise AssertionError("MEAS_LOST not cleared at saturation")
+        tracker.forming = [(0, 0), (0, 0)]
+        tracker.deliver()
+        if tracker.meas_count() >> 16 != 65535 or status(tracker) != tm.STATUS_MEAS_LOST:
+            raise AssertionError("a loss past saturation: MEAS_COUNT %08x, STATUS %x"
+                                 % (tracker.meas_count(), status(tracker)))
+    tracker.lose_measurement(write_data=0x8, write_strobe=0x1)
+    if tracker.meas_count() >> 16 != 65535 or status(tracker) != tm.STATUS_MEAS_LOST:
+        raise AssertionError("a loss past saturation in the cycle of the clearing write")
+
+    # the formed count wraps
+    tracker.meas_formed = 65537
+    if tracker.meas_count() != 0xFFFF0001:
+        raise AssertionError("MEAS_COUNT %08x with 65,537 formed" % tracker.meas_count())
+
+    # an AXI reset keeps both, a core reset clears both
+    tracker.reset_axi()
+    if tracker.meas_count() != 0xFFFF0001 or status(tracker) != tm.STATUS_MEAS_LOST:
+        raise AssertionError("axi_rst_n changed MEAS_COUNT or MEAS_LOST")
+    tracker.reset_core()
+    if tracker.meas_count() != 0 or status(tracker) != 0:
+        raise AssertionError("rst_n left MEAS_COUNT %08x, STATUS %x" % (tracker.meas_count(), status(tracker)))
+
+
+def check_sequence_with_losses():
+    """Lost measurements use their sequence numbers, modulo 1,024, and the formed count."""
+    tracker = tm.Tracker()
+    tracker.meas_ready = 0
+    dwells = 1030
+    for block in range(dwells):
+        tracker.finish_dwell(block)
+        tracker.deliver()
+    if tracker.meas_lost != dwells - 2 or tracker.meas_count() != ((dwells - 2) << 16) | dwells:
+        raise AssertionError("after %d dwells: MEAS_COUNT %08x" % (dwells, tracker.meas_count()))
+    tracker.meas_ready = 1
+    tracker.delivered.extend(tracker.queue)
+    tracker.queue = []
+    tracker.finish_dwell(dwells)
+    tracker.deliver()
+    seqs = [tm.unpack_measurement(word)["SEQ"] for word in tracker.delivered]
+    if seqs != [0, 1, dwells % 1024]:
+        raise AssertionError("sequence numbers %s" % seqs)
+    blocks = [tm.unpack_measurement(word)["BLOCK"] for word in tracker.delivered]
+    if blocks != [0, 1, dwells]:
+        raise AssertionError("blocks %s" % blocks)
+
+
 def main():
     rng = np.random.default_rng(5)
     failures = 0
@@ -133,6 +256,10 @@ def main():
         print("width %d: transform within %.2f units of numpy" % (width, worst))
     check_interpolation()
     check_predictor()
+    check_status_flags()
+    check_lost_count()
+    check_sequence_with_losses()
+    print("STATUS flags, lost count and sequence numbers as in release 1.1")
     if failures:
         print("MODEL TEST FAIL")
         return 1

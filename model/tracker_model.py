@@ -35,6 +35,15 @@ MAP_END = 0x8000
 OKAY = 0
 SLVERR = 2
 
+# STATUS[3:1], set by their events and cleared by a write with axi_wstrb[0] and a 1 in the bit
+STATUS_SAMPLE_OVERRUN = 1 << 1
+STATUS_BLOCK_OVERRUN = 1 << 2
+STATUS_MEAS_LOST = 1 << 3
+STATUS_FLAGS = STATUS_SAMPLE_OVERRUN | STATUS_BLOCK_OVERRUN | STATUS_MEAS_LOST
+
+# MEAS_COUNT[31:16] stops here and holds until a core reset; [15:0] wraps
+LOST_MAX = 65535
+
 # sample positions, counted from the block's completion, after which the
 # broadcast has finished and the measurement has been formed at 21 cycles a sample
 BROADCAST_DONE = 126
@@ -308,6 +317,31 @@ def measure(cells, block, carrier, code_phase, dwell_m1, seq):
     }
 
 
+class StatusFlags:
+    """STATUS[3:1] over core cycles.
+
+    In each cycle a flag is set by its event and cleared by a write to STATUS with axi_wstrb[0]
+    high and a 1 in its bit, served in that cycle. An event in the cycle of the clearing write
+    leaves its flag set, and writing 0 to a bit leaves it as it is. rst_n and por_n clear the
+    flags, and axi_rst_n leaves them as they are.
+    """
+
+    def __init__(self):
+        self.value = 0
+
+    def reset_core(self):
+        self.value = 0
+
+    def reset_axi(self):
+        pass
+
+    def cycle(self, events=0, data=0, strobe=0):
+        """One core cycle with the given events and, with strobe not 0, the write served in it."""
+        clear = data & STATUS_FLAGS if strobe & 1 else 0
+        self.value = ((self.value & ~clear) | (events & STATUS_FLAGS)) & STATUS_FLAGS
+        return self.value
+
+
 class Tracker:
     """The tracker seen from its ports, one block at a time."""
 
@@ -328,8 +362,7 @@ class Tracker:
         self.dwell = 0
         self.scale = SCALE_RESET
         self.segment = 0
-        self.sample_overrun = 0
-        self.block_overrun = 0
+        self.flags = StatusFlags()
         self.window_i = []
         self.window_q = []
         self.sample_count = 0
@@ -350,6 +383,10 @@ class Tracker:
         self.settle = 0
         self.busy_until = 0
         self.last_kind = None
+
+    def reset_axi(self):
+        """axi_rst_n resets the AXI domain alone: configuration, counters and flags are kept."""
+        self.flags.reset_axi()
 
     # samples and blocks
     def sample(self, sample_i, sample_q):
@@ -438,7 +475,15 @@ class Tracker:
             elif len(self.queue) < 2:
                 self.queue.append(word)
             else:
-                self.meas_lost += 1
+                self.lose_measurement()
+
+    def lose_measurement(self, write_data=0, write_strobe=0):
+        """A measurement that finds the output and holding registers full. It is counted in
+        MEAS_COUNT[31:16], which stops at 65,535, and sets STATUS.MEAS_LOST, also once the count
+        has stopped. A clearing write to STATUS served in the same cycle, given by write_data and
+        write_strobe, leaves the flag set."""
+        self.meas_lost = min(self.meas_lost + 1, LOST_MAX)
+        self.flags.cycle(events=STATUS_MEAS_LOST, data=write_data, strobe=write_strobe)
 
     def set_meas_ready(self, level):
         for formed, _ in self.forming:
@@ -470,11 +515,7 @@ class Tracker:
         elif address == REG_SEGMENT:
             self.segment = merge(self.segment, 0x3)
         elif address == REG_STATUS:
-            clear = data & mask
-            if clear & 2:
-                self.sample_overrun = 0
-            if clear & 4:
-                self.block_overrun = 0
+            self.flags.cycle(data=data, strobe=strobe)
         elif address in (REG_ID, REG_BLOCK_COUNT, REG_HELD_COUNT, REG_MEAS_COUNT,
                          REG_MAP_COUNT, REG_CARRIER, REG_CODE_PHASE):
             pass
@@ -485,6 +526,10 @@ class Tracker:
         else:
             return SLVERR
         return OKAY
+
+    def meas_count(self):
+        """MEAS_COUNT: [15:0] measurements formed, wrapping, [31:16] lost, up to 65,535."""
+        return (self.meas_formed & 0xFFFF) | (min(self.meas_lost, LOST_MAX) << 16)
 
     def code_word(self, segment, bin_):
         re = int(self.code_re[segment, bin_]) & 0xFFFF
@@ -504,6 +549,10 @@ class Tracker:
         for done in self.map_blocks:
             if abs(done + BROADCAST_DONE - now) < 12:
                 raise ValueError("MAP_COUNT read too close to a broadcast end")
+        if address == REG_STATUS and not self.meas_ready:
+            for done in self.meas_times:
+                if abs(done - now) < 12:
+                    raise ValueError("STATUS read too close to a measurement that can be lost")
         if address in (REG_MEAS_COUNT, REG_CARRIER, REG_CODE_PHASE):
             for done in self.meas_times:
                 if abs(done - now) < 12:
@@ -522,13 +571,13 @@ class Tracker:
             return self.segment, OKAY
         if address == REG_STATUS:
             held = int(bool(self.control & 1) and not self.in_dwell and now >= self.busy_until)
-            return held | (self.sample_overrun << 1) | (self.block_overrun << 2), OKAY
+            return held | self.flags.value, OKAY
         if address == REG_BLOCK_COUNT:
             return self.block_count & 0xFFFF, OKAY
         if address == REG_HELD_COUNT:
             return self.held_count & 0xFFFF, OKAY
         if address == REG_MEAS_COUNT:
-            return (self.meas_formed & 0xFFFF) | ((self.meas_lost & 0xFFFF) << 16), OKAY
+            return self.meas_count(), OKAY
         if address == REG_MAP_COUNT:
             return broadcast & 0xFFFF, OKAY
         if address == REG_CARRIER:

@@ -150,6 +150,7 @@ module dd_tracker
   logic         held;
   logic         sample_overrun_set;
   logic         block_overrun_set;
+  logic         meas_lost;
   logic [15:0]  block_count;
   logic [15:0]  held_count;
   logic [31:0]  meas_count;
@@ -202,6 +203,7 @@ module dd_tracker
     .held(held),
     .sample_overrun_set(sample_overrun_set),
     .block_overrun_set(block_overrun_set),
+    .meas_lost_set(meas_lost),
     .block_count(block_count),
     .held_count(held_count),
     .meas_count(meas_count),
@@ -639,7 +641,8 @@ module dd_tracker
     .meas_valid(meas_valid),
     .meas_data(meas_data),
     .meas_ready(meas_ready),
-    .meas_count(meas_count)
+    .meas_count(meas_count),
+    .meas_lost(meas_lost)
   );
 
   // scan, the top chains are stitched after placement

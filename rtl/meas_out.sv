@@ -6,7 +6,8 @@ module meas_out (
   output logic         meas_valid,
   output logic [127:0] meas_data,
   input  logic         meas_ready,
-  output logic [31:0]  meas_count
+  output logic [31:0]  meas_count,
+  output logic         meas_lost
 );
 
   // sequence number and counters
@@ -15,6 +16,7 @@ module meas_out (
   logic        losing;
 
   assign meas_count = {lost, formed};
+  assign meas_lost = losing;
 
   // output and holding registers
   // The output register reloads only in a cycle after it has emptied, so meas_ready reaches meas_valid
@@ -54,7 +56,7 @@ module meas_out (
       if (measurement_valid)
         formed <= formed + 16'd1;
       losing <= measurement_valid && output_full && hold_valid;
-      if (losing)
+      if (losing && lost != 16'hFFFF)
         lost <= lost + 16'd1;
     end
   end
