@@ -109,6 +109,5 @@ ci: tools-check
 include flow/dd_tracker/top.mk
 include mk/physical.mk
 include mk/checks.mk
-include mk/eco.mk
 include mk/handoff_sdc.mk
-include mk/eco_tests.mk
+include mk/unit.mk

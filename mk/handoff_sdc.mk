@@ -1,6 +1,6 @@
 # stand-alone constraints of both levels for the hand-off
-# The top's results folder, and each level's routed database and parasitics, can be pointed elsewhere, such as at an
-# ECO's routed top.
+# They default to the routed dd_tracker top and partition. The top's results folder, and each level's routed database
+# and parasitics, can be pointed elsewhere.
 HANDOFF_SDC = build/handoff_sdc
 HANDOFF_SDC_MODES = func shift
 HANDOFF_LEVELS = corr_part dd_tracker

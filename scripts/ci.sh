@@ -26,10 +26,8 @@ step() {
 step signoff_top signoff run signoff/dd_tracker.toml --only lock,design,bench,coverage,mutants --out "$out/signoff_top"
 step signoff_part signoff run signoff/corr_part.toml --only lock,design,bench,coverage,mutants --out "$out/signoff_part"
 
-# release 1.1: the ECO's patched copy, its bench, coverage and mutants, and its unit benches
-step eco_src make eco-src
-step signoff_eco signoff run signoff/dd_tracker_eco1.toml --only lock,design,bench,coverage,mutants --out "$out/signoff_eco"
-step eco_unit make eco-unit
+# unit benches of the measurement port and the STATUS flags
+step unit make unit UNIT_OUT="$out/unit"
 
 # partition flow through placement, with its own checks of constraints, macros and supplies
 step partition_place make place
