@@ -246,4 +246,30 @@ if {[llength $unplaced]} {
     error "ports without a pin: $unplaced"
 }
 
+# spare cells
+# 24 clusters take 0.3% of the core, which the routed utilization can afford. The grid keeps the 27:13
+# aspect of its pitch, and the pitch is the largest that still finds 24 free spots, so the clusters spread
+# over the whole core, the outer columns by the pins.
+source [file join [file dirname [info script]] .. common spares.tcl]
+set spare_clusters 24
+set spans [spare_spans]
+set region [list [$core_box xMin] [$core_box yMin] [$core_box xMax] [$core_box yMax]]
+set spots {}
+for {set pitch_y [expr {20 * $dbu}]} {$pitch_y > 8 * $dbu} {set pitch_y [expr {$pitch_y - 0.05 * $dbu}]} {
+    set spots [staggered_spots $spans $region [expr {$pitch_y * 27.0 / 13.0}] $pitch_y]
+    if {[llength $spots] >= $spare_clusters} break
+}
+if {[llength $spots] != $spare_clusters} {
+    error "the spare grid gives [llength $spots] clusters at a pitch of [expr {$pitch_y / $dbu}] um, not $spare_clusters"
+}
+set clock_net [[$block findBTerm clk] getNet]
+set enable_net [[$block findBTerm scan_en] getNet]
+set number 0
+foreach spot [lsort -integer -index 1 [lsort -integer -index 2 $spots]] {
+    place_spare_cluster spans $number clk $spot $clock_net $enable_net
+    incr number
+}
+puts [format "spares: %d clusters, %d cells, grid pitch %.2f x %.2f um" $number [finish_spares] \
+    [expr {$pitch_y * 27.0 / 13.0 / $dbu}] [expr {$pitch_y / $dbu}]]
+
 write_stage 1_floorplan

@@ -30,6 +30,13 @@ set unswapped [lmap inst [$block getInsts] {
 if {[llength $unswapped]} {
     error "flops without a scan twin: [lrange $unswapped 0 9]"
 }
+
+# spare flops join the chains like the rest
+foreach inst [$block getInsts] {
+    if {[string match spare_*_flop [$inst getName]]} {
+        lappend flops $inst
+    }
+}
 puts "scan flops: [llength $flops]"
 
 # first placement, for stitching by location

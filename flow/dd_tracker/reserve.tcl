@@ -125,4 +125,94 @@ utl::report [format "root to tap spread %.2f %%" [expr {100 * $spread}]]
 odb::dbStringProperty_create $block clock_tree_plan [list root $root trunk_y $trunk_y branch_y $branch_y \
     branches $branches taps $taps corridor $corridor]
 
+# spare cells
+# The centre gets a staggered grid whose reach from any cell stays under 15 um at its edges, each channel
+# a column that alternates between the two partitions' pins, and the margins south and at the ends of the
+# partition row, which take the top's logic that spills out of the centre and the partitions' port
+# buffers, a single row. The top's seven chains on the core clock take 500 flops each, which leaves room
+# for about 80 spare flops on that clock.
+# Clusters within 20 um of the AXI pins alternate between the core clock and the AXI clock, the flop of
+# the second kind behind the AXI clock gate.
+source [file join [file dirname [info script]] .. common spares.tcl]
+set spans [spare_spans]
+set core_box [$block getCoreArea]
+set partitions [lsort -integer -index 0 [lmap inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "corr_part"} continue
+    set box [$inst getBBox]
+    list [$box xMin] [$box xMax] [$box yMin] [$box yMax]
+}]]
+lassign [lindex $partitions 0] part_left - row_bottom row_top
+lassign [lindex $partitions 3] - part_right
+proc gap_between {west east} {
+    global core_box
+    list [lindex $west 1] [$core_box yMin] [lindex $east 0] [$core_box yMax]
+}
+set centre [gap_between [lindex $partitions 1] [lindex $partitions 2]]
+set channels [list [gap_between [lindex $partitions 0] [lindex $partitions 1]] \
+    [gap_between [lindex $partitions 2] [lindex $partitions 3]]]
+set margins [list \
+    [list [$core_box xMin] [$core_box yMin] [lindex $centre 0] $row_bottom] \
+    [list [lindex $centre 2] [$core_box yMin] [$core_box xMax] $row_bottom] \
+    [list [$core_box xMin] $row_bottom $part_left [$core_box yMax]] \
+    [list $part_right $row_bottom [$core_box xMax] [$core_box yMax]]]
+
+set centre_spots [staggered_spots $spans $centre [expr {18 * $dbu}] [expr {11 * $dbu}]]
+set channel_spots {}
+foreach channel $channels {
+    lassign $channel x_min y_min x_max y_max
+    lappend channel_spots {*}[staggered_spots $spans $channel [expr {$x_max - $x_min}] [expr {12 * $dbu}]]
+}
+set margin_spots {}
+foreach margin $margins {
+    lassign $margin x_min y_min x_max y_max
+    set height [expr {$y_max - $y_min}]
+    set width [expr {$x_max - $x_min}]
+    if {$width > $height} {
+        lappend margin_spots {*}[staggered_spots $spans $margin [expr {24 * $dbu}] $height]
+    } else {
+        lappend margin_spots {*}[staggered_spots $spans $margin $width [expr {24 * $dbu}]]
+    }
+}
+
+# AXI region
+set axi_x {}
+foreach bterm [$block getBTerms] {
+    if {[string match axi_* [$bterm getName]] && [$bterm getName] ne "axi_aclk"} {
+        set box [[lindex [$bterm getBPins] 0] getBBox]
+        lappend axi_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    }
+}
+set axi_region [list [tcl::mathfunc::min {*}$axi_x] [$core_box yMin] [tcl::mathfunc::max {*}$axi_x] \
+    [expr {[$core_box yMin] + 20 * $dbu}]]
+set axi_gate ""
+foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+        lappend axi_gate $inst
+    }
+}
+if {[llength $axi_gate] != 1} {
+    error "expected one AXI clock gate, found [llength $axi_gate]"
+}
+set nets [dict create clk [[$block findBTerm clk] getNet] axi_clk [[$axi_gate findITerm GCLK] getNet]]
+set enable_net [[$block findBTerm scan_en] getNet]
+
+set number 0
+set axi_count 0
+set width [spare_width]
+foreach spot [lsort -integer -index 1 [lsort -integer -index 2 [concat $centre_spots $channel_spots $margin_spots]]] {
+    lassign $spot distance left lower
+    set x [expr {$left + $width / 2}]
+    lassign $axi_region x_min y_min x_max y_max
+    set clock clk
+    if {$x >= $x_min && $x <= $x_max && $lower <= $y_max && $lower >= $y_min} {
+        if {[incr axi_count] % 2 == 0} {
+            set clock axi_clk
+        }
+    }
+    place_spare_cluster spans $number $clock $spot [dict get $nets $clock] $enable_net
+    incr number
+}
+utl::report [format "spares: %d clusters (%d in the centre, %d in the channels, %d in the margins), %d cells" \
+    $number [llength $centre_spots] [llength $channel_spots] [llength $margin_spots] [finish_spares]]
+
 write_stage 3_reserve

@@ -26,6 +26,13 @@ foreach inst [$block getInsts] {
     }
     lappend flops $flop
 }
+
+# spare flops join the chains like the rest
+foreach inst [$block getInsts] {
+    if {[string match spare_*_flop [$inst getName]]} {
+        lappend flops $inst
+    }
+}
 set chain_count 8
 set chain_limit 500
 utl::report "[llength $flops] scan flops in $chain_count chains"
