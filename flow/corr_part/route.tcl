@@ -29,16 +29,21 @@ if {[check_antennas -report_file $reports/route_antennas_global.rpt] > 0} {
     check_placement -verbose
 }
 
-# detailed route
-detailed_route -output_drc $reports/route_drc.rpt -verbose 1
-
 # fill
-# Plain fill cells only, so no metal is added beside the routed wires.
-filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+# Decap cells go into every gap that takes one and plain fill into what is left, before detailed routing,
+# since a decap cell put in after it can break spacing to the wires. The placer fills each gap with the
+# widest cells first.
+set decaps {DECAPx10_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx2_ASAP7_75t_R DECAPx1_ASAP7_75t_R}
+set fillers {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+filler_placement [concat $decaps $fillers]
 check_placement -verbose
 add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
 global_connect
+
+# detailed route
+detailed_route -output_drc $reports/route_drc.rpt -verbose 1
+
 check_supplies
 check_macros
 
@@ -46,7 +51,7 @@ check_macros
 # extract_parasitics drops the router's patches from the session, so the layout is written first.
 write_stage 6_route
 file copy -force $results/6_route.def $results/final.def
-write_verilog -remove_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L} $results/final.v
+write_verilog -remove_cells [concat $decaps $fillers] $results/final.v
 check_antennas -report_file $reports/route_antennas.rpt
 detailed_route -check_only -output_drc $reports/route_drc_final.rpt
 
