@@ -160,16 +160,18 @@ foreach inst $partitions left $lefts orientation {MY MY R0 R0} {
     $inst setPlacementStatus FIRM
 }
 
-# SRAMs at the north of the centre
+# SRAMs in the centre
 # Their pins are on one edge, so the ring is mirrored to face the code store across a gap of logic
-# that holds the broadcast sequencer. Both sit against the partitions' top edge.
+# that holds the broadcast sequencer. The code store sits against the partitions' top edge.
+# The ring is centred on the die's middle line, between the centre column's VDD bump in the north row
+# and its VSS bump in the south row. At the north edge its VSS current crossed 30 um of M8 to a bump.
 set middle [expr {$die_width / 2}]
 set part_top [expr {$part_bottom + $part_height}]
 set code_left [snap_down [expr {$middle + $pin_gap / 2}] $site_width]
 set code_bottom [snap_down [expr {$part_top - $code_height}] $row_height]
 place_macro -macro_name [$code_store getName] -location [list $code_left $code_bottom] -orientation R0
 set ring_left [snap_down [expr {$middle - $pin_gap / 2 - $ring_width}] $site_width]
-set ring_bottom [snap_down [expr {$part_top - $ring_height}] $row_height]
+set ring_bottom [snap_down [expr {($die_height - $ring_height) / 2}] $row_height]
 place_macro -macro_name [$sample_ring getName] -location [list $ring_left $ring_bottom] -orientation MY
 $code_store setPlacementStatus FIRM
 $sample_ring setPlacementStatus FIRM

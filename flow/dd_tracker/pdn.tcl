@@ -97,11 +97,19 @@ add_pdn_connect -grid top_grid -layers {M8 M9} -cut_pitch 0.114 -max_rows 2 -max
 define_pdn_grid -name partition_grid -macro -cells corr_part -voltage_domains CORE -grid_over_pg_pins
 add_pdn_connect -grid partition_grid -layers {M5 M8} -cut_pitch 0.078
 
-# M5 straps across the SRAMs' M4 supply pins
-define_pdn_grid -name sram_grid -macro -cells {fakeram.*} -voltage_domains CORE -halo 0.5
+# M5 straps across the code store's M4 supply pins
+define_pdn_grid -name sram_grid -macro -cells fakeram_256x128 -voltage_domains CORE -halo 0.5
 add_pdn_stripe -grid sram_grid -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 0.6
 add_pdn_connect -grid sram_grid -layers {M4 M5}
 add_pdn_connect -grid sram_grid -layers {M5 M8} -cut_pitch 0.078 -max_rows 1
+
+# M5 straps across the sample ring's M4 supply pins
+# The ring draws as much as the code store on a quarter of its area. At a 2.16 um pitch its pins, their
+# cuts to M5 and the one-cut stacks to M8 took about 2.3 mV of the top's own VSS drop.
+define_pdn_grid -name ring_grid -macro -cells fakeram7_256x32 -voltage_domains CORE -halo 0.5
+add_pdn_stripe -grid ring_grid -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 0.6
+add_pdn_connect -grid ring_grid -layers {M4 M5}
+add_pdn_connect -grid ring_grid -layers {M5 M8} -cut_pitch 0.078 -max_rows 1
 
 pdngen
 check_supplies
