@@ -80,19 +80,22 @@ clean:
 	rm -rf $(CORR)
 
 # placed netlist against the RTL, register by register, with scan off
-# The scan outputs exist only in the netlist, so they are taken off both sides.
+# The scan outputs exist only in the netlist, so they are taken off both sides. The spare cells have no
+# function until a change uses them, and the search finds no relation for their flops, so they are taken
+# out of the netlist and each spare flop's chain link is joined across it, once their outputs are seen to
+# be open.
 comma = ,
 empty =
 space = $(empty) $(empty)
 CORR_EQUIV_LIBS = $(LIBERTY) $(CORR_MACROS:%=$(LIB_DIR)/%.lib)
 equiv: $(CORR)/equiv/report.json
 
-$(CORR)/equiv/report.json: $(CORR)/4_place.odb tools/equiv_rtl.yaml scripts/drop_output.py
+$(CORR)/equiv/report.json: $(CORR)/4_place.odb tools/equiv_rtl.yaml scripts/drop_output.py scripts/drop_spares.py
 	rm -rf $(CORR)/equiv
 	mkdir -p $(CORR)/equiv/in
 	$(REFERENCE) --top corr_part $(foreach lib,$(CORR_EQUIV_LIBS),--lib $(lib)) --remove-port scan_out \
 		-o $(CORR)/equiv/in/reference.v $(CORR_RTL) > $(CORR)/equiv/reference.log 2>&1
-	python3 scripts/drop_output.py scan_out < $(CORR)/4_place.v > $(CORR)/equiv/in/netlist.v
+	python3 scripts/drop_output.py scan_out < $(CORR)/4_place.v | python3 scripts/drop_spares.py > $(CORR)/equiv/in/netlist.v
 	sed -e 's|@TOP@|corr_part|' -e 's|@THREADS@|$(THREADS)|' -e 's|@HINTS@|$(abspath $(CORR)/synth/stages)|' \
 		-e "s|@LIBERTY@|[$(subst $(space),$(comma) ,$(strip $(foreach lib,$(CORR_EQUIV_LIBS),'$(lib)')))]|" \
 		tools/equiv_rtl.yaml > $(CORR)/equiv/job.yaml
@@ -108,6 +111,7 @@ ci: tools-check
 	sh scripts/ci.sh
 include flow/dd_tracker/top.mk
 include mk/physical.mk
+include mk/spares.mk
 include mk/checks.mk
 include mk/handoff_sdc.mk
 include mk/unit.mk

@@ -71,7 +71,7 @@ signoff:
 	$(MAKE) flat-timing || echo flat-timing >> $(SIGNOFF_FAILED)
 	$(MAKE) share-check || echo share-check >> $(SIGNOFF_FAILED)
 	$(MAKE) PART_STAGE=6_route top-clock-report || echo top-clock-report >> $(SIGNOFF_FAILED)
-	for target in $(PROJECT_CHECKS) unit; do \
+	for target in $(PROJECT_CHECKS) spare-check spare-check-faults share-check-faults unit; do \
 		$(MAKE) PART_STAGE=6_route $$target || echo $$target >> $(SIGNOFF_FAILED); \
 	done
 	@if [ -s $(SIGNOFF_FAILED) ]; then echo "signoff FAIL: $$(tr '\n' ' ' < $(SIGNOFF_FAILED))"; exit 1; fi

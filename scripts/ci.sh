@@ -32,6 +32,9 @@ step unit make unit UNIT_OUT="$out/unit"
 # partition flow through placement, with its own checks of constraints, macros and supplies
 step partition_place make place
 
+# spare cells of the placed partition against its floorplan
+step partition_spares make spare-check-place
+
 # placed partition netlist against the RTL
 step partition_equiv make equiv
 

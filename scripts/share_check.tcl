@@ -6,23 +6,28 @@ read_db $::env(DB)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# Cells are the standard cells and tie cells. Taps, fill and macros are counted apart, and a hold
-# buffer is a cell that hold repair named holdN.
+# Cells are the functional standard cells, tie cells included. Macros, taps, spares and fill are counted apart, and a
+# hold buffer is a cell that hold repair named holdN. Fill is the fillers and the decoupling cells, which are found by
+# name as well as by class because the SRAM-cell LEF classes DECAPx* as plain CORE.
 set figures [dict create cells 0 slvt_cells 0 hold_cells 0 cell_area 0.0 slvt_area 0.0 hold_area 0.0 \
-    tap_area 0.0 fill_area 0.0 macro_area 0.0]
+    tap_cells 0 tap_area 0.0 spare_cells 0 spare_area 0.0 decap_cells 0 decap_area 0.0 filler_cells 0 filler_area 0.0 \
+    macro_cells 0 macro_area 0.0]
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
     set type [$master getType]
     if {[$master isBlock]} {
-        dict set figures macro_area [expr {[dict get $figures macro_area] + $area}]
+        set class macro
     } elseif {$type in {CORE_WELLTAP ENDCAP ENDCAP_PRE ENDCAP_POST}} {
-        dict set figures tap_area [expr {[dict get $figures tap_area] + $area}]
-    } elseif {$type eq "CORE_SPACER"} {
-        dict set figures fill_area [expr {[dict get $figures fill_area] + $area}]
+        set class tap
+    } elseif {[string match DECAP* [$master getName]]} {
+        set class decap
+    } elseif {$type eq "CORE_SPACER" || [string match FILLER* [$master getName]]} {
+        set class filler
+    } elseif {[string match spare_* [$inst getName]]} {
+        set class spare
     } else {
-        dict incr figures cells
-        dict set figures cell_area [expr {[dict get $figures cell_area] + $area}]
+        set class cell
         if {[string match *_ASAP7_75t_SL [$master getName]]} {
             dict incr figures slvt_cells
             dict set figures slvt_area [expr {[dict get $figures slvt_area] + $area}]
@@ -32,7 +37,12 @@ foreach inst [$block getInsts] {
             dict set figures hold_area [expr {[dict get $figures hold_area] + $area}]
         }
     }
+    dict incr figures [expr {$class eq "cell" ? "cells" : "${class}_cells"}]
+    dict set figures ${class}_area [expr {[dict get $figures ${class}_area] + $area}]
 }
+dict set figures fill_cells [expr {[dict get $figures decap_cells] + [dict get $figures filler_cells]}]
+dict set figures fill_area [expr {[dict get $figures decap_area] + [dict get $figures filler_area]}]
+
 set core [$block getCoreArea]
 dict set figures core_area [expr {[$core dx] * [$core dy] / double($dbu * $dbu)}]
 
