@@ -80,6 +80,42 @@ foreach line $code {
     utl::report "$name: $type $names"
 }
 
+# clock gate inputs held at 1
+# The kit's clock gates pass the rising edge of CLK in an unconditional arc alone. OpenSTA disables such an arc
+# once a conditional arc between the same pins is true, which a 1 on the enable or test pin makes so.
+set held {}
+foreach type [lsort -unique [lmap cell [get_lib_cells -quiet */* -filter "is_clock_gate == 1"] { get_name $cell }]] {
+    set clock_pins [lmap pin [get_lib_pins -quiet */$type/* -filter "is_clock == 1"] { get_name $pin }]
+    foreach cell [get_cells -quiet -hierarchical -filter "ref_name == $type" *] {
+        foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
+            if {[get_name $pin] ni $clock_pins && [sta::pin_sim_logic_value $pin] eq "1"} {
+                lappend held [get_full_name $pin]
+            }
+        }
+    }
+}
+
+# ports whose case analysis holds them
+set freed {}
+foreach line $code {
+    if {![regexp {^\s*set_case_analysis\s+1\s+\[get_ports\s+(\w+)\]\s*$} $line -> port]} continue
+    unset_case_analysis [get_ports $port]
+    set pins [lmap pin $held {
+        if {[sta::pin_sim_logic_value [get_pins $pin]] eq "1"} continue
+        set pin
+    }]
+    set_case_analysis 1 [get_ports $port]
+    if {[llength $pins]} {
+        dict set freed $port $pins
+        utl::report "$port holds $pins at 1"
+    }
+}
+foreach pin $held {
+    if {$pin ni [concat {*}[dict values $freed]]} {
+        error "$::env(SDC) holds clock gate input $pin at 1 other than by case analysis on a port"
+    }
+}
+
 # stand-alone text, paragraph by paragraph
 proc is_comment {line} {
     regexp {^\s*#} $line
@@ -129,6 +165,16 @@ foreach paragraph $paragraphs {
             }]
             lappend kept "# It is named by its instance, the one $type of the routed database."
             lappend kept "set $name \[get_cells {$names}\]"
+            continue
+        }
+        if {[regexp {^\s*set_case_analysis\s+1\s+\[get_ports\s+(\w+)\]\s*$} $line -> port] && [dict exists $freed $port]} {
+            set pins [dict get $freed $port]
+            set noun [expr {[llength $pins] > 1 ? "inputs" : "input"}]
+            lappend kept "# $port holds the clock gate $noun [join $pins { and }] at 1 in this mode."
+            lappend kept "# It is not set by case analysis here, since OpenSTA would then drop the gate's only arc"
+            lappend kept "# for the rising edge and leave the registers behind it without a clock. The port does"
+            lappend kept "# not switch, so its timing is disabled instead."
+            lappend kept "set_disable_timing \[get_ports $port\]"
             continue
         }
         dict for {name words} $references {

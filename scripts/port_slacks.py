@@ -6,6 +6,8 @@ parser = argparse.ArgumentParser(description="compare the port slacks of the rou
 parser.add_argument("--pair", action="append", nargs="+", required=True, metavar="REPORT",
                     help="the routed database's report of one level and mode, then the plain session's, in one or more parts")
 parser.add_argument("--tolerance", type=float, default=2.0, help="largest difference in ps")
+parser.add_argument("--paths-only", action="store_true",
+                    help="compare only whether each port has a timed path on both sides, whatever its slack")
 parser.add_argument("--out", help="file for the table of port groups")
 arguments = parser.parse_args()
 
@@ -116,7 +118,10 @@ for reports in arguments.pair:
             gap = difference(one, other)
             if gap is None:
                 continue
-            if gap > arguments.tolerance:
+            if gap == float("inf"):
+                failures.append(f"{design} {mode} {corner}: {port} {side} {one} on the routed database, "
+                                f"{other} in the plain session")
+            elif gap > arguments.tolerance and not arguments.paths_only:
                 failures.append(f"{design} {mode} {corner}: {port} {side} {one} ps on the routed database, "
                                 f"{other} ps in the plain session")
             entry["gap"] = gap if entry["gap"] is None else max(gap, entry["gap"])
@@ -146,5 +151,9 @@ if failures:
 if not compared:
     sys.exit("port-slacks FAIL: no port was compared")
 where = f" ({largest[1]})" if largest[1] else ""
+if arguments.paths_only:
+    print(f"port-slacks PASS: {compared} ports and corners with a timed path on both sides or on neither, "
+          f"largest difference {largest[0]:.2f} ps{where}")
+    sys.exit(0)
 print(f"port-slacks PASS: {compared} ports and corners within {arguments.tolerance:g} ps, "
       f"largest difference {largest[0]:.2f} ps{where}")
