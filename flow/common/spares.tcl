@@ -159,12 +159,16 @@ proc place_spare_cluster {spans_var number clock spot clock_net enable_net} {
     set block [ord::get_db_block]
     set width [spare_width]
     lassign $spot distance left lower upper
+    set planned [list $left $lower]
     set spot [spare_spot $spans [expr {$left + $width / 2}] $upper $width]
     if {$spot eq ""} {
         error "no free spot left for spare cluster $number"
     }
     lassign $spot distance left lower upper
     set label [format "spare_%02d_%s" $number $clock]
+    if {[list $left $lower] ne $planned} {
+        puts [format "%s: its grid spot was taken, placed %.2f um from it" $label [expr {$distance / double([$block getDbUnitsPerMicron])}]]
+    }
     set low [odb::dbNet_create $block ${label}_low]
     set cells {}
     foreach row $spare_rows row_y [list $lower $upper] {

@@ -208,7 +208,7 @@ foreach inst [$block getInsts] {
 # check
 foreach chain $chains {
     if {[llength $chain] > $chain_limit} {
-        puts "WARNING: a chain holds [llength $chain] flops, over the limit of $chain_limit"
+        error "a chain holds [llength $chain] flops, over the limit of $chain_limit"
     }
 }
 detailed_placement

@@ -157,10 +157,31 @@ set margins [list \
     [list $part_right $row_bottom [$core_box xMax] [$core_box yMax]]]
 
 set centre_spots [staggered_spots $spans $centre [expr {18 * $dbu}] [expr {11 * $dbu}]]
+
+# Beside the pins that face a channel its clusters alternate between the two sides, 12 um apart. Above
+# them, where only repair buffers land, one column runs up the middle of the channel, 22 um apart.
+set pin_top 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "corr_part"} continue
+    set box [$inst getBBox]
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal] && ![$iterm isOutputSignal]} continue
+        set pin [$iterm getBBox]
+        if {[$pin xMin] - [$box xMin] < $dbu || [$box xMax] - [$pin xMax] < $dbu} {
+            set pin_top [expr {max($pin_top, [$pin yMax])}]
+        }
+    }
+}
+set width [spare_width]
 set channel_spots {}
 foreach channel $channels {
     lassign $channel x_min y_min x_max y_max
-    lappend channel_spots {*}[staggered_spots $spans $channel [expr {$x_max - $x_min}] [expr {12 * $dbu}]]
+    set split [expr {min($y_max, $pin_top + 12 * $dbu)}]
+    lappend channel_spots {*}[staggered_spots $spans [list $x_min $y_min $x_max $split] \
+        [expr {2 * ($x_max - $x_min - $width)}] [expr {12 * $dbu}]]
+    set middle [expr {($x_min + $x_max - $width) / 2}]
+    lappend channel_spots {*}[staggered_spots $spans [list $middle $split $x_max $y_max] \
+        [expr {2 * ($x_max - $x_min)}] [expr {22 * $dbu}]]
 }
 set margin_spots {}
 foreach margin $margins {
@@ -196,19 +217,24 @@ if {[llength $axi_gate] != 1} {
 set nets [dict create clk [[$block findBTerm clk] getNet] axi_clk [[$axi_gate findITerm GCLK] getNet]]
 set enable_net [[$block findBTerm scan_en] getNet]
 
-set number 0
+
+# clocks of the AXI region's clusters, alternating row by row from the south
+set clocks {}
 set axi_count 0
-set width [spare_width]
-foreach spot [lsort -integer -index 1 [lsort -integer -index 2 [concat $centre_spots $channel_spots $margin_spots]]] {
+lassign $axi_region x_min y_min x_max y_max
+foreach spot [lsort -integer -index 2 [lsort -integer -index 1 $centre_spots]] {
     lassign $spot distance left lower
     set x [expr {$left + $width / 2}]
-    lassign $axi_region x_min y_min x_max y_max
-    set clock clk
     if {$x >= $x_min && $x <= $x_max && $lower <= $y_max && $lower >= $y_min} {
         if {[incr axi_count] % 2 == 0} {
-            set clock axi_clk
+            dict set clocks $spot axi_clk
         }
     }
+}
+
+set number 0
+foreach spot [lsort -integer -index 1 [lsort -integer -index 2 [concat $centre_spots $channel_spots $margin_spots]]] {
+    set clock [expr {[dict exists $clocks $spot] ? "axi_clk" : "clk"}]
     place_spare_cluster spans $number $clock $spot [dict get $nets $clock] $enable_net
     incr number
 }
@@ -216,3 +242,4 @@ utl::report [format "spares: %d clusters (%d in the centre, %d in the channels, 
     $number [llength $centre_spots] [llength $channel_spots] [llength $margin_spots] [finish_spares]]
 
 write_stage 3_reserve
+write_verilog -remove_cells {TAPCELL_ASAP7_75t_R} $results/3_reserve.v

@@ -81,6 +81,43 @@ proc centre_of {inst} {
     set box [$inst getBBox]
     list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
+
+# Flops outside the centre are the spare flops of the channels and margins. A strip at the end of the row
+# takes them all, so they go first, in one sweep from the farthest toward the centre, each to its nearest
+# neighbour, and the chain's links between them stay short.
+set part_boxes [lsort -integer -index 0 [lmap inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "corr_part"} continue
+    list [[$inst getBBox] xMin] [[$inst getBBox] xMax]
+}]]
+set centre_left [lindex $part_boxes 1 1]
+set centre_right [lindex $part_boxes 2 0]
+proc sweep {entries} {
+    global centre_left centre_right
+    set order {}
+    set far -1
+    foreach entry $entries {
+        set reach [expr {max($centre_left - [lindex $entry 0], [lindex $entry 0] - $centre_right)}]
+        if {$reach > $far} {
+            set far $reach
+            set next $entry
+        }
+    }
+    while {[llength $entries]} {
+        lappend order $next
+        set entries [lsearch -all -inline -not -exact $entries $next]
+        lassign $next x y
+        set best ""
+        foreach entry $entries {
+            set distance [expr {abs([lindex $entry 0] - $x) + abs([lindex $entry 1] - $y)}]
+            if {$best eq "" || $distance < $best} {
+                set best $distance
+                set next $entry
+            }
+        }
+    }
+    return $order
+}
+
 set chains {}
 foreach {members count} $groups {
     if {$count == 0} {
@@ -90,10 +127,20 @@ foreach {members count} $groups {
     set size [expr {int(ceil([llength $ranked] / double($count)))}]
     for {set first 0} {$first < [llength $ranked]} {incr first $size} {
         set strip [lrange $ranked $first [expr {$first + $size - 1}]]
-        set half [expr {[llength $strip] / 2}]
-        set up [lsort -integer -index 1 [lrange $strip 0 [expr {$half - 1}]]]
-        set down [lsort -integer -decreasing -index 1 [lrange $strip $half end]]
-        lappend chains [lmap entry [concat $up $down] { lindex $entry 2 }]
+        set outside {}
+        set inside {}
+        foreach entry $strip {
+            set x [lindex $entry 0]
+            if {$x < $centre_left || $x > $centre_right} {
+                lappend outside $entry
+            } else {
+                lappend inside $entry
+            }
+        }
+        set half [expr {[llength $inside] / 2}]
+        set up [lsort -integer -index 1 [lrange $inside 0 [expr {$half - 1}]]]
+        set down [lsort -integer -decreasing -index 1 [lrange $inside $half end]]
+        lappend chains [lmap entry [concat [sweep $outside] $up $down] { lindex $entry 2 }]
     }
 }
 foreach chain $chains {
