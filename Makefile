@@ -36,10 +36,12 @@ $(CORR)/synth/corr_part.v: $(CORR_RTL) $(CORR_SDC) tools/synth.tcl tools/tools.m
 	$(CORR_ENV) $(SYNTH) top=corr_part sdc=$(CORR_SDC) out=$(CORR)/synth $(CORR_RTL) > $(CORR)/synth/synth.log 2>&1
 
 # the netlist where the sign-off configuration reads it
-$(CORR)/synth.v: $(CORR)/synth/corr_part.v
-	cp $< $@
+# It is synthesis's netlist with the spare cells that the floorplan step adds, so that the sign-off's
+# equivalence check finds a partner for every spare flop.
+$(CORR)/synth.v: $(CORR)/1_floorplan.odb
+	cp $(CORR)/1_floorplan.v $@
 
-$(CORR)/1_floorplan.odb: $(CORR)/synth/corr_part.v $(CORR_FLOW)/setup.tcl $(CORR_FLOW)/floorplan.tcl flow/common/checks.tcl
+$(CORR)/1_floorplan.odb: $(CORR)/synth/corr_part.v $(CORR_FLOW)/setup.tcl $(CORR_FLOW)/floorplan.tcl flow/common/checks.tcl flow/common/spares.tcl
 	$(CORR_ENV) $(PNR) $(CORR_FLOW)/floorplan.tcl > $(CORR)/1_floorplan.log 2>&1
 
 $(CORR)/2_pdn.odb: $(CORR)/1_floorplan.odb $(CORR_FLOW)/pdn.tcl

@@ -273,3 +273,4 @@ puts [format "spares: %d clusters, %d cells, grid pitch %.2f x %.2f um" $number 
     [expr {$pitch_y * 27.0 / 13.0 / $dbu}] [expr {$pitch_y / $dbu}]]
 
 write_stage 1_floorplan
+write_verilog -remove_cells {TAPCELL_ASAP7_75t_R} $results/1_floorplan.v

@@ -49,8 +49,10 @@ $(TOP)/synth/dd_tracker.v: $(TOP_RTL) $(TOP_SDC) $(PART_LIB) tools/synth.tcl too
 	$(TOP_ENV) $(SYNTH) top=dd_tracker sdc=$(TOP_SDC) out=$(TOP)/synth $(TOP_RTL) > $(TOP)/synth/synth.log 2>&1
 
 # the netlist where the sign-off configuration reads it
-$(TOP)/synth.v: $(TOP)/synth/dd_tracker.v
-	cp $< $@
+# It is synthesis's netlist with the spare cells that the reserve step adds. A spare flop behind the AXI
+# clock gate holds its state, so the sign-off's equivalence check needs its partner there.
+$(TOP)/synth.v: $(TOP)/3_reserve.odb
+	cp $(TOP)/3_reserve.v $@
 
 $(TOP)/1_floorplan.odb: $(TOP)/synth/dd_tracker.v $(PART_LEF) $(TOP_FLOW)/floorplan.tcl $(TOP_COMMON)
 	$(TOP_ENV) $(PNR) -log $(TOP)/1_floorplan.log $(TOP_FLOW)/floorplan.tcl > /dev/null
@@ -58,7 +60,7 @@ $(TOP)/1_floorplan.odb: $(TOP)/synth/dd_tracker.v $(PART_LEF) $(TOP_FLOW)/floorp
 $(TOP)/2_pdn.odb: $(TOP)/1_floorplan.odb $(TOP_FLOW)/pdn.tcl $(TOP_COMMON)
 	$(TOP_ENV) $(PNR) -log $(TOP)/2_pdn.log $(TOP_FLOW)/pdn.tcl > /dev/null
 
-$(TOP)/3_reserve.odb: $(TOP)/2_pdn.odb $(TOP_FLOW)/reserve.tcl $(TOP_COMMON)
+$(TOP)/3_reserve.odb: $(TOP)/2_pdn.odb $(TOP_FLOW)/reserve.tcl $(TOP_COMMON) flow/common/spares.tcl
 	$(TOP_ENV) $(PNR) -log $(TOP)/3_reserve.log $(TOP_FLOW)/reserve.tcl > /dev/null
 
 $(TOP)/4_scan.odb: $(TOP)/3_reserve.odb $(TOP_FLOW)/scan.tcl $(TOP_COMMON)
