@@ -95,6 +95,8 @@ HANDOFF_FILES = \
 	--from 'make top-route' dd_tracker/dd_tracker.v=$(TOP)/final.v dd_tracker/dd_tracker.spef=$(TOP)/6_route.spef \
 	--from 'make part-views PART_STAGE=6_route' $(foreach view,$(PART_VIEW_FILES),corr_part/$(view)=$(PART_VIEWS)/$(view)) \
 	--from 'make route' corr_part/corr_part.v=$(CORR)/final.v corr_part/corr_part.spef=$(CORR)/6_route.spef \
+	--from 'make spare-list' corr_part/corr_part_spares.csv=$(SPARE_LISTS)/corr_part_spares.csv \
+		dd_tracker/dd_tracker_spares.csv=$(SPARE_LISTS)/dd_tracker_spares.csv \
 	--from 'make handoff-sdc' $(foreach file,$(HANDOFF_SDC_FILES),$(file)=$(HANDOFF_SDC)/$(notdir $(file))) \
 	--from committed dd_tracker/htree.tcl=$(TOP_FLOW)/htree.tcl dd_tracker/clock_figures.tcl=$(TOP_FLOW)/clock_figures.tcl \
 	--from 'signoff run signoff/corr_part.toml' \
@@ -111,6 +113,7 @@ HANDOFF_FILES = \
 HANDOFF_ORDER = \
 	$(foreach input,$(CORR)/6_route.odb $(CORR)/6_route.spef,corr_part/corr_part.lef=$(input) 'corr_part/corr_part_*.lib=$(input)') \
 	corr_part/corr_part.v=$(CORR)/6_route.odb corr_part/corr_part.spef=$(CORR)/6_route.odb \
+	corr_part/corr_part_spares.csv=$(CORR)/final.def dd_tracker/dd_tracker_spares.csv=$(TOP)/final.def \
 	$(foreach input,$(CORR)/6_route.odb $(CORR)/6_route.spef,'corr_part/corr_part_*.sdc=$(input)') \
 	$(foreach view,$(PART_VIEW_FILES),dd_tracker/dd_tracker.v=$(PART_VIEWS)/$(view)) \
 	$(foreach view,dd_tracker.v dd_tracker.spef dd_tracker.lef dd_tracker.gds,dd_tracker/$(view)=$(TOP)/6_route.odb) \
@@ -130,6 +133,7 @@ HANDOFF_JUDGED = $(foreach input,$(CORR)/final.gds $(CORR)/final.def,reports/sig
 
 handoff:
 	$(MAKE) handoff-sdc-check
+	$(MAKE) spare-list
 	python3 scripts/handoff.py --out $(HANDOFF) $(HANDOFF_FILES) $(HANDOFF_ORDER:%=--after %) $(HANDOFF_JUDGED:%=--judged %) \
 		--budgets corr_part/corr_part_port_budgets.csv=signoff/corr_part.toml \
 		--note 'the kit has one RC set, so the SPEF of each level serves the SS, TT and FF corners'

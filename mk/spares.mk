@@ -2,31 +2,44 @@
 SPARE_PART_LEF = $(TECH_LEF) $(CELL_LEF) $(CORR_MACROS:%=$(PLATFORM_DIR)/lef/%.lef)
 SPARE_TOP_LEF = $(TECH_LEF) $(CELL_LEF) $(PART_LEF) $(TOP_MACROS:%=$(PLATFORM_DIR)/lef/%.lef)
 SPARE_PART_CLUSTERS ?= 24
-SPARE_TOP_CLUSTERS ?= 83
+SPARE_TOP_CLUSTERS ?= 79
 
 # The partition's 24 clusters, all that its utilization can afford, reach only about 21 um at the south edge
-# and in the pockets between the macros, so its reach stands as a listed miss.
-SPARE_PART_LISTED ?= reach
+# and in the pockets between the macros, so its reach stands as a listed miss up to 21.5 um, which fails
+# the check once the reach grows past it.
+SPARE_PART_LISTED ?= 21.5
 SPARE_PLACED_DEF ?= $(CORR)/4_place.def
 SPARE_PART_DEF ?= $(CORR)/final.def
 SPARE_PART_REFERENCE ?= $(CORR)/1_floorplan.def
 SPARE_TOP_DEF ?= $(TOP)/final.def
 SPARE_TOP_REFERENCE ?= $(TOP)/3_reserve.def
 
-.PHONY: spare-check-place spare-check spare-check-faults share-check-faults
+.PHONY: spare-check-place spare-check spare-list spare-check-faults share-check-faults
 
 spare-check-place:
 	python3 scripts/spare_check.py --level corr_part --def $(SPARE_PLACED_DEF) --reference $(SPARE_PART_REFERENCE) \
-		$(SPARE_PART_LEF:%=--lef %) --clusters $(SPARE_PART_CLUSTERS) $(SPARE_PART_LISTED:%=--listed %)
+		$(SPARE_PART_LEF:%=--lef %) --clusters $(SPARE_PART_CLUSTERS) $(SPARE_PART_LISTED:%=--listed-reach %)
 
 # Both levels are checked before the target fails, so that one run shows every miss.
 spare-check:
 	status=0; \
 	python3 scripts/spare_check.py --level corr_part --def $(SPARE_PART_DEF) --reference $(SPARE_PART_REFERENCE) \
-		$(SPARE_PART_LEF:%=--lef %) --clusters $(SPARE_PART_CLUSTERS) $(SPARE_PART_LISTED:%=--listed %) || status=1; \
+		$(SPARE_PART_LEF:%=--lef %) --clusters $(SPARE_PART_CLUSTERS) $(SPARE_PART_LISTED:%=--listed-reach %) || status=1; \
 	python3 scripts/spare_check.py --level dd_tracker --def $(SPARE_TOP_DEF) --reference $(SPARE_TOP_REFERENCE) \
 		$(SPARE_TOP_LEF:%=--lef %) $(if $(SPARE_TOP_CLUSTERS),--clusters $(SPARE_TOP_CLUSTERS)) || status=1; \
 	exit $$status
+
+# spare cells of both routed levels for the hand-off: instance, cell, location and clock
+SPARE_LISTS = build/spares
+spare-list: spare-check
+	mkdir -p $(SPARE_LISTS)
+	python3 scripts/spare_check.py --level corr_part --def $(SPARE_PART_DEF) --reference $(SPARE_PART_REFERENCE) \
+		$(SPARE_PART_LEF:%=--lef %) --clusters $(SPARE_PART_CLUSTERS) $(SPARE_PART_LISTED:%=--listed-reach %) \
+		--list $(SPARE_LISTS)/corr_part_spares.csv > /dev/null
+	python3 scripts/spare_check.py --level dd_tracker --def $(SPARE_TOP_DEF) --reference $(SPARE_TOP_REFERENCE) \
+		$(SPARE_TOP_LEF:%=--lef %) $(if $(SPARE_TOP_CLUSTERS),--clusters $(SPARE_TOP_CLUSTERS)) \
+		--list $(SPARE_LISTS)/dd_tracker_spares.csv > /dev/null
+	wc -l $(SPARE_LISTS)/*.csv
 
 # the spare check on bad copies of a layout, one for each kind of fault, and on the layout itself
 # The placed top is the layout, since it passes every kind, the partition's reach being a listed miss.

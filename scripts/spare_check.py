@@ -84,11 +84,16 @@ def read_def(path, with_nets=True):
         return design
 
     ports = {}
+    port_places = {}
     for statement in section(text, "PINS", path):
         words = statement.split()
         direction = words[words.index("DIRECTION") + 1] if "DIRECTION" in words else "INOUT"
         ports[words[1]] = direction
+        for index, word in enumerate(words):
+            if word in ("PLACED", "FIXED") and words[index - 1] == "+":
+                port_places[words[1]] = (int(words[index + 2]) / units, int(words[index + 3]) / units)
     design["ports"] = ports
+    design["port_places"] = port_places
 
     nets = {}
     for statement in section(text, "NETS", path):
@@ -416,7 +421,7 @@ def regions(design, masters, failures):
     boxes = sorted(cell_box(component, masters) for component in components.values()
                    if component["master"] == PARTITION and component["place"])
     if len(boxes) != 4:
-        fail(failures, "reach", "found %d placed %s instances, expected 4, so the top's regions are unknown" % (len(boxes), PARTITION))
+        fail(failures, "input", "found %d placed %s instances, expected 4, so the top's regions are unknown" % (len(boxes), PARTITION))
         return []
     return [("west channel", boxes[0][2], boxes[1][0]),
             ("centre", boxes[1][2], boxes[2][0]),
@@ -425,6 +430,7 @@ def regions(design, masters, failures):
 
 # Reach runs from a cell's centre to the nearest point of a cluster's bounding box, where the wire of a change ends.
 def check_reach(design, masters, clusters, failures, limit):
+    worst_judged = 0.0
     components = design["components"]
     centres = []
     for key, cells in sorted(clusters.items()):
@@ -433,8 +439,8 @@ def check_reach(design, masters, clusters, failures, limit):
             centres.append(("%s_%s" % key, min(box[0] for box in boxes), min(box[1] for box in boxes),
                             max(box[2] for box in boxes), max(box[3] for box in boxes)))
     if not centres:
-        fail(failures, "reach", "no placed cluster, so no reach")
-        return
+        fail(failures, "input", "no placed cluster, so no reach")
+        return 0.0
 
     unplaced = []
     cells = []
@@ -451,7 +457,7 @@ def check_reach(design, masters, clusters, failures, limit):
             continue
         box = cell_box(component, masters)
         cells.append((name, (box[0] + box[2]) / 2, (box[1] + box[3]) / 2))
-    fail(failures, "reach", "standard cells are not placed, so the reach can't be measured", unplaced)
+    fail(failures, "input", "standard cells are not placed, so the reach can't be measured", unplaced)
 
     areas = regions(design, masters, failures)
     outside = []
@@ -471,6 +477,7 @@ def check_reach(design, masters, clusters, failures, limit):
         worst = max(found)
         print("reach %s %s: %d cells, %d clusters, worst %.2f um to a cluster (%s at %.2f %.2f, cluster %s)" % (
             design["name"], label, len(found), inside, worst[0], worst[1], worst[2], worst[3], worst[4]))
+        worst_judged = max(worst_judged, worst[0])
         far = [entry for entry in found if entry[0] > limit]
         if far:
             fail(failures, "reach", "cells of the %s farther than %.0f um from a cluster" % (label, limit),
@@ -481,6 +488,37 @@ def check_reach(design, masters, clusters, failures, limit):
         print("reach %s margins: %d cells outside the centre and channels, worst %.2f um to a cluster (%s at %.2f %.2f, "
               "cluster %s), %d farther than %.0f um, not judged because the plan gives clusters to the centre and the "
               "channels" % (design["name"], len(outside), worst[0], worst[1], worst[2], worst[3], worst[4], far, limit))
+    return worst_judged
+
+# At the top, clusters within 20 um of the south edge and inside the x-span of the AXI ports alternate
+# between clk and axi_clk, and no other cluster is on axi_clk.
+def check_axi(design, masters, clusters, failures):
+    if design["name"] != "dd_tracker":
+        return
+    places = [place for port, place in design["port_places"].items() if port.startswith("axi_") and port != "axi_aclk"]
+    if not places:
+        fail(failures, "input", "no placed axi_* port, so the AXI region is unknown")
+        return
+    left = min(x for x, _ in places)
+    right = max(x for x, _ in places)
+    bottom = min(row[1] for row in design["rows"])
+    components = design["components"]
+    inside = []
+    stray = []
+    for (number, clock), cells in sorted(clusters.items()):
+        if "flop" not in cells or not components[cells["flop"]]["place"]:
+            continue
+        _, x, y, _ = components[cells["flop"]]["place"]
+        if left <= x <= right and y <= bottom + 20:
+            inside.append((number, clock))
+        elif clock == "axi_clk":
+            stray.append("%s_%s" % (number, clock))
+    axi = sum(clock == "axi_clk" for _, clock in inside)
+    print("spare flops %s AXI region: %d clusters, %d on axi_clk" % (design["name"], len(inside), axi))
+    if axi < len(inside) // 2 or (inside and axi == 0):
+        fail(failures, "clock", "%d of the AXI region's %d clusters on axi_clk, fewer than every other one" % (axi, len(inside)))
+    fail(failures, "clock", "axi_clk clusters outside the AXI region", stray)
+
 
 def main():
     parser = argparse.ArgumentParser(description="spare cells of a placed or routed level")
@@ -491,7 +529,8 @@ def main():
     parser.add_argument("--clusters", type=int)
     parser.add_argument("--chains", type=int)
     parser.add_argument("--reach", type=float, default=REACH_LIMIT)
-    parser.add_argument("--listed", action="append", default=[], help="a kind of failure that stands as a listed miss")
+    parser.add_argument("--list", help="CSV of the spare cells: instance, cell, location and clock")
+    parser.add_argument("--listed-reach", type=float, help="a reach miss up to this many um stands as a listed miss")
     arguments = parser.parse_args()
 
     failures = []
@@ -510,22 +549,36 @@ def main():
         return 1
 
     clusters = find_clusters(design, arguments, failures)
-    check_reach(design, masters, clusters, failures, arguments.reach)
+    if arguments.list:
+        with open(arguments.list, "w") as listing:
+            listing.write("instance,cell,x_um,y_um,orient,clock\n")
+            for (number, clock), cells in sorted(clusters.items()):
+                for cell, name in sorted(cells.items()):
+                    component = design["components"][name]
+                    _, x, y, orient = component["place"] or (None, 0.0, 0.0, "none")
+                    listing.write("%s,%s,%.3f,%.3f,%s,%s\n" % (name, component["master"], x, y, orient, clock))
+    worst = check_reach(design, masters, clusters, failures, arguments.reach)
+    check_axi(design, masters, clusters, failures)
     check_scan(design, masters, arguments, clusters, net_of, drivers, loads, failures)
     check_ties(design, masters, clusters, net_of, drivers, loads, failures)
     check_placement(design, reference, clusters, failures)
 
-    # A listed miss is still printed, and a listed kind that no longer fails has to come off the list.
-    listed = [failure for failure in failures if failure.split(":")[0] in arguments.listed]
-    for kind in arguments.listed:
-        if not any(failure.startswith(kind + ":") for failure in listed):
-            failures.append("listed: %s is listed as a miss but does not fail" % kind)
+    # A listed reach miss is still printed. It fails once the reach grows past the listed figure, and the
+    # listing has to go once the reach is met.
+    listed = []
+    if arguments.listed_reach is not None:
+        listed = [failure for failure in failures if failure.startswith("reach:")]
+        if not listed:
+            failures.append("listed: the reach is listed as a miss up to %.1f um but is met" % arguments.listed_reach)
+        elif worst > arguments.listed_reach:
+            failures.append("reach: %.2f um, past the listed miss of %.1f um" % (worst, arguments.listed_reach))
+            listed = []
     failures = [failure for failure in failures if failure not in listed]
     for failure in listed:
         print("LISTED MISS " + failure)
     for failure in failures:
         print("FAIL " + failure)
-    verdict = "FAIL" if failures else "PASS" + (" with listed misses: " + ", ".join(arguments.listed) if listed else "")
+    verdict = "FAIL" if failures else "PASS" + (" with a listed reach miss up to %.1f um" % arguments.listed_reach if listed else "")
     print("spare check %s: %s" % (design["name"], verdict))
     return 1 if failures else 0
 

@@ -186,6 +186,23 @@ def main():
         story = "%s CLK moved onto %s, the output of %s" % (flop, gate_net, gate)
     fault("clock", story, "clock", moved_flop, lambda copy: copy.connect(moved_flop, "CLK", clock_net))
 
+    # an axi_clk cluster of the AXI region made a clk one, names and clock alike, in both layouts
+    if axi_clusters and clk_clusters:
+        renamed = axi_clusters[0]
+        old_label = "spare_%s_" % renamed
+        new_label = old_label.replace("_axi_clk_", "_clk_")
+        copy = Layout(arguments.def_file)
+        copy.connect(clusters[renamed]["flop"], "CLK", clock_net)
+        for source, target in ((copy, "axi_region.def"), (Layout(arguments.reference), "axi_region_reference.def")):
+            source.write(os.path.join(arguments.out, target))
+            path = os.path.join(arguments.out, target)
+            with open(path) as handle:
+                text = handle.read()
+            with open(path, "w") as handle:
+                handle.write(text.replace(old_label, new_label))
+        faults.append(("axi_region", "%s renamed %s and put on clk" % (old_label + "*", new_label + "*"), "clock",
+                       "on axi_clk, fewer than every other one"))
+
     def bypass(copy):
         for instance, pin in copy.loads(chain_out):
             if (instance, pin) != (flop, "QN"):
@@ -206,7 +223,9 @@ def main():
 
     missed = []
     for name, story, kind, message in faults:
-        reference_file = os.path.join(arguments.out, "reach_reference.def") if name == "reach" else arguments.reference
+        reference_file = os.path.join(arguments.out, name + "_reference.def")
+        if not os.path.exists(reference_file):
+            reference_file = arguments.reference
         status, failures = run_check(arguments, os.path.join(arguments.out, name + ".def"), reference_file,
                                      os.path.join(arguments.out, name + ".log"))
         added = [line for line in failures if line not in baseline]
