@@ -30,18 +30,3 @@ dd_tracker,setup_slack_ns,0.070344
 dd_tracker,synth_cells,12560
 dd_tracker,timed_endpoints,16168
 dd_tracker,wire_length_um,97945.6
-dd_tracker_eco1,bench_block_cycles,2688
-dd_tracker_eco1,bench_steady_from_ns,25701
-dd_tracker_eco1,bench_steady_to_ns,62313
-dd_tracker_eco1,cell_area_um2,2551.75
-dd_tracker_eco1,core_area_um2,58494.2
-dd_tracker_eco1,die_area_um2,59198.1
-dd_tracker_eco1,excepted_endpoints,0
-dd_tracker_eco1,exceptions,4
-dd_tracker_eco1,hold_slack_ns,0.007573
-dd_tracker_eco1,period_ns,0.941
-dd_tracker_eco1,power_mw,213.729
-dd_tracker_eco1,setup_slack_ns,0.070344
-dd_tracker_eco1,synth_cells,12592
-dd_tracker_eco1,timed_endpoints,16172
-dd_tracker_eco1,wire_length_um,98040.1
