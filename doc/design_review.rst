@@ -15,7 +15,10 @@ RTL patch and the changed interface manual were read against the manual and
 against the released routed top, with small read-only analyses of the
 netlist, the DEF and the timing, and a unit simulation of the changed
 modules. The ECO stage was written alongside, and its first run was read as
-well.
+well. S1 to S6 were raised on the plan's revision for release 2.0, its
+spare cells and fill, read with the requirements and nothing run. Their
+figures come from run signoff_clean_05, the clean ``make signoff`` of
+release 2.0.
 
 .. list-table::
    :header-rows: 1
@@ -288,3 +291,153 @@ well.
      - Both sentences are corrected in the manual.
      - Reading of the manual. The backpressure run checks ``SEQ`` across
        losses.
+   * - S1
+     - One cluster per 250 um\ :sup:`2` of rows gives 34 clusters of
+       44 um\ :sup:`2`, 0.44% of the partition core, which takes the routed
+       utilization to 57.04%, over the share check's 57%. Its 15.8 um pitch
+       already leaves the farthest cell beyond 15 um.
+     - serious
+     - The 0.3% cap sets 24 clusters on a staggered grid of about 27 by
+       13 um. The reach is the worst Manhattan distance from a cell to a
+       cluster, measured by a script on the placed design, at most 15 um.
+     - The spare check on the placed partition in CI and on both routed
+       levels in ``make signoff``, and the share check (56.8% routed). The
+       partition's reach misses at 20.8 um. At the core's edges and between
+       the macros the nearest cluster is half a column pitch plus half a
+       row pitch away, and 15 um would take about 40 clusters, which the
+       share check's 57% does not allow. The reach stands as a listed miss
+       of the spare check up to 21.5 um.
+   * - S2
+     - Decap cells in most of the 4,300 um\ :sup:`2` of free partition
+       core count as functional cells. They push utilization toward 90%,
+       add about 10,000 cells a partition, and dilute the SLVT and
+       hold-buffer shares (a partition at 27% SLVT would read 19.3%).
+     - serious
+     - Decap cells and fillers are fill. The share check leaves them out of
+       utilization, the shares and the cell counts, and reports them beside.
+     - The share check, and its fault run (``make share-check-faults``),
+       which counts the fill as functional cells and must fail. It reads
+       91.4% there.
+   * - S3
+     - A top spare flop near the AXI slave could be on ``axi_clk`` and
+       miss every second core-clock edge in a later change.
+     - minor
+     - Partition spare flops on ``clk``. Top spare flops on ``clk`` outside
+       the AXI region and alternating between ``clk`` and ``axi_clk``
+       inside it, with the clock in the name and the ``axi_clk`` flops
+       within the 420 ps insertion limit.
+     - The spare check, which traces each spare flop's clock through
+       buffers and inverters to the ``clk`` port or the AXI clock gate and
+       compares it with the name, and fails where the AXI region's
+       clusters do not alternate. The clock report gives 316.4 ps at SS and
+       176.2 ps at FF at the AXI registers.
+   * - S4
+     - Spare cells inserted after global placement would first appear
+       outside CI.
+     - minor
+     - The clusters are inserted and fixed in the floorplan step, and their
+       flops are stitched with the rest.
+     - CI, with the floorplan check, the spare check and the equivalence
+       check on the placed partition. The equivalence check takes the spare
+       cells out once their outputs are seen open, and reads equivalent.
+   * - S5
+     - The channels hold no relay flops, since every signal between
+       partitions is registered inside the partitions, and a hold fix in
+       the partition master lands on all four copies.
+     - minor
+     - Channel clusters beside the receiving pins of the broadcast, the
+       return chain and the neighbour exchange, clear of the H-tree branch
+       buffers.
+     - The spare check's channel reach, 9.3 um in the west channel and
+       11.0 um in the east.
+   * - S6
+     - A cluster holds 13 cells, so 24 clusters are 312 cells (1.2%), not
+       330, and 12 chains of 500 leave room for 90 flops, not 84.
+     - minor
+     - The figures are corrected.
+     - The spare check's counts. The partition holds 24 clusters, 312 cells
+       and 24 flops, the top 79 clusters, 1,027 cells and 79 flops, and no
+       chain holds more than 499 flops.
+
+Reading of the spare-cell stage
+-------------------------------
+
+One reviewer who did not write the spare-cell stage read it before the
+recorded run: the placement script, the scan stages' chains, the fill, the
+spare check and its faults, and the equivalence job's treatment of the
+spares, with small read-only scripts over the development layouts and logs.
+Nothing was run beyond them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Finding
+     - Severity
+     - Disposition
+   * - The partition's reach miss was listed without a bound, so a layout
+       with its clusters bunched in a corner would pass, and unplaced cells
+       shared the reach kind.
+     - serious
+     - Fixed. The miss is listed up to 21.5 um (20.8 um measured) and fails
+       past it or once the reach is met. Unplaced cells fail as bad input.
+   * - Stitching by strips put the top's remote spare flops among the
+       centre's, with chain links up to 243 um and about 100 repeaters on
+       them, some in the strip north of the partitions.
+     - minor
+     - Fixed. The flops outside the centre go first in their chain, in one
+       nearest-neighbour sweep. The flow's setup slack rose from +26.0 to
+       +40.3 ps.
+   * - The top's core-clock chains are full (500 flops), and the plan's
+       room in chain 7 is the AXI chain's.
+     - minor
+     - Accepted. The clock domains keep separate chains, so the core-clock
+       spare flops are held to about 80. The figures are in the
+       specification.
+   * - Odd rows of the channel grid fell in the middle of the channel, and
+       clusters stood beside the macros, where no pin faces the channel.
+     - minor
+     - Fixed. Beside the facing pins the clusters alternate between the
+       two sides, and above them one column runs up the middle on a 22 um
+       pitch, 14 clusters in all.
+   * - The spare check judged neither overlaps nor the AXI alternation.
+     - minor
+     - The alternation is judged now, with a fault of its own. Overlaps are
+       left to the flow's placement checks at every stage and to the
+       check's comparison with the step that placed the spares.
+   * - The margin clusters are outside the plan and their reach is not
+       judged.
+     - minor
+     - Kept. The margins hold about 1,500 of the top's cells. Their reach is
+       reported on every run.
+   * - A cluster whose grid spot another had taken was placed elsewhere
+       without a word.
+     - minor
+     - Fixed. The step reports it. None moved in this release.
+   * - Only their placement status protects the spare flops from sizing.
+     - minor
+     - Not changed. Scan and the clock tree connect them after the
+       floorplan, and the spare check fails on any other master.
+   * - The partition's scan step only warned of a chain over 500 flops.
+     - note
+     - Fixed. It stops the stage.
+   * - Decap leakage is counted nowhere, since the decap cells have no
+       Liberty view.
+     - note
+     - Recorded with the power figures.
+   * - The equivalence job's netlist surgery accepts any cluster's tie net
+       on a spare input.
+     - note
+     - Not changed. The spare check requires each cluster's own.
+   * - Each TIELO drives 24 pins, and repair warns of it (RSZ-9918).
+     - note
+     - Expected. The library sets no fanout or capacitance limit, and no
+       electrical check fails.
+   * - Both ``axi_clk`` spare flops stood in the second grid row, about
+       24 um from the AXI registers.
+     - note
+     - Fixed. The clocks alternate row by row from the south, so one
+       ``axi_clk`` cluster stands in the lowest row.
+   * - The reach runs to a cluster's box, up to 1.2 um less than to the
+       cell that a change would use.
+     - note
+     - Stated with the figures.

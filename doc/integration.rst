@@ -7,13 +7,15 @@ of the partition ``corr_part`` inside it. The macro is delivered as GDS, an
 abstract, netlists, parasitics and constraints of both levels, with the
 sign-off reports that judged them (see *Hand-off set*). Ports, registers and
 reset behaviour are given in *Interface of the delay-Doppler tracker*, and
-the design in *Delay-Doppler tracker specification*. This is release 1.1,
-whose top is release 1.0's routed top with a functional ECO (see *Release
-1.1 ECO* in the specification). Ports, pins, outline, partitions and
-placement are those of release 1.0, and only the registers ``STATUS`` and
-``MEAS_COUNT`` behave differently. The figures below that name run
-signoff_clean_02 (release 1.0) were measured again on the ECO's top in run
-signoff_clean_04 and are unchanged to the digits given.
+the design in *Delay-Doppler tracker specification*. This is release 2.0,
+a new base-layer revision with the function of release 1.1, laid out again
+at both levels with spare cells and decap fill. Its ports, registers,
+clocks, budgets and outline are those of release 1.1, which differs from
+release 1.0 only in the registers ``STATUS`` and ``MEAS_COUNT``. The
+figures below that name run signoff_clean_05 are those of release 2.0,
+from its clean ``make signoff``. Those that name run signoff_clean_02 are
+release 1.0's, measured again unchanged on release 1.1 in run
+signoff_clean_04, and are kept where the revision does not change them.
 
 Instantiation
 -------------
@@ -150,7 +152,7 @@ interface reaches, or that reaches an output of the interface, through
 logic alone, in func mode. Each figure gives the mean over an interface's
 port registers, with the least and greatest in parentheses.
 
-.. list-table:: Port-register insertion, run signoff_clean_02 (``make top-clock-report``)
+.. list-table:: Port-register insertion, run signoff_clean_05 (``make top-clock-report``)
    :header-rows: 1
 
    * - Interface
@@ -159,24 +161,24 @@ port registers, with the least and greatest in parentheses.
      - FF (ps)
    * - Samples, 17 registers
      - ``clk``
-     - 304.9 (304.4 to 305.4)
-     - 175.9 (175.5 to 176.7)
+     - 303.6 (301.5 to 304.1)
+     - 180.0 (178.1 to 180.5)
    * - NCO words, 81 registers
      - ``clk``
-     - 302.3 (300.8 to 304.2)
-     - 174.5 (172.4 to 175.8)
+     - 303.2 (299.3 to 307.3)
+     - 179.0 (173.7 to 181.4)
    * - Measurement, 130 registers
      - ``clk``
-     - 302.3 (300.1 to 304.0)
-     - 174.7 (172.5 to 176.3)
+     - 298.7 (297.6 to 300.0)
+     - 173.4 (172.3 to 174.6)
    * - Resets and the top's scan inputs, 13 registers
      - ``clk``
-     - 301.6 (300.2 to 305.1)
-     - 173.3 (168.7 to 175.5)
-   * - All 3,533 ``clk`` registers, the budgets' reference
+     - 302.2 (298.3 to 316.2)
+     - 176.5 (173.1 to 191.1)
+   * - All 3,613 ``clk`` registers and spare flops, the budgets' reference
      - ``clk``
-     - 302.0 (298.6 to 308.2)
-     - 173.7 (167.5 to 178.2)
+     - 301.7 (291.9 to 316.4)
+     - 176.2 (167.4 to 192.7)
    * - AXI4-Lite, 111 port registers of 117
      - ``axi_clk``
      - 304.7 (304.0 to 305.5)
@@ -256,13 +258,18 @@ own sign-off run.
      - Top, share 2.0%
    * - VDD
      - 0.19% (1.17 mV)
-     - 1.26% (7.92 mV)
+     - 1.28% (8.05 mV)
    * - VSS
      - 0.33% (2.05 mV)
-     - 1.35% (8.53 mV)
+     - 1.26% (7.91 mV)
    * - Run
-     - signoff_clean_02
-     - signoff_clean_02
+     - signoff_clean_05
+     - signoff_clean_05
+
+Release 1.1 read 1.26% on VDD and 1.35% on VSS at the top. With the sample
+ring moved to the die's middle line the top's own cells take 0.70% of the
+drop on VDD and 0.61% on VSS, over the 0.5% planned for them (run
+dd_tracker_ir_03).
 
 Consumption
 ~~~~~~~~~~~
@@ -295,12 +302,27 @@ from the routed layouts.
      - signoff_clean_02
      - signoff_clean_02
 
-The tracker, four partitions and the top, takes 213.7 mW at SS (run
-signoff_clean_02).
+The tracker, four partitions and the top, takes 213.9 mW at SS in release
+2.0, each partition 49.81 mW and the top's own cells 14.7 mW (run
+signoff_clean_05), against 213.7 mW in release 1.0, whose split the table
+gives. Spare cells add their leakage. Decap cells have no power view, so
+their leakage is not counted.
 
 Every SRAM counts the power of its typical-only view with an assumed
 1.5 mW added on top, which is 7.5 mW of each partition's 33.94 mW. The power
 and IR figures are therefore estimates.
+
+Decap fill
+~~~~~~~~~~
+
+At both levels a decap cell fills every gap in the rows that takes one,
+and fillers fill the rest (specification, section *Spare cells and fill*).
+The partition holds 14,659 decap cells of 2,786 um\ :sup:`2` and 32,405
+fillers, and the top 28,627 decap cells of 7,809 um\ :sup:`2` and 21,692
+fillers (run signoff_clean_05). The IR analysis is static, so no benefit of the
+decaps is claimed. Decap cells have no timing or power view, and the
+netlists leave them out as they leave out the fillers. The GDS holds them,
+and the sign-off's LVS and DRC see them.
 
 Partition abstracts
 -------------------
@@ -347,6 +369,60 @@ The views leave out:
 * SRAM timing beyond the SRAMs' typical-only views, which are derated by
   10% at every corner.
 
+Spare cells
+-----------
+
+Both levels hold spare cells for metal-only changes inside the tracker.
+They stand in clusters of 13 RVT cells (two ``INVx1``, ``BUFx2``, two
+``NAND2xp5``, two ``NOR2xp33``, ``AOI21xp5``, ``OAI21xp5``, ``AO22x1``,
+``XOR2xp5``, the scan flop ``SDFHx1`` and ``TIELOx1``), with every input on
+the cluster's TIELO and every logic output open. The specification gives
+their plan and reach in section *Spare cells and fill*.
+
+.. list-table:: Spare cells (run signoff_clean_05)
+   :header-rows: 1
+
+   * - Level
+     - Clusters
+     - Cells
+     - Flops
+     - Where
+   * - ``corr_part``, each copy
+     - 24
+     - 312
+     - 24 on ``clk``
+     - staggered grid of 30.32 x 14.60 um over the core, with the outer
+       columns in the west and east pin regions
+   * - ``dd_tracker``, own
+     - 79
+     - 1,027
+     - 77 on ``clk``, 2 on ``axi_clk``
+     - 37 over the centre region, 14 in the two channels beside the
+       partitions' receiving pins and above them, 28 in the margins south
+       of the partitions and west and east of the partition row
+
+A spare cell is named ``spare_<NN>_<clock>_<cell>``, where ``<clock>`` is
+the clock of the cluster's flop and ``<cell>`` its role in the cluster,
+such as ``nand0`` or ``flop``. The four partition copies, the mirrored pair
+included, carry the same spares under ``u_corr<q>``. Every spare cell is
+fixed. A spare flop is a scan flop on a chain, with its SE on the scan
+enable and its D on the tie net. A ``clk`` spare flop is clocked from the
+nearest leaf of its level's core tree. The two ``axi_clk`` spare flops sit
+in the AXI region, behind the AXI clock gate, on the top's chain 7
+(``scan_in[7]`` to ``scan_out[7]``). The spare flops count in the chain
+lengths, which stay within 500, so the scan ports and the scan test are
+as before.
+
+The hand-off set holds a spare-cell list for each level, which ``make
+handoff`` writes from the routed layouts, with the instance, cell, location
+and clock of every spare cell (see *Hand-off set*).
+
+The spare cells of both levels are the tracker's own, and a change that
+uses them goes through the tracker team's change process. The SoC's own
+metal-only changes use the SoC's spare cells. A change on a net that
+crosses the tracker's edge may use a cluster in the top's margins, through
+that process alone.
+
 Not checked, and estimates
 --------------------------
 
@@ -365,8 +441,13 @@ Not checked, and estimates
 * The partitions' timing views keep ``scan_en`` free, so the top times the
   scan outputs in func mode too, where they carry no data in operation
   (*Design review*, finding D1). The path passes in both modes.
-* No open item is listed in the sign-off, and the release runs of both
-  levels (``--release``) passed with nothing open (run release_01).
+* The partition's spare cells reach every cell within 20.8 um, against
+  the specification's 15 um, at the south edge and between the macros. The
+  spare check lists it as a miss (specification, section *Spare cells and
+  fill*).
+* Release 1.0 and release 1.1 passed their release runs (``--release``)
+  with nothing open (runs release_01 and release_02). The release runs of
+  release 2.0 have not been made.
 
 Hand-off set
 ------------
@@ -383,16 +464,16 @@ sign-off run judged stops it with the file's name, and no folder is left.
      - Contents
      - Written by
    * - ``dd_tracker/dd_tracker.gds``
-     - The ECO's top with the four partitions merged in. The SRAMs are
-       empty cells.
-     - ``make eco-gds``
+     - The top with the four partitions merged in. The SRAMs are empty
+       cells.
+     - ``make top-gds``
    * - ``dd_tracker/dd_tracker.lef``
-     - Abstract of the ECO's routed top.
-     - ``make eco-gds``
+     - Abstract of the routed top.
+     - ``make top-gds``
    * - ``dd_tracker/dd_tracker.v``, ``dd_tracker/dd_tracker.spef``
-     - Netlist of the ECO's routed top without fill cells, and its
+     - Netlist of the routed top without fillers and decap cells, and its
        parasitics.
-     - ``make eco-route``
+     - ``make top-route``
    * - ``dd_tracker/dd_tracker_func.sdc``, ``dd_tracker/dd_tracker_shift.sdc``
      - Stand-alone constraints of the top in each mode (see *Stand-alone
        constraints*).
@@ -404,7 +485,8 @@ sign-off run judged stops it with the file's name, and no folder is left.
      - Partition abstracts, corners SS, TT and FF.
      - ``make part-views PART_STAGE=6_route``
    * - ``corr_part/corr_part.v``, ``corr_part/corr_part.spef``
-     - Netlist of the routed partition and its parasitics.
+     - Netlist of the routed partition without fillers and decap cells, and
+       its parasitics.
      - ``make route``
    * - ``corr_part/corr_part_func.sdc``, ``corr_part/corr_part_shift.sdc``
      - Stand-alone constraints of the partition in each mode.
@@ -412,6 +494,11 @@ sign-off run judged stops it with the file's name, and no folder is left.
    * - ``corr_part/corr_part_port_budgets.csv``
      - Port budgets of the partition.
      - ``scripts/handoff.py``
+   * - ``dd_tracker/dd_tracker_spares.csv``,
+       ``corr_part/corr_part_spares.csv``
+     - Spare cells of each level, with the instance, cell, location and
+       clock of each (see *Spare cells*).
+     - ``make spare-list``
    * - ``reports/signoff/<run>/report.json``
      - Verdict, figures and checks of the level's sign-off.
      - ``signoff run``
@@ -427,10 +514,10 @@ sign-off run judged stops it with the file's name, and no folder is left.
        ``cross_hold.rpt``
      - Flat timing of both levels at SS and FF, and hold on the paths
        between levels.
-     - ``make eco-flat-timing``
+     - ``make flat-timing``
    * - ``reports/clock_report.txt``
      - H-tree lengths, tap spread, insertion and skew at SS and FF.
-     - ``make eco-clock-report``
+     - ``make top-clock-report``
    * - ``reports/handoff_sdc_check.txt``
      - Port slacks of the stand-alone constraints against the committed
        ones.
@@ -439,8 +526,8 @@ sign-off run judged stops it with the file's name, and no folder is left.
      - The commit and the source of every file.
      - ``scripts/handoff.py``
 
-The sign-off runs are ``corr_part`` for the partition and
-``dd_tracker_eco1`` for the top. The kit has one set of RC rules, so each
+The sign-off runs are ``corr_part`` for the partition and ``dd_tracker``
+for the top. The kit has one set of RC rules, so each
 level's SPEF serves the SS, TT and FF corners alike.
 
 The hand-off is refused when any of these orders fails:
@@ -486,6 +573,28 @@ setup or hold slack differs by more than 2 ps. Timers differ in how they
 time an output budget that counts from a register pin: OpenSTA gave the
 output ports 10 to 41 ps more slack than the router, with either set of
 constraints (run handoff_sdc_01).
+
+In shift the committed constraints hold ``test_mode`` at 1 by case
+analysis, which holds the test enable ``SE`` of the AXI clock gate
+(``u_axi_clock_gate.u_cell``, an ``ICGx1_ASAP7_75t_R``) at 1. The kit's
+model of that cell passes the rising edge of ``CLK`` to ``GCLK`` only by
+an arc without a condition. OpenSTA 3.1.0, and OpenROAD used as a plain
+timer, disable that arc once a constant makes one of the cell's
+conditional arcs true. The AXI registers then saw only the falling edge of
+``clk``, and 111 ``axi_*`` ports, ``scan_in[7]`` and ``scan_out[7]`` had
+no timed path (run handoff_sdc_02). The stand-alone shift constraints
+therefore apply ``set_disable_timing`` to ``test_mode`` in place of the
+case analysis, since it does not switch in shift. The router gives the
+same port slacks with either form (0.00 ps of difference on 3,432 values).
+``make handoff-sdc-paths`` checks that a plain OpenSTA session times every
+port that the committed constraints time, and was seen to fail on the old
+form.
+
+An integrator who times the tracker in shift with OpenSTA must let no
+constant reach the tracker's ``test_mode`` pin, apply
+``set_disable_timing`` to that pin, and hold ``scan_en`` at 1 as before.
+``report_disabled_edges`` must then not list ``u_axi_clock_gate.u_cell
+CLK GCLK``.
 
 Port budget file
 ~~~~~~~~~~~~~~~~

@@ -579,13 +579,15 @@ Changes from release 1.0
 ------------------------
 
 Release 1.1 changes two register fields and nothing else at the ports.
+Release 2.0 has exactly the registers of release 1.1, and its ports,
+clocks and budgets are those of release 1.1.
 
 .. list-table::
    :header-rows: 1
 
    * - Field
      - Release 1.0
-     - Release 1.1
+     - Releases 1.1 and 2.0
    * - ``STATUS[3]``
      - Reads 0, writes are ignored.
      - ``MEAS_LOST``, write 1 to clear, reset 0.

@@ -307,13 +307,15 @@ about the Y axis), the centre region, then ``u_corr2`` and ``u_corr3``. A
 partition's inner edge therefore always faces the centre, and Doppler bins
 rise from west to east, so Doppler neighbours are also physical neighbours.
 The channels between the two partitions of a side are plain, with no logic
-but hold delay cells, and at most 12 um wide.
+but hold delay cells and spare cells, and at most 12 um wide.
 
 Samples and NCO words use the north edge, and the AXI4-Lite port, the
 measurement port, the resets, scan and the clock use the south edge, with
 ``clk`` at its centre and ``axi_aclk`` beside it. In the centre region the
-sample ring and the code store stand side by side, the sample intake and
-NCO registers toward the north and the AXI slave, measurement output,
+sample ring and the code store stand side by side, with the code store
+against the partitions' north edge and the ring, mirrored to face it,
+centred on the die's horizontal middle line. The sample intake and NCO
+registers lie toward the north and the AXI slave, measurement output,
 divider and clock root toward the south.
 
 Inside the partition the five SRAMs stand along the north edge in the order
@@ -329,6 +331,204 @@ top routes signals up to M7 and builds the clock H-tree on M6 and M7. Power
 comes down from M9 and M8 straps, with M8 straps over the partitions at a
 pitch of 20 um or less, landing on the partitions' M5 straps through via
 stacks (see *Top grid*).
+
+Spare cells and fill
+~~~~~~~~~~~~~~~~~~~~
+
+Both levels hold spare cells, so that a change after base-layer tape-out
+can be made in metal alone. They stand in clusters of 13 RVT cells, with
+the cells that small changes need: two ``INVx1``, one ``BUFx2``, two
+``NAND2xp5``, two ``NOR2xp33``, one each of ``AOI21xp5``, ``OAI21xp5``,
+``AO22x1`` and ``XOR2xp5``, one scan flop ``SDFHx1`` and one ``TIELOx1``.
+A cluster takes two rows and is 2.32 um wide. The flop, the XOR2 and the
+AO22 stand in the lower row and the rest in the upper one. The cells of a
+cluster take 1.21 um\ :sup:`2`.
+
+Each spare cell is named ``spare_<NN>_<clock>_<cell>``. NN numbers the
+cluster, the clock is ``clk`` or ``axi_clk`` (the clock of the cluster's
+flop), and the cell is one of ``inv0``, ``inv1``, ``buf``, ``nand0``,
+``nand1``, ``nor0``, ``nor1``, ``aoi21``, ``oai21``, ``ao22``, ``xor2``,
+``flop`` and ``tie``. Every input of the logic cells and the flop's D are
+on the cluster's tie net ``spare_<NN>_<clock>_low``, which the TIELO
+drives, and the logic outputs are left open. The flop's SE is on the
+partition's or the top's scan enable, its SI and QN are links of a scan
+chain, and its clock pin is on the clock of its name. A ``clk`` flop is
+hung on the nearest leaf of the core tree by the tree builder, and an
+``axi_clk`` flop is clocked behind the AXI clock gate. The logic cells and
+the tie nets are dont_touch. The flop is not, because scan and the clock
+tree connect it. Every spare cell is fixed.
+
+One script places the clusters at both levels. In the partition it runs in
+the floorplan step, after the outline, macros, taps and pins and before
+global placement. In the top it runs in the reserve step, after the H-tree
+keep-outs and branch buffer sites and before scan and global placement. It
+lays a staggered grid over a region, with alternate rows offset by half a
+pitch, and moves each point to the nearest free spot within half a pitch.
+Free spots are found by query of the rows, the macro halos, the placement
+blockages (the H-tree keep-outs and branch buffer sites) and the cells
+already placed. A point without a free spot is dropped.
+
+The reach of a cell is the Manhattan distance from its centre to the
+nearest point of a cluster's box, where the wire of a change ends. The
+plan holds it within 15 um in the partition, the top's centre region and
+each channel. The figures below come from run signoff_clean_05, the clean
+``make signoff`` of release 2.0.
+
+.. list-table:: Spare cells of the partition (run signoff_clean_05)
+   :header-rows: 1
+
+   * - Figure
+     - Derivation
+     - Value
+   * - Area
+     - release 1.1 routed at 56.6% utilization against the share check's
+       upper bound of 57% (54 +- 3%)
+     - 0.3% of the 10,403 um\ :sup:`2` core at most, 31.2 um\ :sup:`2`
+   * - Clusters
+     - 31.2 um\ :sup:`2` at 1.21 um\ :sup:`2` a cluster gives 25 at most,
+       and the plan takes 24
+     - 24 clusters, 312 cells, 24 flops, 29.0 um\ :sup:`2` (0.28%)
+   * - Grid
+     - the plan's 27:13 aspect, at the largest pitch that still finds 24
+       free spots
+     - 30.32 x 14.60 um
+   * - Reach
+     - measured on the placed and on the routed partition
+     - 20.79 um at worst, 314 cells beyond 15 um
+
+The outline stays at 111.618 x 97.2 um, with 54.0% utilization at the
+floorplan before the spares. The outer columns of the grid stand at the
+west and east edges, in the pin regions, on alternate grid rows. Every
+spare flop of the partition is on ``clk``, and the four copies, the
+mirrored pair included, carry the same spares.
+
+The reach misses 15 um. The plan's estimate of about 13 um is the reach
+inside a staggered grid of 27 by 13 um, a quarter of the column pitch
+plus half the row pitch. At the core's edges and in the pockets between
+the macros the nearest cluster is half a column pitch plus half a row
+pitch away, about 20 um. The worst cell, ``input950`` at (77.95, 1.22) um,
+lies at the south edge between two columns. A search that placed 24
+clusters freely over the placed cells found no arrangement under about
+16 um. A reach of 15 um over this floorplan needs about 40 clusters, 0.47%
+of the core, which would take the routed utilization over 57%. The area
+cap is therefore kept, and the reach stands as a listed miss of the spare
+check up to 21.5 um. The check prints it as ``LISTED MISS`` on every run,
+and fails if the reach grows past 21.5 um, or once it meets 15 um, since
+the listing must then be removed.
+
+The top has no utilization target. Its clusters cover three kinds of
+region.
+
+.. list-table:: Spare cells of the top (run signoff_clean_05)
+   :header-rows: 1
+
+   * - Region
+     - Grid
+     - Clusters
+     - Worst reach
+   * - Centre
+     - staggered, 18 x 11 um
+     - 37
+     - 12.42 um
+   * - Channels
+     - beside the pins that face the channel, alternating between its two
+       sides on a 12 um pitch, and above them one column up the middle on
+       a 22 um pitch
+     - 14
+     - 9.32 um west, 10.96 um east
+   * - Margins
+     - one row on a 24 um pitch
+     - 28
+     - reported, not judged
+   * - All
+     -
+     - 79 clusters, 1,027 cells, 79 flops
+     -
+
+Every signal between partitions is registered inside the partitions and
+none in the channels, so a change on such a link is made beside a
+partition's receiving pins. The channel clusters alternate between the two
+partitions' sides for that reason, beside the pins of the broadcast, the
+return chain and the neighbour exchange, and clear of the H-tree branch
+buffers. The margins lie south of the partitions and west
+and east of the partition row. They take the top's logic that spills out
+of the centre, about 1,000 cells south of the partitions beside the
+centre, and the partitions' port buffers. Their reach is reported and not
+judged. It is worst, at 59.8 um, in the strip north of the partitions,
+where four repair buffers have no cluster nearby.
+
+The AXI region spans the x range of the ``axi_*`` pins, up to 20 um from
+the south edge of the core. Its clusters alternate between ``clk`` and
+``axi_clk``, so that a change in the AXI slave has a flop of either clock
+at hand. This gives two ``axi_clk`` spare flops, both on the AXI chain
+(chain 7, 119 flops), and 77 spare flops on ``clk``. The clocks alternate
+row by row from the south, so one ``axi_clk`` cluster stands in the row
+nearest the AXI registers. AXI insertion is 316.4 ps at SS and 176.2 ps at
+FF, within the 420 ps
+limit for AXI flops.
+
+The spare flops join the chains, which keep at most 500 flops and their
+ports. The partition's 12 chains hold 5,934 flops, 494 or 495 a chain. The
+top's seven core-clock chains hold 499 flops, six of them, and 498, and
+that limit bounds the top's ``clk`` spare flops at about 80. The spare
+flops outside the centre go first in their chain, in one sweep from the
+farthest toward the centre, each to its nearest neighbour, which keeps
+their chain links short.
+
+A metal-only change that uses a spare gate cuts the gate's inputs from the
+tie net, wires them to the new logic and takes the gate's output to the
+load. A change that uses the spare flop rewires D from the tie net to the
+new logic and takes QN to its load. QN is inverted, as on every
+``SDFHx1``. It stays the flop's chain link, so the chain and the scan test
+keep the flop, and its clock and scan enable need no change. The spare
+flop has no reset, so a change that needs one gates D with the level's
+synchronous reset through a spare gate.
+
+The spare check reads the layout and fails where:
+
+* the reach exceeds 15 um in the partition, the top's centre or either
+  channel,
+* a spare input is not on its cluster's TIELO, or a TIELO drives a pin
+  outside its cluster,
+* a spare output has a load, the flop's chain link aside,
+* a spare cell is not fixed, or has moved since the step that placed it,
+* a spare flop's clock, traced through buffers and inverters to the
+  ``clk`` port or the AXI clock gate, is not the clock of its name, the
+  flop is off its chain, or its SE is off the scan enable,
+* a cluster does not hold its 13 cells, or the partition does not hold 24
+  clusters or the top 79, or the AXI region's clusters do not alternate
+  between the two clocks,
+* a chain holds more than 500 flops.
+
+It prints the clusters, cells and flops of each level and the length of
+every chain. CI runs it on the placed partition, and ``make signoff`` on
+both routed levels. The equivalence check of the placed partition against
+its RTL first checks that every spare output is open and that every tie
+net reaches spare inputs alone. It then takes the spare cells out of the
+netlist and joins each spare flop's chain link across it, since the spare
+flops otherwise have no counterpart in the RTL and the check cannot
+conclude. The sign-off's own equivalence check passes with the spares in.
+
+Fill is laid in one filler placement before detailed routing, because a
+decap cell put in after routing can break the spacing to the wires. The
+widest cell goes first. RVT decap cells (``DECAPx10``, ``DECAPx6``,
+``DECAPx4``, ``DECAPx2`` and ``DECAPx1``) fill every gap that takes one,
+and fillers fill the rest. The partition holds
+14,659 decap cells (2,786 um\ :sup:`2`) and 32,405 fillers, 47,064 fill
+cells and 3,602 um\ :sup:`2` in all. The top holds 28,627 decap cells
+(7,809 um\ :sup:`2`) and 21,692 fillers, 50,319 fill cells and
+8,364 um\ :sup:`2` in all (run signoff_clean_05).
+The IR analysis is static, so no benefit of the decaps is claimed. Decaps
+have no timing or power view. The netlists leave them out, as they leave
+out the fillers, while the layout and the sign-off's LVS and DRC see them.
+
+Fill is not a functional cell. The share check reads utilization as the
+functional cells, spares, taps and macros over the core, and takes the
+SLVT share, the hold-buffer share and the cell counts over the functional
+cells alone. Spares and fill are reported beside them. The partition's
+routed utilization is 56.8% (run signoff_clean_05). With
+the fill counted as functional cells the check reads 91.4% and fails,
+which its fault run requires.
 
 Clocking
 --------
@@ -463,7 +663,7 @@ limit. Each piece is 0.46 um wide, 0.11 um from the next.
      - 38% of the height
    * - M5
      - the top's pairs of 0.12 um straps every 2.7 um, and 0.12 um straps every
-       2.16 um over the SRAMs
+       2.16 um over the code store and every 1.08 um over the sample ring
      - 
    * - M1, M2
      - rails along the rows
@@ -479,6 +679,23 @@ signoff_clean_02). With the top's M5 pairs every 5.4 um its own cells took
 7.2 mV (1.15%) beside the code store. Every 2.7 um, they take 3.45 mV (0.55%)
 on VDD and 5.67 mV (0.90%) on VSS, both at the sample ring SRAM, whose stacks
 have one row of cuts (run dd_tracker_ir_02).
+
+The ring then stood at the north edge of the centre region. It now sits on
+the die's middle line, between the centre column's VDD bump in the north
+row and its VSS bump in the south row, and its M5 straps are 1.08 um apart
+in place of 2.16 um, with their cuts and one-cut stacks to M8. The code
+store, every M8 and M9 strap and the partitions' landing points are
+unchanged. On release 1.1's layout this takes the top's own worst drop on
+VSS from 5.67 mV (0.90%) to 4.23 mV (0.67%), at the clock buffers beside
+the ring's west edge, and on VDD from 3.45 to 3.60 mV (0.57%), in run
+dd_tracker_ir_03. Both stay over the planned 0.5%. On VSS the cause is
+that the centre's only VSS bump lies in the south row. The move cost
+setup in the flow's own timing on that layout, from +61.1 to +26.5 ps. On
+release 2.0's layout the top's own cells take 3.86 mV (0.61%) on VSS at the
+ring and 4.42 mV (0.70%) on VDD at a core clock leaf buffer beside it, and
+the top's sign-off reads setup +47.1 ps (run signoff_clean_05). The drops
+in this section are estimates, because they rest on the SRAMs'
+typical-only views.
 
 Every M8 piece lands on each of the partitions' M5 supply straps through a
 via stack with up to six by five cuts, 4,000 landings for VDD and 4,080 for
@@ -551,8 +768,8 @@ Sizes and margins
 Cell counts
 ~~~~~~~~~~~
 
-Cells are counted without tap cells, and the top's count holds only its own
-cells.
+Cells are counted without tap cells, spare cells and fill, and the top's
+count holds only its own cells.
 
 .. list-table::
    :header-rows: 1
@@ -563,17 +780,18 @@ cells.
      - Ceiling
    * - Partition
      - 26,000
-     - 24,901 synthesized, 26,374 placed
+     - 24,901 synthesized, 26,291 placed
      - 52,000
    * - Top
      - 14,000
-     - 12,560 synthesized, 14,484 placed
+     - 12,610 synthesized, 14,565 placed
      - 28,000
 
-The measured counts are those of run signoff_clean_02. Synthesized counts
+The measured counts are those of run signoff_clean_05. Synthesized counts
 leave out buffers and ties, and placed counts include the scan and repair
 cells of placement. The estimates give 118,000 cells for the tracker, and
-the placed design has 119,980. The ceiling is the largest planned size of
+the placed design has 119,729. The sign-off's synthesized netlists also
+hold the spare cells, 312 in the partition and 1,027 at the top. The ceiling is the largest planned size of
 a level. It is twice the estimate because synthesis settings
 alone move the count by about half, and a ceiling close to the estimate
 would then fail on a change of settings rather than of design.
@@ -593,76 +811,35 @@ levels share it as follows.
    * - Partition
      - 1.0%
      - 0.19% on VDD and 0.33% on VSS, fed at the top's 4,000 and 4,080
-       landing points (run signoff_clean_02)
+       landing points (run signoff_clean_05)
    * - Top
      - 2.0%
-     - 1.26% on VDD and 1.35% on VSS, fed at the bumps with every partition
-       loaded (run signoff_clean_02)
+     - 1.28% on VDD and 1.26% on VSS, fed at the bumps with every partition
+       loaded (run signoff_clean_05)
 
 The shares were first 1.5% each. They were re-split together, the
 partition's to 1.0% and the top's to 2.0%, so they still add to 3% per
 rail. The top takes the larger share because it carries the partitions'
 current as well as its own from its bumps, about 213 mW at SS in all. That
-is four partitions at 49.8 mW each and 14.4 mW of the top's own, 213.7 mW
-in the top's run (signoff_clean_02). The drops of the two levels add at
-most to 1.45% on VDD and 1.68% on VSS. The drops and powers here are
-estimates, because they rest on the SRAMs' typical-only views.
+is four partitions at 49.8 mW each and 14.7 mW of the top's own, 213.9 mW
+in the top's run (signoff_clean_05). The drops of the two levels add at
+most to 1.47% on VDD and 1.59% on VSS. Release 1.1 read 1.26% on VDD and
+1.35% on VSS at the top, before the sample ring moved to the middle line
+(see *Top grid*). The top's own cells take 0.70% of the drop on VDD and
+0.61% on VSS, over the 0.5% planned for them (run dd_tracker_ir_03). The
+drops and powers here are estimates, because they rest on the SRAMs'
+typical-only views.
 
-Release 1.1 ECO
----------------
+Release 1.1 change
+------------------
 
-Release 1.1 changes two register fields of the top, as *Interface of the
-delay-Doppler tracker* gives them in *Changes from release 1.0*. The lost
-count in ``meas_out`` stops at 65,535, and ``reg_file`` gets the flag
-``STATUS.MEAS_LOST``, which ``meas_out``'s loss pulse sets. No port, no
-partition and no other register changes. The change is made as a
-functional ECO on the routed top of release 1.0, whose RTL, scripts and
-database stay as they are. The RTL change and the changes to the model,
-testbench and cases are patches in ``eco/``, which ``make eco-src`` applies
-to a copy of the released sources.
-
-The patched top is synthesized as release 1.0 was, and its netlist is the
-reference of the ECO's equivalence check. Resynthesis changes the next
-state of three groups of registers: ``lost[15:0]``, the new flag, and
-``read_result[3]``, which takes ``STATUS`` on a register read. The ECO
-stage does not copy those cones from the new netlist, because synthesis
-rebuilds the whole counter and read mux. It adds each change to the
-released cone instead.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Change
-     - Cells added
-     - Released cells rewired
-   * - Lost count stops at 65,535: the count's loads of ``losing`` (the
-       losing flop's QN, behind its buffers) take QN or all ones
-     - 3 OR5, 1 NOR3, 1 INV, 1 AO21
-     - 4 pins of the count's logic
-   * - ``MEAS_LOST``: set by ``losing``, cleared by ``STATUS``'s clear and
-       write data bit 3, reset by the core reset, the clear and reset taken
-       from the next-state gate of ``BLOCK_OVERRUN``
-     - 1 SDFHx1, 1 INV, 1 AO21, 1 AOI21
-     - none
-   * - ``STATUS`` read: the flag ORed into ``read_result[3]``'s next state
-       under a read start at address ``0x14``
-     - 3 AND5, 1 NOR2, 1 AND3, 2 INV, 1 AO31
-     - the D pin of ``read_result[3]``
-
-That is 18 cells, none removed or resized. The new cells are placed from
-the centre of the released pins that they connect to, and legalized with
-every released cell locked, so no released cell moves. The flag is clocked
-from the leaf of the nearest core flop (``status_block_overrun``) and put
-into the nearest top chain of the core clock that has room, behind that
-flop, so the chain grows from 488 to 489 flops. The buffers behind
-``losing`` also carry a scan link, which stays on them, because a gate on
-the link would corrupt shift when the count holds all ones. Only the nets
-whose pins changed lose their wires before incremental global and detailed
-routing, and fillers are removed before placement and laid again after
-routing.
-
-The ECO's sign-off configuration has the top's locked limits and a
-``[frozen]`` table whose start is the released routed top and which keeps
-its ports, pins, pin order, outline and placement. Its own targets are no
-cell moved, at most 10 cells removed, at most 60 cells added and at most
-200 nets rerouted.
+Release 1.1 changed two register fields of the top, which *Interface of the
+delay-Doppler tracker* gives in *Changes from release 1.0*. The lost count
+in ``meas_out`` stops at 65,535, and ``reg_file`` has the flag
+``STATUS.MEAS_LOST``, which a lost measurement sets. Release 1.1 was built
+as a functional ECO on the routed top of release 1.0, with the change held
+as patches on a copy of the released sources. Releases 1.0 and 1.1 are
+rebuilt at commit 719cac9 by that commit's own ``make signoff`` (run
+signoff_clean_04). From release 2.0 on the change is part of the RTL, the
+model, the testbench and the cases, and both levels are laid out anew with
+the function of release 1.1.

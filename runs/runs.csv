@@ -30,3 +30,8 @@ dd_tracker_route_08,a06b7e2 with two rows of cuts over the SRAMs (not kept),rout
 signoff_clean_03,b33921b,make signoff PASS at both levels,+70.3 (top sign-off),0.0,+7.6 (top sign-off),0,0,47854
 dd_tracker_eco1_01,5d6bc6e,ECO on the routed top of a06b7e2; sign-off PASS (dd_tracker_eco1),+70.3 (sign-off),0.0,+7.6 (sign-off),0,0,47856
 signoff_clean_04,719cac9,make signoff PASS on corr_part dd_tracker and dd_tracker_eco1,+70.3 (top sign-off),0.0,+7.6 (top sign-off),0,0,47856
+dd_tracker_ir_03,524c730 with the sample ring on the middle line,routing and IR (top's own VSS 0.67%),+26.5,0.0,+10.4,0,0,
+handoff_sdc_02,524c730 with the stand-alone shift constraints changed,stand-alone constraints (OpenSTA times every port),,,,,,
+corr_part_spares_01,0ee7d39,sign-off PASS with 24 spare clusters and decap fill,+33.1 (sign-off),0.0,+10.8 (sign-off),0,0,4482
+dd_tracker_spares_01,0ee7d39,sign-off FAIL (equiv undecided on an AXI spare flop; record),+33.4 (sign-off),0.0,+9.0 (sign-off),0,0,47977
+signoff_clean_05,27c2e91,make signoff PASS at both levels,+47.1 (top sign-off),0.0,+9.1 (top sign-off),0,0,47953
