@@ -40,7 +40,7 @@ without taps, spare cells and fill.
 | Cells of the tracker | estimate 118,000 | 119,729 placed | 119,998 |
 | Spare cells, partition and top | 24 clusters, and the top's centre and channels | 24 clusters (312 cells), 79 clusters (1,027 cells) | none |
 | Spare reach, partition, top centre and channels | 15 um | 20.8 um (listed miss), 12.4, 9.3 and 11.0 um | none |
-| Decap cells, partition and top | every gap that takes one | 14,659 (2,786 um2) and 28,627 (7,809 um2) | none |
+| Fill cells, partition and top | decap cells in every gap that takes one | 47,064 of which 14,659 decap (2,786 um2), and 50,319 of which 28,627 decap (7,809 um2) | fillers only |
 | SRAM macros | 22 | 22 | 22 |
 | Partition utilization | 54 +- 3% | 54.0% at the floorplan with 0.28% of spares, 56.8% routed | 54.0% and 56.6% |
 | SLVT share | 25% of cells | 0% | 0% |
