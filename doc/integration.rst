@@ -446,8 +446,8 @@ Not checked, and estimates
   spare check lists it as a miss (specification, section *Spare cells and
   fill*).
 * Release 1.0 and release 1.1 passed their release runs (``--release``)
-  with nothing open (runs release_01 and release_02). The release runs of
-  release 2.0 have not been made.
+  with nothing open (runs release_01 and release_02), and so did release
+  2.0 (run release_03).
 
 Hand-off set
 ------------

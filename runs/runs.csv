@@ -35,3 +35,4 @@ handoff_sdc_02,524c730 with the stand-alone shift constraints changed,stand-alon
 corr_part_spares_01,0ee7d39,sign-off PASS with 24 spare clusters and decap fill,+33.1 (sign-off),0.0,+10.8 (sign-off),0,0,4482
 dd_tracker_spares_01,0ee7d39,sign-off FAIL (equiv undecided on an AXI spare flop; record),+33.4 (sign-off),0.0,+9.0 (sign-off),0,0,47977
 signoff_clean_05,27c2e91,make signoff PASS at both levels,+47.1 (top sign-off),0.0,+9.1 (top sign-off),0,0,47953
+signoff_clean_06,73bd109,make signoff PASS at both levels; release bars PASS (release_03),+47.1 (top sign-off),0.0,+9.1 (top sign-off),0,0,47953

@@ -23,7 +23,8 @@ Timing is at SS with 5% OCV and 30 ps of setup uncertainty, and hold also at
 FF, with parasitics extracted from the routed layouts. Figures that rest on
 the SRAM macros' typical-only views (memory paths, power, IR drop) are
 estimates. Release 2.0 figures come from run signoff_clean_05, a clean
-`make signoff` at commit 27c2e91, whose layouts the release commit keeps.
+`make signoff` at commit 27c2e91, and run signoff_clean_06 gave the same at
+the release commit 73bd109.
 Release 1.1 figures come from run signoff_clean_04 at commit 719cac9, whose
 top is release 1.0's with the ECO (`dd_tracker_eco1`). Cells are counted
 without taps, spare cells and fill.
@@ -66,9 +67,14 @@ without taps, spare cells and fill.
 
 Release 2.0 is a new base-layer revision with exactly the function of
 release 1.1, ready for metal-only changes. Its release commit is 73bd109,
-which holds the layouts of run signoff_clean_05 at 27c2e91 and the figures
-that run recorded. Later commits add only run records and documents. What
-changed:
+which adds to 27c2e91 of run signoff_clean_05 only the figures that run
+recorded. One clean `make signoff` at 73bd109 (run signoff_clean_06) gave
+SIGNOFF PASS on `corr_part` and `dd_tracker`, every project check passing
+and the same layouts and figures. The release bars (`signoff run
+--release`) passed on both levels, and `make handoff` built the 2.0 set
+from a clean tree at 73bd109, 67 files with the stand-alone constraints and
+the spare-cell lists (run release_03). Later commits add only run records
+and documents. What changed:
 
 * The 1.1 change is in the RTL, model, bench and cases, which the lock
   holds. Its nine faults are `[[fault]]` rows of the top's sign-off
