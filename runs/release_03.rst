@@ -3,8 +3,8 @@ Release 2.0
 
 Release 2.0 is commit ``73bd109``, which adds to commit ``27c2e91`` of run
 signoff_clean_05 only the figures that run recorded in
-``runs/signoff.csv``. In a fresh clone of ``73bd109``, with the shared
-reference beside it and nothing built before, ``make signoff`` (run
+``runs/signoff.csv``. In a fresh clone of ``73bd109``, with nothing
+built before and the locked files beside it for the lock check, ``make signoff`` (run
 signoff_clean_06), ``make handoff`` and the release bars ran one after the
 other.
 

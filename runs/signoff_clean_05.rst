@@ -1,8 +1,8 @@
 Clean make signoff of release 2.0
 =================================
 
-``make signoff`` ran in a fresh clone of commit ``27c2e91``, with the shared
-reference beside it and nothing built before. It built both levels from
+``make signoff`` ran in a fresh clone of commit ``27c2e91``, with nothing
+built before and the locked files beside it for the lock check. It built both levels from
 their sources to GDS in about 5 minutes, ran the sign-off command with
 ``--record`` on ``corr_part`` and on ``dd_tracker``, one after the other,
 then the project's checks. It took 42 minutes in all and ended in

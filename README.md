@@ -99,10 +99,9 @@ and documents. What changed:
 
 The ECO patches, the ECO stage and its configuration left the head of
 main. Releases 1.0 and 1.1 are rebuilt at commit 719cac9 by its own `make
-signoff` (run signoff_clean_04): check out 719cac9 in a clean clone with
-the shared reference beside it and run `make signoff`, which builds release
-1.0, applies the ECO and signs off `corr_part`, `dd_tracker` and
-`dd_tracker_eco1`.
+signoff` (run signoff_clean_04): check out 719cac9 in a clean clone and run
+`make signoff`, which builds release 1.0, applies the ECO and signs off
+`corr_part`, `dd_tracker` and `dd_tracker_eco1`.
 
 These stay open and listed:
 
