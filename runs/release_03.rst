@@ -56,5 +56,6 @@ Not run
 
 ``make handoff-sdc-paths``, the plain OpenSTA comparison, ran on the
 development layouts of the same design (run handoff_sdc_02), not in this
-clone. CI ran in a clean clone of ``27c2e91`` with an empty home folder and
-passed 14 of 14 steps in 17.5 minutes.
+clone. CI ran in clean clones with an empty home folder and passed 14 of
+14 steps, at ``27c2e91`` in 17.5 minutes and at ``37d75bd``, which adds
+this record's first version to the release, in 10.3 minutes.
