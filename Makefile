@@ -117,3 +117,4 @@ include mk/spares.mk
 include mk/checks.mk
 include mk/handoff_sdc.mk
 include mk/unit.mk
+include mk/eco.mk

@@ -204,8 +204,9 @@ answered with SLVERR, and reads then return 0.
    * - ``0x0000``
      - ``ID``
      - RO
-     - ``0x0DD70001``
-     - Design identifier.
+     - ``0x0DD70002``
+     - Design identifier. Release 2.1 reads ``0x0DD70002``; releases 1.0,
+       1.1 and 2.0 read ``0x0DD70001``.
    * - ``0x0004``
      - ``CONTROL``
      - RW
@@ -235,7 +236,9 @@ answered with SLVERR, and reads then return 0.
        ``SAMPLE_OVERRUN`` (write 1 to clear): a sample was dropped. [2]
        ``BLOCK_OVERRUN`` (write 1 to clear): a block was dropped. [3]
        ``MEAS_LOST`` (write 1 to clear): a measurement was lost at
-       ``meas_*``.
+       ``meas_*``. [4] ``PEAK_SAT`` (write 1 to clear, release 2.1): a
+       measurement was formed whose peak cell is saturated (measurement bit
+       116), whether it was then delivered or lost.
    * - ``0x0018``
      - ``BLOCK_COUNT``
      - RO
@@ -275,7 +278,7 @@ applies to every block header that the top builds after the write's
 response. A header built while the write is in progress can see the old or
 the new value. A change of ``DWELL`` takes effect at the next dwell start.
 
-Each of ``STATUS[3:1]`` is set by the event that it reports and cleared
+Each of ``STATUS[4:1]`` is set by the event that it reports and cleared
 by a write to ``STATUS`` with ``axi_wstrb[0]`` high and a 1 in its bit. The
 write takes effect in the core cycle in which the core serves it. An event
 in that cycle or later leaves its flag set, and an earlier one is cleared
@@ -287,7 +290,17 @@ therefore be cleared together with a later event, which then shows only in
 Writing 0 to a bit leaves it as it is. ``rst_n`` and ``por_n`` clear the
 flags, and ``axi_rst_n`` leaves them as they are. ``MEAS_LOST`` is set in
 the cycle in which ``MEAS_COUNT[31:16]`` counts the loss, and on every later
-loss, also once the count has stopped at 65,535.
+loss, also once the count has stopped at 65,535. ``PEAK_SAT`` is set in
+the core cycle in which a measurement is formed with ``PEAK_SAT`` (bit 116)
+set, the cycle in which ``MEAS_COUNT[15:0]`` counts it, whether that
+measurement then leaves at ``meas_*`` or is lost. No counter backs
+``PEAK_SAT``: a saturated measurement formed between firmware's read of
+``STATUS`` and its clearing write is cleared with the earlier one and shows
+only in bit 116 of that measurement.
+
+Firmware tells release 2.1 from earlier releases by ``ID``: ``STATUS[4]``
+exists where ``ID`` reads ``0x0DD70002``. In releases 1.0 to 2.0,
+``STATUS[4]`` reads 0 and ignores writes.
 
 The code store occupies ``0x1000`` to ``0x1FFF``. The word at
 ``0x1000 + 1024 s + 4 k`` holds bin k of the spectrum of code segment s,
@@ -580,7 +593,11 @@ Changes from release 1.0
 
 Release 1.1 changes two register fields and nothing else at the ports.
 Release 2.0 has exactly the registers of release 1.1, and its ports,
-clocks and budgets are those of release 1.1.
+clocks and budgets are those of release 1.1. Release 2.1 changes two
+registers of release 2.0, ``STATUS[4]`` and ``ID``, and nothing else: its
+ports, clocks, budgets and every other register and address are those of
+release 2.0, and every address outside the register region still reads 0
+with SLVERR.
 
 .. list-table::
    :header-rows: 1
@@ -594,3 +611,16 @@ clocks and budgets are those of release 1.1.
    * - ``MEAS_COUNT[31:16]``
      - Wraps from 65,535 to 0.
      - Stops at 65,535.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Field
+     - Releases 1.0 to 2.0
+     - Release 2.1
+   * - ``STATUS[4]``
+     - Reads 0, writes are ignored.
+     - ``PEAK_SAT``, write 1 to clear, reset 0.
+   * - ``ID``
+     - ``0x0DD70001``
+     - ``0x0DD70002``
