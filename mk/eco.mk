@@ -29,3 +29,52 @@ eco-synth: $(ECO)/synth/dd_tracker.v
 $(ECO)/synth/dd_tracker.v: $(ECO_SRC)/applied $(TOP_SDC) $(PART_LIB) tools/synth.tcl tools/tools.mk
 	mkdir -p $(ECO)/synth
 	$(TOP_ENV) RESULTS=$(ECO) $(SYNTH) top=dd_tracker sdc=$(TOP_SDC) out=$(ECO)/synth $(ECO_RTL) > $(ECO)/synth/synth.log 2>&1
+
+# the change's map onto the spare cells of the 2.0 top
+ECO_MAP = $(ECO)/eco2_map.tsv
+
+.PHONY: eco-map eco-route eco-gds eco-shell eco-picture
+
+eco-map: $(ECO_MAP)
+
+$(ECO_MAP): $(TOP)/final.v $(TOP)/final.def scripts/eco_map.py
+	mkdir -p $(ECO)
+	python3 scripts/eco_map.py $(TOP)/final.v $(TOP)/final.def --liberty $(LIBERTY) --out $@
+
+# the change on the routed 2.0 top, a database after each step
+# It runs only on a rebuild whose layouts equal those of release 2.0.
+ECO_ENV = $(TOP_ENV) RESULTS=$(ECO) RELEASE=$(TOP) ECO_MAP=$(ECO_MAP)
+ECO_WIRES = $(TOP_FLOW)/eco2_wires.tcl
+
+eco-route: $(ECO)/7_3_route.odb
+
+$(ECO)/7_1_rewire.odb: $(TOP)/6_route.odb $(ECO_MAP) $(TOP_FLOW)/eco2.tcl $(ECO_WIRES) $(ECO)/start_check.txt
+	$(ECO_ENV) $(PNR) -log $(ECO)/7_1_rewire.log $(TOP_FLOW)/eco2.tcl > /dev/null
+
+$(ECO)/7_2_scratch.odb: $(ECO)/7_1_rewire.odb $(TOP_FLOW)/eco2_route.tcl $(ECO_WIRES)
+	$(ECO_ENV) $(PNR) -log $(ECO)/7_2_scratch.log $(TOP_FLOW)/eco2_route.tcl > /dev/null
+
+$(ECO)/7_3_route.odb: $(ECO)/7_2_scratch.odb $(TOP_FLOW)/eco2_splice.tcl $(ECO_WIRES) $(TOP_CLOCK)
+	$(ECO_ENV) $(PNR) -log $(ECO)/7_3_route.log $(TOP_FLOW)/eco2_splice.tcl > /dev/null
+
+# a session of the 2.1 top for reading paths: make eco-shell SCRIPT=file.tcl
+eco-shell:
+	$(ECO_ENV) $(PNR) $(SCRIPT)
+
+# GDS of the 2.1 top with the partitions merged, and its abstract
+eco-gds: $(ECO)/final.gds $(ECO)/dd_tracker.lef
+
+$(ECO)/final.gds: $(ECO)/7_3_route.odb $(CORR)/final.gds scripts/stream_gds.py scripts/merge_gds.py
+	klayout -zz -r scripts/stream_gds.py -rd design=dd_tracker -rd def=$(ECO)/final.def -rd out=$(ECO)/streamed.gds \
+		-rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt \
+		-rd lefs="$(TECH_LEF) $(CELL_LEF) $(PART_LEF) $(TOP_MACROS:%=$(PLATFORM_DIR)/lef/%.lef)" -rd gds="$(TOP_GDS)" \
+		-rd empty="fake.*|corr_part" > $(ECO)/final_gds.log 2>&1
+	klayout -zz -r scripts/merge_gds.py -rd top=$(ECO)/streamed.gds -rd def=$(ECO)/final.def -rd blocks=$(CORR)/final.gds -rd out=$@ \
+		>> $(ECO)/final_gds.log 2>&1
+
+$(ECO)/dd_tracker.lef: $(ECO)/7_3_route.odb $(TOP_FLOW)/abstract.tcl
+	$(ECO_ENV) STAGE=7_3_route $(PNR) -log $(ECO)/abstract.log $(TOP_FLOW)/abstract.tcl > /dev/null
+
+eco-picture: $(ECO)/7_3_route.odb $(TOP_FLOW)/picture.tcl
+	$(ECO_ENV) STAGE=7_3_route QT_QPA_PLATFORM=offscreen openroad -no_splash -exit $(TOP_FLOW)/picture.tcl \
+		> $(ECO)/reports/picture.log 2>&1

@@ -1,0 +1,389 @@
+#!/usr/bin/env python3
+"""Map the release 2.1 change onto the spare cells of the 2.0 top, from its netlist and placement."""
+
+import argparse
+import gzip
+import itertools
+import math
+import random
+import re
+import sys
+
+OUTPUTS = {"Y", "QN", "L", "H", "GCLK", "CON", "SN"}
+VECTORS = 4096
+MASK = (1 << VECTORS) - 1
+
+# the change in the cluster's cell types
+# Each gate names its inputs by signal. A signal is a register's output, a function of registers that the 2.0
+# netlist must already hold as a net, the net now on a register's pin (old:...) or its complement (old_n:...),
+# the flag's QN, or another gate's output. The flag's register stores the flag, so its QN is the flag's
+# complement. STATUS bit 4 takes the complement of the released next state, since that register's path is
+# the slowest of the read and the gate then stands in for the inverter before its D pin.
+GROUPS = [
+    ("flag", [
+        ("set", "NOR2", {"A": "measurement_valid_n", "B": "peak_saturated_n"}),
+        ("keep", "AOI21", {"A1": "status_clear", "A2": "write_data_4", "B": "flag_n"}),
+        ("next", "AO22", {"A1": "core_rst_n", "A2": "set", "B1": "core_rst_n", "B2": "keep"}),
+    ]),
+    ("status", [
+        ("address_n", "NAND2", {"A": "address_low_01", "B": "address_high_01"}),
+        ("hit", "NOR2", {"A": "address_n", "B": "flag_n"}),
+        ("hit_n", "INV", {"A": "hit"}),
+        ("read_result_4", "OAI21", {"A1": "hit_n", "A2": "read_in_register_n",
+                                    "B": "old_n:u_reg_file.read_result[4]/D"}),
+    ]),
+    ("id", [
+        ("bit0_n", "NAND2", {"A": "old:u_reg_file.read_result[0]/D", "B": "id_read_n"}),
+        ("read_result_0", "INV", {"A": "bit0_n"}),
+        ("bit1_n", "INV", {"A": "old:u_reg_file.read_result[1]/D"}),
+        ("read_result_1", "NAND2", {"A": "bit1_n", "B": "id_read_n"}),
+    ]),
+]
+
+# gate outputs that take over a register pin, and the flag's register
+TARGETS = {
+    "next": ("flop", "D"),
+    "read_result_4": ("u_reg_file.read_result[4]", "D"),
+    "read_result_0": ("u_reg_file.read_result[0]", "D"),
+    "read_result_1": ("u_reg_file.read_result[1]", "D"),
+}
+
+# spare cell roles by type, two rows of a cluster
+ROLES = {"NOR2": ["nor0", "nor1"], "NAND2": ["nand0", "nand1"], "INV": ["inv0", "inv1"], "AO22": ["ao22"],
+         "AOI21": ["aoi21"], "OAI21": ["oai21"], "XOR2": ["xor2"], "BUF": ["buf"]}
+
+
+def register_functions(state):
+    read = [state["u_reg_file.read_slot_address[%d]" % bit] for bit in range(14)]
+    write = [state["u_reg_file.write_slot_address[%d]" % bit] for bit in range(14)]
+
+    def equal(bits, value, low, high):
+        result = MASK
+        for bit in range(low, high):
+            result &= bits[bit] if (value >> (bit - low)) & 1 else ~bits[bit] & MASK
+        return result
+
+    def in_register(bits):
+        above = equal(bits, 0, 4, 14)
+        return above & ~(bits[3] & bits[2]) & MASK
+
+    read_start = state["u_reg_file.read_pending"] & ~state["u_reg_file.write_pending"] & \
+        ~state["u_reg_file.write_code_wait"] & MASK
+    register_write = state["u_reg_file.write_pending"] & in_register(write)
+    return {
+        "measurement_valid_n": ~state["u_track_predict.measurement_valid"] & MASK,
+        "peak_saturated_n": ~state["u_track_predict.measurement[116]"] & MASK,
+        "status_clear": register_write & equal(write, 5, 0, 4) & state["u_reg_file.write_slot_strobe[0]"],
+        "write_data_4": state["u_reg_file.write_slot_data[4]"],
+        "core_rst_n": state["u_reset_ctrl.core_rst_n"],
+        "address_low_01": equal(read, 1, 0, 2),
+        "address_high_01": equal(read, 1, 2, 4),
+        "read_in_register_n": ~(read_start & in_register(read)) & MASK,
+        "id_read_n": ~(read_start & in_register(read) & equal(read, 0, 0, 4)) & MASK,
+    }
+
+
+def read_liberty(paths):
+    functions = {}
+    for path in paths:
+        opener = gzip.open if path.endswith(".gz") else open
+        with opener(path, "rt") as handle:
+            text = handle.read()
+        for cell in re.finditer(r"\n\s*cell\s*\(\s*\"?(\w+)\"?\s*\)\s*\{", text):
+            end = text.find("\n  cell (", cell.end())
+            body = text[cell.end():end if end > 0 else len(text)]
+            for pin in re.finditer(r"pin\s*\(\s*\"?(\w+)\"?\s*\)\s*\{(.*?)\n\s{4}\}", body, re.S):
+                function = re.search(r"function\s*:\s*\"([^\"]*)\"", pin.group(2))
+                if function and "direction : output" in pin.group(2):
+                    functions.setdefault(cell.group(1), {})[pin.group(1)] = function.group(1)
+    return functions
+
+
+def read_netlist(path):
+    with open(path) as handle:
+        text = handle.read()
+    instances = {}
+    for match in re.finditer(r"^\s*(\w+)\s+(\\?\S+)\s*\((.*?)\);", text, re.S | re.M):
+        master, name, body = match.groups()
+        if master in ("module", "input", "output", "wire", "assign", "inout"):
+            continue
+        pins = {pin: net.strip().lstrip("\\").strip() for pin, net in re.findall(r"\.(\w+)\(([^()]*?)\)", body)}
+        instances[name.lstrip("\\")] = (master, pins)
+    if not instances:
+        sys.exit("%s: no instances" % path)
+    return instances
+
+
+def read_placement(path):
+    places = {}
+    with open(path) as handle:
+        text = handle.read()
+    section = re.search(r"^COMPONENTS \d+ ;(.*?)^END COMPONENTS", text, re.S | re.M)
+    if not section:
+        sys.exit("%s: no COMPONENTS section" % path)
+    for statement in section.group(1).split(";"):
+        match = re.search(r"-\s+(\S+)\s+(\S+).*?\+\s+(?:PLACED|FIXED|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", statement, re.S)
+        if match:
+            places[match.group(1).replace("\\", "")] = (match.group(2), int(match.group(3)) / 1000, int(match.group(4)) / 1000)
+    return places
+
+
+def read_net_layers(path):
+    layers = {}
+    with open(path) as handle:
+        text = handle.read()
+    section = re.search(r"^NETS \d+ ;(.*?)^END NETS", text, re.S | re.M)
+    if not section:
+        sys.exit("%s: no NETS section" % path)
+    for statement in section.group(1).split(";"):
+        name = re.match(r"\s*-\s+(\S+)", statement)
+        if name:
+            layers[name.group(1).replace("\\", "")] = set(re.findall(r"(?:ROUTED|NEW)\s+(M\d)", statement))
+    return layers
+
+
+def register_name(instance):
+    return re.sub(r"\$_.*$", "", instance)
+
+
+def simulate(instances, functions, seed):
+    generator = random.Random(seed)
+    state = {}
+    values = {}
+    drivers = {}
+
+    def random_word():
+        return generator.getrandbits(VECTORS)
+
+    # address registers lean to the register region, so that its decodes are seen
+    for prefix in ("u_reg_file.read_slot_address", "u_reg_file.write_slot_address"):
+        bits = [0] * 14
+        for vector in range(VECTORS):
+            upper = 0 if generator.random() < 0.6 else generator.randrange(1, 1024)
+            address = generator.randrange(16) | upper << 4
+            for bit in range(14):
+                if address >> bit & 1:
+                    bits[bit] |= 1 << vector
+        for bit in range(14):
+            state["%s[%d]" % (prefix, bit)] = bits[bit]
+
+    for name, (master, pins) in instances.items():
+        for pin, net in pins.items():
+            if pin in OUTPUTS:
+                drivers[net] = (name, pin)
+        if "QN" in pins and master.startswith(("SDF", "DFF")):
+            register = register_name(name)
+            if register not in state:
+                state[register] = random_word()
+            values[pins["QN"]] = ~state[register] & MASK
+
+    def evaluate(net):
+        if net in values:
+            return values[net]
+        driver = drivers.get(net)
+        function = None
+        if driver:
+            master, pins = instances[driver[0]]
+            function = functions.get(master, {}).get(driver[1])
+            if master.startswith("ICG") or (function and ("VDD" in function or "IQ" in function)):
+                function = None
+        if function is None:
+            values[net] = random_word()
+        elif function in ("0", "1"):
+            values[net] = 0 if function == "0" else MASK
+        else:
+            inputs = {pin: evaluate(other) for pin, other in pins.items() if pin not in OUTPUTS}
+            expression = re.sub(r"!\s*", "~", function).replace("*", "&").replace("+", "|")
+            expression = re.sub(r"\b([A-Z]\w*)\b", r"inputs['\1']", expression)
+            values[net] = eval(expression, {}, {"inputs": inputs}) & MASK
+        return values[net]
+
+    sys.setrecursionlimit(200000)
+    for name, (master, pins) in instances.items():
+        for net in pins.values():
+            evaluate(net)
+    return state, values, drivers
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("netlist")
+    parser.add_argument("def_file")
+    parser.add_argument("--liberty", nargs="+", required=True)
+    parser.add_argument("--out", required=True)
+    parser.add_argument("--seed", type=int, default=1)
+    arguments = parser.parse_args()
+
+    instances = read_netlist(arguments.netlist)
+    places = read_placement(arguments.def_file)
+    net_layers = read_net_layers(arguments.def_file)
+    functions = read_liberty(arguments.liberty)
+    state, values, drivers = simulate(instances, functions, arguments.seed)
+    wanted = register_functions(state)
+
+    def old_net(text):
+        instance, pin = text.split(":", 1)[1].split("/")
+        matches = [name for name in instances if register_name(name) == instance]
+        if len(matches) != 1:
+            sys.exit("%s: %d registers of that name" % (text, len(matches)))
+        return matches[0], instances[matches[0]][1][pin]
+
+    for _, gates in GROUPS:
+        for _, _, inputs in gates:
+            for signal in inputs.values():
+                if signal.startswith("old_n:"):
+                    wanted[signal] = ~values[old_net(signal)[1]] & MASK
+
+    # nets of each wanted function, nearest first once the cluster is known
+    # The change routes on M1 to M5, so a net that runs higher can't take a branch.
+    by_value = {}
+    for net, value in values.items():
+        if net in drivers and not net_layers.get(net, set()) - {"M1", "M2", "M3", "M4", "M5"}:
+            by_value.setdefault(value, []).append(net)
+    found = {}
+    for signal, value in wanted.items():
+        if value in (0, MASK):
+            sys.exit("%s is constant over the vectors, so it can't be told apart" % signal)
+        nets = by_value.get(value, [])
+        if not nets:
+            sys.exit("no net of the 2.0 netlist within M1 to M5 carries %s; the map needs another gate for it" % signal)
+        found[signal] = nets
+
+    def place_of(net):
+        _, x, y = places[drivers[net][0]]
+        return x, y
+
+    # centre clusters on the core clock, with every cell still on its tie net
+    partitions = sorted((x, y) for master, x, y in places.values() if master == "corr_part")
+    if len(partitions) != 4:
+        sys.exit("found %d placed partitions, expected 4" % len(partitions))
+    partition_width = 111.618
+    centre = (partitions[1][0] + partition_width, partitions[2][0])
+    clusters = {}
+    for name, (master, pins) in instances.items():
+        match = re.match(r"(spare_\d+_clk)_(\w+)$", name)
+        if not match or name not in places:
+            continue
+        low = "%s_low" % match.group(1)
+        inputs = [net for pin, net in pins.items() if pin not in OUTPUTS and pin not in ("CLK", "SE", "SI")]
+        if any(net != low for net in inputs):
+            sys.exit("%s has an input off its cluster's tie net, so it is not a spare" % name)
+        clusters.setdefault(match.group(1), {})[match.group(2)] = name
+    clusters = {cluster: cells for cluster, cells in clusters.items()
+                if "tie" in cells and centre[0] <= places[cells["tie"]][1] < centre[1]}
+    if not clusters:
+        sys.exit("no spare cluster in the centre")
+
+    def cluster_place(cluster):
+        _, x, y = places[clusters[cluster]["tie"]]
+        return x, y
+
+    # groups to clusters
+    # Every placement of the groups on the centre's clusters is tried, and the one with the least wire wins:
+    # the distance from each group's cluster to the nearest net of each input, to the register pin that it
+    # takes over, and to the flag's cluster for the flag's QN.
+    def distance(first, second):
+        return abs(first[0] - second[0]) + abs(first[1] - second[1])
+
+    def group_cost(gates, place, flag_place):
+        cost = 0
+        for output, _, inputs in gates:
+            for signal in inputs.values():
+                if signal in found:
+                    cost += min(distance(place, place_of(net)) for net in found[signal])
+                elif signal.startswith("old:"):
+                    cost += distance(place, places[old_net(signal)[0]][1:])
+                elif signal == "flag_n":
+                    cost += distance(place, flag_place)
+            target = TARGETS.get(output)
+            if target and target[0] != "flop":
+                cost += distance(place, places[old_net("old:%s/%s" % target)[0]][1:])
+        return cost
+
+    def needs(gates):
+        counts = {}
+        for _, kind, _ in gates:
+            counts[kind] = counts.get(kind, 0) + 1
+        return counts
+
+    def fits(choice):
+        load = {}
+        for (group, gates), cluster in zip(GROUPS, choice):
+            for kind, count in needs(gates).items():
+                load[(cluster, kind)] = load.get((cluster, kind), 0) + count
+        return all(count <= sum(role in clusters[cluster] for role in ROLES[kind]) for (cluster, kind), count in load.items())
+
+    names = sorted(clusters)
+    fixed = {}
+    flag_loads = {}
+    for group, gates in GROUPS:
+        flag_loads[group] = sum(signal == "flag_n" for _, _, inputs in gates for signal in inputs.values())
+        for cluster in names:
+            place = cluster_place(cluster)
+            fixed[(group, cluster)] = group_cost(gates, place, place)
+    best = None
+    for choice in itertools.product(names, repeat=len(GROUPS)):
+        flag_place = cluster_place(choice[0])
+        cost = sum(fixed[(group, cluster)] + flag_loads[group] * distance(cluster_place(cluster), flag_place)
+                   for (group, gates), cluster in zip(GROUPS, choice))
+        if best is not None and cost >= best[0]:
+            continue
+        if fits(choice):
+            best = (cost, choice)
+    if best is None:
+        sys.exit("no placement of the groups fits the centre's clusters")
+    assigned = {"flop": clusters[best[1][0]]["flop"]}
+    taken = set()
+    for (group, gates), cluster in zip(GROUPS, best[1]):
+        for output, kind, _ in gates:
+            role = next(role for role in ROLES[kind] if role in clusters[cluster] and (cluster, role) not in taken)
+            taken.add((cluster, role))
+            assigned[output] = clusters[cluster][role]
+
+    # connections
+    flop = assigned["flop"]
+    flag_n = instances[flop][1]["QN"]
+    rows = []
+    changed = {}
+    for group, gates in GROUPS:
+        for output, kind, inputs in gates:
+            cell = assigned[output]
+            master, pins = instances[cell]
+            cluster = re.match(r"(spare_\d+_clk)_", cell).group(1)
+            x, y = cluster_place(cluster)
+            rows.append(("cell", cell, master, group, output))
+            for pin, signal in inputs.items():
+                if signal in found:
+                    net = min(found[signal], key=lambda net: math.dist(place_of(net), (x, y)))
+                elif signal.startswith("old:"):
+                    net = old_net(signal)[1]
+                elif signal == "flag_n":
+                    net = flag_n
+                else:
+                    net = "eco2_" + signal
+                rows.append(("connect", cell, pin, net))
+                changed.setdefault(net, set()).add("load added")
+                changed.setdefault(pins[pin], set()).add("load removed")
+            target = TARGETS.get(output)
+            net = "eco2_" + output
+            rows.append(("connect", cell, "Y", net))
+            changed.setdefault(net, set()).add("new")
+            if target:
+                instance = flop if target[0] == "flop" else old_net("old:%s/%s" % target)[0]
+                rows.append(("connect", instance, target[1], net))
+                changed.setdefault(instances[instance][1][target[1]], set()).add("load removed")
+    changed.setdefault(flag_n, set()).add("load added")
+
+    with open(arguments.out, "w") as handle:
+        handle.write("# written by scripts/eco_map.py from the 2.0 top's netlist and placement\n")
+        for row in rows:
+            handle.write("\t".join(row) + "\n")
+        for net in sorted(changed):
+            handle.write("net\t%s\t%s\n" % (net, ", ".join(sorted(changed[net]))))
+    used = sorted(set(re.match(r"(spare_\d+_clk)_", cell).group(1) for cell in assigned.values()))
+    print("eco-map: %d gates and the flag's register in clusters %s, %d changed nets (%d new)" % (
+        len(assigned) - 1, " ".join(used), len(changed), sum("new" in kinds for kinds in changed.values())))
+
+
+if __name__ == "__main__":
+    main()
