@@ -78,3 +78,10 @@ $(ECO)/dd_tracker.lef: $(ECO)/7_3_route.odb $(TOP_FLOW)/abstract.tcl
 eco-picture: $(ECO)/7_3_route.odb $(TOP_FLOW)/picture.tcl
 	$(ECO_ENV) STAGE=7_3_route QT_QPA_PLATFORM=offscreen openroad -no_splash -exit $(TOP_FLOW)/picture.tcl \
 		> $(ECO)/reports/picture.log 2>&1
+
+# the netlist that the 2.1 top's equivalence is judged against: the resynthesized patched top, with the
+# spare cells that the change left as they were placed in 2.0
+$(ECO)/synth.v: $(ECO)/synth/dd_tracker.v $(TOP)/3_reserve.v $(ECO)/7_1_rewire.odb scripts/eco_synth_spares.py
+	python3 scripts/eco_synth_spares.py $(ECO)/synth/dd_tracker.v $(TOP)/3_reserve.v $(ECO)/spares_used.csv $(ECO_MAP) --out $@
+
+eco-synth: $(ECO)/synth.v
