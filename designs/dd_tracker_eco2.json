@@ -81,18 +81,18 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload",
-      "+test=hold_readout",
-      "+test=reset_core",
-      "+test=reset_axi",
-      "+test=reset_power +seed=3",
-      "+test=reset_power +seed=6",
-      "+test=reset_sweep",
-      "+test=saturation",
-      "+test=map_edges",
-      "+test=backpressure",
-      "+test=full_scale",
-      "+test=exchange"
+      "+test=workload +cases=build/eco2/tests/cases/",
+      "+test=hold_readout +cases=build/eco2/tests/cases/",
+      "+test=reset_core +cases=build/eco2/tests/cases/",
+      "+test=reset_axi +cases=build/eco2/tests/cases/",
+      "+test=reset_power +seed=3 +cases=build/eco2/tests/cases/",
+      "+test=reset_power +seed=6 +cases=build/eco2/tests/cases/",
+      "+test=reset_sweep +cases=build/eco2/tests/cases/",
+      "+test=saturation +cases=build/eco2/tests/cases/",
+      "+test=map_edges +cases=build/eco2/tests/cases/",
+      "+test=backpressure +cases=build/eco2/tests/cases/",
+      "+test=full_scale +cases=build/eco2/tests/cases/",
+      "+test=exchange +cases=build/eco2/tests/cases/"
     ]
   },
   "spec": "doc/spec.rst",
