@@ -29,3 +29,35 @@ eco-synth: $(ECO)/synth/dd_tracker.v
 $(ECO)/synth/dd_tracker.v: $(ECO_SRC)/applied $(TOP_SDC) $(PART_LIB) tools/synth.tcl tools/tools.mk
 	mkdir -p $(ECO)/synth
 	$(TOP_ENV) RESULTS=$(ECO) $(SYNTH) top=dd_tracker sdc=$(TOP_SDC) out=$(ECO)/synth $(ECO_RTL) > $(ECO)/synth/synth.log 2>&1
+
+# unit benches of the measurement port and the STATUS flags, run on the patched copy
+# A bench passes only on its PASS line and a clean exit. One that stops with no verdict fails.
+ECO_UNIT_OUT ?= build/eco2_unit
+ECO_UNIT_BENCHES = meas_out status_flag
+
+.PHONY: eco-unit eco-cases-check
+
+eco-unit: $(ECO_SRC)/applied
+	@mkdir -p $(ECO_UNIT_OUT); \
+	status=0; \
+	for bench in $(ECO_UNIT_BENCHES); do \
+		BUILD_DIR=$(abspath $(ECO_UNIT_OUT)) bash $(ECO_SRC)/tests/unit/run_$$bench.sh > $(ECO_UNIT_OUT)/$$bench.log 2>&1; \
+		code=$$?; \
+		if [ $$code -eq 0 ] && grep -q "^PASS $$bench\$$" $(ECO_UNIT_OUT)/$$bench.log; then \
+			echo "PASS $$bench"; \
+		else \
+			status=1; \
+			grep -m 5 "^FAIL cycle" $(ECO_UNIT_OUT)/$$bench.log; \
+			if grep -q "^FAIL $$bench" $(ECO_UNIT_OUT)/$$bench.log; then \
+				echo "FAIL $$bench, see $(ECO_UNIT_OUT)/$$bench.log"; \
+			else \
+				echo "FAIL $$bench: no verdict (exit $$code), see $(ECO_UNIT_OUT)/$$bench.log"; \
+			fi; \
+		fi; \
+	done; \
+	if [ $$status -ne 0 ]; then echo "eco-unit FAIL"; exit 1; fi; \
+	echo "eco-unit PASS"
+
+# eco/cases.patch is the patched generator's output, and so are the copy's cases
+eco-cases-check: $(ECO_SRC)/applied
+	sh scripts/eco2_cases.sh --check
