@@ -58,6 +58,7 @@ eco-unit: $(ECO_SRC)/applied
 	if [ $$status -ne 0 ]; then echo "eco-unit FAIL"; exit 1; fi; \
 	echo "eco-unit PASS"
 
-# eco/cases.patch is the patched generator's output, and so are the copy's cases
+# the patched model's own tests, then eco/cases.patch and the copy's cases against the patched generator
 eco-cases-check: $(ECO_SRC)/applied
+	python3 $(ECO_SRC)/model/test_model.py
 	sh scripts/eco2_cases.sh --check
