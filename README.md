@@ -162,7 +162,10 @@ the unit benches, the partition's flow through placement with its checks,
 the spare check of the placed partition, the proof that the placed
 partition equals its RTL, the early constraint checks of both levels, the
 floorplan checks of both levels, and the four-state, latency and scan shift
-checks.
+checks. For release 2.1 it also builds the patched copy of the sources
+(`make eco-src`), checks its model and generated cases, runs the 2.1
+sign-off's lock, design, bench and fault checks, and runs the unit benches
+on the copy.
 
 | Target | What it does |
 |---|---|
@@ -175,6 +178,8 @@ checks.
 | `make spare-check-place`, `make spare-check` | spare cells of the placed partition, or of both routed levels, against the step that placed them |
 | `make spare-check-faults`, `make share-check-faults` | the spare check on thirteen bad copies of the placed top, and the share check with the fill counted as cells, each of which must fail |
 | `make unit` | unit benches of `meas_out` and the `STATUS` flag on `rtl/` |
+| `make eco-src`, `make eco-unit` | the release 2.1 copy of the sources in `build/eco2/` with the patches of `eco/`, and the unit benches on it |
+| `make eco-cases-check` | the 2.1 model's tests, and `eco/cases.patch` and the copy's cases against the patched case generator (`scripts/eco2_cases.sh` rewrites the patch) |
 | `make equiv` | the placed partition's netlist against its RTL, the spare cells taken out once their outputs are seen open |
 | `make handoff-sdc`, `make handoff-sdc-check`, `make handoff-sdc-paths` | stand-alone constraints of both levels from the routed layouts, their port slacks against the committed constraints in the router, and the ports that a plain OpenSTA session times |
 | `make signoff` | both levels from a clean checkout to GDS, the sign-off command with `--record` on `corr_part` and `dd_tracker`, and the checks above, the spare and share faults and the unit benches |
