@@ -85,3 +85,36 @@ $(ECO)/synth.v: $(ECO)/synth/dd_tracker.v $(TOP)/3_reserve.v $(ECO)/7_1_rewire.o
 	python3 scripts/eco_synth_spares.py $(ECO)/synth/dd_tracker.v $(TOP)/3_reserve.v $(ECO)/spares_used.csv $(ECO_MAP) --out $@
 
 eco-synth: $(ECO)/synth.v
+
+# unit benches of the measurement port and the STATUS flags, run on the patched copy
+# A bench passes only on its PASS line and a clean exit. One that stops with no verdict fails.
+ECO_UNIT_OUT ?= build/eco2_unit
+ECO_UNIT_BENCHES = meas_out status_flag
+
+.PHONY: eco-unit eco-cases-check
+
+eco-unit: $(ECO_SRC)/applied
+	@mkdir -p $(ECO_UNIT_OUT); \
+	status=0; \
+	for bench in $(ECO_UNIT_BENCHES); do \
+		BUILD_DIR=$(abspath $(ECO_UNIT_OUT)) bash $(ECO_SRC)/tests/unit/run_$$bench.sh > $(ECO_UNIT_OUT)/$$bench.log 2>&1; \
+		code=$$?; \
+		if [ $$code -eq 0 ] && grep -q "^PASS $$bench\$$" $(ECO_UNIT_OUT)/$$bench.log; then \
+			echo "PASS $$bench"; \
+		else \
+			status=1; \
+			grep -m 5 "^FAIL cycle" $(ECO_UNIT_OUT)/$$bench.log; \
+			if grep -q "^FAIL $$bench" $(ECO_UNIT_OUT)/$$bench.log; then \
+				echo "FAIL $$bench, see $(ECO_UNIT_OUT)/$$bench.log"; \
+			else \
+				echo "FAIL $$bench: no verdict (exit $$code), see $(ECO_UNIT_OUT)/$$bench.log"; \
+			fi; \
+		fi; \
+	done; \
+	if [ $$status -ne 0 ]; then echo "eco-unit FAIL"; exit 1; fi; \
+	echo "eco-unit PASS"
+
+# the patched model's own tests, then eco/cases.patch and the copy's cases against the patched generator
+eco-cases-check: $(ECO_SRC)/applied
+	python3 $(ECO_SRC)/model/test_model.py
+	sh scripts/eco2_cases.sh --check
