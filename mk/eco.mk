@@ -118,3 +118,72 @@ eco-unit: $(ECO_SRC)/applied
 eco-cases-check: $(ECO_SRC)/applied
 	python3 $(ECO_SRC)/model/test_model.py
 	sh scripts/eco2_cases.sh --check
+
+# the project's checks on the 2.1 top
+# Each runs the release's check on the change's files, with its outputs apart from those of release 2.0.
+ECO_FLAT = build/flat_eco2
+ECO_CHECK_DIR = build/checks_eco2
+ECO_CHECK_RTL = $(ECO_SRC)/rtl/dd_pkg.sv $(filter-out $(ECO_SRC)/rtl/dd_pkg.sv,$(wildcard $(ECO_SRC)/rtl/*.sv)) \
+	$(wildcard $(ECO_SRC)/macros/*.v)
+ECO_SIGNOFF = $(SIGNOFF_OUT)/$(ECO_NAME)
+ECO_USED = $(ECO)/spares_used.csv
+ECO_CHECKS = eco-flat-timing eco-share-check eco-clock-report eco-scan-check eco-x-check eco-latency-check \
+	eco-bump-currents eco-spare-check eco-spare-check-faults eco-unit
+
+.PHONY: eco-checks $(ECO_CHECKS) eco-spare-list
+eco-checks: $(ECO_CHECKS)
+
+eco-flat-timing:
+	$(MAKE) flat-timing FLAT=$(ECO_FLAT) FLAT_TOP=$(ECO) FLAT_TOP_SPEF=$(ECO)/7_3_route.spef
+
+eco-share-check:
+	$(MAKE) share-check FLAT=$(ECO_FLAT) SHARE_TOP=$(ECO) SHARE_TOP_STAGE=7_3_route SHARE_TOP_USED=$(ECO_USED)
+
+eco-clock-report: $(ECO)/7_3_route.odb scripts/clock_report.tcl $(TOP_CLOCK)
+	$(ECO_ENV) STAGE=7_3_route $(PNR) -log $(ECO)/clock_report.log scripts/clock_report.tcl > /dev/null
+
+eco-scan-check:
+	$(MAKE) scan-check CHECK_DIR=$(ECO_CHECK_DIR) SCAN_PART_NETLIST=$(CORR)/final.v SCAN_TOP_NETLIST=$(ECO)/final.v
+
+eco-x-check: eco-src
+	$(MAKE) x-check CHECK_DIR=$(ECO_CHECK_DIR) CHECK_RTL="$(ECO_CHECK_RTL)"
+
+eco-latency-check: eco-src
+	$(MAKE) latency-check CHECK_DIR=$(ECO_CHECK_DIR) CHECK_RTL="$(ECO_CHECK_RTL)"
+
+eco-bump-currents:
+	python3 scripts/bump_currents.py $(ECO_SIGNOFF) $(ECO)/final.def > $(SIGNOFF_OUT)/bump_currents_$(ECO_NAME).txt || \
+		{ tail -n 2 $(SIGNOFF_OUT)/bump_currents_$(ECO_NAME).txt; exit 1; }
+	tail -n 1 $(SIGNOFF_OUT)/bump_currents_$(ECO_NAME).txt
+
+# spare cells of the 2.1 top, those that the change took counted as its logic, and of the unchanged partition
+ECO_SPARE_TOP = --level dd_tracker --def $(ECO)/final.def --reference $(SPARE_TOP_REFERENCE) $(SPARE_TOP_LEF:%=--lef %) \
+	$(if $(SPARE_TOP_CLUSTERS),--clusters $(SPARE_TOP_CLUSTERS)) --used $(ECO_USED)
+
+eco-spare-check:
+	status=0; \
+	python3 scripts/spare_check.py --level corr_part --def $(SPARE_PART_DEF) --reference $(SPARE_PART_REFERENCE) \
+		$(SPARE_PART_LEF:%=--lef %) --clusters $(SPARE_PART_CLUSTERS) $(SPARE_PART_LISTED:%=--listed-reach %) || status=1; \
+	python3 scripts/spare_check.py $(ECO_SPARE_TOP) || status=1; \
+	exit $$status
+
+# The check must fail when the list names a spare that the change left tied, and when it leaves out one that
+# the change took.
+ECO_SPARE_FAULTS = build/spare_faults_eco2
+eco-spare-check-faults:
+	mkdir -p $(ECO_SPARE_FAULTS)
+	{ cat $(ECO_USED); echo "spare_36_clk_buf,BUFx2_ASAP7_75t_R,none,unused"; } > $(ECO_SPARE_FAULTS)/extra.csv
+	head -n -1 $(ECO_USED) > $(ECO_SPARE_FAULTS)/short.csv
+	! python3 scripts/spare_check.py $(subst $(ECO_USED),$(ECO_SPARE_FAULTS)/extra.csv,$(ECO_SPARE_TOP)) \
+		> $(ECO_SPARE_FAULTS)/extra.txt
+	grep "^FAIL used" $(ECO_SPARE_FAULTS)/extra.txt
+	! python3 scripts/spare_check.py $(subst $(ECO_USED),$(ECO_SPARE_FAULTS)/short.csv,$(ECO_SPARE_TOP)) \
+		> $(ECO_SPARE_FAULTS)/short.txt
+	grep "^FAIL" $(ECO_SPARE_FAULTS)/short.txt
+	@echo "eco-spare-check-faults: PASS, the spare check fails on both wrong lists of used spares"
+
+# spare cells left and used, for the hand-off
+eco-spare-list: eco-spare-check
+	mkdir -p $(SPARE_LISTS)
+	python3 scripts/spare_check.py $(ECO_SPARE_TOP) --list $(SPARE_LISTS)/dd_tracker_eco2_spares.csv > /dev/null
+	wc -l $(SPARE_LISTS)/dd_tracker_eco2_spares.csv

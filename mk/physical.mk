@@ -37,11 +37,13 @@ flat-timing:
 SHARE_STAGE ?= 6_route
 SHARE_TOP ?= $(TOP)
 SHARE_TOP_STAGE ?= $(SHARE_STAGE)
+SHARE_TOP_USED ?=
 share-check:
 	mkdir -p $(FLAT)
 	for level in $(CORR)/$(SHARE_STAGE) $(SHARE_TOP)/$(SHARE_TOP_STAGE); do \
 		name=$$(basename $$(dirname $$level)); \
-		DB=$$level.odb OUT=$(FLAT)/shares_$$name.txt \
+		used=$$( [ $$level = $(SHARE_TOP)/$(SHARE_TOP_STAGE) ] && echo "$(SHARE_TOP_USED)" ); \
+		USED=$$used DB=$$level.odb OUT=$(FLAT)/shares_$$name.txt \
 			$(PNR) -log $(FLAT)/shares_$$name.log scripts/share_check.tcl > /dev/null || \
 			{ tail -n 3 $(FLAT)/shares_$$name.log; echo "share-check: $$level failed"; exit 1; }; \
 	done

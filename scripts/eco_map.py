@@ -343,7 +343,7 @@ def main():
     # connections
     flop = assigned["flop"]
     flag_n = instances[flop][1]["QN"]
-    rows = []
+    rows = [("cell", flop, instances[flop][0], "flag", "peak_sat")]
     changed = {}
     for group, gates in GROUPS:
         for output, kind, inputs in gates:

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import csv
 import re
 import sys
 
@@ -237,11 +238,13 @@ def check_placement(design, reference, clusters, failures):
     fail(failures, "count", "spares of the floorplan step are gone", dropped)
 
 
-def check_ties(design, masters, clusters, net_of, drivers, loads, failures):
+def check_ties(design, masters, clusters, net_of, drivers, loads, failures, used):
     components = design["components"]
     untied = []
     outside = []
     open_loads = []
+    still_tied = []
+    unloaded = []
     for cells in clusters.values():
         tie = cells.get("tie")
         tie_net = net_of.get((tie, "L")) if tie else None
@@ -251,6 +254,11 @@ def check_ties(design, masters, clusters, net_of, drivers, loads, failures):
             if cell == "tie":
                 continue
             inputs = ["D"] if cell == "flop" else signal_pins(master, "INPUT")
+            if name in used:
+                still_tied += ["%s %s" % (name, pin) for pin in inputs if tie_net and net_of.get((name, pin)) == tie_net]
+                outputs = ["QN"] if cell == "flop" else signal_pins(master, "OUTPUT")
+                unloaded += [name for pin in outputs if not loads.get(net_of.get((name, pin)))]
+                continue
             for pin in inputs:
                 tied.add((name, pin))
                 if tie_net is None or net_of.get((name, pin)) != tie_net:
@@ -267,6 +275,8 @@ def check_ties(design, masters, clusters, net_of, drivers, loads, failures):
     fail(failures, "tie", "spare inputs are not on their cluster's tie net", untied)
     fail(failures, "tie", "loads outside the tie's own cluster", outside)
     fail(failures, "load", "spare outputs have a load", open_loads)
+    fail(failures, "used", "used spare inputs still on their cluster's tie net", still_tied)
+    fail(failures, "used", "used spares that drive nothing", unloaded)
 
 
 def trace_clock(net, design, repeaters, drivers, axi_gates):
@@ -288,7 +298,7 @@ def trace_clock(net, design, repeaters, drivers, axi_gates):
     return "a loop at %s" % net
 
 
-def check_scan(design, masters, arguments, clusters, net_of, drivers, loads, failures):
+def check_scan(design, masters, arguments, clusters, net_of, drivers, loads, failures, used):
     components = design["components"]
     repeaters = {}
     end_gates = {}
@@ -392,7 +402,7 @@ def check_scan(design, masters, arguments, clusters, net_of, drivers, loads, fai
             found, ports = link_of.get(flop, ([], []))
             chain = chain_of[flop]
             extra_loads += ["%s drives %s beside its chain link" % (flop, " ".join(load)) for load in found
-                            if load[1] != "SI" or load[0] not in scan_flops or chain_of.get(load[0]) != chain]
+                            if flop not in used and (load[1] != "SI" or load[0] not in scan_flops or chain_of.get(load[0]) != chain)]
             extra_loads += ["%s drives port %s" % (flop, port) for port in ports if port != "scan_out[%d]" % chain]
         if net_of.get((flop, "SE")) not in enable:
             off_enable.append("%s SE on %s" % (flop, net_of.get((flop, "SE"))))
@@ -531,6 +541,7 @@ def main():
     parser.add_argument("--reach", type=float, default=REACH_LIMIT)
     parser.add_argument("--list", help="CSV of the spare cells: instance, cell, location and clock")
     parser.add_argument("--listed-reach", type=float, help="a reach miss up to this many um stands as a listed miss")
+    parser.add_argument("--used", help="CSV of the spare cells that a change has taken (instance, cell, group, signal)")
     arguments = parser.parse_args()
 
     failures = []
@@ -543,7 +554,17 @@ def main():
         if reference["name"] != design["name"]:
             raise ValueError("the reference holds %s, not %s" % (reference["name"], design["name"]))
         net_of, drivers, loads = connect(design, masters)
-    except (OSError, ValueError) as error:
+        used = {}
+        if arguments.used:
+            with open(arguments.used) as handle:
+                for row in csv.DictReader(handle):
+                    used[row["instance"]] = row["signal"]
+            if not used:
+                raise ValueError("%s lists no spare cell" % arguments.used)
+            absent = [name for name in used if name not in design["components"]]
+            if absent:
+                raise ValueError("used spares not in %s: %s" % (arguments.def_file, " ".join(absent)))
+    except (OSError, ValueError, KeyError) as error:
         print("FAIL input: %s" % error)
         print("spare check: FAIL")
         return 1
@@ -551,16 +572,20 @@ def main():
     clusters = find_clusters(design, arguments, failures)
     if arguments.list:
         with open(arguments.list, "w") as listing:
-            listing.write("instance,cell,x_um,y_um,orient,clock\n")
+            listing.write("instance,cell,x_um,y_um,orient,clock,used_for\n")
             for (number, clock), cells in sorted(clusters.items()):
                 for cell, name in sorted(cells.items()):
                     component = design["components"][name]
                     _, x, y, orient = component["place"] or (None, 0.0, 0.0, "none")
-                    listing.write("%s,%s,%.3f,%.3f,%s,%s\n" % (name, component["master"], x, y, orient, clock))
+                    listing.write("%s,%s,%.3f,%.3f,%s,%s,%s\n" % (name, component["master"], x, y, orient, clock,
+                                                                 used.get(name, "")))
     worst = check_reach(design, masters, clusters, failures, arguments.reach)
     check_axi(design, masters, clusters, failures)
-    check_scan(design, masters, arguments, clusters, net_of, drivers, loads, failures)
-    check_ties(design, masters, clusters, net_of, drivers, loads, failures)
+    check_scan(design, masters, arguments, clusters, net_of, drivers, loads, failures, used)
+    check_ties(design, masters, clusters, net_of, drivers, loads, failures, used)
+    if used:
+        print("spares %s: %d used by the change in clusters %s, the rest judged as spares" % (
+            design["name"], len(used), " ".join(sorted({re.sub(r"_[a-z]+\d*$", "", name) for name in used}))))
     check_placement(design, reference, clusters, failures)
 
     # A listed reach miss is still printed. It fails once the reach grows past the listed figure, and the

@@ -35,6 +35,7 @@ foreach row $rows {
             }
             regexp {^(spare_\d+_\w+?)_[a-z]+\d*$} $name whole cluster
             foreach iterm [$inst getITerms] {
+                if {[[$inst getMaster] isSequential] && [[$iterm getMTerm] getName] ne "D"} continue
                 if {[$iterm isInputSignal] && [[$iterm getNet] getName] ne "${cluster}_low"} {
                     error "$name/[[$iterm getMTerm] getName] is off its cluster's tie net"
                 }
