@@ -118,3 +118,4 @@ include mk/checks.mk
 include mk/handoff_sdc.mk
 include mk/unit.mk
 include mk/eco.mk
+include mk/release_digests.mk
