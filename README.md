@@ -179,6 +179,11 @@ checks.
 | `make handoff-sdc`, `make handoff-sdc-check`, `make handoff-sdc-paths` | stand-alone constraints of both levels from the routed layouts, their port slacks against the committed constraints in the router, and the ports that a plain OpenSTA session times |
 | `make signoff` | both levels from a clean checkout to GDS, the sign-off command with `--record` on `corr_part` and `dd_tracker`, and the checks above, the spare and share faults and the unit benches |
 | `make handoff` | the 2.0 set: GDS, LEF, Liberty, netlists, SPEF, stand-alone SDC, port budgets, spare-cell lists, the H-tree script and the sign-off, flat and clock reports in `build/handoff/` with a manifest, refusing a missing or stale file |
+| `make release-digests` | digests of both levels' final DEF and GDS (per layer and of the hierarchy) into `flow/dd_tracker/release_2_0.digests`, at a release |
+| `make eco-start-check` | the layouts in `build/` against the release 2.0 digests, naming each file and layer that differs |
+| `make eco-start-check-fault` | the start check on a copy of the build with one component moved, which must fail and name the top's DEF |
+| `make eco-masks` | layer by layer XOR of the 2.0 and 2.1 tops' GDS (`MASK_BEFORE`, `MASK_AFTER`) into `build/dd_tracker_eco2/changed_masks.txt`, failing on a layer outside M1 to M5 and V1 to V4 |
+| `make mask-xor-fault` | the XOR check on a copy of the 2.0 top with a box added on M6, which must fail and name M6 |
 
 The project needs the `signoff` command, the team's synthesis, layout,
 simulation and equivalence tools (see `tools/README.rst`), Verilator,
