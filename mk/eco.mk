@@ -33,20 +33,35 @@ $(ECO)/synth/dd_tracker.v: $(ECO_SRC)/applied $(TOP_SDC) $(PART_LIB) tools/synth
 # the change's map onto the spare cells of the 2.0 top
 ECO_MAP = $(ECO)/eco2_map.tsv
 
-.PHONY: eco-map eco-route eco-gds eco-shell eco-picture
+.PHONY: eco-map eco-map-fault eco-route eco-gds eco-shell eco-picture
 
 eco-map: $(ECO_MAP)
 
-$(ECO_MAP): $(TOP)/final.v $(TOP)/final.def scripts/eco_map.py
+$(ECO_MAP): $(TOP)/final.v $(TOP)/final.def $(PART_LEF) scripts/eco_map.py
 	mkdir -p $(ECO)
-	python3 scripts/eco_map.py $(TOP)/final.v $(TOP)/final.def --liberty $(LIBERTY) --out $@
+	python3 scripts/eco_map.py $(TOP)/final.v $(TOP)/final.def --liberty $(LIBERTY) --partition-lef $(PART_LEF) --out $@
+
+# the map's proof of a matched net, seen to pass on the ID decode and to fail on the same net taken for the
+# read of the register region, which differs from it only at addresses other than ID's
+eco-map-fault: $(TOP)/final.v
+	python3 scripts/eco_map.py $(TOP)/final.v $(TOP)/final.def --liberty $(LIBERTY) --partition-lef $(PART_LEF) \
+		--out /dev/null --prove _05908_=id_read_n
+	! python3 scripts/eco_map.py $(TOP)/final.v $(TOP)/final.def --liberty $(LIBERTY) --partition-lef $(PART_LEF) \
+		--out /dev/null --prove _05908_=read_in_register_n
+	@echo "eco-map-fault: PASS, the proof fails on a net matched to the wrong decode"
 
 # the change on the routed 2.0 top, a database after each step
 # It runs only on a rebuild whose layouts equal those of release 2.0.
-ECO_ENV = $(TOP_ENV) RESULTS=$(ECO) RELEASE=$(TOP) ECO_MAP=$(ECO_MAP)
+ECO_ENV = $(TOP_ENV) RESULTS=$(ECO) RELEASE_TOP=$(TOP) ECO_MAP=$(ECO_MAP)
 ECO_WIRES = $(TOP_FLOW)/eco2_wires.tcl
 
 eco-route: $(ECO)/7_3_route.odb
+
+$(ECO)/start_check.txt: $(TOP)/final.def $(TOP)/final.gds $(CORR)/final.def $(CORR)/final.gds $(RELEASE_DIGESTS) \
+		scripts/layout_digest.py
+	mkdir -p $(ECO)
+	$(MAKE) --no-print-directory eco-start-check > $@.part || { cat $@.part; exit 1; }
+	mv $@.part $@
 
 $(ECO)/7_1_rewire.odb: $(TOP)/6_route.odb $(ECO_MAP) $(TOP_FLOW)/eco2.tcl $(ECO_WIRES) $(ECO)/start_check.txt
 	$(ECO_ENV) $(PNR) -log $(ECO)/7_1_rewire.log $(TOP_FLOW)/eco2.tcl > /dev/null
@@ -128,7 +143,7 @@ ECO_CHECK_RTL = $(ECO_SRC)/rtl/dd_pkg.sv $(filter-out $(ECO_SRC)/rtl/dd_pkg.sv,$
 ECO_SIGNOFF = $(SIGNOFF_OUT)/$(ECO_NAME)
 ECO_USED = $(ECO)/spares_used.csv
 ECO_CHECKS = eco-flat-timing eco-share-check eco-clock-report eco-scan-check eco-x-check eco-latency-check \
-	eco-bump-currents eco-spare-check eco-spare-check-faults eco-unit
+	eco-bump-currents eco-spare-check eco-spare-check-faults eco-unit eco-goal-check
 
 .PHONY: eco-checks $(ECO_CHECKS) eco-spare-list
 eco-checks: $(ECO_CHECKS)
@@ -187,3 +202,10 @@ eco-spare-list: eco-spare-check
 	mkdir -p $(SPARE_LISTS)
 	python3 scripts/spare_check.py $(ECO_SPARE_TOP) --list $(SPARE_LISTS)/dd_tracker_eco2_spares.csv > /dev/null
 	wc -l $(SPARE_LISTS)/dd_tracker_eco2_spares.csv
+
+# the sign-off goal on rerouted nets is the count of changed nets that the stage listed before routing
+eco-goal-check: $(ECO)/7_1_rewire.odb
+	listed=$$(grep -c . $(ECO)/reports/eco2_changed_nets.txt); \
+	goal=$$(awk '/figure = "nets_rerouted"/ { found = 1 } found && /^max/ { print $$3; exit }' signoff/dd_tracker_eco2.toml); \
+	echo "changed nets listed $$listed, nets_rerouted goal $$goal"; \
+	test -n "$$goal" -a "$$listed" = "$$goal"

@@ -53,34 +53,50 @@ ROLES = {"NOR2": ["nor0", "nor1"], "NAND2": ["nand0", "nand1"], "INV": ["inv0", 
          "AOI21": ["aoi21"], "OAI21": ["oai21"], "XOR2": ["xor2"], "BUF": ["buf"]}
 
 
-def register_functions(state):
-    read = [state["u_reg_file.read_slot_address[%d]" % bit] for bit in range(14)]
-    write = [state["u_reg_file.write_slot_address[%d]" % bit] for bit in range(14)]
+SIGNALS = ("measurement_valid_n", "peak_saturated_n", "status_clear", "write_data_4", "core_rst_n", "address_low_01",
+           "address_high_01", "read_in_register_n", "id_read_n")
 
-    def equal(bits, value, low, high):
-        result = MASK
+
+# each wanted signal as a function of the registers' states, reading only the registers that it needs
+def wanted_value(signal, state, mask=MASK):
+    def bits(prefix):
+        return [state["%s[%d]" % (prefix, bit)] for bit in range(14)]
+
+    def equal(address, value, low, high):
+        result = mask
         for bit in range(low, high):
-            result &= bits[bit] if (value >> (bit - low)) & 1 else ~bits[bit] & MASK
+            result &= address[bit] if (value >> (bit - low)) & 1 else ~address[bit] & mask
         return result
 
-    def in_register(bits):
-        above = equal(bits, 0, 4, 14)
-        return above & ~(bits[3] & bits[2]) & MASK
+    def in_register(address):
+        return equal(address, 0, 4, 14) & ~(address[3] & address[2]) & mask
 
-    read_start = state["u_reg_file.read_pending"] & ~state["u_reg_file.write_pending"] & \
-        ~state["u_reg_file.write_code_wait"] & MASK
-    register_write = state["u_reg_file.write_pending"] & in_register(write)
-    return {
-        "measurement_valid_n": ~state["u_track_predict.measurement_valid"] & MASK,
-        "peak_saturated_n": ~state["u_track_predict.measurement[116]"] & MASK,
-        "status_clear": register_write & equal(write, 5, 0, 4) & state["u_reg_file.write_slot_strobe[0]"],
-        "write_data_4": state["u_reg_file.write_slot_data[4]"],
-        "core_rst_n": state["u_reset_ctrl.core_rst_n"],
-        "address_low_01": equal(read, 1, 0, 2),
-        "address_high_01": equal(read, 1, 2, 4),
-        "read_in_register_n": ~(read_start & in_register(read)) & MASK,
-        "id_read_n": ~(read_start & in_register(read) & equal(read, 0, 0, 4)) & MASK,
-    }
+    def read_start():
+        return state["u_reg_file.read_pending"] & ~state["u_reg_file.write_pending"] & \
+            ~state["u_reg_file.write_code_wait"] & mask
+
+    if signal == "measurement_valid_n":
+        return ~state["u_track_predict.measurement_valid"] & mask
+    if signal == "peak_saturated_n":
+        return ~state["u_track_predict.measurement[116]"] & mask
+    if signal == "status_clear":
+        write = bits("u_reg_file.write_slot_address")
+        return state["u_reg_file.write_pending"] & in_register(write) & equal(write, 5, 0, 4) & \
+            state["u_reg_file.write_slot_strobe[0]"]
+    if signal == "write_data_4":
+        return state["u_reg_file.write_slot_data[4]"]
+    if signal == "core_rst_n":
+        return state["u_reset_ctrl.core_rst_n"]
+    if signal == "address_low_01":
+        return equal(bits("u_reg_file.read_slot_address"), 1, 0, 2)
+    if signal == "address_high_01":
+        return equal(bits("u_reg_file.read_slot_address"), 1, 2, 4)
+    if signal == "read_in_register_n":
+        return ~(read_start() & in_register(bits("u_reg_file.read_slot_address"))) & mask
+    if signal == "id_read_n":
+        read = bits("u_reg_file.read_slot_address")
+        return ~(read_start() & in_register(read) & equal(read, 0, 0, 4)) & mask
+    raise KeyError(signal)
 
 
 def read_liberty(paths):
@@ -146,14 +162,58 @@ def register_name(instance):
     return re.sub(r"\$_.*$", "", instance)
 
 
+def netlist_drivers(instances):
+    drivers = {}
+    for name, (master, pins) in instances.items():
+        for pin, net in pins.items():
+            if pin in OUTPUTS:
+                drivers[net] = (name, pin)
+    return drivers
+
+
+def register_outputs(instances):
+    outputs = {}
+    for name, (master, pins) in instances.items():
+        if "QN" in pins and master.startswith(("SDF", "DFF")):
+            outputs[pins["QN"]] = register_name(name)
+    return outputs
+
+
+# values of nets from the registers' states, one bit a vector
+# A net that no cell function drives (a port, a macro or a clock gate output) takes the word that free gives it.
+def evaluator(instances, functions, drivers, registers, state, mask, free):
+    values = {}
+
+    def evaluate(net):
+        if net in values:
+            return values[net]
+        if net in registers:
+            values[net] = ~state[registers[net]] & mask
+            return values[net]
+        driver = drivers.get(net)
+        function = None
+        if driver:
+            master, pins = instances[driver[0]]
+            function = functions.get(master, {}).get(driver[1])
+            if master.startswith("ICG") or (function and ("VDD" in function or "IQ" in function)):
+                function = None
+        if function is None:
+            values[net] = free(net)
+        elif function in ("0", "1"):
+            values[net] = 0 if function == "0" else mask
+        else:
+            inputs = {pin: evaluate(other) for pin, other in pins.items() if pin not in OUTPUTS}
+            expression = re.sub(r"!\s*", "~", function).replace("*", "&").replace("+", "|")
+            expression = re.sub(r"\b([A-Z]\w*)\b", r"inputs['\1']", expression)
+            values[net] = eval(expression, {}, {"inputs": inputs}) & mask
+        return values[net]
+
+    return evaluate
+
+
 def simulate(instances, functions, seed):
     generator = random.Random(seed)
     state = {}
-    values = {}
-    drivers = {}
-
-    def random_word():
-        return generator.getrandbits(VECTORS)
 
     # address registers lean to the register region, so that its decodes are seen
     for prefix in ("u_reg_file.read_slot_address", "u_reg_file.write_slot_address"):
@@ -167,42 +227,78 @@ def simulate(instances, functions, seed):
         for bit in range(14):
             state["%s[%d]" % (prefix, bit)] = bits[bit]
 
-    for name, (master, pins) in instances.items():
-        for pin, net in pins.items():
-            if pin in OUTPUTS:
-                drivers[net] = (name, pin)
-        if "QN" in pins and master.startswith(("SDF", "DFF")):
-            register = register_name(name)
-            if register not in state:
-                state[register] = random_word()
-            values[pins["QN"]] = ~state[register] & MASK
-
-    def evaluate(net):
-        if net in values:
-            return values[net]
-        driver = drivers.get(net)
-        function = None
-        if driver:
-            master, pins = instances[driver[0]]
-            function = functions.get(master, {}).get(driver[1])
-            if master.startswith("ICG") or (function and ("VDD" in function or "IQ" in function)):
-                function = None
-        if function is None:
-            values[net] = random_word()
-        elif function in ("0", "1"):
-            values[net] = 0 if function == "0" else MASK
-        else:
-            inputs = {pin: evaluate(other) for pin, other in pins.items() if pin not in OUTPUTS}
-            expression = re.sub(r"!\s*", "~", function).replace("*", "&").replace("+", "|")
-            expression = re.sub(r"\b([A-Z]\w*)\b", r"inputs['\1']", expression)
-            values[net] = eval(expression, {}, {"inputs": inputs}) & MASK
-        return values[net]
-
+    drivers = netlist_drivers(instances)
+    registers = register_outputs(instances)
+    for register in registers.values():
+        if register not in state:
+            state[register] = generator.getrandbits(VECTORS)
+    evaluate = evaluator(instances, functions, drivers, registers, state, MASK, lambda net: generator.getrandbits(VECTORS))
     sys.setrecursionlimit(200000)
+    values = {}
     for name, (master, pins) in instances.items():
         for net in pins.values():
-            evaluate(net)
+            values[net] = evaluate(net)
     return state, values, drivers
+
+
+class Reads(dict):
+    def __init__(self, names):
+        super().__init__((name, 0) for name in names)
+        self.read = set()
+
+    def __getitem__(self, key):
+        self.read.add(key)
+        return super().__getitem__(key)
+
+
+# a matched net against its wanted function, or against the complement of a net, over every state of the
+# registers that either reads, or the net behind the inverter that drives the other
+# Random vectors can miss a difference in one input of a wide decode, so each chosen net is proved this way.
+def prove(net, wanted, instances, functions, drivers, registers, limit=22):
+    if isinstance(wanted, str) and wanted in drivers:
+        master, pins = instances[drivers[wanted][0]]
+        if functions.get(master, {}).get(drivers[wanted][1]) == "!A" and pins.get("A") == net:
+            return None
+    cone = set()
+    free = set()
+    waiting = [net] + ([wanted] if isinstance(wanted, str) else [])
+    seen = set()
+    while waiting:
+        current = waiting.pop()
+        if current in seen:
+            continue
+        seen.add(current)
+        if current in registers:
+            cone.add(registers[current])
+            continue
+        driver = drivers.get(current)
+        if not driver or driver[1] not in OUTPUTS or instances[driver[0]][0].startswith("ICG"):
+            free.add(current)
+            continue
+        waiting.extend(other for pin, other in instances[driver[0]][1].items() if pin not in OUTPUTS)
+    if free:
+        return "its cone reaches %s, which no register drives" % " ".join(sorted(free)[:3])
+    if not isinstance(wanted, str):
+        reads = Reads(set(registers.values()))
+        wanted(reads, MASK)
+        cone |= reads.read
+    support = sorted(cone)
+    if len(support) > limit:
+        return "its cone and function read %d registers, over the %d that are proved here" % (len(support), limit)
+    width = 1 << len(support)
+    mask = (1 << width) - 1
+    state = {name: 0 for name in registers.values()}
+    for index, name in enumerate(support):
+        word = 0
+        for vector in range(width):
+            if vector >> index & 1:
+                word |= 1 << vector
+        state[name] = word
+    evaluate = evaluator(instances, functions, drivers, registers, state, mask, lambda other: 0)
+    target = ~evaluate(wanted) & mask if isinstance(wanted, str) else wanted(state, mask)
+    if evaluate(net) != target:
+        return "it differs from the wanted function in some of %d states" % width
+    return None
 
 
 def main():
@@ -210,16 +306,25 @@ def main():
     parser.add_argument("netlist")
     parser.add_argument("def_file")
     parser.add_argument("--liberty", nargs="+", required=True)
+    parser.add_argument("--partition-lef", required=True, help="abstract of corr_part, for the width of its placements")
     parser.add_argument("--out", required=True)
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--prove", metavar="NET=SIGNAL", help="only prove one net against one wanted signal")
     arguments = parser.parse_args()
 
     instances = read_netlist(arguments.netlist)
+    if arguments.prove:
+        net, signal = arguments.prove.split("=")
+        functions = read_liberty(arguments.liberty)
+        failure = prove(net, lambda state, mask: wanted_value(signal, state, mask), instances, functions,
+                        netlist_drivers(instances), register_outputs(instances))
+        print("eco-map: %s %s %s%s" % (net, "is not" if failure else "is", signal, ", " + failure if failure else ""))
+        return 1 if failure else 0
     places = read_placement(arguments.def_file)
     net_layers = read_net_layers(arguments.def_file)
     functions = read_liberty(arguments.liberty)
     state, values, drivers = simulate(instances, functions, arguments.seed)
-    wanted = register_functions(state)
+    wanted = {signal: wanted_value(signal, state) for signal in SIGNALS}
 
     def old_net(text):
         instance, pin = text.split(":", 1)[1].split("/")
@@ -257,7 +362,11 @@ def main():
     partitions = sorted((x, y) for master, x, y in places.values() if master == "corr_part")
     if len(partitions) != 4:
         sys.exit("found %d placed partitions, expected 4" % len(partitions))
-    partition_width = 111.618
+    with open(arguments.partition_lef) as handle:
+        size = re.search(r"^\s*SIZE\s+([\d.]+)\s+BY", handle.read(), re.M)
+    if not size:
+        sys.exit("%s: no SIZE" % arguments.partition_lef)
+    partition_width = float(size.group(1))
     centre = (partitions[1][0] + partition_width, partitions[2][0])
     clusters = {}
     for name, (master, pins) in instances.items():
@@ -343,6 +452,8 @@ def main():
     # connections
     flop = assigned["flop"]
     flag_n = instances[flop][1]["QN"]
+    registers = register_outputs(instances)
+    proved = {}
     rows = [("cell", flop, instances[flop][0], "flag", "peak_sat")]
     changed = {}
     for group, gates in GROUPS:
@@ -355,6 +466,13 @@ def main():
             for pin, signal in inputs.items():
                 if signal in found:
                     net = min(found[signal], key=lambda net: math.dist(place_of(net), (x, y)))
+                    if net not in proved:
+                        target = old_net(signal)[1] if signal.startswith("old_n:") else \
+                            (lambda state, mask, signal=signal: wanted_value(signal, state, mask))
+                        failure = prove(net, target, instances, functions, drivers, registers)
+                        if failure:
+                            sys.exit("%s was matched to %s by simulation, but %s" % (net, signal, failure))
+                        proved[net] = signal
                 elif signal.startswith("old:"):
                     net = old_net(signal)[1]
                 elif signal == "flag_n":
@@ -381,9 +499,10 @@ def main():
         for net in sorted(changed):
             handle.write("net\t%s\t%s\n" % (net, ", ".join(sorted(changed[net]))))
     used = sorted(set(re.match(r"(spare_\d+_clk)_", cell).group(1) for cell in assigned.values()))
-    print("eco-map: %d gates and the flag's register in clusters %s, %d changed nets (%d new)" % (
-        len(assigned) - 1, " ".join(used), len(changed), sum("new" in kinds for kinds in changed.values())))
+    print("eco-map: %d gates and the flag's register in clusters %s, %d changed nets (%d new), %d matched nets proved "
+          "over their cones" % (len(assigned) - 1, " ".join(used), len(changed), sum("new" in kinds for kinds in changed.values()),
+                                len(proved)))
 
 
 if __name__ == "__main__":
-    main()
+    sys.exit(main())

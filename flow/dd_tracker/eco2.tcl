@@ -4,7 +4,7 @@ set reports $results/reports
 file mkdir $reports
 
 # routed top of release 2.0
-read_db $::env(RELEASE)/6_route.odb
+read_db $::env(RELEASE_TOP)/6_route.odb
 set block [ord::get_db_block]
 
 proc find_inst {name} {
@@ -21,10 +21,16 @@ proc find_inst {name} {
 # Rows name the spare cells that the change takes and each pin that it connects. A pin leaves the net it was on,
 # and its branch of that net's wire goes with it.
 set map [open $::env(ECO_MAP)]
-set rows [lmap line [split [read $map] \n] { expr {[string match "#*" $line] || $line eq "" ? [continue] : [split $line \t]} }]
+set rows {}
+foreach line [split [read $map] \n] {
+    if {$line ne "" && ![string match "#*" $line]} {
+        lappend rows [split $line \t]
+    }
+}
 close $map
 set used {}
 set left [dict create]
+set joined [dict create]
 foreach row $rows {
     switch [lindex $row 0] {
         cell {
@@ -60,6 +66,7 @@ foreach row $rows {
                 set net [odb::dbNet_create $block $net_name]
             }
             $iterm connect $net
+            dict lappend joined [$net getName] $iterm
         }
         net {}
         default {
@@ -78,24 +85,38 @@ foreach net [$block getNets] {
 utl::report "[llength $used] spare cells taken, [dict size $left] nets lose pins"
 
 # branches to pins that left
+# Only wire in M1 to M5 may go, the wire left must still join every pin that stays, and no drawn shape of it
+# may touch a pin that left. Pins that the change joins to the net are wired later.
 set trim [open $reports/eco2_trim.txt w]
 dict for {name pins} $left {
     set net [$block findNet $name]
     set elements [wire_elements $net]
-    set kept_pins [lmap iterm [$net getITerms] { pin_shapes $iterm }]
+    set new_pins [expr {[dict exists $joined $name] ? [dict get $joined $name] : {}}]
+    set kept_pins {}
+    foreach iterm [$net getITerms] {
+        if {$iterm ni $new_pins} {
+            lappend kept_pins [pin_shapes $iterm]
+        }
+    }
     set dead [dead_branch $elements $pins $kept_pins]
     set kept {}
     for {set i 0} {$i < [llength $elements]} {incr i} {
+        set element [lindex $elements $i]
         if {$i ni $dead} {
-            lappend kept [lindex $elements $i]
+            lappend kept $element
+        } elseif {![in_change_layers $element]} {
+            error "$name: the branch to remove has wire above M5 or V4, at $element"
         }
     }
     foreach element $kept {
         foreach pin $pins {
-            if {[element_meets_pin $element $pin]} {
+            if {[element_meets_pin $element $pin 1]} {
                 error "$name: wire still meets a pin that left it, at $element"
             }
         }
+    }
+    if {![wire_joins_pins $kept $kept_pins]} {
+        error "$name: the trimmed wire no longer joins the pins that stay"
     }
     if {[llength $kept] && [llength $dead]} {
         encode_elements $net $kept
@@ -105,7 +126,7 @@ dict for {name pins} $left {
     if {[wire_elements $net] ne $kept} {
         error "$name: the trimmed wire reads back otherwise"
     }
-    puts $trim [format "%-22s %3d pins left, %3d of %3d wire elements removed: %s" $name [llength $pins] \
+    puts $trim [format "%-22s %3d pins removed, %3d of %3d wire elements removed: %s" $name [llength $pins] \
         [llength $dead] [llength $elements] [lmap i $dead { lindex $elements $i }]]
 }
 close $trim

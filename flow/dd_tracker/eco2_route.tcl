@@ -24,41 +24,16 @@ foreach name $changed {
 }
 
 # other nets held as special wiring
-# A segment's shape is its width across and its extension past each end, half the width unless given. The
-# layer's width serves unless a non-default rule gives one.
+# Each segment and patch keeps its drawn box, and each via its place.
 proc hold_as_special {net} {
     set tech [[ord::get_db] getTech]
     set swire [odb::dbSWire_create $net ROUTED]
     foreach element [wire_elements $net] {
-        switch [lindex $element 0] {
-            segment {
-                lassign $element kind layer_name x1 y1 x2 y2 ext1 ext2 width
-                set layer [$tech findLayer $layer_name]
-                if {$width eq ""} {
-                    set width [$layer getWidth]
-                }
-                set half [expr {$width / 2}]
-                if {$ext1 eq ""} { set ext1 $half }
-                if {$ext2 eq ""} { set ext2 $half }
-                if {$x1 > $x2 || $y1 > $y2} {
-                    lassign [list $x2 $y2 $ext2 $x1 $y1 $ext1] x1 y1 ext1 x2 y2 ext2
-                }
-                if {$y1 == $y2} {
-                    odb::dbSBox_create $swire $layer [expr {$x1 - $ext1}] [expr {$y1 - $half}] \
-                        [expr {$x2 + $ext2}] [expr {$y2 + $half}] NONE
-                } else {
-                    odb::dbSBox_create $swire $layer [expr {$x1 - $half}] [expr {$y1 - $ext1}] \
-                        [expr {$x2 + $half}] [expr {$y2 + $ext2}] NONE
-                }
-            }
-            via {
-                lassign $element kind layer_name via x y
-                odb::dbSBox_create $swire [$tech findVia $via] $x $y NONE
-            }
-            rect {
-                lassign $element kind layer_name x1 y1 x2 y2
-                odb::dbSBox_create $swire [$tech findLayer $layer_name] $x1 $y1 $x2 $y2 NONE
-            }
+        if {[lindex $element 0] eq "via"} {
+            lassign $element kind layer via x y
+            odb::dbSBox_create $swire [$tech findVia $via] $x $y NONE
+        } else {
+            odb::dbSBox_create $swire [$tech findLayer [lindex $element 1]] {*}[drawn_box $element] NONE
         }
     }
     if {[$net getWire] ne "NULL"} {
@@ -78,7 +53,7 @@ write_db $results/7_2_scratch_held.odb
 
 # new connections on M1 to M5
 set_routing_layers -signal M1-M5 -clock M1-M5
-global_route -allow_congestion -verbose
+global_route -verbose
 detailed_route -bottom_routing_layer M1 -top_routing_layer M5 -no_timing -skip_antennas \
     -output_drc $reports/eco2_scratch_drc.rpt -verbose 1
 write_db $results/7_2_scratch.odb
@@ -99,7 +74,7 @@ foreach name $changed {
     }
     foreach element $after {
         if {[covered $element [dict get $before $name]]} continue
-        if {[lindex $element 1] ni {M1 M2 M3 M4 M5} || ([lindex $element 0] eq "via" && [lindex $element 2] ni {VIA12 VIA23 VIA34 VIA45})} {
+        if {![in_change_layers $element]} {
             error "$name: new wire outside M1 to M5 at $element"
         }
         puts $new_wire "$name\t$element"

@@ -26,9 +26,18 @@ dict for {name elements} $new_wire {
 utl::report "new wire spliced into [dict size $new_wire] nets"
 
 # checks of the wiring
+# The change must leave no open, dead end or ring, and no violation of the router's rules.
 set faults [check_wiring -verbose]
-utl::report "check_wiring: $faults faults"
+if {$faults > 0} {
+    error "check_wiring: $faults faults on the spliced top"
+}
 detailed_route -check_only -output_drc $reports/eco2_route_drc.rpt
+set drc [open $reports/eco2_route_drc.rpt]
+set violations [regexp -all -line {^violation type:} [read $drc]]
+close $drc
+if {$violations > 0} {
+    error "$violations routing violations on the spliced top, see $reports/eco2_route_drc.rpt"
+}
 check_placement -verbose
 
 # 2.1 top
@@ -46,9 +55,15 @@ foreach corner $corners {
     read_spef -corner $corner $results/7_3_route.spef
 }
 read_modes
-set spare_pins [get_pins -of_objects [get_cells [lmap row [lrange [split [read [open $results/spares_used.csv]] \n] 1 end] {
-    expr {$row eq "" ? [continue] : [lindex [split $row ,] 0]}
-}]] -filter "direction == output"]
+set used [open $results/spares_used.csv]
+set used_cells {}
+foreach row [lrange [split [read $used] \n] 1 end] {
+    if {$row ne ""} {
+        lappend used_cells [lindex [split $row ,] 0]
+    }
+}
+close $used
+set spare_pins [get_pins -of_objects [get_cells $used_cells] -filter "direction == output"]
 foreach corner $corners {
     report_checks -path_delay max -scenes $corner -group_path_count 10 -fields {fanout cap slew} -digits 1 \
         > $reports/eco2_setup_$corner.rpt

@@ -151,8 +151,9 @@ proc pin_shapes {iterm} {
     return $shapes
 }
 
-proc element_meets_pin {element shapes} {
-    foreach {layer footprint} [element_footprints $element] {
+proc element_meets_pin {element shapes {drawn 0}} {
+    set footprints [expr {$drawn ? [drawn_footprints $element] : [element_footprints $element]}]
+    foreach {layer footprint} $footprints {
         foreach shape $shapes {
             lassign $shape pin_layer box
             if {$layer eq $pin_layer && [boxes_meet $footprint $box]} {
@@ -193,7 +194,7 @@ proc end_meets {end element} {
 
 # elements of the branch that led only to pins that left the net
 # An element goes once at most one of its ends meets wire or a pin that stays, so a branch ends at a junction
-# or at a pin that stays.
+# or at a pin that stays. Two joints along a segment's body keep it.
 proc dead_branch {elements left_pins kept_pins} {
     set count [llength $elements]
     set waiting {}
@@ -212,27 +213,45 @@ proc dead_branch {elements left_pins kept_pins} {
         set element [lindex $elements $i]
         set live_ends 0
         set neighbours {}
-        foreach end [element_ends $element] {
+        set ends [element_ends $element]
+        foreach end $ends {
             set live 0
             foreach pin $kept_pins {
                 if {[element_meets_pin [list rect {*}[lindex $end 0] {*}[lindex $end 1]] $pin]} {
-                    set live 1
+                    incr live
                 }
             }
             for {set j 0} {$j < $count} {incr j} {
                 if {$j == $i || $j in $dead} continue
                 if {[end_meets $end [lindex $elements $j]]} {
-                    set live 1
+                    incr live
                     lappend neighbours $j
                 }
             }
-            incr live_ends $live
+            set body [expr {[lindex $element 0] eq "segment" && $end eq [lindex $ends 2]}]
+            incr live_ends [expr {min($live, $body ? 2 : 1)}]
         }
         if {$live_ends > 1} continue
         lappend dead $i
         lappend waiting {*}$neighbours
     }
     return [lsort -integer $dead]
+}
+
+# drawn shapes of an element, each layer with its box
+proc drawn_footprints {element} {
+    if {[lindex $element 0] ne "via"} {
+        return [list [lindex $element 1] [drawn_box $element]]
+    }
+    lassign $element kind layer via x y
+    set footprints {}
+    foreach box [[[[ord::get_db] getTech] findVia $via] getBoxes] {
+        set box_layer [$box getTechLayer]
+        if {$box_layer eq "NULL" || [$box_layer getType] ne "ROUTING"} continue
+        lappend footprints [$box_layer getName] [list [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] \
+            [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]]
+    }
+    return $footprints
 }
 
 # drawn box of a segment or patch
@@ -301,4 +320,51 @@ proc covered {element elements} {
         set reach [expr {max($reach, $end)}]
     }
     expr {$reach >= $high}
+}
+
+# whether the wire joins every pin of a net into one piece
+proc wire_joins_pins {elements pins} {
+    set count [llength $elements]
+    if {[llength $pins] < 2} {
+        return 1
+    }
+    set reached {}
+    set waiting {}
+    for {set i 0} {$i < $count} {incr i} {
+        if {[element_meets_pin [lindex $elements $i] [lindex $pins 0]]} {
+            lappend waiting $i
+        }
+    }
+    while {[llength $waiting]} {
+        set i [lindex $waiting 0]
+        set waiting [lrange $waiting 1 end]
+        if {$i in $reached} continue
+        lappend reached $i
+        for {set j 0} {$j < $count} {incr j} {
+            if {$j ni $reached && [elements_meet [lindex $elements $i] [lindex $elements $j]]} {
+                lappend waiting $j
+            }
+        }
+    }
+    foreach pin [lrange $pins 1 end] {
+        set joined 0
+        foreach i $reached {
+            if {[element_meets_pin [lindex $elements $i] $pin]} {
+                set joined 1
+                break
+            }
+        }
+        if {!$joined} {
+            return 0
+        }
+    }
+    return 1
+}
+
+# whether an element lies in the layers that the change may draw: M1 to M5 and V1 to V4
+proc in_change_layers {element} {
+    if {[lindex $element 0] eq "via"} {
+        return [expr {[lindex $element 2] in {VIA12 VIA23 VIA34 VIA45}}]
+    }
+    expr {[lindex $element 1] in {M1 M2 M3 M4 M5}}
 }
