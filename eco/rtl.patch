@@ -1,6 +1,14 @@
 --- a/rtl/dd_tracker.sv
 +++ b/rtl/dd_tracker.sv
-@@ -204,6 +204,7 @@
+@@ -151,6 +151,7 @@
+   logic         sample_overrun_set;
+   logic         block_overrun_set;
+   logic         meas_lost;
++  logic         peak_sat_set;
+   logic [15:0]  block_count;
+   logic [15:0]  held_count;
+   logic [31:0]  meas_count;
+@@ -204,6 +205,7 @@
      .sample_overrun_set(sample_overrun_set),
      .block_overrun_set(block_overrun_set),
      .meas_lost_set(meas_lost),
@@ -8,12 +16,11 @@
      .block_count(block_count),
      .held_count(held_count),
      .meas_count(meas_count),
-@@ -297,6 +298,10 @@
+@@ -297,6 +299,9 @@
    logic [15:0]  dwell_code_phase;
    logic [3:0]   dwell_length_m1;
  
 +  // a measurement formed with its peak cell saturated
-+  logic         peak_sat_set;
 +  assign peak_sat_set = measurement_valid && measurement[116];
 +
    bcast_seq u_bcast_seq (

@@ -308,3 +308,14 @@ index e993adb..db280d7 100644
  
      if (errors == 0) $display("PASS status_flag");
      else $display("status_flag: %0d errors", errors);
+--- a/tests/xcheck/xcheck_tb.sv
++++ b/tests/xcheck/xcheck_tb.sv
+@@ -227,7 +227,7 @@
+ 
+     // a little traffic
+     axi_read(16'h0000, value);
+-    if (value !== 32'h0DD7_0001) fail($sformatf("ID read %h", value));
++    if (value !== 32'h0DD7_0002) fail($sformatf("ID read %h", value));
+     axi_write(16'h0008, 32'd1);
+     axi_write(16'h1004, 32'h0001_0002);
+     axi_read(16'h0008, value);

@@ -35,11 +35,12 @@ scan-check: $(SCAN)/cells.v
 # control outputs known after the resets, in the four-state simulator
 XCHECK = $(CHECK_DIR)/xcheck
 XCHECK_ARGS ?=
+XCHECK_BENCH ?= tests/xcheck/xcheck_tb.sv
 
 x-check:
 	@test -n "$(FOUR_STATE_SIM)" || { echo "x-check: FOUR_STATE_SIM names no simulator (tools/tools.mk)"; exit 1; }
 	mkdir -p $(XCHECK)
-	$(FOUR_STATE_SIM) --top xcheck_tb $(CHECK_RTL) tests/xcheck/xcheck_tb.sv $(XCHECK_ARGS) > $(XCHECK)/run.log 2>&1; \
+	$(FOUR_STATE_SIM) --top xcheck_tb $(CHECK_RTL) $(XCHECK_BENCH) $(XCHECK_ARGS) > $(XCHECK)/run.log 2>&1; \
 		grep -e '^ERROR' -e '^x-check' $(XCHECK)/run.log; grep -q '^x-check PASS' $(XCHECK)/run.log
 
 # broadcast and map-to-NCO latency on the workload case

@@ -161,7 +161,7 @@ eco-scan-check:
 	$(MAKE) scan-check CHECK_DIR=$(ECO_CHECK_DIR) SCAN_PART_NETLIST=$(CORR)/final.v SCAN_TOP_NETLIST=$(ECO)/final.v
 
 eco-x-check: eco-src
-	$(MAKE) x-check CHECK_DIR=$(ECO_CHECK_DIR) CHECK_RTL="$(ECO_CHECK_RTL)"
+	$(MAKE) x-check CHECK_DIR=$(ECO_CHECK_DIR) CHECK_RTL="$(ECO_CHECK_RTL)" XCHECK_BENCH=$(ECO_SRC)/tests/xcheck/xcheck_tb.sv
 
 eco-latency-check: eco-src
 	$(MAKE) latency-check CHECK_DIR=$(ECO_CHECK_DIR) CHECK_RTL="$(ECO_CHECK_RTL)"
