@@ -10,7 +10,7 @@ covers the finding and its state.
 
 The cases P1 to P4 were raised on the revised power plan, read against the
 budgets with nothing run. D1 came from reading the routed top, and D2 from
-reading the CI entry. E1 to E5 were raised on the release 1.1 change: its
+reading the CI entry. F1 to F5 were raised on the release 1.1 change: its
 RTL patch and the changed interface manual were read against the manual and
 against the released routed top, with small read-only analyses of the
 netlist, the DEF and the timing, and a unit simulation of the changed
@@ -18,7 +18,9 @@ modules. The ECO stage was written alongside, and its first run was read as
 well. S1 to S6 were raised on the plan's revision for release 2.0, its
 spare cells and fill, read with the requirements and nothing run. Their
 figures come from run signoff_clean_05, the clean ``make signoff`` of
-release 2.0.
+release 2.0. E1 to E5 were raised on the plan's revision for release 2.1,
+the metal-only change, read against the 2.0 netlist and layout with nothing
+run.
 
 .. list-table::
    :header-rows: 1
@@ -236,7 +238,7 @@ release 2.0.
      - The check of the team's tools moved into the tools' make include
        (``make tools-check``), which ``make ci`` reaches as a prerequisite.
      - CI (``make ci``).
-   * - E1
+   * - F1
      - The released model and cases still describe release 1.0. The
        backpressure case loses one measurement and then expects ``STATUS``
        to read 0, where the patched RTL reads 8, and no case covers the
@@ -250,7 +252,7 @@ release 2.0.
      - All twelve bench runs on the patched design, with the backpressure
        run extended, ``make eco-unit``, and the sign-off's faults check on
        the ECO's changed lines (nine faults, all caught).
-   * - E2
+   * - F2
      - The ECO stage locked the released cells that were not fixed and
        then set every locked cell to placed, which also released the tap
        cells from their locked status. No tap moved, but a later placement
@@ -259,7 +261,7 @@ release 2.0.
      - Only the cells that the stage locked are set back to placed.
      - The sign-off's frozen check (placement, no change) on the ECO's
        final layout.
-   * - E3
+   * - F3
      - The ECO stage's own timing summary read the constraints before the
        new parasitics, and showed -3.5 ps of shift hold at FF on
        ``scan_in[6]``, a path that the ECO does not touch (the release
@@ -271,7 +273,7 @@ release 2.0.
        still reads -3.0 ps on that port path, while the sign-off reads
        +7.6 ps, as for release 1.0.
      - The ECO's sign-off timing, and run dd_tracker_eco1_01.
-   * - E4
+   * - F4
      - The manual timed a clear only against the core cycle in which the
        core serves the write, with no rule that a testbench at the ports
        can aim at.
@@ -282,7 +284,7 @@ release 2.0.
      - The unit bench of the flag, which places events from three cycles
        before to three after the serving cycle, and the backpressure run's
        13 probes.
-   * - E5
+   * - F5
      - The manual said that an event after firmware's read is never cleared
        unseen, which is false when the flag was already set at the read,
        and that the next measurement to leave shows the gap in ``SEQ``,
@@ -358,6 +360,72 @@ release 2.0.
      - The spare check's counts. The partition holds 24 clusters, 312 cells
        and 24 flops, the top 79 clusters, 1,027 cells and 79 flops, and no
        chain holds more than 499 flops.
+   * - E1
+     - The upper masks would move. The usual ECO round destroys the wire of
+       each net whose pins change, and the router moves neighbours and
+       clock trunks on a routed database, so a freeze of M6 and up fails or
+       the H-tree changes unmeasured.
+     - serious
+     - Every existing net keeps its wire. The new connections are routed in
+       a scratch session in which every other net is held as special
+       wiring, as branches from the changed nets' pins and segments, and
+       only the new wire is spliced into the rewired top. The stage lists
+       the changed nets before routing, and that list bounds the
+       ``nets_rerouted`` goal.
+     - The ``[frozen]`` table (M6 to M9 and V5 to V9 kept), the goal and
+       ``make eco-goal-check``, the XOR of the two tops' GDS by layer, and
+       the clock report with the H-tree lengths on the 2.1 top (run
+       dd_tracker_eco2_01).
+   * - E2
+     - The gate count was too low. A read term on the low address bits
+       alone would return ``0x10`` at byte ``0x0054`` and ``0x3`` at
+       ``0x0040``, which must read 0 with SLVERR, and a constant 1 costs an
+       inverter on the TIELO.
+     - serious
+     - ``scripts/eco_map.py`` traces the nets in the 2.0 netlist by their
+       function, proves each one over its cone, and maps the logic onto the
+       clusters' cell types. The read terms take the 2.0 netlist's own
+       decode of the register region, so they give 0 outside it. The 2.0
+       netlist holds every decode that the change needs, so the change
+       takes 11 gates and the flop of two clusters, and needs no constant.
+     - The bench's reads of ``STATUS`` and ``ID`` and of the unmapped words
+       beside them while the flag is set, the unit bench's reads of every
+       unmapped word below ``0x10000``, the fault on the low address bits,
+       and the equivalence of the 2.1 netlist to the resynthesized patched
+       RTL.
+   * - E3
+     - The base layers would be compared with a rebuild, not with what was
+       released, so a rebuild that differed by one moved cell would still
+       pass ``base_layers``.
+     - serious
+     - The release's digests of both levels' DEF, and of their GDS layer by
+       layer, are committed, and the stage starts only on a rebuild that
+       equals them.
+     - ``make eco-start-check`` before the stage in every ``make signoff``,
+       and ``make eco-start-check-fault``, which moves one component in a
+       copy of the top's DEF and sees the check stop (run eco2_digests_01).
+   * - E4
+     - The share check counted every ``spare_*`` cell as a spare, so used
+       spares would leave the functional count and a spare buffer used for
+       hold would leave the hold-buffer share.
+     - minor
+     - The share and spare checks read the list of spares that the change
+       took. Those cells count as functional cells, and as hold buffers
+       where they repair hold, their clusters stay in the reach, and the
+       unused spares are judged as in release 2.0.
+     - The share and spare checks on the 2.1 top, and
+       ``make eco-spare-check-faults``, where the spare check fails on a list
+       that names an unused spare and on one that leaves a used spare out.
+   * - E5
+     - No counter backs ``PEAK_SAT``, so a saturated measurement formed
+       between firmware's read and its clearing write is cleared with the
+       earlier one.
+     - minor
+     - The interface manual says so, and that bit 116 of that measurement
+       still shows it.
+     - The saturation run of the bench, where the third saturated
+       measurement is cleared with the second and shows only in its bit 116
+       (run eco2_bench_01).
 
 Reading of the spare-cell stage
 -------------------------------
@@ -441,3 +509,86 @@ Nothing was run beyond them.
        cell that a change would use.
      - note
      - Stated with the figures.
+
+Reading of the release 2.1 stage
+--------------------------------
+
+One reader who did not write the change's stage read it before the
+recorded run: the map, the three steps of the stage and their helpers, the
+make rules, the reference netlist for equivalence, the RTL patch and the
+sign-off configuration, with the development run's outputs. The reader
+checked the cones of the nine matched nets exhaustively with a copy of the
+map's parsers, and timed the 2.0 and 2.1 tops in two read-only sessions.
+The stage, ``make`` and the sign-off were not run by the reader, and the
+faults, the spare and share checks and the bench patches were not read.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 8 52
+
+   * - Finding
+     - Severity
+     - Fix
+   * - The check that a changed net lies in M1 to M5 ran after the trim,
+       so wire above M5 on a branch to remove would have gone unseen.
+     - serious
+     - Fixed. The trim stops on any element above M5 or V4 in a branch to
+       remove.
+   * - The trim could leave a net open: a segment whose ends were dead but
+       whose body carried two joints was removed, and nothing stopped on a
+       wiring fault or a routing violation.
+     - serious
+     - Fixed. Two joints along a segment keep it, the wire left must join
+       every pin that stays, and the splice stops on a fault of
+       ``check_wiring`` or on a violation of the router's check. A rerun
+       from scratch gave the same DEF.
+   * - The guard against wire on a pin that left the net tested centre
+       lines, not drawn shapes.
+     - minor
+     - Fixed. It tests the drawn boxes of segments and the via
+       enclosures. The first rerun stopped on a kept via whose M2 end met
+       two segments of the trunk, which the dead-branch count had taken
+       as two joints. Such an end counts once now.
+   * - Nets were matched by random vectors alone. A net that differs in one
+       upper address bit would pass about 97% of the time.
+     - minor
+     - Fixed. Each matched net is proved over every state of the registers
+       in its cone, and ``make eco-map-fault`` shows the proof fail on a
+       net taken for the wrong decode. The reader found all nine exact.
+   * - The bound of ``nets_rerouted`` was typed by hand.
+     - minor
+     - ``make eco-goal-check`` holds it to the stage's list and runs in
+       ``make signoff``.
+   * - The scratch session drops the extra spacing of non-default rules,
+       accepts overflow and skips antennas. A patch that the router left
+       out is put back in the splice.
+     - minor
+     - Global routing now stops on overflow. The router's check on the
+       spliced top, which stops the stage on any violation, sees the
+       patches that were put back. The kit has no antenna rules, and the
+       sign-off's antenna check is not applicable. Only the H-tree's three
+       nets carry a non-default rule, and none of their wire on M1 to M5
+       lies in the change's area (x 255 to 300 um, y 4 to 32 um).
+   * - The stage's hold report showed -1.4 ps in shift at FF
+       (``scan_in[7]`` to ``axi_rresp[0]``).
+     - minor
+     - The same path reads -1.4 ps on the 2.0 top in the same session
+       (constraints read after the parasitics), and both sign-offs pass it
+       (+9.1 ps). The change does not touch it.
+   * - The development outputs were older than the scripts and the used
+       list had no flop.
+     - note
+     - The recorded run rebuilt the stage from scratch. The map lists the
+       flop as a used cell.
+   * - The logic matches the patched RTL, the read term is 0 outside the
+       register region, the flag's polarity is right, and the flop keeps
+       its clock, scan input and enable.
+     - note
+     - Also proved by the sign-off's equivalence against the resynthesized
+       patched RTL.
+   * - Style: an ``expr``-``continue`` idiom, an unclosed file, a
+       repeated box computation, the partition's width typed in, and
+       "pins left" for pins that left.
+     - minor
+     - Fixed, the width read from the partition's abstract. The wire
+       helpers stay a file of their own, since all three steps use them.

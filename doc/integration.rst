@@ -7,15 +7,54 @@ of the partition ``corr_part`` inside it. The macro is delivered as GDS, an
 abstract, netlists, parasitics and constraints of both levels, with the
 sign-off reports that judged them (see *Hand-off set*). Ports, registers and
 reset behaviour are given in *Interface of the delay-Doppler tracker*, and
-the design in *Delay-Doppler tracker specification*. This is release 2.0,
-a new base-layer revision with the function of release 1.1, laid out again
-at both levels with spare cells and decap fill. Its ports, registers,
-clocks, budgets and outline are those of release 1.1, which differs from
-release 1.0 only in the registers ``STATUS`` and ``MEAS_COUNT``. The
-figures below that name run signoff_clean_05 are those of release 2.0,
-from its clean ``make signoff``. Those that name run signoff_clean_02 are
+the design in *Delay-Doppler tracker specification*. This is release 2.1,
+a metal-only revision of release 2.0 that adds ``STATUS.PEAK_SAT`` and the
+``ID`` value ``0x0DD70002`` (see *Release 2.1*). Its ports, clocks, budgets,
+outline, pins, base layers, partition and upper masks are those of release
+2.0, a new base-layer revision with the function of release 1.1, laid out
+again at both levels with spare cells and decap fill. Release 1.1 differs
+from release 1.0 only in the registers ``STATUS`` and ``MEAS_COUNT``. The
+figures below that name run signoff_clean_07 are those of release 2.1, and
+those that name run signoff_clean_05 are release 2.0's, kept where the
+revision does not change them. Those that name run signoff_clean_02 are
 release 1.0's, measured again unchanged on release 1.1 in run
-signoff_clean_04, and are kept where the revision does not change them.
+signoff_clean_04.
+
+Release 2.1
+-----------
+
+To a user of release 2.0 the change is two registers. ``STATUS[4]``
+(``PEAK_SAT``, write 1 to clear) is set when a measurement is formed whose
+peak cell is saturated, and ``ID`` reads ``0x0DD70002``. *Interface of the
+delay-Doppler tracker* gives both, with what release 2.0 did. Firmware
+tells the releases apart by ``ID``: ``STATUS[4]`` exists where ``ID`` reads
+``0x0DD70002``, and reads 0 where it reads ``0x0DD70001``.
+
+Nothing else at the tracker's edge changes. The ports, pins and pin order,
+the outline, the abstract (the same file as release 2.0's), the clocks and
+the port budgets are those of release 2.0, and so are the partition and
+its views. The stand-alone constraints are written again from the 2.1 top
+by the same procedure. The 2.1 top holds the cells of release 2.0
+in the same places, fill included, and 12 of its spare cells now carry the
+change. M6 to M9 and V5 to V9, and with them the power grid, the bump
+landings and the H-tree, are unchanged.
+
+The change takes these masks of the tracker, from the XOR of the 2.0 and
+2.1 GDS by layer (``dd_tracker/changed_masks.txt`` in the hand-off set,
+run signoff_clean_07).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layers that change
+     - Layers that do not
+   * - M1, V1, M2, V2, M3, V3, M4, V4, M5
+     - every base layer, M6 to M9, V5 to V9, and the pad layer
+
+A SoC on release 2.0 wafers can therefore take release 2.1 by its metal
+masks M1 to M5 and V1 to V4 alone. The SoC's own masks of those layers
+carry the tracker's four copies, so the SoC's mask set for them changes
+with it.
 
 Instantiation
 -------------
@@ -415,7 +454,11 @@ as before.
 
 The hand-off set holds a spare-cell list for each level, which ``make
 handoff`` writes from the routed layouts, with the instance, cell, location
-and clock of every spare cell (see *Hand-off set*).
+and clock of every spare cell (see *Hand-off set*). In release 2.1 the
+top's list also names, for each of the 12 spare cells that the change took
+in clusters ``spare_36_clk`` and ``spare_46_clk``, the signal it now
+drives. The other 1,015 spare cells of the top and every spare cell of the
+partition are as in release 2.0.
 
 The spare cells of both levels are the tracker's own, and a change that
 uses them goes through the tracker team's change process. The SoC's own
@@ -464,16 +507,21 @@ sign-off run judged stops it with the file's name, and no folder is left.
      - Contents
      - Written by
    * - ``dd_tracker/dd_tracker.gds``
-     - The top with the four partitions merged in. The SRAMs are empty
+     - The 2.1 top with the four partitions merged in. The SRAMs are empty
        cells.
-     - ``make top-gds``
+     - ``make eco-gds``
    * - ``dd_tracker/dd_tracker.lef``
-     - Abstract of the routed top.
-     - ``make top-gds``
+     - Abstract of the 2.1 top.
+     - ``make eco-gds``
    * - ``dd_tracker/dd_tracker.v``, ``dd_tracker/dd_tracker.spef``
-     - Netlist of the routed top without fillers and decap cells, and its
+     - Netlist of the 2.1 top without fillers and decap cells, and its
        parasitics.
-     - ``make top-route``
+     - ``make eco-route``
+   * - ``dd_tracker/changed_masks.txt``
+     - The layers in which the 2.1 top's GDS differs from the 2.0 top's,
+       with the area of difference. Any layer outside M1 to M5 and V1 to
+       V4 stops the hand-off.
+     - ``make eco-masks``
    * - ``dd_tracker/dd_tracker_func.sdc``, ``dd_tracker/dd_tracker_shift.sdc``
      - Stand-alone constraints of the top in each mode (see *Stand-alone
        constraints*).
@@ -497,8 +545,9 @@ sign-off run judged stops it with the file's name, and no folder is left.
    * - ``dd_tracker/dd_tracker_spares.csv``,
        ``corr_part/corr_part_spares.csv``
      - Spare cells of each level, with the instance, cell, location and
-       clock of each (see *Spare cells*).
-     - ``make spare-list``
+       clock of each, and the signal of each spare that the change took
+       (see *Spare cells*).
+     - ``make eco-spare-list``, ``make spare-list``
    * - ``reports/signoff/<run>/report.json``
      - Verdict, figures and checks of the level's sign-off.
      - ``signoff run``
@@ -517,7 +566,7 @@ sign-off run judged stops it with the file's name, and no folder is left.
      - ``make flat-timing``
    * - ``reports/clock_report.txt``
      - H-tree lengths, tap spread, insertion and skew at SS and FF.
-     - ``make top-clock-report``
+     - ``make eco-clock-report``
    * - ``reports/handoff_sdc_check.txt``
      - Port slacks of the stand-alone constraints against the committed
        ones.
@@ -526,8 +575,9 @@ sign-off run judged stops it with the file's name, and no folder is left.
      - The commit and the source of every file.
      - ``scripts/handoff.py``
 
-The sign-off runs are ``corr_part`` for the partition and ``dd_tracker``
-for the top. The kit has one set of RC rules, so each
+The sign-off runs are ``corr_part`` for the partition and
+``dd_tracker_eco2`` for the 2.1 top, whose reports stand under
+``reports/signoff/dd_tracker``. The kit has one set of RC rules, so each
 level's SPEF serves the SS, TT and FF corners alike.
 
 The hand-off is refused when any of these orders fails:
@@ -540,6 +590,7 @@ The hand-off is refused when any of these orders fails:
 * the top's netlist, SPEF, abstract or GDS is older than its routed
   database, or its GDS older than the partition's GDS,
 * a sign-off report is older than the GDS or DEF of its level,
+* the list of changed masks is older than the GDS of either top,
 * a flat timing report is older than a netlist or SPEF of either level,
 * the clock report is older than the top's routed database or a partition
   abstract,

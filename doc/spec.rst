@@ -843,3 +843,109 @@ rebuilt at commit 719cac9 by that commit's own ``make signoff`` (run
 signoff_clean_04). From release 2.0 on the change is part of the RTL, the
 model, the testbench and the cases, and both levels are laid out anew with
 the function of release 1.1.
+
+Release 2.1 change
+------------------
+
+Release 2.1 adds ``STATUS.PEAK_SAT`` and raises ``ID`` to ``0x0DD70002``, as
+*Interface of the delay-Doppler tracker* gives in *Changes from release 1.0*.
+It is made in metal alone on the routed top of release 2.0. The base layers
+are those of release 2.0: the same cells in the same places, fill included.
+The partition, its views and its four placements are those of release 2.0.
+
+Function
+~~~~~~~~
+
+The flag is set by the formation strobe of ``track_predict``
+(``measurement_valid``) while bit 116 of the measurement is set, and it is
+cleared by the ``STATUS`` clear decode of ``reg_file`` with write data bit
+4. Its next state is the same as that of the other ``STATUS`` flags,
+
+``next = core_rst_n & (set | flag & ~(status_clear & write_data[4]))``,
+
+so the reset is synchronous. The flag's register is a spare ``SDFHx1``,
+which stores the flag and gives its complement on ``QN``. ``STATUS`` bit 4 of
+the read data is the flag at word address 5 inside the register region,
+and the two ``ID`` bits change at word address 0. Every other address reads
+as before, so the unmapped words around the register region still read 0.
+
+Mapping
+~~~~~~~
+
+``scripts/eco_map.py`` reads the 2.0 top's netlist and placement, finds the
+nets that the change joins by their function, and maps the logic onto the
+cell types of the spare clusters. A net is matched by simulating the 2.0
+netlist on 4,096 vectors that favour addresses inside the register region,
+and each matched net is then proved equal to its function over every state
+of the registers in its cone (up to 22 registers), or taken where an
+inverter drives the net that it must complement. A net that runs above M5
+is not taken, since the change routes below M6. The map places its three
+groups of gates on the centre's clusters for the least wire.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Cells
+     - Joins
+   * - Flag
+     - flop, NOR2, AOI21, AO22 of cluster 36
+     - ``measurement_valid`` and ``measurement[116]`` (their ``QN``),
+       the ``STATUS`` clear decode, ``write_slot_data[4]``, ``core_rst_n``
+   * - ``STATUS`` bit 4
+     - NAND2, NOR2, INV, OAI21 of cluster 46
+     - address bits [1:0] = 1 and [3:2] = 1, the read of the register
+       region, and the inverted next state of ``read_result[4]``
+   * - ``ID`` bits 0 and 1
+     - 2 NAND2, 2 INV of cluster 36
+     - the ``ID`` read decode and the next states of ``read_result[0]``
+       and ``read_result[1]``
+
+The 2.0 netlist already holds every decode that the change needs, so it
+takes 11 gates and the flop of two clusters, fewer than the 16 to 23 gates
+that were planned for the case where the address decode had to be built.
+No ``TIEHI`` is needed. The read of ``STATUS`` bit 4 takes the place of the
+inverter before ``read_result[4]``, whose path is the slowest of the read,
+so the spare ``OAI21`` stands where the inverter stood in the path. Spare
+inputs that the change does not use stay on their cluster's ``TIELO``, and
+the flop keeps its clock, chain position, scan input and scan enable.
+
+Masks and method
+~~~~~~~~~~~~~~~~
+
+The stage runs in three steps in ``flow/dd_tracker``, each saving a
+database.
+
+#. ``eco2.tcl`` starts only on a rebuild whose layouts equal those of
+   release 2.0 (``make eco-start-check`` compares the release's digests of
+   both levels' DEF and of their GDS layer by layer). It connects the spare
+   cells as the map gives, and takes out the branch of wire that led to each
+   pin leaving a net. Only wire in M1 to M5 may go, the rest must still join
+   every pin that stays, and no drawn shape may touch a pin that left. It
+   then writes the list of changed nets, and stops if one of them runs above
+   M5.
+#. ``eco2_route.tcl`` opens the rewired top as a scratch session in which
+   every net but those that gain a pin holds its wire as special wiring.
+   The router then routes only the new connections, on M1 to M5, as
+   branches from the pins and segments of those nets. Each net's old wire
+   must still be covered, and the new wire must lie in M1 to M5 and V1 to
+   V4.
+#. ``eco2_splice.tcl`` writes the new wire after the old in the rewired
+   top, stops on any wiring fault or routing violation, and writes the
+   2.1 top's database, DEF and netlist, its parasitics and its timing.
+
+M6 to M9 and the vias from V5 up, and with them the H-tree, the top's upper
+routing and the power grid, are those of release 2.0. The XOR of the 2.0 and
+2.1 GDS by layer lists the changed masks for the hand-off and fails on any
+layer outside M1 to M5 and V1 to V4.
+
+Frozen checks
+~~~~~~~~~~~~~
+
+The 2.1 top has its own sign-off configuration, ``dd_tracker_eco2``, with
+the top's limits. Its ``[frozen]`` table compares the 2.1 top with the 2.0
+routed top and keeps the base layers, ports, pins, pin order, outline, and
+the wires, vias and fill of M6 to M9 and V5 to V9. Its goals allow no cell
+added, removed, moved or resized, and at most as many rerouted nets as the
+stage listed before routing (``make eco-goal-check`` holds the goal to that
+list).

@@ -90,6 +90,7 @@ $(ECO)/final.gds: $(ECO)/7_3_route.odb $(CORR)/final.gds scripts/stream_gds.py s
 $(ECO)/dd_tracker.lef: $(ECO)/7_3_route.odb $(TOP_FLOW)/abstract.tcl
 	$(ECO_ENV) STAGE=7_3_route $(PNR) -log $(ECO)/abstract.log $(TOP_FLOW)/abstract.tcl > /dev/null
 
+# picture of the 2.1 top
 eco-picture: $(ECO)/7_3_route.odb $(TOP_FLOW)/picture.tcl
 	$(ECO_ENV) STAGE=7_3_route QT_QPA_PLATFORM=offscreen openroad -no_splash -exit $(TOP_FLOW)/picture.tcl \
 		> $(ECO)/reports/picture.log 2>&1

@@ -55,7 +55,7 @@ wherever the count held all ones. ``make eco-scan-check`` failed on it::
 The stage now follows ``losing``'s buffers and moves only the count's four
 loads, leaving the scan link where it was, and the scan check passes. A
 first version also set the tap cells from locked to placed after
-legalization (*Design review*, E2), which the frozen check did not show
+legalization (*Design review*, F2), which the frozen check did not show
 because nothing moved. It now restores only the cells that it locked.
 
 The stage's log on the final run::
@@ -134,7 +134,7 @@ The new paths have slack to spare: the worst setup through a new cell is
 through one +34.2 ps at FF, and the two new scan links hold with +27.8 and
 +28.5 ps at FF in shift. The stage's own summary reads -3.0 ps of shift hold at FF on
 ``scan_in[6]`` to ``meas_data[67]``, a released path that the sign-off
-reads as +7.6 ps, as it did for release 1.0 (*Design review*, E3). No
+reads as +7.6 ps, as it did for release 1.0 (*Design review*, F3). No
 repair was needed, so none ran.
 
 Flat timing of both levels (``make eco-flat-timing``): setup +28.0 ps,

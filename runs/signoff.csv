@@ -30,3 +30,18 @@ dd_tracker,setup_slack_ns,0.047119
 dd_tracker,synth_cells,13637
 dd_tracker,timed_endpoints,16330
 dd_tracker,wire_length_um,100860
+dd_tracker_eco2,bench_block_cycles,2688
+dd_tracker_eco2,bench_steady_from_ns,25701
+dd_tracker_eco2,bench_steady_to_ns,62313
+dd_tracker_eco2,cell_area_um2,2648.75
+dd_tracker_eco2,core_area_um2,58494.2
+dd_tracker_eco2,die_area_um2,59198.1
+dd_tracker_eco2,excepted_endpoints,0
+dd_tracker_eco2,exceptions,4
+dd_tracker_eco2,hold_slack_ns,0.009124
+dd_tracker_eco2,period_ns,0.941
+dd_tracker_eco2,power_mw,213.933
+dd_tracker_eco2,setup_slack_ns,0.02995
+dd_tracker_eco2,synth_cells,13584
+dd_tracker_eco2,timed_endpoints,16332
+dd_tracker_eco2,wire_length_um,100993
