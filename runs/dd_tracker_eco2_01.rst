@@ -108,3 +108,79 @@ and the top holds 132 um more wire and 91 more vias in all. The longest new bran
 flag's ``QN`` (34 elements), which reaches the ``STATUS`` cluster 18 um
 east, and the formation strobe's buffered ``QN`` (18), which comes 18 um
 west from ``track_predict``.
+
+Against release 2.0
+-------------------
+
+Run dd_tracker_eco2_02 is the whole sign-off of the 2.1 top with
+``--record`` in the development build, once the partition's GDS there was
+the one its own sign-off had judged. It gave SIGNOFF PASS (31 checks, the
+record written) in 17.7 minutes, and its figures are those in
+``runs/signoff.csv``. The 2.0 column is run signoff_clean_05. The flat
+timing, clock report, share and spare figures of the 2.1 top come from
+``make eco-checks`` in the same build.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 2.0
+     - Release 2.1
+   * - Setup, func, SS / TT / FF
+     - +47.1 / +221.2 / +264.8 ps
+     - +30.0 / +221.2 / +264.8 ps
+   * - Setup, shift, SS / FF
+     - +3,593.0 / +3,793.4 ps
+     - +3,592.7 / +3,793.4 ps
+   * - Hold, func and shift, SS / TT / FF
+     - +29.7 / +18.1 / +9.1 ps
+     - +29.7 / +18.1 / +9.1 ps
+   * - Flat timing, setup SS and hold FF (func)
+     - +23.5 and +8.5 ps
+     - +15.4 and +8.4 ps
+   * - Cross-level hold, worst
+     - +27.1 ps (top to ``u_corr0``)
+     - +27.1 ps (top to ``u_corr0``)
+   * - Clock report
+     - H-tree 218.90 to 219.90 um, match 0.45%, skew 26.2 ps (sign-off)
+     - the same, reset and scan port insertion at FF 176.6 ps for 176.5
+   * - IR drop, VDD and VSS
+     - 8.05 and 7.91 mV (1.28% and 1.26%)
+     - 8.05 and 7.91 mV
+   * - Power at SS
+     - 213.933 mW
+     - 213.933 mW
+   * - Functional cells of the top, routed
+     - 17,121
+     - 17,133 (12 spares taken)
+   * - Spare cells of the top, fill
+     - 1,027, fill 50,319 (28,627 decap)
+     - 1,015, fill 50,319 (28,627 decap)
+   * - Wire and vias of the top
+     - 100,860 um, 155,116 vias
+     - 100,993 um, 155,207 vias
+   * - Changed nets, rerouted
+     - 
+     - 27 listed, 27 rerouted (goal at most 27)
+   * - Changed masks
+     - 
+     - M1 to M5 and V1 to V4, 9 of 43 layers (``make eco-masks``)
+
+The slowest read path is ``read_slot_address[12]`` to ``read_result[4]``,
+which now ends in the spare ``OAI21xp5`` of cluster 46 in place of the
+inverter (the stage's own timing at SS; the sign-off reads +30.0 ps):
+
+.. code-block:: text
+
+   92.3 1106.7 v _15174_/Y (OA332x1_ASAP7_75t_R)
+   40.7 1147.4 ^ spare_46_clk_oai21/Y (OAI21xp5_ASAP7_75t_R)
+    0.5 1147.9 ^ u_reg_file.read_result[4]$_DFFE_PP_/D (SDFHx1_ASAP7_75t_R)
+        1163.3   data required time
+          15.4   slack (MET)
+
+In release 2.0 the inverter took 29.2 ps after an OA332 of 70.9 ps. The
+OA332 now drives the branch to cluster 46 as well, 21.4 ps more, and the
+spare gate takes 40.7 ps.
+
+Hold on the changed paths is at least +54.7 ps at FF, so no hold repair was
+needed and no spare buffer was used for it.

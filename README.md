@@ -8,60 +8,125 @@ in ASAP7 at 1.0625 GHz as a top `dd_tracker` and four copies of one hardened
 partition `corr_part`, joined by a scripted clock H-tree, with 22 SRAM
 macros.
 
-![Routed top of release 2.0, partitions west to east](runs/dd_tracker_route.png)
+![Routed top of release 2.1, partitions west to east](runs/dd_tracker_eco2_route.png)
 
-The routed top of release 2.0 (run signoff_clean_05, commit 27c2e91): the
-four partitions in one row, the left pair mirrored, and the centre region
-with the code store against the partitions' north edge, the sample ring on
-the die's middle line and the top's logic, all under the M8 and M9 power
-grid that feeds them from the SoC's bumps. Spare cell clusters and decap
-fill stand in the rows of both levels.
+The routed top of release 2.1 (the layout of runs dd_tracker_eco2_01 and
+signoff_clean_07, commit 040f91a), which is release 2.0's with the change's
+wire on M1 to M5: the four partitions in one row, the left pair mirrored,
+and the centre region with the code store against the partitions' north
+edge, the sample ring on the die's middle line and the top's logic, all
+under the M8 and M9 power grid that feeds them from the SoC's bumps. Spare
+cell clusters and decap fill stand in the rows of both levels.
 
 ## Targets and results
 
 Timing is at SS with 5% OCV and 30 ps of setup uncertainty, and hold also at
 FF, with parasitics extracted from the routed layouts. Figures that rest on
 the SRAM macros' typical-only views (memory paths, power, IR drop) are
-estimates. Release 2.0 figures come from run signoff_clean_05, a clean
-`make signoff` at commit 27c2e91, and run signoff_clean_06 gave the same at
-the release commit 73bd109.
-Release 1.1 figures come from run signoff_clean_04 at commit 719cac9, whose
-top is release 1.0's with the ECO (`dd_tracker_eco1`). Cells are counted
-without taps, spare cells and fill.
+estimates. Release 2.1 figures come from run signoff_clean_07, a clean
+`make signoff` at commit 040f91a, which rebuilt release 2.0, found it equal
+to the release and made the 2.1 top from it. Release 2.0 figures come from
+run signoff_clean_05 at commit 27c2e91, which run signoff_clean_07
+reproduced. Cells are counted without taps, spare cells and fill.
 
-| Target | Limit | Release 2.0 | Release 1.1 |
+| Target | Limit | Release 2.1 | Release 2.0 |
 |---|---|---|---|
-| Partition sign-off | SIGNOFF PASS | PASS, setup +33.1 ps, hold +10.8 ps | PASS, setup +34.2 ps, hold +10.2 ps |
-| Top sign-off | SIGNOFF PASS | PASS, setup +47.1 ps, hold +9.1 ps | PASS (`dd_tracker_eco1`), setup +70.3 ps, hold +7.6 ps |
-| Flat timing of both levels, both modes, SS and FF | no negative slack | setup +23.5 ps, hold +8.5 ps | setup +28.0 ps, hold +3.2 ps |
-| Hold on cross-partition paths | no negative slack | +27.1 ps at the worst, FF | +20.1 ps |
+| Partition sign-off | SIGNOFF PASS | PASS, setup +33.1 ps, hold +10.8 ps (the 2.0 partition) | PASS, setup +33.1 ps, hold +10.8 ps |
+| Top sign-off | SIGNOFF PASS | PASS (`dd_tracker_eco2`), setup +30.0 ps, hold +9.1 ps | PASS, setup +47.1 ps, hold +9.1 ps |
+| Flat timing of both levels, both modes, SS and FF | no negative slack | setup +15.4 ps, hold +8.4 ps | setup +23.5 ps, hold +8.5 ps |
+| Hold on cross-partition paths | no negative slack | +27.1 ps at the worst, FF | +27.1 ps |
+| Base layers against release 2.0 | the same cells in the same places, fill included | 0 cells added, removed, moved or resized | |
+| Masks that change | M1 to M5 and V1 to V4 only | M1 to M5 and V1 to V4 (9 of 43 layers) | |
+| Rerouted nets | at most the changed nets listed before routing | 27 of 27 (16 existing, 11 new) | |
+| Spare cells used | centre clusters nearest the register file | 11 gates and one flop of clusters 36 and 46 | |
 | Throughput | 2,700 cycles a block | 2,688 | 2,688 |
-| Partition cells | estimate 26,000, ceiling 52,000 | 24,901 synthesized, 26,291 placed, 27,589 routed | 24,901, 26,374 and 27,720 |
-| Top's own cells | estimate 14,000, ceiling 28,000 | 12,610 synthesized, 14,565 placed, 17,121 routed | 12,592, 14,502 and 16,872 |
-| Cells of the tracker | estimate 118,000 | 119,729 placed | 119,998 |
-| Spare cells, partition and top | 24 clusters, and the top's centre and channels | 24 clusters (312 cells), 79 clusters (1,027 cells) | none |
-| Spare reach, partition, top centre and channels | 15 um | 20.8 um (listed miss), 12.4, 9.3 and 11.0 um | none |
-| Fill cells, partition and top | decap cells in every gap that takes one | 47,064 of which 14,659 decap (2,786 um2), and 50,319 of which 28,627 decap (7,809 um2) | fillers only |
-| SRAM macros | 22 | 22 | 22 |
-| Partition utilization | 54 +- 3% | 54.0% at the floorplan with 0.28% of spares, 56.8% routed | 54.0% and 56.6% |
+| Partition cells | estimate 26,000, ceiling 52,000 | as 2.0 | 24,901 synthesized, 26,291 placed, 27,589 routed |
+| Top's own cells | estimate 14,000, ceiling 28,000 | 17,133 routed, 12 of them spares that the change took | 12,610 synthesized, 14,565 placed, 17,121 routed |
+| Spare cells, partition and top | 24 clusters, and the top's centre and channels | 24 clusters (312 cells), 79 clusters (1,015 cells left) | 24 clusters (312 cells), 79 clusters (1,027 cells) |
+| Spare reach, partition, top centre and channels | 15 um | 20.8 um (listed miss), 12.4, 9.3 and 11.0 um | the same |
+| Partition utilization | 54 +- 3% | 56.8% routed | 54.0% at the floorplan, 56.8% routed |
 | SLVT share | 25% of cells | 0% | 0% |
-| Hold buffers | 10% of cell area | 2.0% | 2.2% |
-| H-tree root-to-tap wire | within 2% | 0.45% | 0.83% |
-| Tap-to-tap spread, SS and FF | 15 ps | 0.6 and 0.5 ps | 1.9 and 1.5 ps |
-| Insertion to partition flops, SS | 595 ps | 281.6 ps | 284.9 ps |
-| Insertion to AXI flops, SS | 420 ps | 316.4 ps | 305.5 ps |
-| Skew over both clocks, SS and FF | 100 ps | 48.7 and 25.2 ps | 48.0 and 15.7 ps |
+| Hold buffers | 10% of cell area | 2.0% | 2.0% |
+| H-tree root-to-tap wire | within 2% | 0.45% | 0.45% |
+| Tap-to-tap spread, SS and FF | 15 ps | 0.6 and 0.5 ps | 0.6 and 0.5 ps |
+| Insertion to partition flops, SS | 595 ps | 281.6 ps | 281.6 ps |
+| Insertion to AXI flops, SS | 420 ps | 316.4 ps | 316.4 ps |
+| Skew over both clocks, SS and FF | 100 ps | 48.7 and 25.2 ps | 48.7 and 25.2 ps |
 | Static IR drop of the partition, VDD and VSS | 1.0% | 0.19% and 0.33% | 0.19% and 0.33% |
-| Static IR drop of the top, fed at the bumps, VDD and VSS | 2.0% | 1.28% and 1.26% | 1.26% and 1.35% |
-| Top's own share of that drop, VDD and VSS | 0.5% planned | 0.70% and 0.61% (run dd_tracker_ir_03) | 0.55% and 0.90% |
-| Power at SS | none | 213.9 mW, of which the partitions 4 x 49.8 mW | 213.7 mW |
-| Wire length, partition and top | none | 140,440 and 100,860 um | 141,431 and 98,040 um |
+| Static IR drop of the top, fed at the bumps, worst rail | 2.0% | 1.28% | 1.28% |
+| Top's own share of that drop, VDD and VSS | 0.5% planned | as 2.0 (run dd_tracker_ir_03) | 0.70% and 0.61% |
+| Power at SS | none | 213.9 mW, of which the partitions 4 x 49.8 mW | 213.9 mW |
+| Wire length, partition and top | none | 140,440 and 100,993 um | 140,440 and 100,860 um |
 | Broadcast to the outer partitions | 5 cycles | 3 | 3 |
 | Last map write to NCO words | 40 cycles | 29 | 29 |
-| Scan chain length | 500 flops | 499 at the top, 495 in the partition | 489 at the top, 493 in the partition |
+| Scan chain length | 500 flops | 499 at the top, 495 in the partition | 499 and 495 |
 | Bench mutants caught, top | 26 of 30, 14 of 20 in control | 26 and 17 | 26 and 17 |
-| Faults in the 1.1 change caught | all | 9 of 9 | 9 of 9 |
-| Hand-off SDC port slacks against the committed SDC | within 2 ps | 0.00 ps (router), every port timed in OpenSTA | 0.00 ps (router) |
+| Faults in the change caught | all | 17 of 17 (2.1), 9 of 9 (1.1) | 9 of 9 (1.1) |
+
+## Release 2.1
+
+Release 2.1 is the first change made in metal alone. `STATUS[4]` is the flag
+`PEAK_SAT` (write 1 to clear), set when a measurement is formed whose peak
+cell is saturated, and `ID` reads `0x0DD70002`, so that firmware can tell
+whether the flag exists (*Interface of the delay-Doppler tracker*). The
+change is made from 12 spare cells of the top's centre on the routed top of
+release 2.0, whose base layers, partition, ports, pins, outline, abstract
+and upper masks it keeps. It takes the masks M1 to M5 and V1 to V4.
+
+* Sources: the RTL, model, bench, case and test changes are patches in
+  `eco/` that `make eco-src` applies to a copy in `build/eco2/`, since the
+  lock holds release 2.0's sources. Its 17 faults are `[[fault]]` rows of
+  `signoff/dd_tracker_eco2.toml` (run eco2_bench_01).
+* Map: `scripts/eco_map.py` finds the nets that the change joins in the 2.0
+  netlist by their function, proves each over its cone, and maps the logic
+  onto the clusters' cell types (`make eco-map`, `make eco-map-fault`).
+* Stage: `flow/dd_tracker/eco2.tcl` rewires the spare cells and trims the
+  branches of pins that leave a net, `eco2_route.tcl` routes the new
+  connections on M1 to M5 in a scratch session where every other net is
+  held as special wiring, and `eco2_splice.tcl` splices the new wire into
+  the rewired top (`make eco-route eco-gds`). It starts only on a rebuild
+  whose layouts equal release 2.0's digests (`make eco-start-check`).
+* Sign-off: `dd_tracker_eco2` with the top's locked limits, a `[frozen]`
+  table against the 2.0 routed top (base layers, ports, pins, pin order,
+  outline, M6 to M9 and V5 to V9) and goals of no cell added, removed, moved
+  or resized and at most 27 rerouted nets (run dd_tracker_eco2_01).
+
+The release commit and its runs are given in *Release 2.1 runs* below.
+Release 2.0 is rebuilt by the same `make signoff`, which builds both levels
+of release 2.0 from the committed sources, signs off `corr_part` and
+`dd_tracker`, checks their layouts against the release's digests and only
+then applies the change. `make handoff` builds the 2.1 set.
+
+These stay open and listed:
+
+* The partition's 24 clusters reach 20.8 um at worst, against the plan's
+  15 um, at the south edge and in the pockets between the macros. The
+  plan's 13 um was the grid's inside figure, and 15 um would need about 40
+  clusters, which the partition's utilization limit does not allow. The
+  spare check lists the miss up to 21.5 um (run spares_plan_01).
+* The top's own cells take 0.70% of the drop on VDD and 0.61% on VSS,
+  over the 0.5% planned, after three attempts in release 2.0. The centre's
+  only VSS bump is in the south row (run dd_tracker_ir_03). The change adds
+  less than 0.01 mW.
+* The fault that decodes the read of `STATUS` bit 4 on the low address bits
+  alone survives the top-level bench, since the AXI slave drives read data
+  to 0 on every SLVERR. Only the unit bench of the flag catches it.
+* The top's margins north of the partitions hold four repair buffers
+  beyond 15 um of a cluster. The margins' reach is reported, not judged.
+* The top's seven core-clock chains hold 499 flops, so few more spare flops
+  on that clock fit.
+* Decap cells have no power view, so their leakage is not counted, and the
+  IR analysis is static, so their benefit is not claimed.
+* The bench's surviving mutants, as in release 2.0; the top-level bench
+  cannot reach 65,535 losses, so saturation is tested by the unit bench of
+  `meas_out` and the model's tests; the exact cycle of an event against a
+  clearing write is tested exactly only by the unit bench of the flags.
+* OpenSTA reads 10 to 41 ps more slack than the router on output budgets
+  that count from a register pin (runs handoff_sdc_01 and handoff_sdc_02).
+* The figures that rest on the SRAMs' typical-only views are estimates, and
+  the sign-off DRC judges a sample of windows.
+
+No item stands open in the sign-off's pending list.
 
 ## Release 2.0
 
@@ -103,32 +168,7 @@ signoff` (run signoff_clean_04): check out 719cac9 in a clean clone and run
 `make signoff`, which builds release 1.0, applies the ECO and signs off
 `corr_part`, `dd_tracker` and `dd_tracker_eco1`.
 
-These stay open and listed:
-
-* The partition's 24 clusters reach 20.8 um at worst, against the plan's
-  15 um, at the south edge and in the pockets between the macros. The
-  plan's 13 um was the grid's inside figure, and 15 um would need about 40
-  clusters, which the partition's utilization limit does not allow. The
-  spare check lists the miss up to 21.5 um (run spares_plan_01).
-* The top's own cells take 0.70% of the drop on VDD and 0.61% on VSS,
-  over the 0.5% planned, after three attempts. The centre's only VSS bump
-  is in the south row (run dd_tracker_ir_03).
-* The top's margins north of the partitions hold four repair buffers
-  beyond 15 um of a cluster. The margins' reach is reported, not judged.
-* The top's seven core-clock chains hold 499 flops, so few more spare flops
-  on that clock fit.
-* Decap cells have no power view, so their leakage is not counted, and the
-  IR analysis is static, so their benefit is not claimed.
-* The bench's surviving mutants, as in release 1.1; the top-level bench
-  cannot reach 65,535 losses, so saturation is tested by the unit bench of
-  `meas_out` and the model's tests; the exact cycle of a loss against a
-  clearing write is tested exactly only by the unit bench of the flag.
-* OpenSTA reads 10 to 41 ps more slack than the router on output budgets
-  that count from a register pin (runs handoff_sdc_01 and handoff_sdc_02).
-* The figures that rest on the SRAMs' typical-only views are estimates, and
-  the sign-off DRC judges a sample of windows.
-
-No item stands open in the sign-off's pending list.
+Its open items carry over to release 2.1, as listed there.
 
 ## Release 1.1
 
@@ -164,8 +204,8 @@ partition equals its RTL, the early constraint checks of both levels, the
 floorplan checks of both levels, and the four-state, latency and scan shift
 checks. For release 2.1 it also builds the patched copy of the sources
 (`make eco-src`), checks its model and generated cases, runs the 2.1
-sign-off's lock, design, bench and fault checks, and runs the unit benches
-on the copy.
+sign-off's lock, design, bench, mutant and fault checks, and runs the unit
+benches on the copy.
 
 | Target | What it does |
 |---|---|
@@ -182,8 +222,11 @@ on the copy.
 | `make eco-cases-check` | the 2.1 model's tests, and `eco/cases.patch` and the copy's cases against the patched case generator (`scripts/eco2_cases.sh` rewrites the patch) |
 | `make equiv` | the placed partition's netlist against its RTL, the spare cells taken out once their outputs are seen open |
 | `make handoff-sdc`, `make handoff-sdc-check`, `make handoff-sdc-paths` | stand-alone constraints of both levels from the routed layouts, their port slacks against the committed constraints in the router, and the ports that a plain OpenSTA session times |
-| `make signoff` | both levels from a clean checkout to GDS, the sign-off command with `--record` on `corr_part` and `dd_tracker`, and the checks above, the spare and share faults and the unit benches |
-| `make handoff` | the 2.0 set: GDS, LEF, Liberty, netlists, SPEF, stand-alone SDC, port budgets, spare-cell lists, the H-tree script and the sign-off, flat and clock reports in `build/handoff/` with a manifest, refusing a missing or stale file |
+| `make eco-map`, `make eco-map-fault` | the change's map onto the spare cells from the 2.0 netlist and DEF, and its proof of a matched net seen to fail on a wrong decode |
+| `make eco-route`, `make eco-gds`, `make eco-synth` | the change on the routed 2.0 top after the start check (rewire, scratch route, splice), the 2.1 top's GDS and abstract, and the resynthesized patched top with the unused spares, which its equivalence is judged against |
+| `make eco-checks` | the project's checks on the 2.1 top: flat timing, shares, clock report, scan shift, four-state and latency checks on the patched copy, bump currents, spare check and its faults with the used spares, unit benches, and the goal's bound against the changed nets listed (`make eco-goal-check`) |
+| `make signoff` | both levels of release 2.0 from a clean checkout to GDS, the sign-off command with `--record` on `corr_part` and `dd_tracker` and the checks above, then the change on the rebuilt 2.0 top, the sign-off on `dd_tracker_eco2` with `--record` and `make eco-checks` |
+| `make handoff` | the 2.1 set: the 2.1 top's GDS, LEF, netlist, SPEF and stand-alone SDC, the 2.0 partition's views, Liberty, netlist, SPEF, SDC and port budgets, the spare-cell lists with the used spares, the changed masks, the H-tree script and the sign-off, flat and clock reports in `build/handoff/` with a manifest, refusing a missing or stale file |
 | `make release-digests` | digests of both levels' final DEF and GDS (per layer and of the hierarchy) into `flow/dd_tracker/release_2_0.digests`, at a release |
 | `make eco-start-check` | the layouts in `build/` against the release 2.0 digests, naming each file and layer that differs |
 | `make eco-start-check-fault` | the start check on a copy of the build with one component moved, which must fail and name the top's DEF |
