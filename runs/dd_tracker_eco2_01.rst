@@ -113,7 +113,7 @@ Against release 2.0
 -------------------
 
 Run dd_tracker_eco2_02 is the whole sign-off of the 2.1 top with
-``--record`` in the development build, once the partition's GDS there was
+``--record`` in the development build at commit ``f5910de``, once the partition's GDS there was
 the one its own sign-off had judged. It gave SIGNOFF PASS (31 checks, the
 record written) in 17.7 minutes, and its figures are those in
 ``runs/signoff.csv``. The 2.0 column is run signoff_clean_05. The flat

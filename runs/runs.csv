@@ -36,3 +36,5 @@ corr_part_spares_01,0ee7d39,sign-off PASS with 24 spare clusters and decap fill,
 dd_tracker_spares_01,0ee7d39,sign-off FAIL (equiv undecided on an AXI spare flop; record),+33.4 (sign-off),0.0,+9.0 (sign-off),0,0,47977
 signoff_clean_05,27c2e91,make signoff PASS at both levels,+47.1 (top sign-off),0.0,+9.1 (top sign-off),0,0,47953
 signoff_clean_06,73bd109,make signoff PASS at both levels; release bars PASS (release_03),+47.1 (top sign-off),0.0,+9.1 (top sign-off),0,0,47953
+dd_tracker_eco2_01,dae92ba,metal-only change on the routed 2.0 top; sign-off FAIL (levels: partition GDS of another date in the build; record),+30.0 (sign-off),0.0,+9.1 (sign-off),0,0,47953
+dd_tracker_eco2_02,f5910de,metal-only change on the routed 2.0 top; sign-off PASS (dd_tracker_eco2) with --record,+30.0 (sign-off),0.0,+9.1 (sign-off),0,0,47953
