@@ -908,7 +908,9 @@ No ``TIEHI`` is needed. The read of ``STATUS`` bit 4 takes the place of the
 inverter before ``read_result[4]``, whose path is the slowest of the read,
 so the spare ``OAI21`` stands where the inverter stood in the path. Spare
 inputs that the change does not use stay on their cluster's ``TIELO``, and
-the flop keeps its clock, chain position, scan input and scan enable.
+the flop keeps its clock, chain position, scan input and scan enable. Only
+its D input changes, and its ``QN`` gains two loads beside the chain link,
+the flag's own next state and the read of ``STATUS`` bit 4.
 
 Masks and method
 ~~~~~~~~~~~~~~~~
