@@ -34,7 +34,11 @@ Nothing else at the tracker's edge changes. The ports, pins and pin order,
 the outline, the abstract (the same file as release 2.0's), the clocks and
 the port budgets are those of release 2.0, and so are the partition and
 its views. The stand-alone constraints are written again from the 2.1 top
-by the same procedure. The 2.1 top holds the cells of release 2.0
+by the same procedure. The func mode's are release 2.0's, and the shift
+mode's differ only in the register whose clock pin is the reference of the
+data ports' delays (``peak_record[54]`` for ``[59]``), since the procedure
+takes the register nearest the mean clock arrival, which moved by 0.01 ps
+(run release_04). The 2.1 top holds the cells of release 2.0
 in the same places, fill included, and 12 of its spare cells now carry the
 change. M6 to M9 and V5 to V9, and with them the power grid, the bump
 landings and the H-tree, are unchanged.

@@ -38,3 +38,4 @@ signoff_clean_05,27c2e91,make signoff PASS at both levels,+47.1 (top sign-off),0
 signoff_clean_06,73bd109,make signoff PASS at both levels; release bars PASS (release_03),+47.1 (top sign-off),0.0,+9.1 (top sign-off),0,0,47953
 dd_tracker_eco2_01,dae92ba,metal-only change on the routed 2.0 top; sign-off FAIL (levels: partition GDS of another date in the build; record),+30.0 (sign-off),0.0,+9.1 (sign-off),0,0,47953
 dd_tracker_eco2_02,f5910de,metal-only change on the routed 2.0 top; sign-off PASS (dd_tracker_eco2) with --record,+30.0 (sign-off),0.0,+9.1 (sign-off),0,0,47953
+signoff_clean_07,040f91a,make signoff PASS on corr_part dd_tracker and dd_tracker_eco2; release bars PASS (release_04),+30.0 (2.1 top sign-off),0.0,+9.1 (2.1 top sign-off),0,0,47953

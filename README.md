@@ -91,7 +91,15 @@ and upper masks it keeps. It takes the masks M1 to M5 and V1 to V4.
   outline, M6 to M9 and V5 to V9) and goals of no cell added, removed, moved
   or resized and at most 27 rerouted nets (run dd_tracker_eco2_01).
 
-The release commit and its runs are given in *Release 2.1 runs* below.
+Its release commit is 040f91a. One clean `make signoff` there (run
+signoff_clean_07) gave SIGNOFF PASS on `corr_part`, `dd_tracker` and
+`dd_tracker_eco2`, every project check passing on the 2.0 and 2.1 tops, in
+55 minutes, and left the tree clean. The release bars (`signoff run
+--release`) passed on all three, `make handoff` built the 2.1 set from the
+clean tree at 040f91a (68 files), and CI passed 18 of 18 steps in a clean
+clone with an empty home folder (run release_04). Later commits add only
+run records and documents.
+
 Release 2.0 is rebuilt by the same `make signoff`, which builds both levels
 of release 2.0 from the committed sources, signs off `corr_part` and
 `dd_tracker`, checks their layouts against the release's digests and only
