@@ -45,7 +45,7 @@ landings and the H-tree, are unchanged.
 
 The change takes these masks of the tracker, from the XOR of the 2.0 and
 2.1 GDS by layer (``dd_tracker/changed_masks.txt`` in the hand-off set,
-run signoff_clean_07).
+run release_04).
 
 .. list-table::
    :header-rows: 1
@@ -53,7 +53,8 @@ run signoff_clean_07).
    * - Layers that change
      - Layers that do not
    * - M1, V1, M2, V2, M3, V3, M4, V4, M5
-     - every base layer, M6 to M9, V5 to V9, and the pad layer
+     - the other 34 of the 43 layers in the GDS, every base layer, M6 to
+       M9 and V5 to V9 among them
 
 A SoC on release 2.0 wafers can therefore take release 2.1 by its metal
 masks M1 to M5 and V1 to V4 alone. The SoC's own masks of those layers
