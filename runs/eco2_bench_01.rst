@@ -30,7 +30,9 @@ eco-src`` to ``build/eco2/``:
    * - ``eco/cases.patch``
      - The generated cases, written by ``scripts/eco2_cases.sh``.
    * - ``eco/tests.patch``
-     - The ``STATUS`` flag unit bench with ``PEAK_SAT`` and ``ID``.
+     - The ``STATUS`` flag unit bench with ``PEAK_SAT`` and ``ID``, and the
+       four-state check's bench, which reads ``ID`` as ``0x0DD70002`` on
+       the 2.1 copy (added later for ``make eco-x-check``).
 
 The design description ``designs/dd_tracker_eco2.json`` keeps its twelve
 runs and adds ``+cases=build/eco2/tests/cases/`` to each, so that the
