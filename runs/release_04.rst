@@ -56,6 +56,8 @@ CI
 
 CI ran ``.ci/run`` in another fresh clone of ``040f91a`` with an empty home
 folder, beside ``make signoff``, and passed 18 of 18 steps in 21.9 minutes.
+It passed 18 of 18 again at ``83d2737``, which adds only records and
+documents, in 20.4 minutes with the machine otherwise idle.
 The 2.1 sign-off's lock, design, bench, mutant and fault checks took 7.7
 minutes of it in the development build.
 
