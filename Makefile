@@ -117,5 +117,3 @@ include mk/spares.mk
 include mk/checks.mk
 include mk/handoff_sdc.mk
 include mk/unit.mk
-include mk/eco.mk
-include mk/release_digests.mk

@@ -37,13 +37,11 @@ flat-timing:
 SHARE_STAGE ?= 6_route
 SHARE_TOP ?= $(TOP)
 SHARE_TOP_STAGE ?= $(SHARE_STAGE)
-SHARE_TOP_USED ?=
 share-check:
 	mkdir -p $(FLAT)
 	for level in $(CORR)/$(SHARE_STAGE) $(SHARE_TOP)/$(SHARE_TOP_STAGE); do \
 		name=$$(basename $$(dirname $$level)); \
-		used=$$( [ $$level = $(SHARE_TOP)/$(SHARE_TOP_STAGE) ] && echo "$(SHARE_TOP_USED)" ); \
-		USED=$$used DB=$$level.odb OUT=$(FLAT)/shares_$$name.txt \
+		DB=$$level.odb OUT=$(FLAT)/shares_$$name.txt \
 			$(PNR) -log $(FLAT)/shares_$$name.log scripts/share_check.tcl > /dev/null || \
 			{ tail -n 3 $(FLAT)/shares_$$name.log; echo "share-check: $$level failed"; exit 1; }; \
 	done
@@ -58,7 +56,7 @@ bump-currents:
 	tail -n 1 $(SIGNOFF_OUT)/bump_currents.txt
 
 # every level from its sources to GDS, the sign-off of each with its figures recorded, then the project's checks on
-# the top and the unit benches, and the same for the 2.1 top that the change makes of the rebuilt 2.0 top
+# the top and the unit benches
 # A check that fails is noted and the rest still run.
 SIGNOFF_OUT = build/signoff
 SIGNOFF_FAILED = $(SIGNOFF_OUT)/failed_checks
@@ -76,82 +74,66 @@ signoff:
 	for target in $(PROJECT_CHECKS) spare-check spare-check-faults share-check-faults unit; do \
 		$(MAKE) PART_STAGE=6_route $$target || echo $$target >> $(SIGNOFF_FAILED); \
 	done
-	$(MAKE) PART_STAGE=6_route eco-route eco-gds eco-synth || echo eco-stage >> $(SIGNOFF_FAILED)
-	signoff run signoff/dd_tracker_eco2.toml --record --out $(SIGNOFF_OUT)/dd_tracker_eco2 || echo dd_tracker_eco2 >> $(SIGNOFF_FAILED)
-	for target in $(ECO_CHECKS); do \
-		$(MAKE) PART_STAGE=6_route $$target || echo $$target >> $(SIGNOFF_FAILED); \
-	done
 	@if [ -s $(SIGNOFF_FAILED) ]; then echo "signoff FAIL: $$(tr '\n' ' ' < $(SIGNOFF_FAILED))"; exit 1; fi
 	@echo "signoff PASS"
 
-# hand-off of release 2.1: the 2.1 top and the partition of release 2.0, their views, stand-alone constraints,
-# port budgets, spare cells and changed masks, and the reports that judged them, with a manifest
+# hand-off of both levels: views, stand-alone constraints, port budgets and the reports that judged them, with a
+# manifest
 # It copies what the layout and sign-off runs left and rebuilds nothing but the stand-alone constraints, so a file that
 # is missing, older than the layout it describes, or not the one that sign-off judged stops it.
 HANDOFF = build/handoff
 HANDOFF_MODES = func shift
-HANDOFF_RELEASE_TOP = $(ECO)
-HANDOFF_RELEASE_STAGE = 7_3_route
-HANDOFF_RELEASE_CONFIG = dd_tracker_eco2
 SIGNOFF_CORNERS = SS TT FF
 SIGNOFF_REPORTS = report.json ir/VDD.log ir/VSS.log ir/VDD.voltage.csv ir/VSS.voltage.csv \
 	$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(SIGNOFF_CORNERS),timing/$(mode)/$(corner)/setup.rpt timing/$(mode)/$(corner)/hold.rpt))
 FLAT_REPORTS = $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(foreach report,setup hold cross_hold,$(mode)_$(corner)/$(report).rpt)))
 PART_VIEW_FILES = corr_part.lef $(PART_CORNERS:%=corr_part_%.lib)
 HANDOFF_SDC_FILES = $(foreach level,dd_tracker corr_part,$(foreach mode,$(HANDOFF_MODES),$(level)/$(level)_$(mode).sdc))
-HANDOFF_RELEASE_DB = $(HANDOFF_RELEASE_TOP)/$(HANDOFF_RELEASE_STAGE).odb
-HANDOFF_RELEASE_SPEF = $(HANDOFF_RELEASE_TOP)/$(HANDOFF_RELEASE_STAGE).spef
-HANDOFF_SDC_RELEASE = HANDOFF_TOP=$(HANDOFF_RELEASE_TOP) HANDOFF_TOP_DB=$(HANDOFF_RELEASE_DB) HANDOFF_TOP_SPEF=$(HANDOFF_RELEASE_SPEF)
 
 HANDOFF_FILES = \
-	--from 'make eco-gds' dd_tracker/dd_tracker.gds=$(HANDOFF_RELEASE_TOP)/final.gds \
-		dd_tracker/dd_tracker.lef=$(HANDOFF_RELEASE_TOP)/dd_tracker.lef \
-	--from 'make eco-route' dd_tracker/dd_tracker.v=$(HANDOFF_RELEASE_TOP)/final.v dd_tracker/dd_tracker.spef=$(HANDOFF_RELEASE_SPEF) \
-	--from 'make eco-masks' dd_tracker/changed_masks.txt=$(MASK_LIST) \
+	--from 'make top-gds' dd_tracker/dd_tracker.gds=$(TOP)/final.gds dd_tracker/dd_tracker.lef=$(TOP)/dd_tracker.lef \
+	--from 'make top-route' dd_tracker/dd_tracker.v=$(TOP)/final.v dd_tracker/dd_tracker.spef=$(TOP)/6_route.spef \
 	--from 'make part-views PART_STAGE=6_route' $(foreach view,$(PART_VIEW_FILES),corr_part/$(view)=$(PART_VIEWS)/$(view)) \
 	--from 'make route' corr_part/corr_part.v=$(CORR)/final.v corr_part/corr_part.spef=$(CORR)/6_route.spef \
 	--from 'make spare-list' corr_part/corr_part_spares.csv=$(SPARE_LISTS)/corr_part_spares.csv \
-	--from 'make eco-spare-list' dd_tracker/dd_tracker_spares.csv=$(SPARE_LISTS)/dd_tracker_eco2_spares.csv \
+		dd_tracker/dd_tracker_spares.csv=$(SPARE_LISTS)/dd_tracker_spares.csv \
 	--from 'make handoff-sdc' $(foreach file,$(HANDOFF_SDC_FILES),$(file)=$(HANDOFF_SDC)/$(notdir $(file))) \
 	--from committed dd_tracker/htree.tcl=$(TOP_FLOW)/htree.tcl dd_tracker/clock_figures.tcl=$(TOP_FLOW)/clock_figures.tcl \
 	--from 'signoff run signoff/corr_part.toml' \
 		$(foreach report,$(SIGNOFF_REPORTS),reports/signoff/corr_part/$(report)=$(SIGNOFF_OUT)/corr_part/$(report)) \
-	--from 'signoff run signoff/$(HANDOFF_RELEASE_CONFIG).toml' \
-		$(foreach report,$(SIGNOFF_REPORTS),reports/signoff/dd_tracker/$(report)=$(SIGNOFF_OUT)/$(HANDOFF_RELEASE_CONFIG)/$(report)) \
-	--from 'make eco-flat-timing' $(foreach report,$(FLAT_REPORTS),reports/flat/$(report)=$(ECO_FLAT)/$(report)) \
-	--from 'make eco-clock-report' reports/clock_report.txt=$(HANDOFF_RELEASE_TOP)/reports/clock_report.txt \
+	--from 'signoff run signoff/dd_tracker.toml' \
+		$(foreach report,$(SIGNOFF_REPORTS),reports/signoff/dd_tracker/$(report)=$(SIGNOFF_OUT)/dd_tracker/$(report)) \
+	--from 'make flat-timing' $(foreach report,$(FLAT_REPORTS),reports/flat/$(report)=$(FLAT)/$(report)) \
+	--from 'make top-clock-report' reports/clock_report.txt=$(TOP)/reports/clock_report.txt \
 	--from 'make handoff-sdc-check' reports/handoff_sdc_check.txt=$(HANDOFF_SDC)/slacks_router/compare.txt
 
 # The partition's views come from its routed layout and parasitics, and the top is laid out on them. The top's GDS holds
 # the partition's final one. Constraints and reports come after the layout they describe or judge, and the clock report
-# also reads the views. The changed masks come after both tops' GDS.
+# also reads the views.
 HANDOFF_ORDER = \
 	$(foreach input,$(CORR)/6_route.odb $(CORR)/6_route.spef,corr_part/corr_part.lef=$(input) 'corr_part/corr_part_*.lib=$(input)') \
 	corr_part/corr_part.v=$(CORR)/6_route.odb corr_part/corr_part.spef=$(CORR)/6_route.odb \
-	corr_part/corr_part_spares.csv=$(CORR)/final.def dd_tracker/dd_tracker_spares.csv=$(HANDOFF_RELEASE_TOP)/final.def \
+	corr_part/corr_part_spares.csv=$(CORR)/final.def dd_tracker/dd_tracker_spares.csv=$(TOP)/final.def \
 	$(foreach input,$(CORR)/6_route.odb $(CORR)/6_route.spef,'corr_part/corr_part_*.sdc=$(input)') \
 	$(foreach view,$(PART_VIEW_FILES),dd_tracker/dd_tracker.v=$(PART_VIEWS)/$(view)) \
-	$(foreach view,dd_tracker.v dd_tracker.spef dd_tracker.lef dd_tracker.gds,dd_tracker/$(view)=$(HANDOFF_RELEASE_DB)) \
-	$(foreach input,$(HANDOFF_RELEASE_DB) $(HANDOFF_RELEASE_SPEF) $(PART_VIEWS)/corr_part_SS.lib $(PART_VIEWS)/corr_part_FF.lib,\
+	$(foreach view,dd_tracker.v dd_tracker.spef dd_tracker.lef dd_tracker.gds,dd_tracker/$(view)=$(TOP)/6_route.odb) \
+	$(foreach input,$(TOP)/6_route.odb $(TOP)/6_route.spef $(PART_VIEWS)/corr_part_SS.lib $(PART_VIEWS)/corr_part_FF.lib,\
 		'dd_tracker/dd_tracker_*.sdc=$(input)') \
 	$(foreach file,$(HANDOFF_SDC_FILES),$(file)=constraints/$(notdir $(file))) \
 	dd_tracker/dd_tracker.gds=$(CORR)/final.gds \
-	dd_tracker/changed_masks.txt=$(TOP)/final.gds dd_tracker/changed_masks.txt=$(HANDOFF_RELEASE_TOP)/final.gds \
-	$(foreach input,final.gds final.def,'reports/signoff/corr_part/*=$(CORR)/$(input)' 'reports/signoff/dd_tracker/*=$(HANDOFF_RELEASE_TOP)/$(input)') \
-	$(foreach input,$(HANDOFF_RELEASE_TOP)/final.v $(HANDOFF_RELEASE_SPEF) $(CORR)/final.v $(CORR)/6_route.spef,'reports/flat/*=$(input)') \
-	reports/clock_report.txt=$(HANDOFF_RELEASE_DB) $(foreach view,$(PART_VIEW_FILES),reports/clock_report.txt=$(PART_VIEWS)/$(view)) \
+	$(foreach input,final.gds final.def,'reports/signoff/corr_part/*=$(CORR)/$(input)' 'reports/signoff/dd_tracker/*=$(TOP)/$(input)') \
+	$(foreach input,$(TOP)/final.v $(TOP)/6_route.spef $(CORR)/final.v $(CORR)/6_route.spef,'reports/flat/*=$(input)') \
+	reports/clock_report.txt=$(TOP)/6_route.odb $(foreach view,$(PART_VIEW_FILES),reports/clock_report.txt=$(PART_VIEWS)/$(view)) \
 	$(foreach file,$(HANDOFF_SDC_FILES),reports/handoff_sdc_check.txt=$(HANDOFF_SDC)/$(notdir $(file)))
 
 # Each sign-off report names the digest of every layout file it read, so it must name those handed off.
 HANDOFF_JUDGED = $(foreach input,$(CORR)/final.gds $(CORR)/final.def,reports/signoff/corr_part/report.json=$(input)) \
-	$(foreach input,$(HANDOFF_RELEASE_TOP)/final.gds $(HANDOFF_RELEASE_TOP)/final.def $(CORR)/final.gds $(PART_VIEW_FILES:%=$(PART_VIEWS)/%),\
+	$(foreach input,$(TOP)/final.gds $(TOP)/final.def $(CORR)/final.gds $(PART_VIEW_FILES:%=$(PART_VIEWS)/%),\
 		reports/signoff/dd_tracker/report.json=$(input))
 
 handoff:
-	$(MAKE) handoff-sdc-check $(HANDOFF_SDC_RELEASE)
-	$(MAKE) spare-list eco-spare-list eco-masks
+	$(MAKE) handoff-sdc-check
+	$(MAKE) spare-list
 	python3 scripts/handoff.py --out $(HANDOFF) $(HANDOFF_FILES) $(HANDOFF_ORDER:%=--after %) $(HANDOFF_JUDGED:%=--judged %) \
 		--budgets corr_part/corr_part_port_budgets.csv=signoff/corr_part.toml \
-		--note 'release 2.1: the top is the metal-only change of release 2.0 (sign-off configuration dd_tracker_eco2), the partition that of release 2.0' \
 		--note 'the kit has one RC set, so the SPEF of each level serves the SS, TT and FF corners'
-

@@ -38,6 +38,7 @@ OP_SLIP = 0x16
 OP_LOSS_PROBE = 0x17
 OP_PROBE_CHECK = 0x18
 OP_SEEK = 0x19
+OP_SAT_PROBE = 0x1A
 OP_END = 0x1F
 
 # expected response modes
@@ -675,6 +676,7 @@ def reset_sweep(width):
 
 def saturation(width):
     sc = Scenario("saturation", width, seed=17)
+    status = tm.REG_STATUS
 
     # strong dwells of 16 blocks on the boundaries between partitions 0 and 1,
     # 1 and 2, and 2 and 3, so saturated cells tie across each merge
@@ -683,10 +685,66 @@ def saturation(width):
     sc.add_signal(2560, amplitude=100, doppler=8.0, delay=100.3, noise=4.0)
     sc.load_code()
     sc.configure(dwell_m1=15, prod_shift=0, mag_shift=6)
+    sc.read(tm.REG_ID)
+    sc.read(status)
     sc.stream(True)
     sc.advance(sc.mid(8))
     sc.read(tm.REG_MEAS_COUNT)
+    sc.read(status)
+
+    # the first saturated measurement, delivered, sets PEAK_SAT
+    sc.advance(sc.mid(16))
+    assert sc.model.read(status)[0] == tm.STATUS_PEAK_SAT
+    sc.read(status)
+    sc.read(tm.REG_MEAS_COUNT)
+
+    # writes that leave it: a 0 in its bit, the other flags' bits, no strobe on byte 0, bit 4 written
+    # to the other registers and to words outside the register region
+    sc.write(status, 0x0)
+    sc.read(status)
+    sc.write(status, 0xFFFFFFEF)
+    sc.read(status)
+    sc.write(status, 0x00000010, strobe=0xE)
+    sc.read(status)
+    sc.write(status, 0xFFFFFFFF, strobe=0xE)
+    sc.read(status)
+    sc.write(tm.REG_CONTROL, sc.model.control | 0x10)
+    sc.write(tm.REG_DWELL, sc.model.dwell | 0x10)
+    sc.write(tm.REG_SCALE, sc.model.scale | 0x10)
+    sc.write(tm.REG_SEGMENT, sc.model.segment | 0x10)
+    sc.write(tm.REG_ID, 0x00000010)
+    sc.write(tm.REG_MEAS_COUNT, 0x00000010)
+    for address in UNMAPPED_WRITES:
+        sc.write(address, 0xFFFFFFFF)
+    sc.read(status)
+    for address in (tm.REG_CONTROL, tm.REG_DWELL, tm.REG_SCALE, tm.REG_SEGMENT):
+        sc.read(address)
+
+    # every word outside the register region reads 0 with SLVERR while PEAK_SAT is set
+    for address in UNMAPPED_READS:
+        sc.read(address)
+    sc.read(tm.REG_ID)
+    sc.read(status)
+
+    # and the write that clears it, with the strobe of byte 0 alone
+    sc.advance(sc.mid(18))
+    sc.read(status)
+    sc.write(status, 0x00000010, strobe=0x1)
+    sc.read(status)
+    assert sc.model.read(status)[0] == 0
+
+    # the second measurement sets it again; the third is formed between a read of STATUS and the
+    # clearing write, so it is cleared with the second and shows only in its bit 116
+    sc.advance(sc.mid(33))
+    sc.read(status)
+    sc.advance(sc.mid(35))
+    sc.read(status)
+    sc.advance(sc.mid(52))
+    sc.read(status)
+    assert sc.model.read(status)[0] == tm.STATUS_PEAK_SAT
     sc.advance(sc.header(53) + 180)
+    sc.write(status, 0x00000010)
+    sc.read(status)
     sc.read(tm.REG_MEAS_COUNT)
     sc.stream(False)
     result = measurements(sc)
@@ -696,7 +754,128 @@ def saturation(width):
         assert m["PEAK_SAT"] == 1 and m["LAG_FLAG"] == 1 and m["BIN_FLAG"] == 1
         assert m["LAG_OFFSET"] == 0 and m["BIN_OFFSET"] == 0 and m["DWELL_M1"] == 15
     assert (sc.model.cells == tm.CELL_MAX).sum() > 1
+    assert sc.model.read(status)[0] == 0
+    peak_sat(sc)
     return sc
+
+
+# words outside the register region: every word after it up to 0x00FC, the aliases of ID and STATUS
+# on each higher address bit that leaves the code store and the map, and words near the top of
+# unmapped pages
+UNMAPPED_READS = ([address for address in range(0x0030, 0x0100, 4)]
+                  + [base | (1 << bit) for bit in (8, 9, 10, 11, 13, 15) for base in (tm.REG_ID, tm.REG_STATUS)]
+                  + [0x0FC0, 0x0FD4, 0x0FFC, 0x3FD4, 0xFFD4])
+UNMAPPED_WRITES = [0x0040, 0x0054, 0x0094, 0x0414, 0x2014, 0x8014]
+
+# Clearing writes of PEAK_SAT against saturated measurements, placed as the loss probes are.
+SAT_PROBE_PLAN = [(1, offset) for offset in range(-13, 0)]
+
+
+def peak_sat(sc):
+    """STATUS.PEAK_SAT of release 2.1 on dwells of one block: weak dwells never set it, strong
+    ones saturate their peak and set it whether the measurement leaves or is lost."""
+    status = tm.REG_STATUS
+    weak = dict(amplitude=40, doppler=4.4, delay=30.7)
+    strong = dict(amplitude=100, doppler=4.4, delay=30.7)
+
+    def dwells(*kinds):
+        # a dwell of one block every four, each block's window in its own stretch of signal
+        for kind in kinds:
+            sc.add_signal(4 * tm.LAGS, **kind)
+
+    def check(formed, saturated):
+        # the measurements formed since the reset, and whether the last one is saturated
+        model = sc.model
+        assert not model.forming and model.meas_formed == formed
+        assert (model.meas_times[-1] in model.saturated_times) == saturated
+
+    sc.reset(RESET_CORE)
+    sc.emit(OP_SEEK, sc.fed)
+    sc.read(status)
+    dwells(weak, weak, weak, weak, strong, strong)
+    sc.configure(dwell_m1=0, prod_shift=2, mag_shift=2)
+    sc.stream(True)
+
+    # an unsaturated measurement, delivered, leaves it clear
+    sc.advance(sc.mid(1))
+    check(1, False)
+    sc.read(status)
+    sc.meas_ready(0)
+
+    # two more fill the output and holding registers, and an unsaturated loss sets MEAS_LOST alone
+    sc.advance(sc.mid(13))
+    check(4, False)
+    assert sc.model.meas_lost == 1
+    sc.read(status)
+    sc.write(status, 0x00000008)
+    sc.read(status)
+
+    # a saturated loss sets both, and each bit clears alone
+    sc.advance(sc.mid(17))
+    assert sc.model.meas_lost == 2 and sc.model.saturated_times
+    sc.read(status)
+    sc.read(tm.REG_MEAS_COUNT)
+    sc.write(status, 0x00000010)
+    sc.read(status)
+    sc.write(status, 0x00000008)
+    sc.read(status)
+    sc.meas_ready(1)
+
+    # a saturated measurement, delivered, sets it; the clearing write's cycle is probed on each
+    # later one
+    sc.advance(sc.mid(21))
+    check(6, True)
+    sc.read(status)
+    sc.emit(OP_LEARN, sc.origin + sc.header(20) - 1)
+    sc.write(status, 0x00000010)
+    sc.read(status)
+    block = 24
+    for slip, offset in SAT_PROBE_PLAN:
+        dwells(strong)
+        if slip:
+            sc.emit(OP_SLIP, slip)
+        lost, formed = sc.model.meas_lost, sc.model.meas_formed
+        sc.emit(OP_SAT_PROBE, sc.origin + sc.header(block) - 1, offset, lost | (lost << 16),
+                formed | ((formed + 1) << 16))
+        sc.advance(sc.mid(block + 1))
+        check(block // 4 + 1, True)
+        sc.emit(OP_LEARN, sc.origin + sc.header(block) - 1)
+        sc.write(status, 0x00000010)
+        sc.read(status)
+        sc.read(tm.REG_MEAS_COUNT)
+        block += 4
+    sc.emit(OP_PROBE_CHECK, len(SAT_PROBE_PLAN))
+
+    # in traffic, an AXI reset keeps it and a core reset clears it
+    dwells(strong, weak)
+    sc.advance(sc.mid(block + 1))
+    check(block // 4 + 1, True)
+    sc.read(status)
+    sc.reset(RESET_AXI)
+    sc.sync()
+    sc.read(status)
+    sc.read(tm.REG_ID)
+    sc.advance(sc.mid(block + 2))
+    sc.reset(RESET_CORE)
+    sc.read(status)
+    sc.read(tm.REG_MEAS_COUNT)
+
+    # and so does a power-on reset
+    dwells(strong, weak)
+    sc.configure(dwell_m1=0, prod_shift=2, mag_shift=2)
+    sc.advance(sc.mid(1))
+    check(1, True)
+    sc.read(status)
+    sc.advance(sc.header(2))
+    sc.reset(RESET_POR)
+    sc.add_signal(200, **weak)
+    sc.sync()
+    sc.read(status)
+    sc.read(tm.REG_MEAS_COUNT)
+    sc.read(tm.REG_ID)
+    sc.advance(100)
+    sc.stream(False)
+    sc.read(status)
 
 
 def map_edges(width):

@@ -223,6 +223,99 @@ def check_lost_count():
         raise AssertionError("rst_n left MEAS_COUNT %08x, STATUS %x" % (tracker.meas_count(), status(tracker)))
 
 
+def check_peak_sat():
+    """STATUS.PEAK_SAT of release 2.1: set as a saturated measurement is formed, delivered or
+    lost, under the clear and reset rules of STATUS[3:1], and the ID that tells release 2.1."""
+    sat = tm.STATUS_PEAK_SAT
+    lost = tm.STATUS_MEAS_LOST
+    flags = tm.StatusFlags()
+    steps = [
+        # events, write data, write strobe, flags after
+        (sat, 0, 0, sat),
+        (0, 0x00000000, 0xF, sat),
+        (0, 0xFFFFFFEF, 0xF, sat),
+        (0, 0x00000010, 0xE, sat),
+        (0, 0xFFFFFFFF, 0xE, sat),
+        (0, 0x00000010, 0x1, 0),
+        (sat, 0x00000010, 0x1, sat),
+        (sat | lost, 0x00000008, 0xF, sat | lost),
+        (0, 0x00000008, 0xF, sat),
+        (lost, 0x00000010, 0xF, lost),
+        (sat, 0x00000018, 0x1, sat),
+        (0, 0x00000018, 0x1, 0),
+    ]
+    for index, (events, data, strobe, expected) in enumerate(steps):
+        if flags.cycle(events, data, strobe) != expected:
+            raise AssertionError("PEAK_SAT step %d gave %x, expected %x" % (index, flags.value, expected))
+
+    saturated = tm.MEAS_PEAK_SAT | 1
+    plain = ((1 << 128) - 1) ^ tm.MEAS_PEAK_SAT
+    tracker = tm.Tracker()
+    if tracker.read(tm.REG_ID) != (0x0DD70002, tm.OKAY):
+        raise AssertionError("ID reads %08x" % tracker.read(tm.REG_ID)[0])
+
+    # delivered, unsaturated and saturated
+    tracker.forming = [(0, plain)]
+    tracker.deliver()
+    if status(tracker) != 0:
+        raise AssertionError("an unsaturated measurement set STATUS %x" % status(tracker))
+    tracker.forming = [(0, saturated)]
+    tracker.deliver()
+    if status(tracker) != sat or tracker.delivered != [plain, saturated]:
+        raise AssertionError("a delivered saturated measurement: STATUS %x" % status(tracker))
+
+    # unmapped words beside the register region and their aliases, while PEAK_SAT is set
+    for address in (0x0030, 0x0040, 0x0054, 0x0094, 0x0414, 0x0FD4, 0x0FFC):
+        if tracker.read(address) != (0, tm.SLVERR) or tracker.write(address, 0xFFFFFFFF) != tm.SLVERR:
+            raise AssertionError("access at %04x answered OKAY" % address)
+    if status(tracker) != sat:
+        raise AssertionError("a write outside the register region changed STATUS to %x" % status(tracker))
+
+    # a saturated measurement formed between a read of STATUS and its clear shows only in bit 116
+    tracker.write(tm.REG_STATUS, 0x10)
+    tracker.forming = [(0, saturated)]
+    tracker.deliver()
+    if status(tracker) != sat:
+        raise AssertionError("the second saturated measurement left STATUS %x" % status(tracker))
+    tracker.forming = [(0, saturated)]
+    tracker.deliver()
+    tracker.write(tm.REG_STATUS, 0x10)
+    if status(tracker) != 0 or not tracker.delivered[-1] & tm.MEAS_PEAK_SAT:
+        raise AssertionError("after the clear: STATUS %x" % status(tracker))
+
+    # lost, unsaturated and saturated
+    tracker.meas_ready = 0
+    tracker.forming = [(0, plain)] * 3
+    tracker.deliver()
+    if status(tracker) != lost:
+        raise AssertionError("an unsaturated loss gave STATUS %x" % status(tracker))
+    tracker.write(tm.REG_STATUS, 0x8)
+    tracker.forming = [(0, saturated)]
+    tracker.deliver()
+    if status(tracker) != sat | lost or tracker.meas_lost != 2:
+        raise AssertionError("a saturated loss gave STATUS %x" % status(tracker))
+
+    # an AXI reset keeps it, a core reset clears it
+    tracker.reset_axi()
+    if status(tracker) != sat | lost:
+        raise AssertionError("axi_rst_n changed STATUS to %x" % status(tracker))
+    tracker.reset_core()
+    if status(tracker) != 0:
+        raise AssertionError("rst_n left STATUS %x" % status(tracker))
+
+    # reads and clears too close to a saturated measurement are refused
+    tracker.saturated_times = [100]
+    for action in (lambda: tracker.read(tm.REG_STATUS, 95), lambda: tracker.write(tm.REG_STATUS, 0x10)):
+        tracker.sample_count = 92
+        try:
+            action()
+        except ValueError:
+            continue
+        raise AssertionError("an access 5 samples from a saturated measurement was taken")
+    tracker.read(tm.REG_STATUS, 80)
+    tracker.write(tm.REG_STATUS, 0x8)
+
+
 def check_sequence_with_losses():
     """Lost measurements use their sequence numbers, modulo 1,024, and the formed count."""
     tracker = tm.Tracker()
@@ -260,6 +353,8 @@ def main():
     check_lost_count()
     check_sequence_with_losses()
     print("STATUS flags, lost count and sequence numbers as in release 1.1")
+    check_peak_sat()
+    print("STATUS.PEAK_SAT and ID as in release 2.1")
     if failures:
         print("MODEL TEST FAIL")
         return 1

@@ -23,7 +23,7 @@ REG_MAP_COUNT = 0x0024
 REG_CARRIER = 0x0028
 REG_CODE_PHASE = 0x002C
 
-ID_VALUE = 0x0DD70001
+ID_VALUE = 0x0DD70002
 CONTROL_RESET = 0x00000A00
 SCALE_RESET = 0x00000807
 
@@ -35,11 +35,15 @@ MAP_END = 0x8000
 OKAY = 0
 SLVERR = 2
 
-# STATUS[3:1], set by their events and cleared by a write with axi_wstrb[0] and a 1 in the bit
+# STATUS[4:1], set by their events and cleared by a write with axi_wstrb[0] and a 1 in the bit
 STATUS_SAMPLE_OVERRUN = 1 << 1
 STATUS_BLOCK_OVERRUN = 1 << 2
 STATUS_MEAS_LOST = 1 << 3
-STATUS_FLAGS = STATUS_SAMPLE_OVERRUN | STATUS_BLOCK_OVERRUN | STATUS_MEAS_LOST
+STATUS_PEAK_SAT = 1 << 4
+STATUS_FLAGS = STATUS_SAMPLE_OVERRUN | STATUS_BLOCK_OVERRUN | STATUS_MEAS_LOST | STATUS_PEAK_SAT
+
+# measurement bit that sets STATUS.PEAK_SAT when the measurement is formed
+MEAS_PEAK_SAT = 1 << 116
 
 # MEAS_COUNT[31:16] stops here and holds until a core reset; [15:0] wraps
 LOST_MAX = 65535
@@ -318,7 +322,7 @@ def measure(cells, block, carrier, code_phase, dwell_m1, seq):
 
 
 class StatusFlags:
-    """STATUS[3:1] over core cycles.
+    """STATUS[4:1] over core cycles.
 
     In each cycle a flag is set by its event and cleared by a write to STATUS with axi_wstrb[0]
     high and a 1 in its bit, served in that cycle. An event in the cycle of the clearing write
@@ -370,6 +374,7 @@ class Tracker:
         self.held_count = 0
         self.map_blocks = []
         self.meas_times = []
+        self.saturated_times = []
         self.meas_formed = 0
         self.meas_lost = 0
         self.queue = []
@@ -458,6 +463,8 @@ class Tracker:
         fields["restart"] = restart
         self.meas_formed += 1
         self.meas_times.append(self.sample_count + MEAS_FORMED)
+        if fields["peak_sat"]:
+            self.saturated_times.append(self.sample_count + MEAS_FORMED)
         self.forming.append((self.sample_count + MEAS_FORMED, pack_measurement(fields)))
 
         aiding = (self.control >> 8) & 0xF
@@ -467,9 +474,12 @@ class Tracker:
         self.nco_words.append((number, next_carrier, code_freq, next_phase))
 
     def deliver(self, now=None):
-        """Offers the measurements formed by now at the output."""
+        """Offers the measurements formed by now at the output. A saturated one sets
+        STATUS.PEAK_SAT as it is formed, whether it then leaves or is lost."""
         while self.forming and (now is None or self.forming[0][0] <= now):
             _, word = self.forming.pop(0)
+            if word & MEAS_PEAK_SAT:
+                self.flags.cycle(events=STATUS_PEAK_SAT)
             if self.meas_ready and not self.queue:
                 self.delivered.append(word)
             elif len(self.queue) < 2:
@@ -515,6 +525,8 @@ class Tracker:
         elif address == REG_SEGMENT:
             self.segment = merge(self.segment, 0x3)
         elif address == REG_STATUS:
+            if strobe & 1 and data & STATUS_PEAK_SAT:
+                self.check_saturated_times(self.sample_count, "clearing write of STATUS")
             self.flags.cycle(data=data, strobe=strobe)
         elif address in (REG_ID, REG_BLOCK_COUNT, REG_HELD_COUNT, REG_MEAS_COUNT,
                          REG_MAP_COUNT, REG_CARRIER, REG_CODE_PHASE):
@@ -526,6 +538,12 @@ class Tracker:
         else:
             return SLVERR
         return OKAY
+
+    def check_saturated_times(self, now, what):
+        # a saturated measurement formed this close sets PEAK_SAT before or after the access
+        for done in self.saturated_times:
+            if abs(done - now) < 12:
+                raise ValueError("%s too close to a saturated measurement" % what)
 
     def meas_count(self):
         """MEAS_COUNT: [15:0] measurements formed, wrapping, [31:16] lost, up to 65,535."""
@@ -549,6 +567,8 @@ class Tracker:
         for done in self.map_blocks:
             if abs(done + BROADCAST_DONE - now) < 12:
                 raise ValueError("MAP_COUNT read too close to a broadcast end")
+        if address == REG_STATUS:
+            self.check_saturated_times(now, "STATUS read")
         if address == REG_STATUS and not self.meas_ready:
             for done in self.meas_times:
                 if abs(done - now) < 12:

@@ -151,6 +151,7 @@ module dd_tracker
   logic         sample_overrun_set;
   logic         block_overrun_set;
   logic         meas_lost;
+  logic         peak_sat_set;
   logic [15:0]  block_count;
   logic [15:0]  held_count;
   logic [31:0]  meas_count;
@@ -204,6 +205,7 @@ module dd_tracker
     .sample_overrun_set(sample_overrun_set),
     .block_overrun_set(block_overrun_set),
     .meas_lost_set(meas_lost),
+    .peak_sat_set(peak_sat_set),
     .block_count(block_count),
     .held_count(held_count),
     .meas_count(meas_count),
@@ -296,6 +298,9 @@ module dd_tracker
   logic [31:0]  dwell_carrier;
   logic [15:0]  dwell_code_phase;
   logic [3:0]   dwell_length_m1;
+
+  // a measurement formed with its peak cell saturated
+  assign peak_sat_set = measurement_valid && measurement[116];
 
   bcast_seq u_bcast_seq (
     .clk(clk),

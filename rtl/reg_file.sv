@@ -33,6 +33,7 @@ module reg_file (
   input  logic        sample_overrun_set,
   input  logic        block_overrun_set,
   input  logic        meas_lost_set,
+  input  logic        peak_sat_set,
   input  logic [15:0] block_count,
   input  logic [15:0] held_count,
   input  logic [31:0] meas_count,
@@ -57,7 +58,7 @@ module reg_file (
   input  logic [15:0] map_read_data
 );
 
-  localparam logic [31:0] DESIGN_ID = 32'h0DD7_0001;
+  localparam logic [31:0] DESIGN_ID = 32'h0DD7_0002;
 
   // The axi domain launches on the edges where axi_edge is high. Requests are taken on the edge after,
   // and responses change only there too, so every crossing is a single-cycle path with a stable value.
@@ -154,6 +155,7 @@ module reg_file (
   logic status_sample_overrun;
   logic status_block_overrun;
   logic status_meas_lost;
+  logic status_peak_sat;
   logic status_clear;
 
   assign status_clear = register_write && write_slot_address[3:0] == 4'd5 && write_slot_strobe[0];
@@ -169,6 +171,7 @@ module reg_file (
       status_sample_overrun <= 1'b0;
       status_block_overrun <= 1'b0;
       status_meas_lost <= 1'b0;
+      status_peak_sat <= 1'b0;
     end else begin
       if (register_write) begin
         case (write_slot_address[3:0])
@@ -200,6 +203,7 @@ module reg_file (
       status_sample_overrun <= sample_overrun_set || (status_sample_overrun && !(status_clear && write_slot_data[1]));
       status_block_overrun <= block_overrun_set || (status_block_overrun && !(status_clear && write_slot_data[2]));
       status_meas_lost <= meas_lost_set || (status_meas_lost && !(status_clear && write_slot_data[3]));
+      status_peak_sat <= peak_sat_set || (status_peak_sat && !(status_clear && write_slot_data[4]));
     end
   end
 
@@ -214,7 +218,7 @@ module reg_file (
       4'd2: register_value = {28'd0, dwell_m1};
       4'd3: register_value = {19'd0, mag_shift, 4'd0, prod_shift};
       4'd4: register_value = {30'd0, segment_offset};
-      4'd5: register_value = {28'd0, status_meas_lost, status_block_overrun, status_sample_overrun, held};
+      4'd5: register_value = {27'd0, status_peak_sat, status_meas_lost, status_block_overrun, status_sample_overrun, held};
       4'd6: register_value = {16'd0, block_count};
       4'd7: register_value = {16'd0, held_count};
       4'd8: register_value = meas_count;

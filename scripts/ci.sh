@@ -22,19 +22,12 @@ step() {
     fi
 }
 
-# function: lock, design, bench, coverage and mutants at both levels
-step signoff_top signoff run signoff/dd_tracker.toml --only lock,design,bench,coverage,mutants --out "$out/signoff_top"
+# function: lock, design, bench, coverage and mutants at both levels, and the top's planted faults
+step signoff_top signoff run signoff/dd_tracker.toml --only lock,design,bench,coverage,mutants,faults --out "$out/signoff_top"
 step signoff_part signoff run signoff/corr_part.toml --only lock,design,bench,coverage,mutants --out "$out/signoff_part"
 
 # unit benches of the measurement port and the STATUS flags
 step unit make unit UNIT_OUT="$out/unit"
-
-# release 2.1: the patched copy, its model tests and generated cases, its bench with the mutants and
-# the faults on the change's lines, and its unit benches
-step eco_src make eco-src
-step eco_cases make eco-cases-check
-step signoff_eco signoff run signoff/dd_tracker_eco2.toml --only lock,design,bench,mutants,faults --out "$out/signoff_eco"
-step eco_unit make eco-unit ECO_UNIT_OUT="$out/eco_unit"
 
 # partition flow through placement, with its own checks of constraints, macros and supplies
 step partition_place make place

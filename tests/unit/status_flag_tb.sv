@@ -1,9 +1,11 @@
 module status_flag_tb;
 
+  localparam logic [13:0] ADDR_ID = 14'h0000;
   localparam logic [13:0] ADDR_CONTROL = 14'h0001;
   localparam logic [13:0] ADDR_DWELL = 14'h0002;
   localparam logic [13:0] ADDR_STATUS = 14'h0005;
   localparam logic [13:0] ADDR_MEAS_COUNT = 14'h0008;
+  localparam logic [31:0] ID_VALUE = 32'h0DD7_0002;
 
   logic        clk = 1'b0;
   logic        rst_n = 1'b0;
@@ -36,6 +38,7 @@ module status_flag_tb;
   logic        sample_overrun_set = 1'b0;
   logic        block_overrun_set = 1'b0;
   logic        meas_lost_set = 1'b0;
+  logic        peak_sat_set = 1'b0;
   logic [31:0] meas_count = 32'h1234_5678;
   logic        code_access_valid;
   logic        code_access_write;
@@ -78,6 +81,7 @@ module status_flag_tb;
     .sample_overrun_set(sample_overrun_set),
     .block_overrun_set(block_overrun_set),
     .meas_lost_set(meas_lost_set),
+    .peak_sat_set(peak_sat_set),
     .block_count(16'd0),
     .held_count(16'd0),
     .meas_count(meas_count),
@@ -167,6 +171,23 @@ module status_flag_tb;
     finish_write();
   endtask
 
+  task automatic write_unmapped(input logic [13:0] address, input logic [31:0] data);
+    longint taken;
+    int waited;
+    start_write(address, data, 4'hF, taken);
+    waited = 0;
+    while (!write_response) begin
+      next();
+      waited++;
+      if (waited > 40) begin
+        fail($sformatf("no write response at word %04h", address));
+        return;
+      end
+    end
+    if (!write_error) fail($sformatf("write at word %04h answered without an error", address));
+    next();
+  endtask
+
   task automatic read(input logic [13:0] address, output logic [31:0] data);
     int waited;
     to_step();
@@ -191,17 +212,40 @@ module status_flag_tb;
     next();
   endtask
 
-  task automatic expect_status(input string where, input logic [3:0] flags);
-    logic [31:0] data;
-    read(ADDR_STATUS, data);
-    if (data !== {28'd0, flags}) fail($sformatf("%s: STATUS %08h, expected %08h", where, data, {28'd0, flags}));
+  task automatic read_unmapped(input logic [13:0] address);
+    int waited;
+    to_step();
+    read_request = 1'b1;
+    read_address = address;
+    next();
+    next();
+    read_request = 1'b0;
+    read_epoch = !read_epoch;
+    waited = 0;
+    while (!read_response) begin
+      next();
+      waited++;
+      if (waited > 40) begin
+        fail($sformatf("no read response at word %04h", address));
+        return;
+      end
+    end
+    if (!read_error) fail($sformatf("read at word %04h answered without an error", address));
+    if (read_response_data !== 32'd0) fail($sformatf("read at word %04h gave %08h", address, read_response_data));
+    next();
   endtask
 
-  // one-cycle events in the cycle at hand
-  task automatic pulse(input logic [2:0] which);
-    {meas_lost_set, block_overrun_set, sample_overrun_set} = which;
+  task automatic expect_status(input string where, input logic [4:0] flags);
+    logic [31:0] data;
+    read(ADDR_STATUS, data);
+    if (data !== {27'd0, flags}) fail($sformatf("%s: STATUS %08h, expected %08h", where, data, {27'd0, flags}));
+  endtask
+
+  // one-cycle events in the cycle at hand, PEAK_SAT's highest
+  task automatic pulse(input logic [3:0] which);
+    {peak_sat_set, meas_lost_set, block_overrun_set, sample_overrun_set} = which;
     next();
-    {meas_lost_set, block_overrun_set, sample_overrun_set} = 3'b000;
+    {peak_sat_set, meas_lost_set, block_overrun_set, sample_overrun_set} = 4'b0000;
   endtask
 
   task automatic apply_reset();
@@ -232,16 +276,17 @@ module status_flag_tb;
 
   // clearing write against events
   // The events are pulsed at the given offset from the write's serving cycle, from the given flags.
-  task automatic clear_against(input logic [3:0] start, input logic [31:0] data, input int offset,
-                               input logic [2:0] which);
+  task automatic clear_against(input logic [4:0] start, input logic [31:0] data, input int offset,
+                               input logic [3:0] which);
     longint taken;
     longint at;
-    logic [3:0] expected;
+    logic [4:0] expected;
     apply_reset();
-    if (start[1]) pulse(3'b001);
-    if (start[2]) pulse(3'b010);
-    if (start[3]) pulse(3'b100);
-    expect_status($sformatf("flags %b set", start[3:1]), start);
+    if (start[1]) pulse(4'b0001);
+    if (start[2]) pulse(4'b0010);
+    if (start[3]) pulse(4'b0100);
+    if (start[4]) pulse(4'b1000);
+    expect_status($sformatf("flags %b set", start[4:1]), start);
     to_step();
     taken = cycle + 8;
     at = taken + serve_after + longint'(offset);
@@ -262,16 +307,17 @@ module status_flag_tb;
     join
     // A flag is clear afterwards only if the write cleared it and no event came in or after the
     // write's cycle.
-    for (int bit_index = 1; bit_index <= 3; bit_index++) begin
+    for (int bit_index = 1; bit_index <= 4; bit_index++) begin
       expected[bit_index] = (start[bit_index] || which[bit_index - 1]) &&
                             !(data[bit_index] && !(which[bit_index - 1] && offset >= 0));
     end
     expected[0] = 1'b0;
-    expect_status($sformatf("write %08h with events %b at offset %0d from flags %b", data, which, offset, start[3:1]),
+    expect_status($sformatf("write %08h with events %b at offset %0d from flags %b", data, which, offset, start[4:1]),
                   expected);
   endtask
 
   logic [31:0] value;
+  logic [13:0] UNMAPPED_WRITES [6] = '{14'h0010, 14'h0015, 14'h0025, 14'h0105, 14'h0805, 14'h2005};
 
   initial begin
     repeat (3) next();
@@ -283,68 +329,133 @@ module status_flag_tb;
     end
 
     // reset value, each flag on its bit
-    expect_status("after reset", 4'b0000);
-    pulse(3'b100);
-    expect_status("MEAS_LOST set", 4'b1000);
-    pulse(3'b100);
-    expect_status("MEAS_LOST set twice", 4'b1000);
-    pulse(3'b001);
-    expect_status("SAMPLE_OVERRUN beside it", 4'b1010);
+    expect_status("after reset", 5'b00000);
+    pulse(4'b0100);
+    expect_status("MEAS_LOST set", 5'b01000);
+    pulse(4'b0100);
+    expect_status("MEAS_LOST set twice", 5'b01000);
+    pulse(4'b0001);
+    expect_status("SAMPLE_OVERRUN beside it", 5'b01010);
     held = 1'b1;
     repeat (2) next();
-    expect_status("HELD beside them", 4'b1011);
+    expect_status("HELD beside them", 5'b01011);
     held = 1'b0;
     repeat (2) next();
 
     // writes that leave MEAS_LOST
     write(ADDR_STATUS, 32'h0000_0000, 4'hF);
-    expect_status("write of 0", 4'b1010);
+    expect_status("write of 0", 5'b01010);
     write(ADDR_STATUS, 32'hFFFF_FFF7, 4'hF);
-    expect_status("write of all but bit 3", 4'b1000);
+    expect_status("write of all but bit 3", 5'b01000);
     write(ADDR_STATUS, 32'h0000_0008, 4'hE);
-    expect_status("bit 3 without strobe 0", 4'b1000);
+    expect_status("bit 3 without strobe 0", 5'b01000);
     write(ADDR_STATUS, 32'hFFFF_FFFF, 4'hE);
-    expect_status("all bits without strobe 0", 4'b1000);
+    expect_status("all bits without strobe 0", 5'b01000);
     write(ADDR_CONTROL, 32'h0000_0A08, 4'hF);
     write(ADDR_DWELL, 32'h0000_0008, 4'hF);
     write(ADDR_MEAS_COUNT, 32'h0000_0008, 4'hF);
-    expect_status("bit 3 written to other registers", 4'b1000);
+    expect_status("bit 3 written to other registers", 5'b01000);
     read(ADDR_MEAS_COUNT, value);
     if (value !== meas_count) fail($sformatf("MEAS_COUNT read %08h, expected %08h", value, meas_count));
 
     // clearing writes, byte 0 and all bytes
     write(ADDR_STATUS, 32'h0000_0008, 4'h1);
-    expect_status("clearing write", 4'b0000);
-    pulse(3'b111);
-    expect_status("all three set", 4'b1110);
+    expect_status("clearing write", 5'b00000);
+    pulse(4'b0111);
+    expect_status("all three set", 5'b01110);
     write(ADDR_STATUS, 32'h0000_0008, 4'hF);
-    expect_status("bit 3 cleared alone", 4'b0110);
+    expect_status("bit 3 cleared alone", 5'b00110);
     write(ADDR_STATUS, 32'h0000_0006, 4'hF);
-    expect_status("bits 2 and 1 cleared", 4'b0000);
+    expect_status("bits 2 and 1 cleared", 5'b00000);
 
     // events across the serving cycle
     // SAMPLE_OVERRUN and BLOCK_OVERRUN follow the same rule and are checked beside MEAS_LOST.
     for (int offset = -3; offset <= 3; offset++) begin
-      clear_against(4'b0000, 32'h0000_0008, offset, 3'b100);
-      clear_against(4'b1000, 32'h0000_0008, offset, 3'b100);
-      clear_against(4'b1110, 32'h0000_000E, offset, 3'b111);
-      clear_against(4'b1110, 32'h0000_0008, offset, 3'b111);
-      clear_against(4'b1000, 32'h0000_0006, offset, 3'b100);
+      clear_against(5'b00000, 32'h0000_0008, offset, 4'b0100);
+      clear_against(5'b01000, 32'h0000_0008, offset, 4'b0100);
+      clear_against(5'b01110, 32'h0000_000E, offset, 4'b0111);
+      clear_against(5'b01110, 32'h0000_0008, offset, 4'b0111);
+      clear_against(5'b01000, 32'h0000_0006, offset, 4'b0100);
     end
 
     // set during another bit's clear
-    clear_against(4'b0010, 32'h0000_0002, 0, 3'b100);
+    clear_against(5'b00010, 32'h0000_0002, 0, 4'b0100);
 
     // core reset clears the flag
     apply_reset();
-    pulse(3'b100);
-    expect_status("set before the reset", 4'b1000);
+    pulse(4'b0100);
+    expect_status("set before the reset", 5'b01000);
     rst_n = 1'b0;
-    pulse(3'b100);
+    pulse(4'b0100);
     repeat (3) next();
     rst_n = 1'b1;
     repeat (4) next();
-    expect_status("after a reset", 4'b0000);
+    expect_status("after a reset", 5'b00000);
+
+    // release 2.1: ID and PEAK_SAT on bit 4
+    read(ADDR_ID, value);
+    if (value !== ID_VALUE) fail($sformatf("ID read %08h, expected %08h", value, ID_VALUE));
+    apply_reset();
+    pulse(4'b1000);
+    expect_status("PEAK_SAT set", 5'b10000);
+    pulse(4'b1000);
+    expect_status("PEAK_SAT set twice", 5'b10000);
+
+    // writes that leave PEAK_SAT
+    write(ADDR_STATUS, 32'h0000_0000, 4'hF);
+    expect_status("write of 0", 5'b10000);
+    write(ADDR_STATUS, 32'hFFFF_FFEF, 4'hF);
+    expect_status("write of all but bit 4", 5'b10000);
+    write(ADDR_STATUS, 32'h0000_0010, 4'hE);
+    expect_status("bit 4 without strobe 0", 5'b10000);
+    write(ADDR_STATUS, 32'hFFFF_FFFF, 4'hE);
+    expect_status("all bits without strobe 0", 5'b10000);
+    write(ADDR_CONTROL, 32'h0000_0A10, 4'hF);
+    write(ADDR_DWELL, 32'h0000_0010, 4'hF);
+    write(ADDR_MEAS_COUNT, 32'h0000_0010, 4'hF);
+    write(ADDR_ID, 32'h0000_0010, 4'hF);
+    expect_status("bit 4 written to other registers", 5'b10000);
+    foreach (UNMAPPED_WRITES[index]) write_unmapped(UNMAPPED_WRITES[index], 32'hFFFF_FFFF);
+    expect_status("bit 4 written outside the register region", 5'b10000);
+
+    // every unmapped word reads 0 with an error while PEAK_SAT is set
+    for (int word = 'h000C; word < 'h0400; word++) read_unmapped(word[13:0]);
+    for (int word = 'h0800; word < 'h1000; word++) read_unmapped(word[13:0]);
+    for (int word = 'h2000; word < 'h4000; word++) read_unmapped(word[13:0]);
+    read(ADDR_ID, value);
+    if (value !== ID_VALUE) fail($sformatf("ID read %08h after the unmapped reads", value));
+    expect_status("after the unmapped reads", 5'b10000);
+
+    // clearing writes, byte 0 and all bytes
+    write(ADDR_STATUS, 32'h0000_0010, 4'h1);
+    expect_status("PEAK_SAT cleared", 5'b00000);
+    pulse(4'b1111);
+    expect_status("all four set", 5'b11110);
+    write(ADDR_STATUS, 32'h0000_0010, 4'hF);
+    expect_status("bit 4 cleared alone", 5'b01110);
+    write(ADDR_STATUS, 32'h0000_000E, 4'hF);
+    expect_status("bits 3 to 1 cleared", 5'b00000);
+
+    // events across the serving cycle
+    for (int offset = -3; offset <= 3; offset++) begin
+      clear_against(5'b00000, 32'h0000_0010, offset, 4'b1000);
+      clear_against(5'b10000, 32'h0000_0010, offset, 4'b1000);
+      clear_against(5'b11110, 32'h0000_001E, offset, 4'b1111);
+      clear_against(5'b11110, 32'h0000_0010, offset, 4'b1111);
+      clear_against(5'b11000, 32'h0000_0008, offset, 4'b1000);
+      clear_against(5'b10000, 32'h0000_000E, offset, 4'b1000);
+    end
+
+    // core reset clears it, also with an event inside the reset
+    apply_reset();
+    pulse(4'b1000);
+    expect_status("PEAK_SAT set before the reset", 5'b10000);
+    rst_n = 1'b0;
+    pulse(4'b1000);
+    repeat (3) next();
+    rst_n = 1'b1;
+    repeat (4) next();
+    expect_status("PEAK_SAT after a reset", 5'b00000);
 
     if (errors == 0) $display("PASS status_flag");
     else $display("status_flag: %0d errors", errors);

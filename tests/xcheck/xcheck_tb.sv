@@ -227,7 +227,7 @@ module xcheck_tb;
 
     // a little traffic
     axi_read(16'h0000, value);
-    if (value !== 32'h0DD7_0001) fail($sformatf("ID read %h", value));
+    if (value !== 32'h0DD7_0002) fail($sformatf("ID read %h", value));
     axi_write(16'h0008, 32'd1);
     axi_write(16'h1004, 32'h0001_0002);
     axi_read(16'h0008, value);

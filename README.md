@@ -69,72 +69,27 @@ Release 2.1 is the first change made in metal alone. `STATUS[4]` is the flag
 `PEAK_SAT` (write 1 to clear), set when a measurement is formed whose peak
 cell is saturated, and `ID` reads `0x0DD70002`, so that firmware can tell
 whether the flag exists (*Interface of the delay-Doppler tracker*). The
-change is made from 12 spare cells of the top's centre on the routed top of
+change was made from 12 spare cells of the top's centre on the routed top of
 release 2.0, whose base layers, partition, ports, pins, outline, abstract
-and upper masks it keeps. It takes the masks M1 to M5 and V1 to V4.
+and upper masks it kept, and took the masks M1 to M5 and V1 to V4. Its
+release commit is 040f91a, signed off by one clean `make signoff` there
+(run signoff_clean_07) with the release bars passed (run release_04).
 
-* Sources: the RTL, model, bench, case and test changes are patches in
-  `eco/` that `make eco-src` applies to a copy in `build/eco2/`, since the
-  lock holds release 2.0's sources. Its 17 faults are `[[fault]]` rows of
-  `signoff/dd_tracker_eco2.toml` (run eco2_bench_01).
-* Map: `scripts/eco_map.py` finds the nets that the change joins in the 2.0
-  netlist by their function, proves each over its cone, and maps the logic
-  onto the clusters' cell types (`make eco-map`, `make eco-map-fault`).
-* Stage: `flow/dd_tracker/eco2.tcl` rewires the spare cells and trims the
-  branches of pins that leave a net, `eco2_route.tcl` routes the new
-  connections on M1 to M5 in a scratch session where every other net is
-  held as special wiring, and `eco2_splice.tcl` splices the new wire into
-  the rewired top (`make eco-route eco-gds`). It starts only on a rebuild
-  whose layouts equal release 2.0's digests (`make eco-start-check`).
-* Sign-off: `dd_tracker_eco2` with the top's locked limits, a `[frozen]`
-  table against the 2.0 routed top (base layers, ports, pins, pin order,
-  outline, M6 to M9 and V5 to V9) and goals of no cell added, removed, moved
-  or resized and at most 27 rerouted nets (run dd_tracker_eco2_01).
+The change is now folded into the sources: `rtl/` and `tests/` hold what
+its patches gave, and the model, bench and cases of release 2.1 are the
+locked ones. Its 17 faults are `[[fault]]` rows of the top's sign-off
+configurations on the folded sources. The patches, the change's stage on
+the routed 2.0 top, its sign-off configuration and the release digests
+left the head of main.
 
-Its release commit is 040f91a. One clean `make signoff` there (run
-signoff_clean_07) gave SIGNOFF PASS on `corr_part`, `dd_tracker` and
-`dd_tracker_eco2`, every project check passing on the 2.0 and 2.1 tops, in
-55 minutes, and left the tree clean. The release bars (`signoff run
---release`) passed on all three, `make handoff` built the 2.1 set from the
-clean tree at 040f91a (68 files), and CI passed 18 of 18 steps in a clean
-clone with an empty home folder (run release_04). Later commits add only
-run records and documents.
-
-Release 2.0 is rebuilt by the same `make signoff`, which builds both levels
-of release 2.0 from the committed sources, signs off `corr_part` and
-`dd_tracker`, checks their layouts against the release's digests and only
-then applies the change. `make handoff` builds the 2.1 set.
-
-These stay open and listed:
-
-* The partition's 24 clusters reach 20.8 um at worst, against the plan's
-  15 um, at the south edge and in the pockets between the macros. The
-  plan's 13 um was the grid's inside figure, and 15 um would need about 40
-  clusters, which the partition's utilization limit does not allow. The
-  spare check lists the miss up to 21.5 um (run spares_plan_01).
-* The top's own cells take 0.70% of the drop on VDD and 0.61% on VSS,
-  over the 0.5% planned, after three attempts in release 2.0. The centre's
-  only VSS bump is in the south row (run dd_tracker_ir_03). The change adds
-  less than 0.01 mW.
-* The fault that decodes the read of `STATUS` bit 4 on the low address bits
-  alone survives the top-level bench, since the AXI slave drives read data
-  to 0 on every SLVERR. Only the unit bench of the flag catches it.
-* The top's margins north of the partitions hold four repair buffers
-  beyond 15 um of a cluster. The margins' reach is reported, not judged.
-* The top's seven core-clock chains hold 499 flops, so few more spare flops
-  on that clock fit.
-* Decap cells have no power view, so their leakage is not counted, and the
-  IR analysis is static, so their benefit is not claimed.
-* The bench's surviving mutants, as in release 2.0; the top-level bench
-  cannot reach 65,535 losses, so saturation is tested by the unit bench of
-  `meas_out` and the model's tests; the exact cycle of an event against a
-  clearing write is tested exactly only by the unit bench of the flags.
-* OpenSTA reads 10 to 41 ps more slack than the router on output budgets
-  that count from a register pin (runs handoff_sdc_01 and handoff_sdc_02).
-* The figures that rest on the SRAMs' typical-only views are estimates, and
-  the sign-off DRC judges a sample of windows.
-
-No item stands open in the sign-off's pending list.
+To rebuild release 2.1, check out 040f91a in a clean clone and run `make
+signoff` there. It rebuilds both levels of release 2.0, checks them
+against the release digests, applies the change and signs off
+`corr_part`, `dd_tracker` and `dd_tracker_eco2`. The sign-off command's
+lock check compares every locked file, and the lock now holds release
+3.0's limits beside the 2.1 sources, so the rebuild runs either beside the
+lock of release 2.1 or with no lock beside the clone, in which case the
+lock check is the one item that does not pass.
 
 ## Release 2.0
 
@@ -210,10 +165,8 @@ the unit benches, the partition's flow through placement with its checks,
 the spare check of the placed partition, the proof that the placed
 partition equals its RTL, the early constraint checks of both levels, the
 floorplan checks of both levels, and the four-state, latency and scan shift
-checks. For release 2.1 it also builds the patched copy of the sources
-(`make eco-src`), checks its model and generated cases, runs the 2.1
-sign-off's lock, design, bench, mutant and fault checks, and runs the unit
-benches on the copy.
+checks. The top's run also plants the faults of releases 1.1 and 2.1 and
+expects the bench or the unit benches to catch each.
 
 | Target | What it does |
 |---|---|
@@ -226,20 +179,10 @@ benches on the copy.
 | `make spare-check-place`, `make spare-check` | spare cells of the placed partition, or of both routed levels, against the step that placed them |
 | `make spare-check-faults`, `make share-check-faults` | the spare check on thirteen bad copies of the placed top, and the share check with the fill counted as cells, each of which must fail |
 | `make unit` | unit benches of `meas_out` and the `STATUS` flag on `rtl/` |
-| `make eco-src`, `make eco-unit` | the release 2.1 copy of the sources in `build/eco2/` with the patches of `eco/`, and the unit benches on it |
-| `make eco-cases-check` | the 2.1 model's tests, and `eco/cases.patch` and the copy's cases against the patched case generator (`scripts/eco2_cases.sh` rewrites the patch) |
 | `make equiv` | the placed partition's netlist against its RTL, the spare cells taken out once their outputs are seen open |
 | `make handoff-sdc`, `make handoff-sdc-check`, `make handoff-sdc-paths` | stand-alone constraints of both levels from the routed layouts, their port slacks against the committed constraints in the router, and the ports that a plain OpenSTA session times |
-| `make eco-map`, `make eco-map-fault` | the change's map onto the spare cells from the 2.0 netlist and DEF, and its proof of a matched net seen to fail on a wrong decode |
-| `make eco-route`, `make eco-gds`, `make eco-synth` | the change on the routed 2.0 top after the start check (rewire, scratch route, splice), the 2.1 top's GDS and abstract, and the resynthesized patched top with the unused spares, which its equivalence is judged against |
-| `make eco-checks` | the project's checks on the 2.1 top: flat timing, shares, clock report, scan shift, four-state and latency checks on the patched copy, bump currents, spare check and its faults with the used spares, unit benches, and the goal's bound against the changed nets listed (`make eco-goal-check`) |
-| `make signoff` | both levels of release 2.0 from a clean checkout to GDS, the sign-off command with `--record` on `corr_part` and `dd_tracker` and the checks above, then the change on the rebuilt 2.0 top, the sign-off on `dd_tracker_eco2` with `--record` and `make eco-checks` |
-| `make handoff` | the 2.1 set: the 2.1 top's GDS, LEF, netlist, SPEF and stand-alone SDC, the 2.0 partition's views, Liberty, netlist, SPEF, SDC and port budgets, the spare-cell lists with the used spares, the changed masks, the H-tree script and the sign-off, flat and clock reports in `build/handoff/` with a manifest, refusing a missing or stale file |
-| `make release-digests` | digests of both levels' final DEF and GDS (per layer and of the hierarchy) into `flow/dd_tracker/release_2_0.digests`, at a release |
-| `make eco-start-check` | the layouts in `build/` against the release 2.0 digests, naming each file and layer that differs |
-| `make eco-start-check-fault` | the start check on a copy of the build with one component moved, which must fail and name the top's DEF |
-| `make eco-masks` | layer by layer XOR of the 2.0 and 2.1 tops' GDS (`MASK_BEFORE`, `MASK_AFTER`) into `build/dd_tracker_eco2/changed_masks.txt`, failing on a layer outside M1 to M5 and V1 to V4 |
-| `make mask-xor-fault` | the XOR check on a copy of the 2.0 top with a box added on M6, which must fail and name M6 |
+| `make signoff` | both levels from a clean checkout to GDS, the sign-off command with `--record` on `corr_part` and `dd_tracker`, and the checks above |
+| `make handoff` | GDS, LEF, netlist, SPEF and stand-alone SDC of both levels, the partition's Liberty and port budgets, the spare-cell lists, the H-tree script and the sign-off, flat and clock reports in `build/handoff/` with a manifest, refusing a missing or stale file |
 
 The project needs the `signoff` command, the team's synthesis, layout,
 simulation and equivalence tools (see `tools/README.rst`), Verilator,
