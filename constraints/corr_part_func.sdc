@@ -1,5 +1,25 @@
+# speed grade
+# One layout serves both parts. GRADE 1250 times it at the 1.25 GHz grade's 800 ps and GRADE 1062 at
+# 941 ps, and the channel budgets keep their half of the period in both.
+if {![info exists ::env(GRADE)]} {
+    error "GRADE is not set: 1250 for the 1.25 GHz grade, 1062 for the 1.0625 GHz grade"
+}
+switch -- $::env(GRADE) {
+    1250 {
+        set period 800
+        set channel_budget 400
+    }
+    1062 {
+        set period 941
+        set channel_budget 470
+    }
+    default {
+        error "unknown GRADE $::env(GRADE)"
+    }
+}
+
 # clock
-create_clock -name clk -period 941 [get_ports clk]
+create_clock -name clk -period $period [get_ports clk]
 set_clock_uncertainty -setup 30 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports clk]
@@ -34,20 +54,20 @@ set_load 4 [concat $inner_outputs $outer_outputs $south_outputs]
 # Every port is a flop next to the pin on both sides of a channel, so each side gets half the period.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
-set_input_delay {*}$outside -max 470 [concat $inner_inputs $outer_inputs]
+set_input_delay {*}$outside -max $channel_budget [concat $inner_inputs $outer_inputs]
 set_input_delay {*}$outside -min 0 [concat $inner_inputs $outer_inputs]
-set_output_delay {*}$outside -max 470 [concat $inner_outputs $outer_outputs]
+set_output_delay {*}$outside -max $channel_budget [concat $inner_outputs $outer_outputs]
 set_output_delay {*}$outside -min 0 [concat $inner_outputs $outer_outputs]
 
 # south edge
-set_input_delay {*}$outside -max 470 $south_inputs
+set_input_delay {*}$outside -max $channel_budget $south_inputs
 set_input_delay {*}$outside -min 0 $south_inputs
-set_output_delay {*}$outside -max 470 $south_outputs
+set_output_delay {*}$outside -max $channel_budget $south_outputs
 set_output_delay {*}$outside -min 0 $south_outputs
 
 # static input
 # part_id is tied to a constant at the top for each copy and never switches, so the quarter mixer and
 # the neighbour exchange read it through more logic than one cycle holds. A bound of two clock
 # periods keeps its wires short, and it has no hold check to meet.
-set_max_delay -ignore_clock_latency 1882 -from [get_ports {part_id[*]}]
+set_max_delay -ignore_clock_latency [expr {2 * $period}] -from [get_ports {part_id[*]}]
 set_false_path -hold -from [get_ports {part_id[*]}]

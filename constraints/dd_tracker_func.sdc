@@ -1,5 +1,31 @@
+# speed grade
+# One layout serves both parts. GRADE 1250 times it at the 1.25 GHz grade's 800 ps and GRADE 1062 at
+# 941 ps, and every port budget keeps its share of the period.
+if {![info exists ::env(GRADE)]} {
+    error "GRADE is not set: 1250 for the 1.25 GHz grade, 1062 for the 1.0625 GHz grade"
+}
+switch -- $::env(GRADE) {
+    1250 {
+        set period 800
+        set sample_budget 319
+        set meas_budget 438
+        set axi_budget 799
+        set other_budget 400
+    }
+    1062 {
+        set period 941
+        set sample_budget 375
+        set meas_budget 515
+        set axi_budget 940
+        set other_budget 470
+    }
+    default {
+        error "unknown GRADE $::env(GRADE)"
+    }
+}
+
 # core clock
-create_clock -name clk -period 941 [get_ports clk]
+create_clock -name clk -period $period [get_ports clk]
 
 # axi clock at the divider's clock gate
 # The gate passes every second high phase of clk, so the clock keeps clk's pulse at twice the period.
@@ -56,26 +82,26 @@ set core_outside [at_mean_arrival clk]
 set axi_outside [at_mean_arrival axi_aclk]
 
 # samples and nco words
-set_input_delay {*}$core_outside -max 375 $sample_inputs
+set_input_delay {*}$core_outside -max $sample_budget $sample_inputs
 set_input_delay {*}$core_outside -min 0 $sample_inputs
-set_output_delay {*}$core_outside -max 375 $nco_outputs
+set_output_delay {*}$core_outside -max $sample_budget $nco_outputs
 set_output_delay {*}$core_outside -min 0 $nco_outputs
 
 # measurement
-set_input_delay {*}$core_outside -max 515 $meas_inputs
+set_input_delay {*}$core_outside -max $meas_budget $meas_inputs
 set_input_delay {*}$core_outside -min 0 $meas_inputs
-set_output_delay {*}$core_outside -max 515 $meas_outputs
+set_output_delay {*}$core_outside -max $meas_budget $meas_outputs
 set_output_delay {*}$core_outside -min 0 $meas_outputs
 
 # axi4-lite on the forwarded clock
 # axi_rst_n comes from the fabric on axi_aclk and is captured on the AXI clock, so it shares the bus budget.
-set_input_delay {*}$axi_outside -max 940 $axi_inputs
+set_input_delay {*}$axi_outside -max $axi_budget $axi_inputs
 set_input_delay {*}$axi_outside -min 0 $axi_inputs
-set_output_delay {*}$axi_outside -max 940 $axi_outputs
+set_output_delay {*}$axi_outside -max $axi_budget $axi_outputs
 set_output_delay {*}$axi_outside -min 0 $axi_outputs
 
 # resets and scan
-set_input_delay {*}$core_outside -max 470 $other_inputs
+set_input_delay {*}$core_outside -max $other_budget $other_inputs
 set_input_delay {*}$core_outside -min 0 $other_inputs
-set_output_delay {*}$core_outside -max 470 $other_outputs
+set_output_delay {*}$core_outside -max $other_budget $other_outputs
 set_output_delay {*}$core_outside -min 0 $other_outputs
