@@ -1,17 +1,26 @@
 include tools/tools.mk
 
 # process kit
+# Synthesis maps to RVT and LVT. SLVT cells come only from the layout's Vt stage, which holds their share.
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 LIB_DIR = $(PLATFORM_DIR)/lib/NLDM
-VT_LIST = LVT RVT
+VT_LIST = LVT RVT SLVT
+SYNTH_VT_LIST = LVT RVT
 VT_TAGS = $(patsubst %VT,%,$(VT_LIST))
-LIBERTY = $(foreach vt,$(VT_LIST),$(LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+liberty_of = $(foreach vt,$(1),$(LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
 	$(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
 	$(LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
 	$(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
 	$(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib)
+LIBERTY = $(call liberty_of,$(VT_LIST))
+SYNTH_LIBERTY = $(call liberty_of,$(SYNTH_VT_LIST))
 TECH_LEF = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 CELL_LEF = $(foreach tag,$(VT_TAGS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(tag)_1x_220121a.lef)
+
+# speed grade that the layout is built to
+# One layout serves both grades, so it is built to the faster one's constraints and signed off at both.
+GRADE ?= 1250
+export GRADE
 export PLATFORM_DIR LIBERTY TECH_LEF CELL_LEF
 
 # correlation partition
@@ -31,9 +40,13 @@ pdn: $(CORR)/2_pdn.odb
 scan: $(CORR)/3_scan.odb
 place: $(CORR)/4_place.odb $(CORR)/reports/4_place.png
 
+# The partition's netlist is the one built for 941 ps, which holds it to that netlist's cell area: at 800 ps
+# synthesis adds 3.5% of cell area, and the routed utilization has room for none of it. The 800 ps speed
+# comes from the layout's Vt stage.
+CORR_SYNTH_GRADE = 1062
 $(CORR)/synth/corr_part.v: $(CORR_RTL) $(CORR_SDC) tools/synth.tcl tools/tools.mk
 	mkdir -p $(CORR)/synth
-	$(CORR_ENV) $(SYNTH) top=corr_part sdc=$(CORR_SDC) out=$(CORR)/synth $(CORR_RTL) > $(CORR)/synth/synth.log 2>&1
+	$(CORR_ENV) LIBERTY="$(SYNTH_LIBERTY)" GRADE=$(CORR_SYNTH_GRADE) $(SYNTH) top=corr_part sdc=$(CORR_SDC) out=$(CORR)/synth $(CORR_RTL) > $(CORR)/synth/synth.log 2>&1
 
 # the netlist where the sign-off configuration reads it
 # It is synthesis's netlist with the spare cells that the floorplan step adds, so that the sign-off's
@@ -117,3 +130,8 @@ include mk/spares.mk
 include mk/checks.mk
 include mk/handoff_sdc.mk
 include mk/unit.mk
+
+# a session on a level's stage for reading paths: make shell LEVEL_ENV=corr|top SCRIPT=file.tcl
+.PHONY: shell
+shell:
+	$(if $(filter top,$(LEVEL_ENV)),$(TOP_ENV),$(CORR_ENV)) $(PNR) $(SCRIPT)

@@ -12,7 +12,7 @@ CLUSTER = {
     "nor0": "NOR2xp33", "nor1": "NOR2xp33", "aoi21": "AOI21xp5", "oai21": "OAI21xp5", "ao22": "AO22x1",
     "xor2": "XOR2xp5", "flop": "SDFHx1", "tie": "TIELOx1",
 }
-RVT = "_ASAP7_75t_R"
+SPARE_VT = "_ASAP7_75t_L"
 SPARE = re.compile(r"^spare_(\d\d)_(clk|axi_clk)_(\w+)$")
 AXI_GATE = "ICGx1_ASAP7_75t_R"
 REPEATER = re.compile(r"^(BUF|INV|HB|CKBUF|CKINV)")
@@ -196,8 +196,8 @@ def find_clusters(design, arguments, failures):
         if absent:
             incomplete.append("%s_%s (no %s)" % (number, clock, " ".join(absent)))
         for cell, name in cells.items():
-            if components[name]["master"] != CLUSTER[cell] + RVT:
-                wrong_master.append("%s is %s, not %s" % (name, components[name]["master"], CLUSTER[cell] + RVT))
+            if components[name]["master"] != CLUSTER[cell] + SPARE_VT:
+                wrong_master.append("%s is %s, not %s" % (name, components[name]["master"], CLUSTER[cell] + SPARE_VT))
     fail(failures, "count", "clusters without their 13 cells", incomplete)
     fail(failures, "count", "spares of the wrong master", wrong_master)
 

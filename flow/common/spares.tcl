@@ -9,7 +9,7 @@ set spare_rows {
 }
 
 proc spare_master {cell} {
-    set master [[ord::get_db] findMaster ${cell}_ASAP7_75t_R]
+    set master [[ord::get_db] findMaster ${cell}_ASAP7_75t_L]
     if {$master eq "NULL"} {
         error "no master $cell for the spare cells"
     }

@@ -32,11 +32,12 @@ foreach inst [$block getInsts] {
 puts [format "netlist: %.1f um2 of cells with %d scan flops, %.1f um2 of macros" $cell_area $flops $macro_area]
 
 # outline
-# Utilization of 54% counts cells, taps and macros over the core; the aspect of the first estimate
-# (99 x 86 um) is kept. Side margins make the die width 0.018 + 0.072 k, so that pins mirrored about
-# the centre line fall on M3 and M4 tracks in both orientations.
-set utilization 0.54
-set aspect [expr {86.0 / 99.0}]
+# Frozen with the RTL of release 1.0, where 54% utilization of cells, taps and macros over the core and
+# the aspect of the first estimate (99 x 86 um) gave a core of 109.458 x 95.04 um. Side margins make the
+# die width 0.018 + 0.072 k, so that pins mirrored about the centre line fall on M3 and M4 tracks in
+# both orientations.
+set core_width 109.458
+set core_height 95.04
 set site_width 0.054
 set row_height 0.27
 set core_origin 1.08
@@ -137,10 +138,8 @@ proc place_macros {} {
     }
 }
 
-proc build_core {core_area} {
-    global aspect site_width row_height core_origin core die platform tap_distance
-    set core_width [expr {round(sqrt($core_area / $aspect) / $site_width) * $site_width}]
-    set core_height [expr {round($core_area / $core_width / $row_height) * $row_height}]
+proc build_core {} {
+    global core_width core_height core_origin core die platform tap_distance
     set die_width [expr {0.018 + 0.072 * ceil(($core_width + 2 * $core_origin - 0.018) / 0.072)}]
     set die_height [expr {$core_height + 2 * $core_origin}]
     set core [list $core_origin $core_origin [expr {$core_origin + $core_width}] [expr {$core_origin + $core_height}]]
@@ -162,26 +161,17 @@ proc tap_area {} {
     return $area
 }
 
-# first pass measures the taps, the second builds the core with them
-build_core [expr {($cell_area + $macro_area) / $utilization}]
-set taps [tap_area]
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getType] in {CORE_WELLTAP ENDCAP_PRE ENDCAP_POST ENDCAP}} {
-        odb::dbInst_destroy $inst
-    }
-}
-foreach {inst orient} $macros {
-    odb::dbBox_destroy [$inst getHalo]
-    $inst setPlacementStatus NONE
-}
-
-build_core [expr {($cell_area + $macro_area + $taps) / $utilization}]
+build_core
 set taps [tap_area]
 set core_box [$block getCoreArea]
 set core_area [expr {[$core_box dx] * [$core_box dy] / double($dbu * $dbu)}]
 puts [format "outline: die %.3f x %.3f um, core %.3f x %.3f um, utilization %.2f%% with %.1f um2 of taps" \
     [lindex $die 2] [lindex $die 3] [expr {[$core_box dx] / double($dbu)}] [expr {[$core_box dy] / double($dbu)}] \
     [expr {100 * ($cell_area + $macro_area + $taps) / $core_area}] $taps]
+set utilization [expr {100 * ($cell_area + $macro_area + $taps) / $core_area}]
+if {abs($utilization - 54) > 3} {
+    error [format "utilization %.2f%% at the floorplan is outside 54 +- 3%%" $utilization]
+}
 
 # pins
 # Inner-edge ports go west and outer-edge ports east, each east pin at the height of the west pin that

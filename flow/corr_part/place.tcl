@@ -8,8 +8,10 @@ check_constrained $reports/place_unconstrained.rpt
 
 # global placement
 # Timing-driven, from a fresh start, so the chains stitched on the first placement pull their flops
-# only as much as their nets weigh.
-global_placement -timing_driven -routability_driven -density 0.62
+# only as much as their nets weigh. The placer's own repairs stay virtual: at 800 ps they add about
+# 100 um2 of buffers, more than the core's utilization limit leaves, and the Vt stage below brings the
+# speed at no area.
+global_placement -timing_driven -routability_driven -density 0.62 -keep_resize_below_overflow 0
 
 # port buffers
 # A buffer takes each switching port off the logic behind it, so its load and drive are the same in
@@ -25,6 +27,12 @@ detailed_placement
 improve_placement
 check_placement -verbose
 check_macros
+
+# threshold voltage, with margin for the tree and the routes
+# The cells of paths under 15 ps of setup slack move to LVT, then to SLVT on up to 20% of the cells.
+source [file join [file dirname [info script]] .. common vt_stage.tcl]
+estimate_parasitics -placement
+vt_stage $reports/vt_place.txt 15 0.20
 
 # supplies of the repair cells
 add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power

@@ -34,7 +34,7 @@ if {[check_antennas -report_file $reports/route_antennas_global.rpt] > 0} {
 # since a decap cell put in after it can break spacing to the wires. The placer fills each gap with the
 # widest cells first.
 set decaps {DECAPx10_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx2_ASAP7_75t_R DECAPx1_ASAP7_75t_R}
-set fillers {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+set fillers {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 filler_placement [concat $decaps $fillers]
 check_placement -verbose
 add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power

@@ -15,10 +15,11 @@ foreach corner $corners {
 }
 
 # cells for layout steps
-# Flops other than DFFHQN have no scan twin, and the xp sizes crowd the pins of the rows.
+# Flops other than DFFHQN have no scan twin, and the xp sizes crowd the pins of the rows. SLVT is
+# placed by the Vt stage alone, which keeps its share, so no repair may pick it.
 set_dont_use {
     DFFHQx4_ASAP7_75t_* DFFLQ*_ASAP7_75t_* DFFASRHQN*_ASAP7_75t_* DHL*_ASAP7_75t_* DLL*_ASAP7_75t_*
-    ICG*_ASAP7_75t_* *x1p*_ASAP7_75t_* *xp*_ASAP7_75t_*
+    ICG*_ASAP7_75t_* *x1p*_ASAP7_75t_* *xp*_ASAP7_75t_* *_ASAP7_75t_SL
 }
 
 # both modes

@@ -187,8 +187,11 @@ foreach corner $corners {
 close $stream
 utl::report [exec cat $reports/cts_clock.txt]
 
-# timing repair at both corners
+# threshold voltage on the built tree, then timing repair at both corners
+# Hold is repaired after the swaps, which shorten paths too.
 repair_design -slew_margin 5
+source [file join [file dirname [info script]] .. common vt_stage.tcl]
+vt_stage $reports/vt_cts.txt 25 0.20 {-scenes SS}
 repair_timing -setup
 repair_timing -hold -hold_margin 10
 detailed_placement

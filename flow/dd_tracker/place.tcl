@@ -21,9 +21,13 @@ buffer_ports
 # global placement around the fixed macros
 global_placement -timing_driven -density 0.6
 
-# electrical and setup repair
+# electrical repair, threshold voltage, then setup repair of what is left
+# The stage brings paths to 30 ps of setup slack, so that the register read path and the measurement
+# formation keep 20 ps at sign-off after the tree and the routes.
 estimate_parasitics -placement
 repair_design
+source [file join [file dirname [info script]] .. common vt_stage.tcl]
+vt_stage $reports/vt_place.txt 30 0.20
 repair_timing -setup
 
 # legal rows
