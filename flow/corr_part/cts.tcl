@@ -117,12 +117,12 @@ proc report_tree {file} {
 report_tree $reports/cts_tree.rpt
 
 # threshold voltage on the built tree, then timing repair at both corners
-# Setup repair keeps each cell's footprint, since the core has room for little more area. Hold is
-# repaired after the swaps, which shorten paths too, and gets 10 ps over its target, because the block is
-# 4 to 6 ps worse in flat timing than alone.
+# Setup repair changes only the cells of failing paths, since the core has room for little more area and a
+# repair of every path undoes the Vt stage for area's sake. Hold is repaired after the swaps, which shorten
+# paths too, and gets 10 ps over its target, because the block is 4 to 6 ps worse in flat timing than alone.
 source [file join [file dirname [info script]] .. common vt_stage.tcl]
-vt_stage $reports/vt_cts.txt 10 0.20 {-scenes SS}
-repair_timing -setup -match_cell_footprint
+vt_stage $reports/vt_cts.txt 10 0.20 SS
+repair_timing -setup -few_cells
 repair_timing -hold -hold_margin 10
 detailed_placement
 check_placement -verbose

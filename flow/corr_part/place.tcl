@@ -32,7 +32,7 @@ check_macros
 # The cells of paths under 15 ps of setup slack move to LVT, then to SLVT on up to 20% of the cells.
 source [file join [file dirname [info script]] .. common vt_stage.tcl]
 estimate_parasitics -placement
-vt_stage $reports/vt_place.txt 15 0.20
+vt_stage $reports/vt_place.txt 15 0.20 ""
 
 # supplies of the repair cells
 add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power

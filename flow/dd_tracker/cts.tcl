@@ -191,7 +191,12 @@ utl::report [exec cat $reports/cts_clock.txt]
 # Hold is repaired after the swaps, which shorten paths too.
 repair_design -slew_margin 5
 source [file join [file dirname [info script]] .. common vt_stage.tcl]
-vt_stage $reports/vt_cts.txt 25 0.20 {-scenes SS}
+vt_stage $reports/vt_cts.txt 25 0.20 SS
+
+# Output budgets count from the mean arrival of clk at its registers. Timed flat, the partitions' registers
+# count too, and put that mean about 75 ps ahead of the top's own registers', which this session measures,
+# so the paths to output ports are brought 80 ps further.
+vt_stage $reports/vt_cts_outputs.txt 105 0.20 SS [all_outputs]
 repair_timing -setup
 repair_timing -hold -hold_margin 10
 detailed_placement

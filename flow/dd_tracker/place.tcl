@@ -27,7 +27,7 @@ global_placement -timing_driven -density 0.6
 estimate_parasitics -placement
 repair_design
 source [file join [file dirname [info script]] .. common vt_stage.tcl]
-vt_stage $reports/vt_place.txt 30 0.20
+vt_stage $reports/vt_place.txt 30 0.20 ""
 repair_timing -setup
 
 # legal rows
