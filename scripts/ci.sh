@@ -22,9 +22,11 @@ step() {
     fi
 }
 
-# function: lock, design, bench, coverage and mutants at both levels, and the top's planted faults
+# function: lock, design, bench and mutants at both levels in both grades, coverage, and the top's planted faults
 step signoff_top signoff run signoff/dd_tracker.toml --only lock,design,bench,coverage,mutants,faults --out "$out/signoff_top"
 step signoff_part signoff run signoff/corr_part.toml --only lock,design,bench,coverage,mutants --out "$out/signoff_part"
+step signoff_top_1250 signoff run signoff/dd_tracker_1250.toml --only lock,design,bench,mutants --out "$out/signoff_top_1250"
+step signoff_part_1250 signoff run signoff/corr_part_1250.toml --only lock,design,bench,mutants --out "$out/signoff_part_1250"
 
 # unit benches of the measurement port and the STATUS flags
 step unit make unit UNIT_OUT="$out/unit"
@@ -38,10 +40,12 @@ step partition_spares make spare-check-place
 # placed partition netlist against the RTL
 step partition_equiv make equiv
 
-# constraints and taps of each level before routing
+# constraints and taps of each level before routing, in both grades
 step early_part signoff run signoff/corr_part.toml --early build/corr_part/4_place.def --out "$out/early_part"
+step early_part_1250 signoff run signoff/corr_part_1250.toml --early build/corr_part/4_place.def --out "$out/early_part_1250"
 step top_synth make part-views top-synth
 step early_top signoff run signoff/dd_tracker.toml --early build/dd_tracker/synth.v --out "$out/early_top"
+step early_top_1250 signoff run signoff/dd_tracker_1250.toml --early build/dd_tracker/synth.v --out "$out/early_top_1250"
 
 # floorplan and scan targets of the placed partition and the placed top
 step floorplan_check make check_floorplan

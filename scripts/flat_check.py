@@ -6,6 +6,9 @@ parser = argparse.ArgumentParser(description="flat timing figures of every mode 
 parser.add_argument("folder")
 parser.add_argument("--modes", nargs="+", default=["func", "shift"])
 parser.add_argument("--corners", nargs="+", default=["SS", "FF"])
+parser.add_argument("--groups", nargs="*", default=[], metavar="NAME",
+                    help="register groups that must keep --group-margin of setup in func at SS")
+parser.add_argument("--group-margin", type=float, default=0.0, help="least setup slack of each group, in ps")
 arguments = parser.parse_args()
 
 failures = []
@@ -18,11 +21,14 @@ for mode in arguments.modes:
             continue
         figures = {}
         crossings = []
+        groups = {}
         with open(path) as stream:
             for line in stream:
                 words = line.split()
                 if words[0] == "cross_hold":
                     crossings.append((float(words[3]), words[1], int(words[2])))
+                elif words[0] == "group_setup":
+                    groups[words[1]] = (int(words[2]), float(words[3]))
                 else:
                     figures[words[0]] = words[1]
         setup = float(figures["setup_wns_ps"])
@@ -53,6 +59,18 @@ for mode in arguments.modes:
             failures.append(f"{mode} {corner}: no path found between the levels")
         elif worst_cross is None or cross[0] < worst_cross[0]:
             worst_cross = (cross[0], cross[1], mode, corner)
+
+        # register groups held to a margin of their own
+        if mode == "func" and corner == "SS":
+            for name in arguments.groups:
+                if name not in groups:
+                    failures.append(f"func SS: no setup figure of register group {name}")
+                    continue
+                count, slack = groups[name]
+                print(f"flat func SS: group {name} setup {slack:+.1f} ps over {count} endpoints"
+                      f" (least {arguments.group_margin:.1f} ps)")
+                if slack < arguments.group_margin:
+                    failures.append(f"func SS: group {name} setup {slack:.1f} ps, under {arguments.group_margin:.1f} ps")
 
         # parasitics that failed to land on a driven net
         loaded = int(figures["unannotated_loaded_drivers"])

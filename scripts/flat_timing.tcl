@@ -146,6 +146,35 @@ foreach from $levels {
 }
 close $crossing
 
+# setup of named register groups of the top, each by a pattern of its registers' names
+# GROUPS holds name and pattern pairs. A group that finds no register is an error, not a pass.
+set group_figures {}
+if {[info exists ::env(GROUPS)] && $::env(GROUPS) ne ""} {
+    set top_registers [lmap cell $registers(top) { get_full_name $cell }]
+    foreach {group pattern} $::env(GROUPS) {
+        set members [lsearch -all -inline -regexp $top_registers $pattern]
+        if {![llength $members]} {
+            error "register group $group: no register of the top matches $pattern"
+        }
+        set pins [get_pins -of_objects [get_cells $members] -filter "direction == input"]
+        set worst ""
+        set count 0
+        foreach path [find_timing_paths -path_delay max -to $pins -group_path_count 100000 -endpoint_path_count 1] {
+            set slack [sta::time_sta_ui [$path slack]]
+            incr count
+            if {$worst eq "" || $slack < $worst} {
+                set worst $slack
+            }
+        }
+        if {$worst eq ""} {
+            error "register group $group: no timed path ends at its [llength $members] registers"
+        }
+        lappend group_figures [format "group_setup %s %d %.1f" $group $count $worst]
+        report_checks -path_delay max -to $pins -group_path_count 3 -fields {fanout cap slew} -digits 1 \
+            > $out/group_$group.rpt
+    }
+}
+
 # figures
 set stream [open $out/figures.txt w]
 puts $stream "mode $mode"
@@ -160,6 +189,9 @@ puts $stream [format "hold_tns_ps %.1f" $hold_tns]
 dict for {pair figures} $pairs {
     lassign $figures count worst
     puts $stream [format "cross_hold %s %d %.1f" $pair $count $worst]
+}
+foreach line $group_figures {
+    puts $stream $line
 }
 close $stream
 utl::report [exec cat $out/figures.txt]

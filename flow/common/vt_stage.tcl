@@ -104,9 +104,10 @@ proc vt_unit {endpoint} {
 }
 
 # WNS, TNS and endpoints under the target and under 0 by unit, in the scene
+# WNS is that of the paths read; with none under the target it is given as above the target.
 proc vt_figures {scene target} {
     set paths [vt_paths $scene $target]
-    set wns 0.0
+    set wns ""
     set tns 0.0
     set under [dict create]
     set failing [dict create]
@@ -118,10 +119,14 @@ proc vt_figures {scene target} {
             dict incr failing $unit
             set tns [expr {$tns + $slack}]
         }
-        set wns [expr {min($wns, $slack)}]
+        if {$wns eq "" || $slack < $wns} {
+            set wns $slack
+        }
     }
-    if {![dict size $paths]} {
-        set wns [expr {$scene eq "" ? [sta::worst_slack -max] : [sta::worst_slack -max -scene $scene]}]
+    if {$wns eq ""} {
+        set wns "above $target"
+    } else {
+        set wns [format %.1f $wns]
     }
     return [list $wns $tns $under $failing]
 }
@@ -222,7 +227,7 @@ proc vt_stage {report target share scene {endpoints {}}} {
     lassign [vt_figures $scene $target] wns tns under failing
     puts $stream "before cells [dict get $before cells] RVT [dict get $before R] LVT [dict get $before L] SLVT [dict get $before SL]"
     puts $stream [format "before slvt_share_pct %.2f" [expr {100.0 * [dict get $before SL] / [dict get $before cells]}]]
-    puts $stream [format "before wns_ps %.1f tns_ps %.1f" $wns $tns]
+    puts $stream [format "before wns_ps %s tns_ps %.1f" $wns $tns]
     puts $stream "before under_target_by_unit $under"
     puts $stream "before failing_by_unit $failing"
 
@@ -241,7 +246,7 @@ proc vt_stage {report target share scene {endpoints {}}} {
             lassign [vt_round $from $to $target $scene $budget $clock_cells] paths swapped failed
             lappend all_failed {*}$failed
             lassign [vt_figures $scene $target] wns tns
-            set line [format "round %s to %s %d: %d paths under target, %d cells swapped, %d failed, wns %.1f ps, tns %.1f ps" \
+            set line [format "round %s to %s %d: %d paths under target, %d cells swapped, %d failed, wns %s ps, tns %.1f ps" \
                 $from $to $round $paths $swapped [llength $failed] $wns $tns]
             puts $stream $line
             utl::report "vt stage: $line"
@@ -257,7 +262,7 @@ proc vt_stage {report target share scene {endpoints {}}} {
     lassign [vt_figures $scene $target] wns tns under failing
     puts $stream "after cells [dict get $after cells] RVT [dict get $after R] LVT [dict get $after L] SLVT [dict get $after SL]"
     puts $stream [format "after slvt_share_pct %.2f" [expr {100.0 * [dict get $after SL] / [dict get $after cells]}]]
-    puts $stream [format "after wns_ps %.1f tns_ps %.1f" $wns $tns]
+    puts $stream [format "after wns_ps %s tns_ps %.1f" $wns $tns]
     puts $stream "after under_target_by_unit $under"
     puts $stream "after failing_by_unit $failing"
     puts $stream "failed_swaps [llength $all_failed] $all_failed"
