@@ -32,6 +32,9 @@ CORR_FLOW = flow/corr_part
 CORR_ENV = DESIGN=corr_part RESULTS=$(CORR) SDC=$(CORR_SDC) \
 	MACRO_LIBERTY="$(CORR_MACROS:%=$(LIB_DIR)/%.lib)" MACRO_LEF="$(CORR_MACROS:%=$(PLATFORM_DIR)/lef/%.lef)"
 
+# what the stages from placement on source besides their own script
+CORR_STAGES = $(CORR_FLOW)/setup.tcl flow/common/checks.tcl flow/common/vt_stage.tcl tools/layout_hooks.tcl
+
 .PHONY: synth floorplan pdn scan place cts route gds check_floorplan equiv clean
 
 synth: $(CORR)/synth.v
@@ -63,7 +66,7 @@ $(CORR)/2_pdn.odb: $(CORR)/1_floorplan.odb $(CORR_FLOW)/pdn.tcl
 $(CORR)/3_scan.odb: $(CORR)/2_pdn.odb $(CORR_FLOW)/scan.tcl
 	$(CORR_ENV) $(PNR) $(CORR_FLOW)/scan.tcl > $(CORR)/3_scan.log 2>&1
 
-$(CORR)/4_place.odb: $(CORR)/3_scan.odb $(CORR_FLOW)/place.tcl
+$(CORR)/4_place.odb: $(CORR)/3_scan.odb $(CORR_FLOW)/place.tcl $(CORR_STAGES)
 	$(CORR_ENV) $(PNR) $(CORR_FLOW)/place.tcl > $(CORR)/4_place.log 2>&1
 
 $(CORR)/reports/4_place.png: $(CORR)/4_place.odb $(CORR_FLOW)/picture.tcl
@@ -74,11 +77,11 @@ cts: $(CORR)/5_cts.odb
 route: $(CORR)/6_route.odb $(CORR)/reports/6_route.png
 gds: $(CORR)/final.gds
 
-$(CORR)/5_cts.odb: $(CORR)/4_place.odb $(CORR_FLOW)/cts.tcl
+$(CORR)/5_cts.odb: $(CORR)/4_place.odb $(CORR_FLOW)/cts.tcl $(CORR_STAGES)
 	$(CORR_ENV) $(PNR) $(CORR_FLOW)/cts.tcl > $(CORR)/5_cts.log 2>&1
 
 # the route stage also writes final.def and final.v
-$(CORR)/6_route.odb: $(CORR)/5_cts.odb $(CORR_FLOW)/route.tcl
+$(CORR)/6_route.odb: $(CORR)/5_cts.odb $(CORR_FLOW)/route.tcl $(CORR_STAGES)
 	$(CORR_ENV) $(PNR) $(CORR_FLOW)/route.tcl > $(CORR)/6_route.log 2>&1
 
 $(CORR)/reports/6_route.png: $(CORR)/6_route.odb $(CORR_FLOW)/picture.tcl

@@ -5,6 +5,8 @@
 # launch flops are left as they are, since their clock-to-output is not a stage of the path as it is read
 # here. SLVT stays within its budget. Times are in ps throughout.
 
+source [file join [file dirname [info script]] .. .. tools layout_hooks.tcl]
+
 # delay saved by a flavour against the one below it, at the slow corner, keyed by the flavour swapped from
 # Medians over INV, NAND2, NOR2, AO22, AOI21, XOR2 and BUF of the kit's SS tables at mid slew and load:
 # LVT runs at 0.78 of RVT's delay and SLVT at 0.82 of LVT's.
@@ -221,7 +223,7 @@ proc vt_stage {report target share scene {endpoints {}}} {
     }
 
     # SLVT stays under dont_use for every repair, so each swap here would warn
-    suppress_message LPN 157
+    quiet_dont_use_swaps 1
     set clock_cells [vt_clock_cells]
     set before [vt_counts]
     lassign [vt_figures $scene $target] wns tns under failing
@@ -256,7 +258,7 @@ proc vt_stage {report target share scene {endpoints {}}} {
             }
         }
     }
-    unsuppress_message LPN 157
+    quiet_dont_use_swaps 0
 
     set after [vt_counts]
     lassign [vt_figures $scene $target] wns tns under failing

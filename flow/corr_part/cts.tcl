@@ -122,7 +122,7 @@ report_tree $reports/cts_tree.rpt
 # paths too, and gets 10 ps over its target, because the block is 4 to 6 ps worse in flat timing than alone.
 source [file join [file dirname [info script]] .. common vt_stage.tcl]
 vt_stage $reports/vt_cts.txt 10 0.20 SS
-repair_timing -setup -few_cells
+repair_failing_setup
 repair_timing -hold -hold_margin 10
 detailed_placement
 check_placement -verbose

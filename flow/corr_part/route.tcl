@@ -16,7 +16,7 @@ write_slacks $reports/global_route_summary.txt
 # repair on the global routes
 global_route -start_incremental
 repair_design
-repair_timing -setup -few_cells
+repair_failing_setup
 repair_timing -hold -hold_margin 10
 detailed_placement
 global_route -end_incremental

@@ -2,6 +2,7 @@ set design $::env(DESIGN)
 set results $::env(RESULTS)
 set platform $::env(PLATFORM_DIR)
 source [file join [file dirname [info script]] .. common checks.tcl]
+source [file join [file dirname [info script]] .. .. tools layout_hooks.tcl]
 
 # corners
 # Placement is timed at the slow corner alone. From the clock tree on, a stage sets corners to SS and FF

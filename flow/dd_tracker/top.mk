@@ -66,7 +66,7 @@ $(TOP)/3_reserve.odb: $(TOP)/2_pdn.odb $(TOP_FLOW)/reserve.tcl $(TOP_COMMON) flo
 $(TOP)/4_scan.odb: $(TOP)/3_reserve.odb $(TOP_FLOW)/scan.tcl $(TOP_COMMON)
 	$(TOP_ENV) $(PNR) -log $(TOP)/4_scan.log $(TOP_FLOW)/scan.tcl > /dev/null
 
-$(TOP)/5_place.odb: $(TOP)/4_scan.odb $(TOP_FLOW)/place.tcl $(TOP_COMMON)
+$(TOP)/5_place.odb: $(TOP)/4_scan.odb $(TOP_FLOW)/place.tcl $(TOP_COMMON) flow/common/vt_stage.tcl tools/layout_hooks.tcl
 	$(TOP_ENV) $(PNR) -log $(TOP)/5_place.log $(TOP_FLOW)/place.tcl > /dev/null
 
 $(TOP)/reports/5_place.png: $(TOP)/5_place.odb $(TOP_FLOW)/picture.tcl
@@ -86,7 +86,8 @@ top-check-floorplan: $(TOP)/5_place.odb scripts/check_floorplan_top.py
 		$(foreach lef,$(TECH_LEF) $(CELL_LEF) $(PART_LEF) $(TOP_MACROS:%=$(PLATFORM_DIR)/lef/%.lef),--lef $(lef))
 
 # clock tree: the H-tree to the partitions, then the top's own trees balanced to them
-TOP_CLOCK = $(TOP_FLOW)/corners.tcl $(TOP_FLOW)/clock_figures.tcl $(TOP_FLOW)/htree.tcl tools/layout_hooks.tcl $(CHECKS)
+TOP_CLOCK = $(TOP_FLOW)/corners.tcl $(TOP_FLOW)/clock_figures.tcl $(TOP_FLOW)/htree.tcl tools/layout_hooks.tcl \
+	flow/common/vt_stage.tcl $(CHECKS)
 .PHONY: top-cts
 top-cts: $(TOP)/synth.v $(TOP)/6_cts.odb
 
