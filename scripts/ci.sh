@@ -47,6 +47,9 @@ step top_synth make part-views top-synth
 step early_top signoff run signoff/dd_tracker.toml --early build/dd_tracker/synth.v --out "$out/early_top"
 step early_top_1250 signoff run signoff/dd_tracker_1250.toml --early build/dd_tracker/synth.v --out "$out/early_top_1250"
 
+# port budgets of both grades read from the configurations, and the reader seen to fail on bad input
+step handoff_budgets make handoff-budgets-fault
+
 # floorplan and scan targets of the placed partition and the placed top
 step floorplan_check make check_floorplan
 step top_floorplan_check make top-place top-check-floorplan

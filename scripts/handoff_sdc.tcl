@@ -6,6 +6,108 @@ foreach file [list $::env(DB) $::env(SPEF) $::env(SDC)] {
     }
 }
 
+set stream [open $::env(SDC)]
+set lines [split [string trimright [read $stream] \n] \n]
+close $stream
+set code [lmap line $lines {
+    if {[regexp {^\s*#} $line]} continue
+    set line
+}]
+
+# {first last text} of each command, with the comments between commands left out
+proc commands_of {lines} {
+    set commands {}
+    set text ""
+    for {set index 0} {$index < [llength $lines]} {incr index} {
+        set line [lindex $lines $index]
+        if {$text eq ""} {
+            if {[string trim $line] eq "" || [regexp {^\s*#} $line]} continue
+            set first $index
+            set text $line
+        } else {
+            append text \n $line
+        }
+        if {[info complete $text\n]} {
+            lappend commands [list $first $index $text]
+            set text ""
+        }
+    }
+    if {$text ne ""} {
+        error "$::env(SDC) line [expr {$first + 1}]: the command there never ends"
+    }
+    return $commands
+}
+
+# speed grade block
+# The committed func constraints set their grade's figures in a switch on GRADE, whose arms set numbers alone. The
+# stand-alone text drops the block and puts the numbers of this run's grade where the variables are read.
+set grade ""
+set grade_values {}
+set grade_lines {}
+set switches 0
+foreach command [commands_of $lines] {
+    lassign $command first last body
+    if {![regexp {GRADE|env\(} $body]} continue
+    set where "$::env(SDC) line [expr {$first + 1}]"
+    set words [expr {[string is list $body] ? $body : {}}]
+    if {[llength $words] == 4 && [lindex $words 0] eq "switch" && [lindex $words 1] eq "--" &&
+            [lindex $words 2] eq {$::env(GRADE)}} {
+        if {[incr switches] > 1} {
+            error "$where: a second switch on GRADE"
+        }
+        if {![info exists ::env(GRADE)]} {
+            error "GRADE is not set, and $::env(SDC) has a speed grade block: name the grade of this run"
+        }
+        set arms [lindex $words 3]
+        if {![string is list $arms] || [llength $arms] % 2} {
+            error "$where: can't read the arms of the speed grade block"
+        }
+        foreach {pattern script} $arms {
+            set steps [lmap line [split $script \n] {
+                if {[string trim $line] eq ""} continue
+                string trim $line
+            }]
+            if {$pattern eq "default"} {
+                if {[llength $steps] != 1 || ![regexp {^error\s} [lindex $steps 0]]} {
+                    error "$where: the speed grade block's default arm does more than fail"
+                }
+                continue
+            }
+            set values {}
+            foreach step $steps {
+                if {![regexp {^set\s+(\w+)\s+(-?\d+(?:\.\d+)?)$} $step -> name value]} {
+                    error "$where: grade $pattern's arm holds '$step', which the stand-alone SDC can't resolve to a number"
+                }
+                dict set values $name $value
+            }
+            if {$pattern eq $::env(GRADE) && $grade eq ""} {
+                set grade $pattern
+                set grade_values $values
+            }
+        }
+        if {$grade eq ""} {
+            error "$::env(SDC) has no arm for GRADE $::env(GRADE)"
+        }
+    } elseif {![regexp {^if \{!\[info exists ::env\(GRADE\)\]\} \{\s*error "[^"]*"\s*\}$} $body]} {
+        error "$where: can't resolve this reading of the speed grade: [lindex [split $body \n] 0]"
+    }
+    for {set index $first} {$index <= $last} {incr index} {
+        lappend grade_lines $index
+    }
+}
+dict for {name value} $grade_values {
+    set others [lmap index [lsearch -all -regexp $lines "^\\s*set\\s+$name\\s"] {
+        if {$index in $grade_lines} continue
+        set index
+    }]
+    if {[llength $others]} {
+        error "$::env(SDC) line [expr {[lindex $others 0] + 1}]: $name is set outside the speed grade block"
+    }
+}
+if {$grade ne ""} {
+    utl::report "grade $grade: $grade_values"
+}
+
 # slow and fast corners
 set corners {SS FF}
 define_corners {*}$corners
@@ -25,14 +127,11 @@ foreach corner $corners {
 # The SDC runs at global level, so its variables keep what it resolved in this session.
 set ::clock_tree_built 1
 read_constraints $::env(SDC)
-
-set stream [open $::env(SDC)]
-set lines [split [string trimright [read $stream] \n] \n]
-close $stream
-set code [lmap line $lines {
-    if {[regexp {^\s*#} $line]} continue
-    set line
-}]
+dict for {name value} $grade_values {
+    if {![info exists ::$name] || [set ::$name] != $value} {
+        error "$::env(SDC) does not leave $name at grade $grade's $value"
+    }
+}
 
 # budget references
 set references {}
@@ -121,12 +220,20 @@ proc is_comment {line} {
     regexp {^\s*#} $line
 }
 
+# Arithmetic on numbers alone is worked out, so that no expression is left for the timer.
+proc evaluated {line} {
+    while {[regexp -indices {\[expr \{([-+*/().\s\d]*)\}\]} $line whole inner]} {
+        set line [string replace $line {*}$whole [expr [string range $line {*}$inner]]]
+    }
+    return $line
+}
+
 set paragraphs {{}}
-foreach line $lines {
-    if {[string trim $line] eq ""} {
+for {set index 0} {$index < [llength $lines]} {incr index} {
+    if {[string trim [lindex $lines $index]] eq ""} {
         lappend paragraphs {}
     } else {
-        lset paragraphs end [concat [lindex $paragraphs end] [list $line]]
+        lset paragraphs end [concat [lindex $paragraphs end] $index]
     }
 }
 
@@ -135,7 +242,16 @@ foreach paragraph $paragraphs {
     if {![llength $paragraph]} continue
     set kept {}
     set removed 0
-    foreach line $paragraph {
+    foreach index $paragraph {
+        set line [lindex $lines $index]
+        if {$index in $grade_lines} {
+            if {$grade ne "" && $index == [lindex $grade_lines 0]} {
+                lappend written [join [list "# speed grade $grade" \
+                    "# The numbers below are this grade's. The other grade's constraints stand in a file of their own."] \n]
+            }
+            incr removed
+            continue
+        }
         if {[regexp {^\s*source\s+(\S+)} $line -> file]} {
             if {$file ne "/opt/signoff/sdc.tcl"} {
                 error "$::env(SDC) sources $file, which the stand-alone SDC can't hold"
@@ -180,6 +296,12 @@ foreach paragraph $paragraphs {
         dict for {name words} $references {
             regsub -all "\\{\\*\\}\\\$$name\\M" $line $words line
         }
+        if {![is_comment $line]} {
+            dict for {name value} $grade_values {
+                regsub -all "\\\$$name\\M" $line $value line
+            }
+            set line [evaluated $line]
+        }
         lappend kept $line
     }
     if {$removed && ![llength [lsearch -all -inline -not -regexp $kept {^\s*#}]]} continue
@@ -187,25 +309,41 @@ foreach paragraph $paragraphs {
 }
 set text [join $written \n\n]
 
-# nothing left of the helper or the lookups
+# nothing left of the helper, the lookups or the speed grade
+set defined [lmap {whole name} [regexp -all -inline -line {^\s*set\s+(\w+)\s} $text] { set name }]
 foreach line [split $text \n] {
     if {[string first /opt/signoff $line] >= 0} {
         error "the stand-alone SDC still names the sign-off install: $line"
+    }
+    if {[regexp {GRADE|env\(} $line]} {
+        error "the stand-alone SDC still names the speed grade's variable: $line"
     }
     if {[is_comment $line]} continue
     if {[regexp {at_mean_arrival|mean_clock_arrival|ref_name|^\s*source\M|\{\*\}} $line]} {
         error "the stand-alone SDC still depends on the sign-off helper: $line"
     }
-    foreach name [dict keys $references] {
+    foreach name [concat [dict keys $references] [dict keys $grade_values]] {
         if {[regexp "\\\$$name\\M" $line]} {
             error "the stand-alone SDC still reads \$$name: $line"
         }
+    }
+    # A braced word is taken as it stands, so a $ in a braced pin name reads no variable.
+    set unbraced $line
+    while {[regsub -all {(^|[^$])\{[^\{\}]*\}} $unbraced {\1} unbraced]} {}
+    foreach {whole name} [regexp -all -inline {\$(\{[^\}]*\}|[\w:]*)} $unbraced] {
+        if {$name ni $defined} {
+            error "the stand-alone SDC reads $whole, which it does not set: $line"
+        }
+    }
+    if {[regexp {\[expr\M} $line]} {
+        error "the stand-alone SDC still holds an expression: $line"
     }
 }
 
 file mkdir [file dirname $::env(OUT)]
 set stream [open $::env(OUT) w]
-puts $stream "# generated by scripts/handoff_sdc.tcl from $::env(SDC) and the routed database $::env(DB)"
+set origin [expr {$grade eq "" ? $::env(SDC) : "$::env(SDC) in speed grade $grade"}]
+puts $stream "# generated by scripts/handoff_sdc.tcl from $origin and the routed database $::env(DB)"
 puts $stream $text
 close $stream
 utl::report "wrote $::env(OUT)"

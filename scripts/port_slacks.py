@@ -13,6 +13,7 @@ arguments = parser.parse_args()
 
 HEAD = re.compile(r"# port slacks of (\S+) in (\S+), (.+)")
 ANNOTATION = re.compile(r"# annotation (\d+) unannotated, (\d+) partially annotated drivers")
+CLOCKS = re.compile(r"# clocks((?: \S+ \d+\.\d+)*)")
 COLUMNS = "port direction corner setup_ps hold_ps"
 VALUE = r"(-?\d+\.\d+|none|clock)"
 ROW = re.compile(rf"(\S+) (input|output) (SS|FF) {VALUE} {VALUE}")
@@ -23,24 +24,25 @@ class Unreadable(Exception):
     pass
 
 
-# {(port, corner): (direction, setup, hold)} of one report, with its level, mode and annotation
+# {(port, corner): (direction, setup, hold)} of one report, with its level, mode, annotation and clock periods
 def read_report(path):
     try:
         with open(path) as stream:
             lines = stream.read().splitlines()
     except OSError as error:
         raise Unreadable(f"{path}: {error.strerror}")
-    if len(lines) < 4:
+    if len(lines) < 5:
         raise Unreadable(f"{path}: {len(lines)} lines, too few for a report")
     head = HEAD.fullmatch(lines[0])
     annotation = ANNOTATION.fullmatch(lines[1])
-    if not head or not annotation or lines[2] != COLUMNS:
+    clocks = CLOCKS.fullmatch(lines[2])
+    if not head or not annotation or not clocks or lines[3] != COLUMNS:
         raise Unreadable(f"{path}: the head is not that of a port slack report")
     end = END.fullmatch(lines[-1])
     if not end:
         raise Unreadable(f"{path}: no end line, so the report is cut short")
     rows = {}
-    for number, line in enumerate(lines[3:-1], start=4):
+    for number, line in enumerate(lines[4:-1], start=5):
         match = ROW.fullmatch(line)
         if not match:
             raise Unreadable(f"{path} line {number}: can't read: {line}")
@@ -52,7 +54,7 @@ def read_report(path):
         rows[(port, corner)] = (direction, setup, hold)
     if int(end.group(1)) != len(rows):
         raise Unreadable(f"{path}: the end line counts {end.group(1)} rows, the report has {len(rows)}")
-    return head.group(1), head.group(2), annotation.groups(), rows
+    return head.group(1), head.group(2), annotation.groups(), clocks.group(1).strip(), rows
 
 
 def group_of(port):
@@ -72,6 +74,7 @@ def worst(values):
 
 
 failures = []
+periods = []
 table = []
 compared = 0
 largest = (0.0, "")
@@ -81,12 +84,15 @@ for reports in arguments.pair:
         continue
     routed_path, plain_paths = reports[0], reports[1:]
     try:
-        design, mode, routed_annotation, routed = read_report(routed_path)
+        design, mode, routed_annotation, routed_clocks, routed = read_report(routed_path)
         plain = {}
         for path in plain_paths:
-            part_design, part_mode, part_annotation, part = read_report(path)
+            part_design, part_mode, part_annotation, part_clocks, part = read_report(path)
             if (part_design, part_mode) != (design, mode):
                 raise Unreadable(f"{routed_path} is of {design} in {mode}, {path} of {part_design} in {part_mode}")
+            if part_clocks != routed_clocks:
+                failures.append(f"{design} {mode}: clock periods {routed_clocks or 'none'} in {routed_path}, "
+                                f"{part_clocks or 'none'} in {path}")
             if part_annotation != routed_annotation:
                 failures.append(f"{design} {mode}: {'/'.join(routed_annotation)} unannotated/partial drivers in "
                                 f"{routed_path}, {'/'.join(part_annotation)} in {path}")
@@ -96,6 +102,7 @@ for reports in arguments.pair:
     except Unreadable as error:
         failures.append(str(error))
         continue
+    periods.append(f"# {design} {mode} clock periods: {routed_clocks or 'none'}")
     for port, corner in sorted(set(routed) - set(plain)):
         failures.append(f"{design} {mode} {corner}: {port} is missing from {' '.join(plain_paths)}")
     for port, corner in sorted(set(plain) - set(routed)):
@@ -135,7 +142,8 @@ for reports in arguments.pair:
 header = ["level", "mode", "corner", "group", "direction", "ports",
           "setup_routed", "setup_plain", "hold_routed", "hold_plain", "largest_gap"]
 widths = [max(len(row[index]) for row in [header] + table) for index in range(len(header))]
-text = "\n".join("  ".join(cell.ljust(width) for cell, width in zip(row, widths)).rstrip() for row in [header] + table)
+text = "\n".join(periods + ["  ".join(cell.ljust(width) for cell, width in zip(row, widths)).rstrip()
+                             for row in [header] + table])
 if arguments.out:
     with open(arguments.out, "w") as stream:
         stream.write(text + "\n")

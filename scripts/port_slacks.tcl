@@ -36,6 +36,9 @@ if {$routed} {
     read_constraints $::env(SDC)
     read_parasitics
     set session "routed database $::env(DB) with $::env(SDC)"
+    if {[info exists ::env(GRADE)]} {
+        append session " in speed grade $::env(GRADE)"
+    }
 }
 
 # netlist with the stand-alone constraints, as a plain timer reads them
@@ -91,24 +94,32 @@ if {![regexp {Found (\d+) unannotated} $annotation -> unannotated] || ![regexp {
     error "no annotation figures in: $annotation"
 }
 
-set stream [open $::env(OUT) w]
-puts $stream "# port slacks of $design in $mode, $session"
-puts $stream "# annotation $unannotated unannotated, $partial partially annotated drivers"
-puts $stream "port direction corner setup_ps hold_ps"
-set count 0
+set rows {}
 foreach entry [lsort -index 0 $ports] {
     lassign $entry name direction port
     foreach corner $corners {
         if {$name in $clock_sources} {
-            puts $stream "$name $direction $corner clock clock"
+            lappend rows "$name $direction $corner clock clock"
         } else {
             set setup [worst_slack $port $direction max $corner]
             set hold [worst_slack $port $direction min $corner]
-            puts $stream "$name $direction $corner $setup $hold"
+            lappend rows "$name $direction $corner $setup $hold"
         }
-        incr count
     }
 }
-puts $stream "end $count"
+
+# clock periods
+# OpenSTA sets a generated clock's period only when it times paths, so the periods are read after the slacks.
+set periods [lsort [lmap clock [all_clocks] { format {%s %.2f} [get_name $clock] [get_property $clock period] }]]
+
+set stream [open $::env(OUT) w]
+puts $stream "# port slacks of $design in $mode, $session"
+puts $stream "# annotation $unannotated unannotated, $partial partially annotated drivers"
+puts $stream "# clocks [join $periods]"
+puts $stream "port direction corner setup_ps hold_ps"
+foreach row $rows {
+    puts $stream $row
+}
+puts $stream "end [llength $rows]"
 close $stream
-puts "port slacks: $count lines in $::env(OUT)"
+puts "port slacks: [llength $rows] lines in $::env(OUT)"
