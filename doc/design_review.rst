@@ -20,7 +20,10 @@ spare cells and fill, read with the requirements and nothing run. Their
 figures come from run signoff_clean_05, the clean ``make signoff`` of
 release 2.0. E1 to E5 were raised on the plan's revision for release 2.1,
 the metal-only change, read against the 2.0 netlist and layout with nothing
-run.
+run. G1 to G6 were raised on the plan's revision for release 3.0, the
+1.25 GHz grade, read against the locked limits of both grades, the sign-off
+command's rules on timing and levels and the setup reports of the 2.1
+rebuild at 941 ps, with nothing run.
 
 .. list-table::
    :header-rows: 1
@@ -426,6 +429,79 @@ run.
      - The saturation run of the bench, where the third saturated
        measurement is cleared with the second and shows only in its bit 116
        (run eco2_bench_01).
+   * - G1
+     - The plan's revision raised the partition's utilization limit to 60%,
+       which eases the specification's 54 +- 3%. The partition of release
+       2.1 reads 55.5% placed and 56.8% routed, so about 0.2% of the core
+       is left for growth.
+     - serious
+     - The limit stays at 54 +- 3% at the floorplan and routed. The speed
+       comes first from Vt swaps, which keep each cell's footprint, then from
+       useful skew, and the partition's netlist is synthesized against the
+       941 ps constraints, which holds it to that netlist's cell area. A miss
+       is listed as a miss and is never covered by a wider limit.
+     - The floorplan step, which stops outside 54 +- 3% (in CI), and the
+       share check on the routed partition in ``make signoff``, which reads
+       54.02% at the floorplan, 55.03% placed and 56.35% routed. In
+       the partition trials an 800 ps netlist placed at 800 ps read 57.04%
+       before the clock tree, against 55.46% for the 941 ps netlist (runs
+       corr_part_trial_01 and corr_part_layout_1250_01).
+   * - G2
+     - Release 2.1 could not be signed off at its own commit once the lock
+       holds the bench, model and limits of release 3.0, because the
+       sign-off command's lock check compares every locked file.
+     - serious
+     - A release is rebuilt at its own commit with the lock of that release,
+       or with none.
+     - The instructions for rebuilding release 2.1 in *Wishram-TRK
+       delay-Doppler tracker*, section *Release 2.1*.
+   * - G3
+     - The top finds the partition's run by the macro's name, so the
+       1.25 GHz top would pass ``levels`` on the 941 ps partition run and
+       take its partition power from it. The top's IR drop would then read
+       about 1.28% where about 1.47% is expected.
+     - serious
+     - Each top configuration's ``corr_part`` macro names the report of the
+       partition run of its own grade, and the partition runs come first.
+       The 1.25 GHz grade's power and IR drop use the bench's activity at
+       800 ps.
+     - The ``levels`` item of ``dd_tracker_1250``, which reads the report of
+       ``corr_part_1250``, and the top's IR drop of the 1.25 GHz grade
+       against that of the 1.0625 GHz grade. They read 1.46% on VDD and VSS at 1.25 GHz and 1.27% at 1.0625 GHz.
+   * - G4
+     - The plan named the SRAM reads and the channel ports as the paths
+       that would be tight at 800 ps, and left out those that fail. The
+       SRAM reads are registered at the macro and keep about 460 ps of
+       slack at 800 ps.
+     - minor
+     - The specification names the paths that fail at 800 ps as built. In
+       the partition they are the twiddle multiplies of the FFT's stage
+       pairs, ``code_mult`` fed from the spectrum buffer's read registers,
+       the map's squarers and the quarter mixer, and at the top the
+       interpolation dividers and the register read path.
+     - The partition trial that placed the 941 ps netlist at 800 ps, with
+       WNS -38.1 ps and TNS -2,674 ps at SS on ideal clocks and endpoints
+       under a 15 ps target in ``u_fft256`` (212), ``u_code_mult`` (71),
+       ``u_map_accum`` (37) and ``u_quarter_mixer`` (28). The top's are
+       none: the top, synthesized against 800 ps, met the stage's targets (30 ps placed, 25 ps on the tree) before it ran.
+   * - G5
+     - Room for a later metal change is set in the base layers, and SLVT
+       left for repair does not help it, because such a change cannot move
+       a cell's Vt. The release 2.1 change cost 17 ps on the register read
+       path.
+     - minor
+     - The register read path and the measurement formation keep at least
+       20 ps of setup at SS in the 1.25 GHz grade.
+     - ``make flat-timing-grades``, whose check holds the register groups
+       ``register_read`` and ``measurement_formation`` to 20 ps in func at
+       SS in the 1.25 GHz grade. They read +97.9 ps (``register_read``) and +82.3 ps (``measurement_formation``).
+   * - G6
+     - A faster launch flop shortens hold paths, and the top's worst hold at
+       FF is +9.1 ps in release 2.1.
+     - minor
+     - Hold at FF is repaired after the Vt stage and after useful skew.
+     - Hold at FF of both grades, flat and at each level, which reads
+       +0.8 ps flat in both grades (the top's input ``scan_in[4]``), +9.8 ps in the partition's sign-off and +7.0 ps in the top's, the same in both grades.
 
 Reading of the spare-cell stage
 -------------------------------
@@ -592,3 +668,67 @@ faults, the spare and share checks and the bench patches were not read.
      - minor
      - Fixed, the width read from the partition's abstract. The wire
        helpers stay a file of their own, since all three steps use them.
+
+Reading of the release 3.0 Vt stage
+-----------------------------------
+
+One reader who did not write the Vt stage read it before its recorded run,
+with the first development run's report and logs of the placed partition.
+The reader rebuilt the placed partition's state before the stage in a
+read-only session, found the stage's report repeated line for line, and
+probed units, path points, clock nets, spares, unit names, the swap
+command and the budget on it and on the partition's built tree, with the
+top's two modes copied onto the partition. The top's scripts were read and
+not run, and the stage on the tree was not run again by the reader.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 8 52
+
+   * - Finding
+     - Severity
+     - Fix
+   * - A path's need mixed picoseconds (the target) with seconds (the
+       path's slack and arrivals), so no path was ever covered and every
+       candidate of every path under the target was swapped: 1,948 cells
+       to SLVT where 450 met the same target.
+     - serious
+     - Fixed. Every slack and arrival is taken in picoseconds.
+   * - With several scenes, a path was read for each mode, so an endpoint
+       counted twice and shift paths drew on the SLVT budget; restricted to
+       one scene, the report's WNS and TNS still covered every scene.
+     - serious
+     - Fixed. The stage reads one named scene (func at SS), keeps the worst
+       path of each endpoint, and reports WNS and TNS of that scene.
+   * - The SLVT budget was spent in the order of the paths, not by the
+       expected recovery: with 50 cells allowed, 5 of the 50 best were
+       taken.
+     - minor
+     - Fixed. One greedy pass takes the best candidate over all paths that
+       still need slack, until the needs are met or the budget is spent.
+   * - The units counted endpoints under the target as failing, filed the
+       level's own registers and spare flops as units, and counted an
+       endpoint of two path groups twice.
+     - minor
+     - Fixed. Endpoints under the target and under 0 ps are reported
+       apart, each endpoint once, with spares, the level's own registers
+       and ports as their own entries.
+   * - A failed swap counted as done.
+     - minor
+     - Fixed. Each swap is checked, and a failed one stops the stage.
+   * - Launch flops are never swapped, since their clock-to-output is not
+       a stage of the path as read, and nothing said so.
+     - minor
+     - The script says so. 346 of 348 launch flops of the first run were
+       LVT already.
+   * - The report left out the scene, the budget, the SLVT share before
+       the stage, failed swaps and passes that stopped at their round
+       limit.
+     - minor
+     - Fixed. Each is in the report.
+   * - The warning for cells under dont_use was switched off and never on
+       again.
+     - note
+     - Fixed. The stage switches it on again at its end.
+
+The recorded run of the corrected stage is run vt_stage_01.

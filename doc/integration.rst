@@ -18,7 +18,111 @@ figures below that name run signoff_clean_07 are those of release 2.1, and
 those that name run signoff_clean_05 are release 2.0's, kept where the
 revision does not change them. Those that name run signoff_clean_02 are
 release 1.0's, measured again unchanged on release 1.1 in run
-signoff_clean_04.
+signoff_clean_04. Release 3.0 adds a 1.25 GHz speed grade on new base
+layers (see *Release 3.0*), and the sections after it describe release 2.1.
+
+Release 3.0
+-----------
+
+To a user of release 2.1, release 3.0 is the same tracker in two speed
+grades, 1.0625 GHz and 1.25 GHz, from one set of masks. The function, the
+registers and ``ID`` (``0x0DD70002``) are those of release 2.1. Firmware
+cannot read the grade, which is the SoC's part number. The outline
+(544.05 x 108.81 um), the pins and pin order, and with them the abstract,
+are those of release 2.1, so the tracker takes the same place in the SoC's
+floorplan. Both levels are laid out again on new base layers, so release
+3.0 is a new mask set of the tracker and not a metal-only change.
+
+The 1.0625 GHz grade has the clocks and budgets of release 2.1. The
+1.25 GHz grade shortens each budget in proportion to its period, since the
+down-converter and the control fabric of the faster part are retimed with
+it. Input and output budgets are equal, and their reference is that of
+*Port budgets*.
+
+.. list-table:: Clocks and budgets in func mode (ps)
+   :header-rows: 1
+
+   * - Clock or ports
+     - Reference
+     - 1.25 GHz
+     - 1.0625 GHz
+   * - ``clk`` period
+     -
+     - 800
+     - 941
+   * - ``axi_aclk`` period
+     -
+     - 1,600
+     - 1,882
+   * - ``sample_*``, ``nco_*``
+     - ``clk``, mean register arrival
+     - 319
+     - 375
+   * - ``meas_*``
+     - ``clk``, mean register arrival
+     - 438
+     - 515
+   * - ``por_n``, ``rst_n``, ``scan_in``, ``scan_out``
+     - ``clk``, mean register arrival
+     - 400
+     - 470
+   * - ``axi_*``, ``axi_rst_n`` among them
+     - ``axi_aclk`` at its pin
+     - 799
+     - 940
+
+Scan shift runs at 200 MHz in both grades, with 1,000 ps each way on every
+data port. In the 1.25 GHz grade ``axi_aclk`` is high for one high phase of
+``clk`` (about 400 ps) and low for the remaining 1,200 ps.
+
+One layout serves both grades, so the port-register insertion that the SoC
+balances its own registers to is the same in both. It is measured as in
+*Port budgets*.
+
+.. list-table:: Port-register insertion of the 3.0 layout
+   :header-rows: 1
+
+   * - Interface
+     - SS and FF (ps)
+   * - Samples
+     - 292.4 and 173.9
+   * - NCO words
+     - 288.9 and 172.4
+   * - Measurement
+     - 291.9 and 175.4
+   * - Resets and the top's scan inputs
+     - 291.0 and 174.1
+   * - All ``clk`` registers and spare flops, the budgets' reference
+     - 289.4 and 171.6
+   * - AXI4-Lite port registers
+     - 300.3 and 166.1
+   * - ``axi_aclk`` at its pin, the AXI budgets' reference
+     - 327.7 and 180.6
+
+The faster grade takes LVT and SLVT cells on its critical paths, which
+raise leakage in both grades, and its shorter period raises dynamic power
+by about 18%. The power of the 1.25 GHz grade is taken with the bench's
+activity at 800 ps. The figures are estimates, because they rest on the
+SRAMs' typical-only views.
+
+.. list-table:: Power at SS of the 3.0 layout (mW)
+   :header-rows: 1
+
+   * - Group
+     - 1.25 GHz
+     - 1.0625 GHz
+   * - One partition
+     - 57.8 mW
+     - 50.4 mW
+   * - Top's own cells
+     - 16.7 mW
+     - 14.7 mW
+   * - Tracker
+     - 247.8 mW
+     - 216.2 mW
+
+The spare clusters follow the plan of release 2.0, with LVT cells in place
+of RVT.
 
 Release 2.1
 -----------
@@ -136,8 +240,8 @@ Clocks and timing at the boundary
 Clock entry
 ~~~~~~~~~~~
 
-``clk`` enters at the centre of the south edge and runs at 941 ps in
-operation and 5,000 ps in scan shift. The constraints drive it with a
+``clk`` enters at the centre of the south edge and runs at 941 ps, or 800 ps
+in the 1.25 GHz grade, in operation and 5,000 ps in scan shift. The constraints drive it with a
 ``BUFx4_ASAP7_75t_R`` and every other input with a ``BUFx2_ASAP7_75t_R``,
 and load every output with 4 fF. The insertion figures below hold for a
 clock edge no slower than that of a ``BUFx4_ASAP7_75t_R`` at the pin. A
@@ -512,49 +616,51 @@ sign-off run judged stops it with the file's name, and no folder is left.
      - Contents
      - Written by
    * - ``dd_tracker/dd_tracker.gds``
-     - The 2.1 top with the four partitions merged in. The SRAMs are empty
+     - The top with the four partitions merged in. The SRAMs are empty
        cells.
-     - ``make eco-gds``
+     - ``make top-gds``
    * - ``dd_tracker/dd_tracker.lef``
-     - Abstract of the 2.1 top.
-     - ``make eco-gds``
+     - Abstract of the top.
+     - ``make top-gds``
    * - ``dd_tracker/dd_tracker.v``, ``dd_tracker/dd_tracker.spef``
-     - Netlist of the 2.1 top without fillers and decap cells, and its
+     - Netlist of the top without fillers and decap cells, and its
        parasitics.
-     - ``make eco-route``
-   * - ``dd_tracker/changed_masks.txt``
-     - The layers in which the 2.1 top's GDS differs from the 2.0 top's,
-       with the area of difference. Any layer outside M1 to M5 and V1 to
-       V4 stops the hand-off.
-     - ``make eco-masks``
-   * - ``dd_tracker/dd_tracker_func.sdc``, ``dd_tracker/dd_tracker_shift.sdc``
-     - Stand-alone constraints of the top in each mode (see *Stand-alone
-       constraints*).
+     - ``make top-route``
+   * - ``dd_tracker/dd_tracker_func_1250.sdc``,
+       ``dd_tracker/dd_tracker_func_1062.sdc``,
+       ``dd_tracker/dd_tracker_shift.sdc``
+     - Stand-alone constraints of the top in func for each grade, and in
+       shift, which has no grade (see *Stand-alone constraints*).
      - ``make handoff-sdc``
    * - ``dd_tracker/htree.tcl``, ``dd_tracker/clock_figures.tcl``
      - The H-tree stage and the procedures it shares with the clock report.
      - committed
    * - ``corr_part/corr_part.lef``, ``corr_part/corr_part_<corner>.lib``
-     - Partition abstracts, corners SS, TT and FF.
+     - Partition abstracts, corners SS, TT and FF. One set serves both
+       grades, since a timing model's arcs do not depend on the period.
      - ``make part-views PART_STAGE=6_route``
    * - ``corr_part/corr_part.v``, ``corr_part/corr_part.spef``
      - Netlist of the routed partition without fillers and decap cells, and
        its parasitics.
      - ``make route``
-   * - ``corr_part/corr_part_func.sdc``, ``corr_part/corr_part_shift.sdc``
-     - Stand-alone constraints of the partition in each mode.
+   * - ``corr_part/corr_part_func_1250.sdc``,
+       ``corr_part/corr_part_func_1062.sdc``,
+       ``corr_part/corr_part_shift.sdc``
+     - Stand-alone constraints of the partition in func for each grade, and
+       in shift.
      - ``make handoff-sdc``
-   * - ``corr_part/corr_part_port_budgets.csv``
-     - Port budgets of the partition.
+   * - ``corr_part/corr_part_port_budgets_1250.csv``,
+       ``corr_part/corr_part_port_budgets_1062.csv``
+     - Port budgets of the partition in each grade, read from the sign-off
+       configurations ``corr_part_1250`` and ``corr_part``.
      - ``scripts/handoff.py``
    * - ``dd_tracker/dd_tracker_spares.csv``,
        ``corr_part/corr_part_spares.csv``
      - Spare cells of each level, with the instance, cell, location and
-       clock of each, and the signal of each spare that the change took
-       (see *Spare cells*).
-     - ``make eco-spare-list``, ``make spare-list``
+       clock of each (see *Spare cells*).
+     - ``make spare-list``
    * - ``reports/signoff/<run>/report.json``
-     - Verdict, figures and checks of the level's sign-off.
+     - Verdict, figures and checks of each of the four sign-off runs.
      - ``signoff run``
    * - ``reports/signoff/<run>/timing/<mode>/<corner>/setup.rpt``,
        ``hold.rpt``
@@ -564,26 +670,28 @@ sign-off run judged stops it with the file's name, and no folder is left.
        ``VDD.voltage.csv``, ``VSS.voltage.csv``
      - Static IR summary of each rail and the voltage at every cell pin.
      - ``signoff run``
-   * - ``reports/flat/<mode>_<corner>/setup.rpt``, ``hold.rpt``,
-       ``cross_hold.rpt``
-     - Flat timing of both levels at SS and FF, and hold on the paths
-       between levels.
-     - ``make flat-timing``
+   * - ``reports/flat/<grade>/<mode>_<corner>/setup.rpt``, ``hold.rpt``,
+       ``cross_hold.rpt``, and ``func_SS/group_<group>.rpt``
+     - Flat timing of both levels at SS and FF in each grade, hold on the
+       paths between levels, and the register read path and the
+       measurement formation at SS.
+     - ``make flat-timing-grades``
    * - ``reports/clock_report.txt``
      - H-tree lengths, tap spread, insertion and skew at SS and FF.
-     - ``make eco-clock-report``
-   * - ``reports/handoff_sdc_check.txt``
+     - ``make top-clock-report``
+   * - ``reports/handoff_sdc_check_<set>.txt``
      - Port slacks of the stand-alone constraints against the committed
-       ones.
+       ones, for each grade and for shift.
      - ``make handoff-sdc-check``
    * - ``MANIFEST``
      - The commit and the source of every file.
      - ``scripts/handoff.py``
 
-The sign-off runs are ``corr_part`` for the partition and
-``dd_tracker_eco2`` for the 2.1 top, whose reports stand under
-``reports/signoff/dd_tracker``. The kit has one set of RC rules, so each
-level's SPEF serves the SS, TT and FF corners alike.
+The sign-off runs are ``corr_part_1250`` and ``dd_tracker_1250`` for the
+1.25 GHz grade and ``corr_part`` and ``dd_tracker`` for the 1.0625 GHz
+grade, each with its reports under ``reports/signoff/<run>``. The kit has
+one set of RC rules, so each level's SPEF serves the SS, TT and FF corners
+alike.
 
 The hand-off is refused when any of these orders fails:
 
@@ -594,9 +702,10 @@ The hand-off is refused when any of these orders fails:
   laid out,
 * the top's netlist, SPEF, abstract or GDS is older than its routed
   database, or its GDS older than the partition's GDS,
-* a sign-off report is older than the GDS or DEF of its level,
-* the list of changed masks is older than the GDS of either top,
-* a flat timing report is older than a netlist or SPEF of either level,
+* a sign-off report is older than the GDS or DEF of its level, or a top's
+  report older than the partition report of its grade,
+* a flat timing report is older than a netlist or SPEF of either level or
+  than the top's constraints,
 * the clock report is older than the top's routed database or a partition
   abstract,
 * a level's stand-alone constraints are older than its routed database, its
@@ -619,7 +728,9 @@ level's routed database, with its parasitics at SS and FF, and say so in
 their first line. They keep the committed commands and grouping, name the
 register clock pin that each budget counts from (``-reference_pin``), name
 the clock gate by its instance (``u_axi_clock_gate.u_cell``) and propagate
-every clock. They match one layout, so they are written again for each.
+every clock. The committed func constraints set their figures by the
+grade, and the stand-alone ones of each grade hold that grade's numbers
+alone. They match one layout, so they are written again for each.
 
 ``make handoff-sdc-check`` times every port at SS and FF in both modes
 twice: on the routed database with the committed constraints, and in a

@@ -27,7 +27,8 @@ says otherwise. The AXI4-Lite ports are synchronous to ``axi_aclk``, which is
      - in
      - 1
      - south, centre
-     - Core clock, 1.0625 GHz (941 ps) in operation, 200 MHz in scan shift.
+     - Core clock, 1.0625 GHz (941 ps) or, in the 1.25 GHz grade, 1.25 GHz
+       (800 ps) in operation, 200 MHz in scan shift.
    * - ``por_n``
      - in
      - 1
@@ -598,6 +599,11 @@ registers of release 2.0, ``STATUS[4]`` and ``ID``, and nothing else: its
 ports, clocks, budgets and every other register and address are those of
 release 2.0, and every address outside the register region still reads 0
 with SLVERR.
+Release 3.0 has exactly the ports, registers and addresses of release 2.1,
+and ``ID`` still reads ``0x0DD70002``. It adds the 1.25 GHz grade, in which
+``clk`` runs at 800 ps and ``axi_aclk`` at 1,600 ps with the grade's port
+budgets (*Delay-Doppler tracker specification*, section *Speed grades*).
+Every figure in cycles is the same in both grades.
 
 .. list-table::
    :header-rows: 1

@@ -5,10 +5,11 @@ The tracker correlates each block of 128 new samples of one inter-satellite
 link against a 128-chip code segment, over 128 code lags and 32 Doppler bins.
 It finds the correlation peak of each dwell, refines it by parabolic
 interpolation, and steers the link's carrier and code NCOs with a
-second-order predictor. It is built in ASAP7 at 1.0625 GHz (941 ps) as a top
-``dd_tracker`` and four copies of one hardened partition ``corr_part``. The
-ports, registers and beat formats are given in *Interface of the
-delay-Doppler tracker*.
+second-order predictor. It is built in ASAP7 as a top ``dd_tracker`` and
+four copies of one hardened partition ``corr_part``. One layout serves two
+speed grades, 1.0625 GHz (941 ps) and 1.25 GHz (800 ps), as given in
+*Speed grades*. The ports, registers and beat formats are given in
+*Interface of the delay-Doppler tracker*.
 
 Operation
 ---------
@@ -336,10 +337,11 @@ Spare cells and fill
 ~~~~~~~~~~~~~~~~~~~~
 
 Both levels hold spare cells, so that a change after base-layer tape-out
-can be made in metal alone. They stand in clusters of 13 RVT cells, with
-the cells that small changes need: two ``INVx1``, one ``BUFx2``, two
-``NAND2xp5``, two ``NOR2xp33``, one each of ``AOI21xp5``, ``OAI21xp5``,
-``AO22x1`` and ``XOR2xp5``, one scan flop ``SDFHx1`` and one ``TIELOx1``.
+can be made in metal alone. They stand in clusters of 13 LVT cells (RVT
+up to release 2.1), with the cells that small changes need: two
+``INVx1``, one ``BUFx2``, two ``NAND2xp5``, two ``NOR2xp33``, one each of
+``AOI21xp5``, ``OAI21xp5``, ``AO22x1`` and ``XOR2xp5``, one scan flop
+``SDFHx1`` and one ``TIELOx1``.
 A cluster takes two rows and is 2.32 um wide. The flop, the XOR2 and the
 AO22 stand in the lower row and the rest in the upper one. The cells of a
 cluster take 1.21 um\ :sup:`2`.
@@ -544,9 +546,317 @@ partitions' insertion delay.
 The AXI clock ``axi_clk`` is the output of the clock gate in ``clk_div2``,
 whose enable toggles every core cycle, so it pulses on every second edge of
 ``clk``. It is forwarded to the port ``axi_aclk``. Both clocks share the
-tree up to that gate, so paths between them are single-cycle paths of 941
-ps. The divider runs through a core reset and takes its phase from the
-power-on reset alone. In scan shift the gate's test enable passes ``clk``.
+tree up to that gate, so paths between them are single-cycle paths of one
+core period. The divider runs through a core reset and takes its phase from
+the power-on reset alone. In scan shift the gate's test enable passes
+``clk``.
+
+Speed grades
+------------
+
+The tracker serves two speed grades of the SoC from the same masks. The
+1.25 GHz grade runs ``clk`` at 800 ps and the 1.0625 GHz grade at 941 ps.
+Every figure in cycles is the same in both. At one sample every 21 cycles
+the 1.25 GHz grade keeps up with 59 Msample/s, against 50 Msample/s at
+1.0625 GHz. The function, the register map and ``ID`` (``0x0DD70002``)
+do not depend on the grade, which is the SoC's part number and not a
+register.
+
+.. list-table:: Clocks and port budgets in func mode
+   :header-rows: 1
+
+   * - Clock or ports
+     - Reference
+     - 1.25 GHz (ps)
+     - 1.0625 GHz (ps)
+   * - ``clk`` period
+     -
+     - 800
+     - 941
+   * - ``axi_clk`` and ``axi_aclk`` period
+     -
+     - 1,600
+     - 1,882
+   * - ``sample_*`` in, ``nco_*`` out
+     - ``clk``, mean register arrival
+     - 319
+     - 375
+   * - ``meas_*`` in and out
+     - ``clk``, mean register arrival
+     - 438
+     - 515
+   * - ``axi_*`` in and out, ``axi_rst_n`` among them
+     - ``axi_aclk`` at its pin
+     - 799
+     - 940
+   * - Other ports (``por_n``, ``rst_n``, ``scan_en``, ``test_mode``,
+       ``scan_in``, ``scan_out``), in and out
+     - ``clk``, mean register arrival
+     - 400
+     - 470
+   * - Partition ports, in and out, at every edge
+     - partition's ``clk``, mean register arrival
+     - 400
+     - 470
+
+Scan shift is the same in both grades. ``clk`` runs at 200 MHz, and every
+data port has 1,000 ps each way.
+
+Each budget of the top keeps its share of the period, because the
+down-converter and the control fabric of the faster part are retimed with
+it. Every partition port has a flop beside its pin, as does the other side
+of the channel, and each side has half the period in both grades. Pin
+positions are symmetric, and one set of budgets serves both orientations.
+Every period and budget of the 1.25 GHz grade is shorter than its
+counterpart at 1.0625 GHz. Each level therefore has one layout, built to the
+1.25 GHz constraints and signed off in both grades, in four configurations.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Configuration
+     - Level
+     - Limits
+     - Partition run that the top reads
+   * - ``corr_part_1250``
+     - partition
+     - 1.25 GHz grade
+     -
+   * - ``corr_part``
+     - partition
+     - 1.0625 GHz grade
+     -
+   * - ``dd_tracker_1250``
+     - top
+     - 1.25 GHz grade
+     - ``corr_part_1250``
+   * - ``dd_tracker``
+     - top
+     - 1.0625 GHz grade
+     - ``corr_part``
+
+The func constraints take the grade from ``GRADE`` (1250 or 1062), which
+each configuration sets. The partition's runs come before the tops', and
+each top's ``corr_part`` macro names the report of the partition run of its
+own grade, so that the top's ``levels`` item and the partitions' power come
+from that grade. Flat timing of both levels, in both modes at SS and FF
+with hold on every path between levels, is run in both grades. The other
+project checks judge the one layout and run once, except the bump
+currents, which are read from the top's IR run of each grade. Every other
+limit of this specification holds in both grades, with the same
+uncertainty, derates and corners.
+
+The speed comes first from the threshold voltage (Vt) of the cells, then
+from useful skew. The partition's synthesis is held to the area of its
+941 ps netlist. The RTL changes only where a path cannot close by these
+means, and such a change keeps every cycle count of the bench and is
+listed with its timing report in *Design review*.
+
+Paths at 800 ps
+~~~~~~~~~~~~~~~
+
+The SRAM reads are registered at the macro and keep about 460 ps of slack
+at 800 ps. The paths of release 2.1 that fail at 800 ps are, in the
+partition, the twiddle multiplies of the FFT's stage pairs, ``code_mult``
+fed from the spectrum buffer's read registers, the map's squarers and the
+quarter mixer, and at the top the interpolation dividers and the register
+read path. The top synthesized against 800 ps meets them before the Vt
+stage. The partition's 941 ps netlist placed at 800 ps reads -38.1 ps of
+worst setup slack and -2,674 ps of total at SS with ideal clocks, and its
+endpoints under the Vt stage's 15 ps target lie in four units (run
+corr_part_trial_01).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Endpoints under 15 ps
+   * - ``u_fft256``
+     - 212
+   * - ``u_code_mult``
+     - 71
+   * - ``u_map_accum``
+     - 37
+   * - ``u_quarter_mixer``
+     - 28
+
+Threshold voltage
+~~~~~~~~~~~~~~~~~
+
+Synthesis maps to RVT and LVT cells. SLVT cells come from the Vt stage
+alone (``flow/common/vt_stage.tcl``). Every other repair step has them under
+dont_use, which leaves their share to the stage. The stage takes the setup
+paths under its target slack at SS and swaps their cells from RVT to LVT,
+in up to 6 rounds, then from LVT to SLVT in up to 10 rounds, timing the
+design again after each. ASAP7's Vt flavours share footprints, so a swap
+moves no cell and costs no area. A swap's expected recovery on a path is
+the cell's stage delay there times 0.22 from RVT to LVT and 0.18 from LVT
+to SLVT (medians of the kit's SS tables). Each round swaps the cell with
+the most expected recovery over the paths that still fall short of the
+target, then the next, until every path's shortfall is covered. SLVT stops
+at 20% of a level's functional cells, which leaves room below the 25% limit
+for later repair. Launch flops keep their flavour, and a swap that fails
+stops the stage.
+
+Clock tree cells, clock gates and spare cells keep their flavour. The
+H-tree and both levels' clock trees are built of LVT buffers, and the
+spare cells are LVT from release 3.0.
+
+.. list-table:: Where the Vt stage runs
+   :header-rows: 1
+
+   * - Level
+     - Step
+     - Target (ps)
+     - Then
+   * - Partition
+     - placement, after legalization, on estimated parasitics
+     - 15
+     - the clock tree
+   * - Partition
+     - clock tree, on the built tree, timed at SS
+     - 10
+     - setup repair of the failing paths alone, then hold repair with
+       10 ps of margin
+   * - Top
+     - placement, after electrical repair
+     - 30
+     - setup repair
+   * - Top
+     - clock tree, after electrical repair, timed at SS
+     - 25
+     - the same stage on the paths to output ports only
+   * - Top
+     - clock tree, paths to output ports
+     - 105
+     - setup repair, then hold repair with 10 ps of margin
+
+The targets leave margin for the clock tree and the routes. The top's 30 ps
+at placement keeps the register read path and the measurement formation
+above their 20 ps after both. Hold is repaired after the stage, because a
+faster launch flop shortens hold paths (the top's worst hold at FF was
++9.1 ps in release 2.1). Flat timing counts the output budgets from the
+mean arrival of every register of ``clk``, the partitions' included, which
+lies about 75 ps ahead of the mean over the top's own registers that the
+top's stages measure, so the paths to output ports get 80 ps more target.
+The partition's global placement keeps its own
+timing repairs virtual, since at 800 ps they would add buffer area that the
+utilization limit does not leave, and its setup repair after the tree and
+the routes changes the failing paths alone, since a repair of every path
+resizes cells for area and undoes the stage's swaps. Each run of the stage
+writes ``vt_place.txt``, ``vt_cts.txt`` or ``vt_cts_outputs.txt`` in its
+level's reports, with the cells of each flavour, the worst and total slack
+and the endpoints under the target and failing by unit, before and after
+(run vt_stage_01).
+
+.. list-table:: Vt of the functional cells, routed
+   :header-rows: 1
+
+   * - Level
+     - RVT, LVT and SLVT
+   * - Partition
+     - 70.6%, 19.2% and 10.3% of 26,983 cells
+   * - Top
+     - 82.8%, 17.2% and 0% of 17,592 cells
+   * - Die, SLVT
+     - 8.8% of 125,524 cells
+
+Synthesis
+~~~~~~~~~
+
+The partition's netlist is synthesized against the 941 ps constraints
+(``CORR_SYNTH_GRADE`` 1062), and its layout is built and timed at 800 ps.
+This holds the partition to the cell area of the 941 ps netlist, which the
+utilization of 54 +- 3% at the floorplan and routed requires. Against the
+800 ps constraints synthesis adds 3.5% of cell area, and that netlist placed
+at 800 ps on the frozen core is already over 57% before the clock tree.
+
+.. list-table:: Partition netlists (runs corr_part_trial_01 and corr_part_layout_1250_01)
+   :header-rows: 1
+
+   * - Synthesized against
+     - Cells
+     - Area (um\ :sup:`2`, macros included)
+     - Utilization placed, before the clock tree
+   * - 941 ps
+     - 24,906
+     - 5,118.5
+     - 55.46%, placed at 941 ps
+   * - 800 ps
+     - 26,866
+     - 5,298.6
+     - 57.04%, placed at 800 ps
+
+Cells and areas are synthesis's own figures. Synthesis for area, synthesis
+without the layout estimate's 5% margin and synthesis with LVT alone also
+stayed above the 941 ps netlist's area, at 5,307, 5,266 and
+5,204 um\ :sup:`2`. The top has no utilization limit, and its netlist is
+synthesized against the 800 ps constraints.
+
+Useful skew
+~~~~~~~~~~~
+
+Where a path cannot close by the Vt stage, its capture registers may be
+clocked later, within the skew limit of 100 ps over both clocks and the
+insertion limits, and every such offset is written down with the paths
+that need it. Hold at FF is repaired after the offsets. Release 3.0 needs
+none: every path of both levels closes by the Vt stage and the repair of
+failing paths, so both trees are balanced as in release 2.1.
+
+Register read path and measurement formation
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A metal-only change can use spare cells but cannot change the Vt of the
+cells around them, and the release 2.1 change cost 17 ps of setup on the
+register read path. In the 1.25 GHz grade the register read path and the
+measurement formation must keep at least 20 ps of setup at SS in flat
+timing. The groups are given by the names of the top's registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Registers
+   * - ``register_read``
+     - ``u_reg_file.read_*``
+   * - ``measurement_formation``
+     - ``u_track_predict.measurement*``, ``u_meas_out.*``,
+       ``u_reg_file.status_*``
+
+``make flat-timing-grades`` fails where either group has less in the
+1.25 GHz grade. In the 1.0625 GHz grade both are held to 0 ps like every
+other path.
+
+Power of the two grades
+~~~~~~~~~~~~~~~~~~~~~~~
+
+LVT and SLVT raise leakage, and the shorter period raises dynamic power by
+about 18%. The 1.25 GHz grade's power and IR drop are taken with the
+bench's activity at 800 ps, and the top counts each partition with the
+power of the partition run of its own grade. The figures are estimates,
+because they rest on the SRAMs' typical-only views.
+
+.. list-table:: Power and static IR drop at SS, 3.0 layout
+   :header-rows: 1
+
+   * - Figure
+     - 1.25 GHz
+     - 1.0625 GHz
+   * - Power of one partition
+     - 57.8 mW
+     - 50.4 mW
+   * - Power of the top's own cells
+     - 16.7 mW
+     - 14.7 mW
+   * - Power of the tracker
+     - 247.8 mW
+     - 216.2 mW
+   * - IR drop of the partition, VDD and VSS, share 1.0%
+     - 0.21% and 0.37%
+     - 0.19% and 0.33%
+   * - IR drop of the top, VDD and VSS, share 2.0%
+     - 1.46% and 1.46%
+     - 1.27% and 1.27%
 
 Power
 -----

@@ -39,3 +39,11 @@ signoff_clean_06,73bd109,make signoff PASS at both levels; release bars PASS (re
 dd_tracker_eco2_01,dae92ba,metal-only change on the routed 2.0 top; sign-off FAIL (levels: partition GDS of another date in the build; record),+30.0 (sign-off),0.0,+9.1 (sign-off),0,0,47953
 dd_tracker_eco2_02,f5910de,metal-only change on the routed 2.0 top; sign-off PASS (dd_tracker_eco2) with --record,+30.0 (sign-off),0.0,+9.1 (sign-off),0,0,47953
 signoff_clean_07,040f91a,make signoff PASS on corr_part dd_tracker and dd_tracker_eco2; release bars PASS (release_04),+30.0 (2.1 top sign-off),0.0,+9.1 (2.1 top sign-off),0,0,47953
+corr_part_trial_01 (800 ps netlist),9a6be56 with the grade's constraints,placement,+8.5,0.0,+9.0,,,4481
+corr_part_trial_01 (941 ps netlist),9a6be56 with the grade's constraints,placement,-38.1,-2674.3,+7.3,,,
+corr_part_layout_1250_01 v1,39c7168 with the placer's repairs kept and the first Vt stage,routing,+9.6,0.0,+9.7,0,0,4508
+corr_part_layout_1250_01 v2,39c7168,routing (sign-off corr_part_1250 PASS but record),+13.2 (sign-off),0.0,+9.2 (sign-off),0,0,4457
+corr_part_layout_1250_01 v3,39c7168 with the placer's second pass kept,routing,+8.8,0.0,+6.5,0,0,4485
+corr_part_layout_1250_01 p2,55f76ef with setup repair of every path,routing,+7.8,0.0,+8.0,0,0,4495
+corr_part_layout_1250_01 p3,55f76ef,routing,+4.1,0.0,+10.0,0,0,4409
+signoff_dev_01,449e598,sign-off PASS on corr_part_1250 corr_part dd_tracker_1250 dd_tracker,+11.5 (corr_part_1250) and +18.9 (dd_tracker_1250),0.0,+7.0 (top) and +9.8 (partition),0,0,4438
