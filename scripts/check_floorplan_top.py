@@ -64,6 +64,26 @@ def check_outline(design, failures):
         failures.append("clk is not at the middle of the south edge")
 
 
+def check_pins(design, table, failures):
+    released = {}
+    with open(table) as stream:
+        for line in stream:
+            if line.startswith("#") or not line.strip():
+                continue
+            name, layer, x, y = line.split()[:4]
+            released[name] = (layer, float(x), float(y))
+    placed = {name: pin for name, pin in design["pins"].items() if name not in ("VDD", "VSS")}
+    moved = [name for name, (layer, x, y) in released.items()
+             if name not in placed or not placed[name]["place"] or placed[name]["layer"] != layer
+             or abs(placed[name]["place"][0] - x) > 0.001 or abs(placed[name]["place"][1] - y) > 0.001]
+    extra = sorted(set(placed) - set(released))
+    print("pins: %d of %d as released" % (len(released) - len(moved), len(released)))
+    if moved:
+        failures.append("%d pins not as released, such as %s" % (len(moved), sorted(moved)[:3]))
+    if extra:
+        failures.append("%d pins that the release does not have, such as %s" % (len(extra), extra[:3]))
+
+
 def check_chains(design, failures):
     components = design["components"]
     driver_of = {}
@@ -125,12 +145,14 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("def_file")
     parser.add_argument("--lef", action="append", default=[])
+    parser.add_argument("--pins", required=True, help="table of the released pins")
     arguments = parser.parse_args()
     sizes, _ = read_lef_sizes(arguments.lef)
     design = read_def(arguments.def_file)
     failures = []
     check_outline(design, failures)
     check_partitions(design, sizes, failures)
+    check_pins(design, arguments.pins, failures)
     check_chains(design, failures)
     for failure in failures:
         print("FAIL " + failure)

@@ -53,6 +53,7 @@ step handoff_budgets make handoff-budgets-fault
 # floorplan and scan targets of the placed partition and the placed top
 step floorplan_check make check_floorplan
 step top_floorplan_check make top-place top-check-floorplan
+step top_pins_fault make top-check-pins-fault
 
 # the project's own simulation checks: four-state outputs after reset, latencies, scan shift
 step x_check make x-check

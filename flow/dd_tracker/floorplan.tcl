@@ -176,66 +176,28 @@ place_macro -macro_name [$sample_ring getName] -location [list $ring_left $ring_
 $code_store setPlacementStatus FIRM
 $sample_ring setPlacementStatus FIRM
 
-# ports by side
-proc ports_like {patterns} {
-    set names {}
-    foreach bterm [[ord::get_db_block] getBTerms] {
-        foreach pattern $patterns {
-            if {[string match $pattern [$bterm getName]]} {
-                lappend names [$bterm getName]
-                break
-            }
-        }
+# pins as released
+# The top keeps the pins of releases 2.0 and 2.1, so that the SoC's wiring and the abstract stay as they
+# were in both speed grades. A port without a row, or a row without a port, stops the floorplan.
+set table [open [file join [file dirname [info script]] pins.txt]]
+set placed {}
+foreach line [split [read $table] \n] {
+    if {$line eq "" || [string match #* $line]} continue
+    lassign $line name layer x y width height
+    if {[$block findBTerm $name] eq "NULL"} {
+        error "pins.txt places $name, which is no port of the top"
     }
-    return $names
+    place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size [list $width $height]
+    lappend placed $name
 }
-
-# ports whose nets reach this partition alone
-proc partition_ports {inst} {
-    set names {}
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [llength [$net getBTerms]] == 0} {
-            continue
-        }
-        set others [lsearch -all -inline -not -exact [lmap other [$net getITerms] { $other getInst }] $inst]
-        if {[llength $others] == 0} {
-            foreach bterm [$net getBTerms] {
-                lappend names [$bterm getName]
-            }
-        }
-    }
-    return [lsort -unique $names]
+close $table
+set unplaced [lmap bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND} || [$bterm getName] in $placed} continue
+    $bterm getName
+}]
+if {[llength $unplaced]} {
+    error "ports without a row in pins.txt: $unplaced"
 }
-
-# clock entry at the middle of the south edge
-set clock_x [snap_down $middle 0.048]
-place_pin -pin_name clk -layer M5 -location [list $clock_x 0] -force_to_die_boundary
-place_pin -pin_name axi_aclk -layer M5 -location [list [expr {$clock_x + 1.92}] 0] -force_to_die_boundary
-
-# north edge: samples in, nco words out, over the centre
-set north [ports_like {sample_* nco_*}]
-set_io_pin_constraint -pin_names $north -region top:$centre_left-$centre_right
-
-# south edge under each partition: its own scan chains
-set taken [concat $north clk axi_aclk]
-foreach inst $partitions left $lefts {
-    set own [partition_ports $inst]
-    set_io_pin_constraint -pin_names $own -region bottom:$left-[expr {$left + $part_width}]
-    set taken [concat $taken $own]
-}
-
-# south edge under the centre: AXI, measurement, resets, scan control and the top's chains
-set south {}
-foreach bterm [$block getBTerms] {
-    if {[$bterm getName] ni $taken} {
-        lappend south [$bterm getName]
-    }
-}
-set_io_pin_constraint -pin_names $south -region bottom:$centre_left-$centre_right
-place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 2 -min_distance 2 -min_distance_in_tracks \
-    -exclude bottom:[expr {$clock_x - 3}]-[expr {$clock_x + 3}] \
-    -exclude left:* -exclude right:*
 
 # rows, taps and keep-outs around the macros
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \

@@ -23,7 +23,7 @@ TOP_ENV = DESIGN=dd_tracker RESULTS=$(TOP) SDC=$(TOP_SDC) \
 	MACRO_LIBERTY="$(PART_LIB) $(TOP_MACROS:%=$(LIB_DIR)/%.lib)" \
 	MACRO_LEF="$(PART_LEF) $(TOP_MACROS:%=$(PLATFORM_DIR)/lef/%.lef)"
 
-.PHONY: part-views top-synth top-floorplan top-pdn top-reserve top-scan top-place top-check-faults top-check-floorplan top-clean
+.PHONY: part-views top-synth top-floorplan top-pdn top-reserve top-scan top-place top-check-faults top-check-floorplan top-check-pins-fault top-clean
 
 part-views: $(PART_LEF) $(PART_CORNERS:%=$(PART_VIEWS)/corr_part_%.lib)
 
@@ -54,7 +54,7 @@ $(TOP)/synth/dd_tracker.v: $(TOP_RTL) $(TOP_SDC) $(PART_LIB) tools/synth.tcl too
 $(TOP)/synth.v: $(TOP)/3_reserve.odb
 	cp $(TOP)/3_reserve.v $@
 
-$(TOP)/1_floorplan.odb: $(TOP)/synth/dd_tracker.v $(PART_LEF) $(TOP_FLOW)/floorplan.tcl $(TOP_COMMON)
+$(TOP)/1_floorplan.odb: $(TOP)/synth/dd_tracker.v $(PART_LEF) $(TOP_FLOW)/floorplan.tcl $(TOP_FLOW)/pins.txt $(TOP_COMMON)
 	$(TOP_ENV) $(PNR) -log $(TOP)/1_floorplan.log $(TOP_FLOW)/floorplan.tcl > /dev/null
 
 $(TOP)/2_pdn.odb: $(TOP)/1_floorplan.odb $(TOP_FLOW)/pdn.tcl $(TOP_COMMON)
@@ -81,8 +81,8 @@ top-check-faults: $(TOP)/5_place.odb $(TOP_FLOW)/check_faults.tcl $(TOP_COMMON)
 	$(TOP_ENV) $(PNR) -log $(TOP)/check_faults.log $(TOP_FLOW)/check_faults.tcl > /dev/null
 
 # outline, partition row, channels and top chains of the placed top
-top-check-floorplan: $(TOP)/5_place.odb scripts/check_floorplan_top.py
-	python3 scripts/check_floorplan_top.py $(TOP)/5_place.def \
+top-check-floorplan: $(TOP)/5_place.odb scripts/check_floorplan_top.py $(TOP_FLOW)/pins.txt
+	python3 scripts/check_floorplan_top.py $(TOP)/5_place.def --pins $(TOP_FLOW)/pins.txt \
 		$(foreach lef,$(TECH_LEF) $(CELL_LEF) $(PART_LEF) $(TOP_MACROS:%=$(PLATFORM_DIR)/lef/%.lef),--lef $(lef))
 
 # clock tree: the H-tree to the partitions, then the top's own trees balanced to them
@@ -128,3 +128,14 @@ $(TOP)/dd_tracker.lef: $(TOP)/6_route.odb $(TOP_FLOW)/abstract.tcl
 $(TOP)/reports/6_route.png: $(TOP)/6_route.odb $(TOP_FLOW)/picture.tcl
 	mkdir -p $(TOP)/reports
 	$(TOP_ENV) STAGE=6_route QT_QPA_PLATFORM=offscreen openroad -no_splash -exit $(TOP_FLOW)/picture.tcl > $(TOP)/reports/picture_route.log 2>&1
+
+# the pin check seen to fail on a copy of the placed top with axi_arvalid moved by one M5 track
+top-check-pins-fault: $(TOP)/5_place.odb scripts/check_floorplan_top.py $(TOP_FLOW)/pins.txt
+	mkdir -p $(TOP)/faults
+	sed '/^    - axi_arvalid + NET/,/;$$/s/+ FIXED ( \([0-9]*\) 42 )/+ FIXED ( 263100 42 )/' $(TOP)/5_place.def > $(TOP)/faults/pin_moved.def
+	! cmp -s $(TOP)/5_place.def $(TOP)/faults/pin_moved.def
+	! python3 scripts/check_floorplan_top.py $(TOP)/faults/pin_moved.def --pins $(TOP_FLOW)/pins.txt \
+		$(foreach lef,$(TECH_LEF) $(CELL_LEF) $(PART_LEF) $(TOP_MACROS:%=$(PLATFORM_DIR)/lef/%.lef),--lef $(lef)) \
+		> $(TOP)/faults/pin_moved.txt
+	grep "FAIL 1 pins not as released, such as \['axi_arvalid'\]" $(TOP)/faults/pin_moved.txt
+	@echo "top-check-pins-fault: PASS, the check fails on a moved pin"
