@@ -494,14 +494,14 @@ rebuild at 941 ps, with nothing run.
        20 ps of setup at SS in the 1.25 GHz grade.
      - ``make flat-timing-grades``, whose check holds the register groups
        ``register_read`` and ``measurement_formation`` to 20 ps in func at
-       SS in the 1.25 GHz grade. They read +97.9 ps (``register_read``) and +82.3 ps (``measurement_formation``).
+       SS in the 1.25 GHz grade. They read +121.1 ps (``register_read``) and +96.0 ps (``measurement_formation``), run signoff_clean_08.
    * - G6
      - A faster launch flop shortens hold paths, and the top's worst hold at
        FF is +9.1 ps in release 2.1.
      - minor
      - Hold at FF is repaired after the Vt stage and after useful skew.
      - Hold at FF of both grades, flat and at each level, which reads
-       +0.8 ps flat in both grades (the top's input ``scan_in[4]``), +9.8 ps in the partition's sign-off and +7.0 ps in the top's, the same in both grades.
+       +7.6 ps flat in both grades, +9.8 ps in the partition's sign-off and +7.8 ps in the top's, the same in both grades (run signoff_clean_08).
 
 Reading of the spare-cell stage
 -------------------------------

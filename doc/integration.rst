@@ -85,19 +85,19 @@ balances its own registers to is the same in both. It is measured as in
    * - Interface
      - SS and FF (ps)
    * - Samples
-     - 292.4 and 173.9
+     - 291.3 and 171.7
    * - NCO words
-     - 288.9 and 172.4
+     - 291.9 and 171.0
    * - Measurement
-     - 291.9 and 175.4
+     - 290.6 and 169.9
    * - Resets and the top's scan inputs
-     - 291.0 and 174.1
+     - 289.1 and 169.8
    * - All ``clk`` registers and spare flops, the budgets' reference
-     - 289.4 and 171.6
+     - 290.7 and 170.1
    * - AXI4-Lite port registers
-     - 300.3 and 166.1
+     - 299.5 and 166.6
    * - ``axi_aclk`` at its pin, the AXI budgets' reference
-     - 327.7 and 180.6
+     - 326.4 and 180.8
 
 The faster grade takes LVT and SLVT cells on its critical paths, which
 raise leakage in both grades, and its shorter period raises dynamic power
@@ -112,14 +112,14 @@ SRAMs' typical-only views.
      - 1.25 GHz
      - 1.0625 GHz
    * - One partition
-     - 57.8 mW
-     - 50.4 mW
+     - 57.8
+     - 50.4
    * - Top's own cells
-     - 16.7 mW
-     - 14.7 mW
+     - 16.7
+     - 14.7
    * - Tracker
-     - 247.8 mW
-     - 216.2 mW
+     - 247.9
+     - 216.3
 
 The spare clusters follow the plan of release 2.0, with LVT cells in place
 of RVT.

@@ -757,9 +757,9 @@ and the endpoints under the target and failing by unit, before and after
    * - Partition
      - 70.6%, 19.2% and 10.3% of 26,983 cells
    * - Top
-     - 82.8%, 17.2% and 0% of 17,592 cells
+     - 79.6%, 20.4% and 0% of 17,666 cells
    * - Die, SLVT
-     - 8.8% of 125,524 cells
+     - 8.8% of 125,598 cells
 
 Synthesis
 ~~~~~~~~~
@@ -849,8 +849,8 @@ because they rest on the SRAMs' typical-only views.
      - 16.7 mW
      - 14.7 mW
    * - Power of the tracker
-     - 247.8 mW
-     - 216.2 mW
+     - 247.9 mW
+     - 216.3 mW
    * - IR drop of the partition, VDD and VSS, share 1.0%
      - 0.21% and 0.37%
      - 0.19% and 0.33%
