@@ -28,9 +28,11 @@ To a user of release 2.1, release 3.0 is the same tracker in two speed
 grades, 1.0625 GHz and 1.25 GHz, from one set of masks. The function, the
 registers and ``ID`` (``0x0DD70002``) are those of release 2.1. Firmware
 cannot read the grade, which is the SoC's part number. The outline
-(544.05 x 108.81 um), the pins and pin order, and with them the abstract,
-are those of release 2.1, so the tracker takes the same place in the SoC's
-floorplan. Both levels are laid out again on new base layers, so release
+(544.05 x 108.81 um), every pin's layer and place, and with them the
+abstract, are those of release 2.1, so the tracker takes the same place in
+the SoC's floorplan. The abstract differs only in its obstructions, which
+cover the whole die on the SLVT implant layers (``SLVTN``, ``SLVTP``) as well,
+since the partitions now hold SLVT cells. Both levels are laid out again on new base layers, so release
 3.0 is a new mask set of the tracker and not a metal-only change.
 
 The 1.0625 GHz grade has the clocks and budgets of release 2.1. The

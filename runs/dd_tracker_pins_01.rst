@@ -52,7 +52,9 @@ one M5 track.
      - +121.1 and +96.0 ps
 
 The flat setup figure is the partition's own path in both. With the pins
-as released, the top's abstract equals release 2.1's in every pin. The worst
+as released, the top's abstract equals release 2.1's in its size and every
+pin, and differs only in its obstructions, which now cover the SLVT implant
+layers (``SLVTN``, ``SLVTP``) over the whole die as well. The worst
 flat hold paths at FF are now +7.6 ps (the scan link between two spare
 flops of the top), +8.6 ps (``rst_n``) and +9.1 ps (``scan_in[7]``), where
 ``scan_in[4]`` had +0.8 ps before. The sign-off of the changed top is

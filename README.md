@@ -4,64 +4,141 @@ The tracker is the FFT-based correlator of one inter-satellite link of a LEO
 ranging receiver SoC. It correlates each block of 128 samples against a
 128-chip code segment over 128 lags and 32 Doppler bins, interpolates the
 peak of each dwell and steers the link's carrier and code NCOs. It is built
-in ASAP7 at 1.0625 GHz as a top `dd_tracker` and four copies of one hardened
-partition `corr_part`, joined by a scripted clock H-tree, with 22 SRAM
-macros.
+in ASAP7 as a top `dd_tracker` and four copies of one hardened partition
+`corr_part`, joined by a scripted clock H-tree, with 22 SRAM macros. One
+layout serves two speed grades of the SoC: 1.0625 GHz, the requirements'
+clock, and 1.25 GHz.
 
-![Routed top of release 2.1, partitions west to east](runs/dd_tracker_eco2_route.png)
+![Routed top of release 3.0, partitions west to east](runs/dd_tracker_route.png)
 
-The routed top of release 2.1 (the layout of runs dd_tracker_eco2_01 and
-signoff_clean_07, commit 040f91a), which is release 2.0's with the change's
-wire on M1 to M5: the four partitions in one row, the left pair mirrored,
-and the centre region with the code store against the partitions' north
-edge, the sample ring on the die's middle line and the top's logic, all
-under the M8 and M9 power grid that feeds them from the SoC's bumps. Spare
-cell clusters and decap fill stand in the rows of both levels.
+The routed top of release 3.0 (run signoff_clean_08, commit d9f8741): the four
+partitions in one row, the left pair mirrored, and the centre region with
+the code store against the partitions' north edge, the sample ring on the
+die's middle line and the top's logic, all under the M8 and M9 power grid
+that feeds them from the SoC's bumps. Spare cell clusters and decap fill
+stand in the rows of both levels. The partition alone is in
+`runs/corr_part_route.png`.
 
 ## Targets and results
 
 Timing is at SS with 5% OCV and 30 ps of setup uncertainty, and hold also at
 FF, with parasitics extracted from the routed layouts. Figures that rest on
 the SRAM macros' typical-only views (memory paths, power, IR drop) are
-estimates. Release 2.1 figures come from run signoff_clean_07, a clean
-`make signoff` at commit 040f91a, which rebuilt release 2.0, found it equal
-to the release and made the 2.1 top from it. Release 2.0 figures come from
-run signoff_clean_05 at commit 27c2e91, which run signoff_clean_07
-reproduced. Cells are counted without taps, spare cells and fill.
+estimates. Release 3.0 figures come from run signoff_clean_08, a clean `make
+signoff` at commit d9f8741, which built each level once and signed it off
+in both grades. Release 2.1 figures come from run signoff_clean_07 at
+commit 040f91a. Cells are counted without taps, spare cells and fill.
 
-| Target | Limit | Release 2.1 | Release 2.0 |
-|---|---|---|---|
-| Partition sign-off | SIGNOFF PASS | PASS, setup +33.1 ps, hold +10.8 ps (the 2.0 partition) | PASS, setup +33.1 ps, hold +10.8 ps |
-| Top sign-off | SIGNOFF PASS | PASS (`dd_tracker_eco2`), setup +30.0 ps, hold +9.1 ps | PASS, setup +47.1 ps, hold +9.1 ps |
-| Flat timing of both levels, both modes, SS and FF | no negative slack | setup +15.4 ps, hold +8.4 ps | setup +23.5 ps, hold +8.5 ps |
-| Hold on cross-partition paths | no negative slack | +27.1 ps at the worst, FF | +27.1 ps |
-| Base layers against release 2.0 | the same cells in the same places, fill included | 0 cells added, removed, moved or resized | |
-| Masks that change | M1 to M5 and V1 to V4 only | M1 to M5 and V1 to V4 (9 of 43 layers) | |
-| Rerouted nets | at most the changed nets listed before routing | 27 of 27 (16 existing, 11 new) | |
-| Spare cells used | centre clusters nearest the register file | 11 gates and one flop of clusters 36 and 46 | |
-| Throughput | 2,700 cycles a block | 2,688 | 2,688 |
-| Partition cells | estimate 26,000, ceiling 52,000 | as 2.0 | 24,901 synthesized, 26,291 placed, 27,589 routed |
-| Top's own cells | estimate 14,000, ceiling 28,000 | 17,133 routed, 12 of them spares that the change took | 12,610 synthesized, 14,565 placed, 17,121 routed |
-| Spare cells, partition and top | 24 clusters, and the top's centre and channels | 24 clusters (312 cells), 79 clusters (1,015 cells left) | 24 clusters (312 cells), 79 clusters (1,027 cells) |
-| Spare reach, partition, top centre and channels | 15 um | 20.8 um (listed miss), 12.4, 9.3 and 11.0 um | the same |
-| Partition utilization | 54 +- 3% | 56.8% routed | 54.0% at the floorplan, 56.8% routed |
-| SLVT share | 25% of cells | 0% | 0% |
-| Hold buffers | 10% of cell area | 2.0% | 2.0% |
-| H-tree root-to-tap wire | within 2% | 0.45% | 0.45% |
-| Tap-to-tap spread, SS and FF | 15 ps | 0.6 and 0.5 ps | 0.6 and 0.5 ps |
-| Insertion to partition flops, SS | 595 ps | 281.6 ps | 281.6 ps |
-| Insertion to AXI flops, SS | 420 ps | 316.4 ps | 316.4 ps |
-| Skew over both clocks, SS and FF | 100 ps | 48.7 and 25.2 ps | 48.7 and 25.2 ps |
-| Static IR drop of the partition, VDD and VSS | 1.0% | 0.19% and 0.33% | 0.19% and 0.33% |
-| Static IR drop of the top, fed at the bumps, worst rail | 2.0% | 1.28% | 1.28% |
-| Top's own share of that drop, VDD and VSS | 0.5% planned | as 2.0 (run dd_tracker_ir_03) | 0.70% and 0.61% |
-| Power at SS | none | 213.9 mW, of which the partitions 4 x 49.8 mW | 213.9 mW |
-| Wire length, partition and top | none | 140,440 and 100,993 um | 140,440 and 100,860 um |
-| Broadcast to the outer partitions | 5 cycles | 3 | 3 |
-| Last map write to NCO words | 40 cycles | 29 | 29 |
-| Scan chain length | 500 flops | 499 at the top, 495 in the partition | 499 and 495 |
-| Bench mutants caught, top | 26 of 30, 14 of 20 in control | 26 and 17 | 26 and 17 |
-| Faults in the change caught | all | 17 of 17 (2.1), 9 of 9 (1.1) | 9 of 9 (1.1) |
+| Target | Limit | Release 3.0, 1.25 GHz grade | Release 3.0, 1.0625 GHz grade | Release 2.1 |
+|---|---|---|---|---|
+| Clocks `clk`, `axi_clk` | | 800 ps, 1,600 ps | 941 ps, 1,882 ps | 941 ps, 1,882 ps |
+| Partition sign-off | SIGNOFF PASS | PASS, setup +11.5 ps, hold +9.8 ps | PASS, setup +152.5 ps, hold +9.8 ps | PASS, setup +33.1 ps, hold +10.8 ps |
+| Top sign-off | SIGNOFF PASS | PASS, setup +63.5 ps, hold +7.8 ps | PASS, setup +137.5 ps, hold +7.8 ps | PASS (`dd_tracker_eco2`), setup +30.0 ps, hold +9.1 ps |
+| Flat timing of both levels, both modes, SS and FF | no negative slack | setup +4.1 ps, hold +7.6 ps | setup +135.4 ps, hold +7.6 ps | setup +15.4 ps, hold +8.4 ps |
+| Hold on cross-partition paths | no negative slack | +19.7 ps at the worst, FF | +19.7 ps | +27.1 ps |
+| Register read path and measurement formation, setup at SS | 20 ps in the 1.25 GHz grade | +121.1 ps and +96.0 ps | +262.1 ps and +160.0 ps | |
+| Throughput | 2,700 cycles a block | 2,688 | 2,688 | 2,688 |
+| Partition utilization | 54 +- 3% at the floorplan and routed | 54.0% at the floorplan, 55.0% placed, 56.3% routed | as 1.25 GHz (one layout) | 56.8% routed |
+| SLVT share, partition, top and die | 25% of cells | 10.3%, 0.0% and 8.8% | as 1.25 GHz | 0% |
+| Hold buffers | 10% of cell area | 2.0% and 2.0% | as 1.25 GHz | 2.0% |
+| Partition cells | estimate 26,000, ceiling 52,000 | 25,213 synthesized, 26,983 routed | as 1.25 GHz | 27,589 routed |
+| Top's own cells | estimate 14,000, ceiling 28,000 | 14,278 synthesized, 17,666 routed | as 1.25 GHz | 17,133 routed |
+| H-tree root-to-tap wire | within 2% | 0.72% | as 1.25 GHz | 0.45% |
+| Tap-to-tap spread, SS and FF | 15 ps | 1.2 and 0.8 ps | as 1.25 GHz | 0.6 and 0.5 ps |
+| Insertion to partition flops, SS | 595 ps | 280.5 ps | as 1.25 GHz | 281.6 ps |
+| Insertion to AXI flops, SS | 420 ps | 299.9 ps | as 1.25 GHz | 316.4 ps |
+| Skew over both clocks, SS and FF | 100 ps | 43.6 and 24.6 ps | as 1.25 GHz | 48.7 and 25.2 ps |
+| Useful skew offsets | within the skew limit | none needed | none | none |
+| Static IR drop of the partition, worst rail | 1.0% | 0.37% | 0.33% | 0.33% |
+| Static IR drop of the top, fed at the bumps, worst rail | 2.0% | 1.46% | 1.27% | 1.28% |
+| Power at SS (estimate) | none | 247.9 mW, of which the partitions 4 x 57.8 mW | 216.3 mW, of which the partitions 4 x 50.4 mW | 213.9 mW |
+| Broadcast to the outer partitions | 5 cycles | 3 | 3 | 3 |
+| Last map write to NCO words | 40 cycles | 29 | 29 | 29 |
+| Scan chain length | 500 flops | 499 at the top, 495 in the partition | as 1.25 GHz | 499 and 495 |
+| Spare reach, partition | 15 um | 20.6 um (listed miss) | as 1.25 GHz | 20.8 um (listed miss) |
+
+## Release 3.0
+
+Release 3.0 is the 1.25 GHz grade on new base layers: the function, ports,
+registers and `ID` (`0x0DD70002`) of release 2.1, with `clk` at 800 ps and
+`axi_clk` at 1,600 ps and the grade's port budgets, so that the tracker
+keeps up with 59 Msample/s. The same layout of each level is signed off in
+both grades, so the same masks serve the 1.0625 GHz part
+(*Delay-Doppler tracker specification*, section *Speed grades*).
+
+* Constraints: the func constraints of both levels take the grade from
+  `GRADE` (1250 or 1062). `corr_part_1250` and `dd_tracker_1250` include the
+  grade's locked limits, `corr_part` and `dd_tracker` the requirements', and
+  each top names the partition run of its own grade. What both grades share
+  stands in `signoff/corr_part_layout.toml` and
+  `signoff/dd_tracker_layout.toml`.
+* Speed: the partition keeps its 941 ps netlist, since 800 ps synthesis
+  adds 3.5% of cell area that its utilization limit cannot take (run
+  corr_part_trial_01). The Vt stage (`flow/common/vt_stage.tcl`) swaps the
+  cells of failing paths RVT to LVT and then LVT to SLVT, after placement
+  and on the built tree, and setup repair then changes failing paths alone
+  (runs corr_part_layout_1250_01 and vt_stage_01). The top is synthesized
+  against 800 ps. No useful skew and no RTL change were needed.
+* Pins: the top places its pins from a table of the released 2.0 and 2.1
+  top, so its abstract equals release 2.1's in size and every pin (run
+  dd_tracker_pins_01). The partition's pins come from its own script, as
+  before, and are unchanged.
+* Sign-off: `make signoff` builds each level once and runs the four
+  sign-offs, partitions first, then flat timing of both grades and the
+  project's checks. The hand-off (`make handoff`) holds the one layout's
+  views and the stand-alone constraints, port budgets and reports of both
+  grades.
+
+Its release commit is 3ad5846, which adds to d9f8741 only the figures
+that one clean `make signoff` there recorded (run signoff_clean_08). That
+run gave SIGNOFF PASS on `corr_part_1250`, `corr_part`, `dd_tracker_1250`
+and `dd_tracker`, with every project check passing in both grades, in 80
+minutes. The release bars (`signoff run --release`) passed on all four on
+that build, `make handoff` built the 3.0 set from the clean tree at
+3ad5846, and CI passed 20 of 20 steps in a clean clone of d9f8741 with an
+empty home folder, in 31.5 minutes beside the sign-off run (run
+release_05). Later commits add only run records and documents.
+
+These stay open and listed:
+
+* The partition's 24 spare clusters reach 20.6 um at worst, against 15 um,
+  at the south edge and in the pockets between the macros, as in release
+  2.0. The spare check lists the miss up to 21.5 um.
+* The top's own share of the drop, planned at 0.5% inside the top's 2.0%,
+  was last measured in release 2.0 (0.70% on VDD and 0.61% on VSS, run
+  dd_tracker_ir_03) and not again for 3.0, whose top draws 16.7 mW of its
+  own at 1.25 GHz against 14.7 mW in release 2.1.
+* The partition's routed utilization, 56.3%, leaves little room under
+  its 57% ceiling for a later change of the base layers.
+* The fault that decodes the read of `STATUS` bit 4 on the low address bits
+  alone survives the top-level bench, since the AXI slave drives read data
+  to 0 on every SLVERR. Only the unit bench of the flag catches it.
+* Decap cells have no power view, so their leakage is not counted, and the
+  IR analysis is static, so their benefit is not claimed.
+* The bench's surviving mutants, as in release 2.1; the top-level bench
+  cannot reach 65,535 losses, so saturation is tested by the unit bench of
+  `meas_out` and the model's tests.
+* OpenSTA reads up to about 40 ps more slack than the router on output
+  budgets that count from a register pin (runs handoff_sdc_01 and
+  handoff_sdc_02).
+* Flat setup at 1.25 GHz reads +4.1 ps on the partition's first twiddle
+  multiplier, where the partition's own sign-off reads +11.5 ps for its
+  worst path. The two timers' difference was not looked into.
+* The Vt stage estimates each swap's gain from fixed medians of the kit's
+  tables, and on the partition's tree both of its passes stopped at their
+  round limits, leaving the last 15 failing endpoints to setup repair (run
+  vt_stage_01).
+* Flat timing counts the top's output budgets from the mean arrival over
+  every register of `clk`, about 75 ps ahead of the mean over the top's own
+  registers that the top's sign-off and the integration notes use. The Vt
+  stage gives the top's output paths 80 ps more target to cover it.
+* CI took 31.5 minutes beside a sign-off run, over the 20 minutes aimed at,
+  since it now runs the bench and mutants of both grades.
+* The figures that rest on the SRAMs' typical-only views are estimates, and
+  the sign-off DRC judges a sample of windows.
+
+No item stands open in the sign-off's pending list, and no locked limit
+was found to misstate the requirements.
 
 ## Release 2.1
 
@@ -160,10 +237,11 @@ since commit 20f153c, and its outlines are unchanged.
 
 The test command is `make ci`, which `.ci/run` calls. It first checks that
 the team's tools are installed (`make tools-check`), then runs the sign-off
-command's lock, design, bench, coverage and mutant checks on both levels,
-the unit benches, the partition's flow through placement with its checks,
-the spare check of the placed partition, the proof that the placed
-partition equals its RTL, the early constraint checks of both levels, the
+command's lock, design, bench and mutant checks on both levels in both
+grades, with coverage, the unit benches, the partition's flow through
+placement with its checks, the spare check of the placed partition, the
+proof that the placed partition equals its RTL, the early constraint checks
+of both levels in both grades, the port budget reader and its faults, the
 floorplan checks of both levels, and the four-state, latency and scan shift
 checks. The top's run also plants the faults of releases 1.1 and 2.1 and
 expects the bench or the unit benches to catch each.
@@ -173,16 +251,19 @@ expects the bench or the unit benches to catch each.
 | `make place`, `make gds` | partition through placement, or to GDS |
 | `make top-place`, `make top-gds` | top through placement, or to GDS with the partitions merged |
 | `make top-clock-report` | H-tree lengths, tap spread, insertion and skew at SS and FF |
-| `make flat-timing`, `make share-check` | flat timing of both levels, utilization and cell shares |
+| `make flat-timing-grades`, `make flat-timing` | flat timing of both levels in both grades, or in the grade of `GRADE` (1250 or 1062) |
+| `make share-check` | utilization and cell shares, SLVT and hold buffers among them |
 | `make scan-check`, `make x-check`, `make latency-check` | scan shift, four-state outputs after reset, latencies |
 | `make sources-check`, `make bump-currents` | IR sources of both levels against the routed layouts, and the current of each bump in the top's IR run |
 | `make spare-check-place`, `make spare-check` | spare cells of the placed partition, or of both routed levels, against the step that placed them |
 | `make spare-check-faults`, `make share-check-faults` | the spare check on thirteen bad copies of the placed top, and the share check with the fill counted as cells, each of which must fail |
 | `make unit` | unit benches of `meas_out` and the `STATUS` flag on `rtl/` |
 | `make equiv` | the placed partition's netlist against its RTL, the spare cells taken out once their outputs are seen open |
-| `make handoff-sdc`, `make handoff-sdc-check`, `make handoff-sdc-paths` | stand-alone constraints of both levels from the routed layouts, their port slacks against the committed constraints in the router, and the ports that a plain OpenSTA session times |
-| `make signoff` | both levels from a clean checkout to GDS, the sign-off command with `--record` on `corr_part` and `dd_tracker`, and the checks above |
-| `make handoff` | GDS, LEF, netlist, SPEF and stand-alone SDC of both levels, the partition's Liberty and port budgets, the spare-cell lists, the H-tree script and the sign-off, flat and clock reports in `build/handoff/` with a manifest, refusing a missing or stale file |
+| `make handoff-sdc`, `make handoff-sdc-check`, `make handoff-sdc-paths` | stand-alone constraints of both levels in both grades from the routed layouts, their port slacks against the committed constraints in the router, and the ports that a plain OpenSTA session times |
+| `make handoff-sdc-fault`, `make handoff-budgets-fault` | the port slack comparison, the stand-alone writer and the port budget reader on bad inputs, each of which must fail |
+| `make signoff` | both levels from a clean checkout to GDS, the sign-off command with `--record` on `corr_part_1250`, `corr_part`, `dd_tracker_1250` and `dd_tracker`, and the checks above |
+| `make handoff` | the 3.0 set in `build/handoff/` with a manifest: GDS, LEF, netlist and SPEF of both levels, the partition's Liberty, the stand-alone SDCs and port budgets of both grades, the spare-cell lists, the H-tree script and the reports of all four sign-offs, of flat timing in both grades and of the clock tree, refusing a missing or stale file |
+| `make shell SCRIPT=file.tcl` | a router session with the partition's settings (`LEVEL_ENV=top` for the top's), for reading paths |
 
 The project needs the `signoff` command, the team's synthesis, layout,
 simulation and equivalence tools (see `tools/README.rst`), Verilator,
@@ -197,6 +278,6 @@ patch and Python 3 with NumPy.
 | `rtl/`, `macros/` | RTL, and simulation models of the SRAM macros and the clock gate |
 | `model/`, `tb/`, `tests/` | reference model, testbench, generated cases, unit tests and project checks |
 | `constraints/`, `flow/`, `tools/` | constraints by level and mode, layout stages, tool scripts |
-| `signoff/`, `design.json`, `designs/` | sign-off configuration of both levels |
+| `signoff/`, `design.json`, `designs/` | sign-off configurations of both levels in both grades |
 | `scripts/`, `mk/` | project checks and their make targets |
 | `runs/` | record of the runs that decided something |
