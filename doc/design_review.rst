@@ -482,8 +482,9 @@ rebuild at 941 ps, with nothing run.
      - The partition trial that placed the 941 ps netlist at 800 ps, with
        WNS -38.1 ps and TNS -2,674 ps at SS on ideal clocks and endpoints
        under a 15 ps target in ``u_fft256`` (212), ``u_code_mult`` (71),
-       ``u_map_accum`` (37) and ``u_quarter_mixer`` (28). The top's are
-       none: the top, synthesized against 800 ps, met the stage's targets (30 ps placed, 25 ps on the tree) before it ran.
+       ``u_map_accum`` (37) and ``u_quarter_mixer`` (28). The top,
+       synthesized against 800 ps, had no endpoint under the stage's
+       targets (30 ps placed, 25 ps on the tree) before it ran.
    * - G5
      - Room for a later metal change is set in the base layers, and SLVT
        left for repair does not help it, because such a change cannot move

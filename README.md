@@ -256,6 +256,7 @@ expects the bench or the unit benches to catch each.
 | `make scan-check`, `make x-check`, `make latency-check` | scan shift, four-state outputs after reset, latencies |
 | `make sources-check`, `make bump-currents` | IR sources of both levels against the routed layouts, and the current of each bump in the top's IR run |
 | `make spare-check-place`, `make spare-check` | spare cells of the placed partition, or of both routed levels, against the step that placed them |
+| `make top-check-floorplan`, `make top-check-pins-fault` | outline, partition row, released pins and chains of the placed top, and the pin check on a copy with one pin moved, which must fail |
 | `make spare-check-faults`, `make share-check-faults` | the spare check on thirteen bad copies of the placed top, and the share check with the fill counted as cells, each of which must fail |
 | `make unit` | unit benches of `meas_out` and the `STATUS` flag on `rtl/` |
 | `make equiv` | the placed partition's netlist against its RTL, the spare cells taken out once their outputs are seen open |
