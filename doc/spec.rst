@@ -322,7 +322,7 @@ divider and clock root toward the south.
 The top's signal pins stand where releases 2.0 and 2.1 put them, from a
 table of that layout (``flow/dd_tracker/pins.txt``), so the SoC's wiring is
 the same for every release and grade. The partition's pins come from its
-own floorplan script and have not moved since release 1.0.
+own floorplan script and are those of release 2.1.
 
 Inside the partition the five SRAMs stand along the north edge in the order
 of the data flow from the inner edge: the two map SRAMs, the spectrum buffer
