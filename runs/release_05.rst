@@ -32,7 +32,8 @@ figures as estimates.
 CI ran ``.ci/run`` in another clean clone of ``d9f8741`` with an empty home
 folder, beside the sign-off run, and passed 20 of 20 steps in 31.5
 minutes. The commits after ``d9f8741`` change only ``runs/`` and ``doc/``
-and the README.
+and the README. CI passed 20 of 20 steps again at ``434c7c7``, alone on
+the machine, in 23.7 minutes.
 
 Not run at the release: ``make handoff-sdc-fault`` and
 ``make handoff-budgets-fault`` (the latter runs in CI), and ``make equiv``
