@@ -19,16 +19,23 @@ $(SCAN)/cells.v: scripts/gen_cell_models.py
 	python3 scripts/gen_cell_models.py $@ $(LIBERTY)
 
 # The partition is built once as a block of its own, which keeps the build near a minute and a half.
+# The simulator's hierarchical makefile names the block's model and its wrapper as two targets of one rule,
+# so a parallel build can verilate the block twice at once and compile a half-written header (seen in CI on
+# release 3.0's candidate). The models are therefore made first in one serial pass, and only the C++ is
+# compiled in parallel.
+SCAN_VERILATE = verilator --cc --exe --main --timing -Wno-fatal -Wno-lint -Wno-style --hierarchical --threads 1 \
+	-CFLAGS -O0 --top-module scan_tb -Mdir $(SCAN)/obj -o scan_sim
 scan-check: $(SCAN)/cells.v
 	@test -n "$(SCAN_PART_NETLIST)" -a -n "$(SCAN_TOP_NETLIST)" || { echo "scan check: no placed netlist of both levels"; exit 1; }
 	@echo "scan check on $(SCAN_PART_NETLIST) and $(SCAN_TOP_NETLIST)"
 	python3 scripts/scan_check.py structure --part $(SCAN_PART_NETLIST) --top $(SCAN_TOP_NETLIST) \
 		--models $(SCAN_MODELS) --out $(SCAN)/chains.json
 	rm -rf $(SCAN)/obj
-	$(VERILATOR_CHECK) --hierarchical --threads 1 -CFLAGS -O0 --top-module scan_tb -Mdir $(SCAN)/obj -o scan_sim \
-		tests/scan/scan.vlt tests/scan/scan_tb.sv $(SCAN_MODELS) $(SCAN_PART_NETLIST) $(SCAN_TOP_NETLIST) \
-		> $(SCAN)/build.log 2>&1 \
-		|| { grep %Error $(SCAN)/build.log | head -20; echo "scan check: build failed, see $(SCAN)/build.log"; exit 1; }
+	{ $(SCAN_VERILATE) tests/scan/scan.vlt tests/scan/scan_tb.sv $(SCAN_MODELS) $(SCAN_PART_NETLIST) $(SCAN_TOP_NETLIST) \
+		&& $(MAKE) -C $(SCAN)/obj -f Vscan_tb_hier.mk -j 4 hier_build; } > $(SCAN)/build.log 2>&1 \
+		|| { grep -e %Error -e 'error:' $(SCAN)/build.log | head -20; echo "scan check: build failed, see $(SCAN)/build.log"; exit 1; }
+	@test "$$(grep -c '^- Verilator: Built from .* into [1-9]' $(SCAN)/build.log)" -eq 2 \
+		|| { echo "scan check: the partition and the bench were not each verilated once, see $(SCAN)/build.log"; exit 1; }
 	$(SCAN)/obj/scan_sim +trace=$(SCAN)/trace.txt > $(SCAN)/run.log 2>&1
 	python3 scripts/scan_check.py compare --chains $(SCAN)/chains.json --trace $(SCAN)/trace.txt
 
