@@ -11,7 +11,8 @@ clock, and 1.25 GHz.
 
 ![Routed top of release 3.0, partitions west to east](runs/dd_tracker_route.png)
 
-The routed top of release 3.0 (run signoff_clean_08, commit d9f8741): the four
+The routed top of release 3.0 (run signoff_clean_08, commit d9f8741, the same
+layout byte for byte as run signoff_clean_09 at the release commit 4d5ceec): the four
 partitions in one row, the left pair mirrored, and the centre region with
 the code store against the partitions' north edge, the sample ring on the
 die's middle line and the top's logic, all under the M8 and M9 power grid
@@ -24,9 +25,10 @@ stand in the rows of both levels. The partition alone is in
 Timing is at SS with 5% OCV and 30 ps of setup uncertainty, and hold also at
 FF, with parasitics extracted from the routed layouts. Figures that rest on
 the SRAM macros' typical-only views (memory paths, power, IR drop) are
-estimates. Release 3.0 figures come from run signoff_clean_08, a clean `make
-signoff` at commit d9f8741, which built each level once and signed it off
-in both grades. Release 2.1 figures come from run signoff_clean_07 at
+estimates. Release 3.0 figures come from run signoff_clean_09, a clean `make
+signoff` at the release commit 4d5ceec, which built each level once and
+signed it off in both grades; run signoff_clean_08 at commit d9f8741 gave
+the same layouts and figures. Release 2.1 figures come from run signoff_clean_07 at
 commit 040f91a. Cells are counted without taps, spare cells and fill.
 
 | Target | Limit | Release 3.0, 1.25 GHz grade | Release 3.0, 1.0625 GHz grade | Release 2.1 |
@@ -89,15 +91,19 @@ both grades, so the same masks serve the 1.0625 GHz part
   views and the stand-alone constraints, port budgets and reports of both
   grades.
 
-Its release commit is 3ad5846, which adds to d9f8741 only the figures
-that one clean `make signoff` there recorded (run signoff_clean_08). That
-run gave SIGNOFF PASS on `corr_part_1250`, `corr_part`, `dd_tracker_1250`
-and `dd_tracker`, with every project check passing in both grades, in 80
-minutes. The release bars (`signoff run --release`) passed on all four on
-that build, `make handoff` built the 3.0 set from the clean tree at
-3ad5846, and CI passed 20 of 20 steps in a clean clone of d9f8741 with an
-empty home folder, in 31.5 minutes beside the sign-off run (run
-release_05). Later commits add only run records and documents.
+Its release commit is 4d5ceec. A first candidate, 3ad5846, did not land:
+CI failed there at the scan shift check, whose simulation build verilated
+the partition twice at once (run ci_scan_01). Commit 4d5ceec changes only
+that build. One clean `make signoff` at 4d5ceec (run signoff_clean_09) gave
+SIGNOFF PASS on `corr_part_1250`, `corr_part`, `dd_tracker_1250` and
+`dd_tracker`, with every project check passing in both grades, in 78
+minutes, on layouts equal byte for byte to those of run signoff_clean_08,
+so the figures it recorded left `runs/signoff.csv` as it was. The release
+bars (`signoff run --release`) passed on all four on that build, `make
+handoff` built the 3.0 set from the clean tree at 4d5ceec, and CI passed
+20 of 20 steps in a clean clone of 4d5ceec with an empty home folder, in
+32.5 minutes beside the sign-off run (run release_06). Later commits add
+only run records and documents.
 
 These stay open and listed:
 
@@ -105,9 +111,10 @@ These stay open and listed:
   at the south edge and in the pockets between the macros, as in release
   2.0. The spare check lists the miss up to 21.5 um.
 * The top's own share of the drop, planned at 0.5% inside the top's 2.0%,
-  was last measured in release 2.0 (0.70% on VDD and 0.61% on VSS, run
-  dd_tracker_ir_03) and not again for 3.0, whose top draws 16.7 mW of its
-  own at 1.25 GHz against 14.7 mW in release 2.1.
+  reads 0.87% on VDD and 0.73% on VSS in the 1.25 GHz grade, at core clock
+  buffers of the centre region (run dd_tracker_ir_04, on the layout of
+  signoff_clean_08), against 0.70% and 0.61% in release 2.0. The whole
+  top reads 1.46%, within its 2.0% limit.
 * The partition's routed utilization, 56.3%, leaves little room under
   its 57% ceiling for a later change of the base layers.
 * The fault that decodes the read of `STATUS` bit 4 on the low address bits
@@ -132,8 +139,8 @@ These stay open and listed:
   every register of `clk`, about 75 ps ahead of the mean over the top's own
   registers that the top's sign-off and the integration notes use. The Vt
   stage gives the top's output paths 80 ps more target to cover it.
-* CI took 31.5 minutes beside a sign-off run and 23.7 minutes alone (at
-  commit 434c7c7), over the 20 minutes aimed at, since it now runs the bench
+* CI took 32.5 minutes beside a sign-off run at 4d5ceec, and 23.7 minutes
+  alone at commit 434c7c7, over the 20 minutes aimed at, since it now runs the bench
   and mutants of both grades.
 * The figures that rest on the SRAMs' typical-only views are estimates, and
   the sign-off DRC judges a sample of windows.
