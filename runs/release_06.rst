@@ -30,3 +30,7 @@ the README.
 Not run at this release: ``make handoff-sdc-fault`` and
 ``make handoff-budgets-fault`` (the latter runs in CI), and ``make equiv``
 beyond CI's step.
+
+CI passed 20 of 20 steps again at ``b0a8a6e``, which adds only these
+records and the README to ``4d5ceec``, in a clean clone with an empty home
+folder, alone on the machine, in 23.6 minutes.

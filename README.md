@@ -139,8 +139,8 @@ These stay open and listed:
   every register of `clk`, about 75 ps ahead of the mean over the top's own
   registers that the top's sign-off and the integration notes use. The Vt
   stage gives the top's output paths 80 ps more target to cover it.
-* CI took 32.5 minutes beside a sign-off run at 4d5ceec, and 23.7 minutes
-  alone at commit 434c7c7, over the 20 minutes aimed at, since it now runs the bench
+* CI took 32.5 minutes beside a sign-off run at 4d5ceec, and 23.6 minutes
+  alone at commit b0a8a6e, over the 20 minutes aimed at, since it now runs the bench
   and mutants of both grades.
 * The figures that rest on the SRAMs' typical-only views are estimates, and
   the sign-off DRC judges a sample of windows.
