@@ -22,11 +22,40 @@ step() {
     fi
 }
 
+# A step that reads only the sources runs in the background beside the flow's steps; its verdict is
+# written to a file and read once all have ended. A step with no verdict file counts as failed.
+background=""
+background_step() {
+    name=$1
+    shift
+    echo "== $name (in the background): $*"
+    rm -f "$out/$name.status"
+    ( if "$@" > "$out/$name.log" 2>&1; then echo pass; else echo fail; fi > "$out/$name.status" ) &
+    background="$background $name"
+}
+
+collect() {
+    wait
+    for name in $background; do
+        echo "== $name (from the background)"
+        if [ "$(cat "$out/$name.status" 2> /dev/null)" = pass ]; then
+            passed=$((passed + 1))
+            tail -n 3 "$out/$name.log"
+            echo "ci: $name passed"
+        else
+            failed=$((failed + 1))
+            tail -n 40 "$out/$name.log"
+            echo "ci: $name FAILED"
+        fi
+    done
+}
+
 # function: lock, design, bench and mutants at both levels in both grades, coverage, and the top's planted faults
-step signoff_top signoff run signoff/dd_tracker.toml --only lock,design,bench,coverage,mutants,faults --out "$out/signoff_top"
-step signoff_part signoff run signoff/corr_part.toml --only lock,design,bench,coverage,mutants --out "$out/signoff_part"
-step signoff_top_1250 signoff run signoff/dd_tracker_1250.toml --only lock,design,bench,mutants --out "$out/signoff_top_1250"
-step signoff_part_1250 signoff run signoff/corr_part_1250.toml --only lock,design,bench,mutants --out "$out/signoff_part_1250"
+# These read the sources alone, each into its own folder, so they run beside the flow's steps below.
+background_step signoff_top signoff run signoff/dd_tracker.toml --only lock,design,bench,coverage,mutants,faults --out "$out/signoff_top"
+background_step signoff_part signoff run signoff/corr_part.toml --only lock,design,bench,coverage,mutants --out "$out/signoff_part"
+background_step signoff_top_1250 signoff run signoff/dd_tracker_1250.toml --only lock,design,bench,mutants --out "$out/signoff_top_1250"
+background_step signoff_part_1250 signoff run signoff/corr_part_1250.toml --only lock,design,bench,mutants --out "$out/signoff_part_1250"
 
 # unit benches of the measurement port and the STATUS flags
 step unit make unit UNIT_OUT="$out/unit"
@@ -60,5 +89,6 @@ step x_check make x-check
 step latency_check make latency-check
 step scan_check make scan-check
 
+collect
 echo "ci: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]
