@@ -139,9 +139,6 @@ These stay open and listed:
   every register of `clk`, about 75 ps ahead of the mean over the top's own
   registers that the top's sign-off and the integration notes use. The Vt
   stage gives the top's output paths 80 ps more target to cover it.
-* CI took 32.5 minutes beside a sign-off run at 4d5ceec, and 23.6 minutes
-  alone at commit b0a8a6e, over the 20 minutes aimed at, since it now runs the bench
-  and mutants of both grades.
 * The figures that rest on the SRAMs' typical-only views are estimates, and
   the sign-off DRC judges a sample of windows.
 
@@ -253,6 +250,10 @@ of both levels in both grades, the port budget reader and its faults, the
 floorplan checks of both levels, and the four-state, latency and scan shift
 checks. The top's run also plants the faults of releases 1.1 and 2.1 and
 expects the bench or the unit benches to catch each.
+The four sign-off runs read only the sources, so they run in the
+background beside the flow's steps, and their verdicts are counted at the
+end. CI took 12.6 minutes alone in a clean clone of commit e13da93, against
+23.6 minutes with every step in turn at b0a8a6e (run ci_time_01).
 
 | Target | What it does |
 |---|---|
