@@ -103,7 +103,8 @@ bars (`signoff run --release`) passed on all four on that build, `make
 handoff` built the 3.0 set from the clean tree at 4d5ceec, and CI passed
 20 of 20 steps in a clean clone of 4d5ceec with an empty home folder, in
 32.5 minutes beside the sign-off run (run release_06). Later commits add
-only run records and documents.
+run records and documents, and commit e13da93 runs CI's sign-off steps in
+the background (run ci_time_01); none changes the design or its flow.
 
 These stay open and listed:
 
