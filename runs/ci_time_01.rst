@@ -23,3 +23,6 @@ folder, alone on the machine:
 
 Each sign-off run takes longer beside the others (the top's 11.9 minutes
 against 7.0), and the top's run now sets CI's length.
+
+CI passed 20 of 20 steps again at ``43fc5c2`` in a clean clone, alone, in
+12.7 minutes.
