@@ -7,8 +7,9 @@ FLAT_CORNERS = SS FF
 FLAT_MACROS = $(sort $(CORR_MACROS) $(TOP_MACROS))
 FLAT_TOP ?= $(TOP)
 FLAT_TOP_SPEF ?= $(FLAT_TOP)/6_route.spef
+FLAT_PART_SPEF ?= $(CORR)/6_route.spef
 FLAT_ENV = TOP_NETLIST=$(FLAT_TOP)/final.v PART_NETLIST=$(CORR)/final.v \
-	TOP_SPEF=$(FLAT_TOP_SPEF) PART_SPEF=$(CORR)/6_route.spef \
+	TOP_SPEF=$(FLAT_TOP_SPEF) PART_SPEF=$(FLAT_PART_SPEF) \
 	MACRO_LEF="$(FLAT_MACROS:%=$(PLATFORM_DIR)/lef/%.lef)" MACRO_LIBERTY="$(FLAT_MACROS:%=$(LIB_DIR)/%.lib)"
 
 .PHONY: flat-timing share-check sources-check signoff handoff
@@ -43,6 +44,27 @@ FLAT_1250 = build/flat_1250
 flat-timing-grades:
 	$(MAKE) --no-print-directory flat-timing GRADE=1250 FLAT=$(FLAT_1250)
 	$(MAKE) --no-print-directory flat-timing GRADE=1062 FLAT=$(FLAT)
+
+# flat timing of both grades on the sign-off's own extraction of each level, in place of the router's, and the
+# net capacitance of the two extractions compared. It reads the parasitics that the four sign-off runs of make
+# signoff extracted, and judges the same limits. The sign-off extracts one corner and writes it for each, so the
+# SS file serves both corners only if FF equals it.
+FLAT_RC = build/flat_rc
+.PHONY: flat-timing-signoff-rc
+flat-timing-signoff-rc:
+	for config in corr_part_1250 dd_tracker_1250 corr_part dd_tracker; do \
+		spef=$(SIGNOFF_OUT)/$$config/parasitics; \
+		test -s $$spef/SS.spef || { echo "flat-timing-signoff-rc: $$spef/SS.spef is missing: run make signoff first"; exit 1; }; \
+		cmp -s $$spef/SS.spef $$spef/FF.spef || { echo "flat-timing-signoff-rc: $$spef/FF.spef differs from SS.spef"; exit 1; }; \
+	done
+	$(MAKE) --no-print-directory flat-timing GRADE=1250 FLAT=$(FLAT_RC)_1250 \
+		FLAT_TOP_SPEF=$(SIGNOFF_OUT)/dd_tracker_1250/parasitics/SS.spef FLAT_PART_SPEF=$(SIGNOFF_OUT)/corr_part_1250/parasitics/SS.spef
+	$(MAKE) --no-print-directory flat-timing GRADE=1062 FLAT=$(FLAT_RC) \
+		FLAT_TOP_SPEF=$(SIGNOFF_OUT)/dd_tracker/parasitics/SS.spef FLAT_PART_SPEF=$(SIGNOFF_OUT)/corr_part/parasitics/SS.spef
+	for pair in corr_part_1250:$(CORR) dd_tracker_1250:$(TOP) corr_part:$(CORR) dd_tracker:$(TOP); do \
+		python3 scripts/spef_caps.py $(SIGNOFF_OUT)/$${pair%%:*}/parasitics/SS.spef $${pair#*:}/6_route.spef \
+			--label "net capacitance, the router's extraction against $${pair%%:*}'s: " || exit 1; \
+	done
 
 # utilization of the partition, and SLVT and hold buffer shares of each level and of the die
 # The tolerance on utilization covers the tree and the repairs that come after the floorplan sized the core.
