@@ -591,7 +591,11 @@ Not checked, and estimates
   (electromigration) are not checked.
 * The top's sign-off times the partitions by their views, not flat. The flat
   timing of both levels is a separate project check, whose reports are
-  handed off.
+  handed off. It reads the router's extraction of each level, which gives
+  the nets about 10% more capacitance than the sign-off's extraction, so
+  its setup figures are the more pessimistic of the two (+4.1 ps against
+  +10.8 ps at 1.25 GHz) and its worst hold at FF 0.2 ps more optimistic
+  (+7.6 ps against +7.4 ps) (run flat_extraction_01).
 * The partitions' timing views keep ``scan_en`` free, so the top times the
   scan outputs in func mode too, where they carry no data in operation
   (*Design review*, finding D1). The path passes in both modes.

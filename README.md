@@ -103,8 +103,10 @@ bars (`signoff run --release`) passed on all four on that build, `make
 handoff` built the 3.0 set from the clean tree at 4d5ceec, and CI passed
 20 of 20 steps in a clean clone of 4d5ceec with an empty home folder, in
 32.5 minutes beside the sign-off run (run release_06). Later commits add
-run records and documents, and commit e13da93 runs CI's sign-off steps in
-the background (run ci_time_01); none changes the design or its flow.
+run records and documents, commit e13da93 runs CI's sign-off steps in
+the background (run ci_time_01), and commit dec7100 adds a flat timing
+target on the sign-off's extraction (run flat_extraction_01); none changes
+the design or a step that builds or signs it off.
 
 These stay open and listed:
 
@@ -129,9 +131,14 @@ These stay open and listed:
 * OpenSTA reads up to about 40 ps more slack than the router on output
   budgets that count from a register pin (runs handoff_sdc_01 and
   handoff_sdc_02).
-* Flat setup at 1.25 GHz reads +4.1 ps on the partition's first twiddle
-  multiplier, where the partition's own sign-off reads +11.5 ps for its
-  worst path. The two timers' difference was not looked into.
+* Flat timing reads the router's extraction of each level, which gives the
+  nets about 10% more capacitance than the sign-off's own extraction. Flat
+  setup at 1.25 GHz reads +4.1 ps on the partition's first twiddle
+  multiplier on the router's extraction and +10.8 ps on the sign-off's,
+  against +11.5 ps in the partition's sign-off; worst flat hold at FF reads
+  +7.6 ps on the router's and +7.4 ps on the sign-off's (run
+  flat_extraction_01, `make flat-timing-signoff-rc`). Which extraction is
+  nearer to silicon was not judged.
 * The Vt stage estimates each swap's gain from fixed medians of the kit's
   tables, and on the partition's tree both of its passes stopped at their
   round limits, leaving the last 15 failing endpoints to setup repair (run
@@ -262,6 +269,7 @@ end. CI took 12.6 minutes alone in a clean clone of commit e13da93, against
 | `make top-place`, `make top-gds` | top through placement, or to GDS with the partitions merged |
 | `make top-clock-report` | H-tree lengths, tap spread, insertion and skew at SS and FF |
 | `make flat-timing-grades`, `make flat-timing` | flat timing of both levels in both grades, or in the grade of `GRADE` (1250 or 1062) |
+| `make flat-timing-signoff-rc` | flat timing of both grades on the parasitics that the sign-off runs extracted, and the net capacitance of both extractions compared, after `make signoff` |
 | `make share-check` | utilization and cell shares, SLVT and hold buffers among them |
 | `make scan-check`, `make x-check`, `make latency-check` | scan shift, four-state outputs after reset, latencies |
 | `make sources-check`, `make bump-currents` | IR sources of both levels against the routed layouts, and the current of each bump in the top's IR run |
