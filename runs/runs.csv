@@ -56,3 +56,4 @@ signoff_clean_09,4d5ceec,make signoff PASS on corr_part_1250 corr_part dd_tracke
 release_06,4d5ceec,release bars PASS on corr_part_1250 corr_part dd_tracker_1250 dd_tracker; make handoff 122 files,+11.5 (corr_part_1250) and +63.5 (dd_tracker_1250),0.0,+7.8 (top) and +9.8 (partition),0,0,4438
 ci_time_01,e13da93,CI 20 of 20 in 12.6 minutes alone with the sign-off runs in the background (23.6 before),,,,,,
 flat_extraction_01,dec7100,flat timing of both grades on the sign-off's extraction: setup +10.8 (1.25 GHz) against +4.1 on the router's; router's net capacitance about 10% higher,+10.8 (1.25 GHz flat),0.0,+7.4 (flat FF),,,
+power_baseline_01,4d5ceec,power of release 3.0 over the steady window: tracker 248.01 mW (1.25 GHz) and 216.37 mW; top's standard cells 6.86 and 5.84 mW,,,,,,

@@ -79,6 +79,8 @@ def table(points):
     lines = [
         f"{BEGIN} from the top's {LAYER} straps under the SoC's bumps",
         "[power]",
+        'from_ns = "steady_from_ns"',
+        'to_ns = "steady_to_ns"',
     ]
     for net, net_points in points.items():
         lines.append(f"sources.{net} = [")

@@ -29,3 +29,12 @@ uncertainty_ns = [0.008, 0.030]
 figure = "die_area_um2"
 min = 10838
 max = 10860
+
+[[goal]]
+figure = "power_mw"
+max = 44.0
+
+[[goal]]
+figure = "cell_power_mw"
+value = "power_mw - macro_power_mw"
+max = 17.0

@@ -89,3 +89,12 @@ max = 2700
 figure = "die_area_um2"
 min = 59140
 max = 59260
+
+[[goal]]
+figure = "power_mw"
+max = 185.0
+
+[[goal]]
+figure = "cell_power_mw"
+value = "power_mw - macro_power_mw"
+max = 4.0

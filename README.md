@@ -108,6 +108,12 @@ the background (run ci_time_01), and commit dec7100 adds a flat timing
 target on the sign-off's extraction (run flat_extraction_01); none changes
 the design or a step that builds or signs it off.
 
+To rebuild release 3.0, check out 4d5ceec in a clean clone and run `make
+signoff` there. The lock now holds the limits of release 4.0, whose 1.25 GHz
+grade adds power goals that the 3.0 layouts do not meet, so the rebuild runs
+either beside the lock of release 3.0 or with no lock beside the clone, in
+which case the lock check is the one item that does not pass.
+
 These stay open and listed:
 
 * The partition's 24 spare clusters reach 20.6 um at worst, against 15 um,
@@ -176,8 +182,8 @@ To rebuild release 2.1, check out 040f91a in a clean clone and run `make
 signoff` there. It rebuilds both levels of release 2.0, checks them
 against the release digests, applies the change and signs off
 `corr_part`, `dd_tracker` and `dd_tracker_eco2`. The sign-off command's
-lock check compares every locked file, and the lock now holds release
-3.0's limits beside the 2.1 sources, so the rebuild runs either beside the
+lock check compares every locked file, and the lock now holds the limits
+of later releases beside the 2.1 sources, so the rebuild runs either beside the
 lock of release 2.1 or with no lock beside the clone, in which case the
 lock check is the one item that does not pass.
 
