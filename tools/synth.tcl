@@ -23,9 +23,11 @@ if {[info exists env(MACRO_LIBERTY)] && $env(MACRO_LIBERTY) ne ""} {
 
 # cells left to layout or without a scan twin
 # Only DFFHQN has an SDFH twin, so every other flop is barred. The xp sizes crowd the pins of the rows.
+# The one clock gate that synthesis may add is the RVT ICGx1; the RTL's own gates are instantiated.
 set_dont_use {
     DFFHQx4_ASAP7_75t_* DFFLQ*_ASAP7_75t_* DFFASRHQN*_ASAP7_75t_* DHL*_ASAP7_75t_* DLL*_ASAP7_75t_*
-    SDF*_ASAP7_75t_* ICG*_ASAP7_75t_* *x1p*_ASAP7_75t_* *xp*_ASAP7_75t_*
+    SDF*_ASAP7_75t_* ICGx[2-9]*_ASAP7_75t_* ICGx1_ASAP7_75t_L ICGx1_ASAP7_75t_SL
+    *x1p*_ASAP7_75t_* *xp*_ASAP7_75t_*
 }
 
 # registers as written
@@ -34,6 +36,11 @@ set_dont_use {
 set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
+
+# clock gates on enable registers
+# Registers that share an enable, eight bits or more, get an ICGx1 in place of their hold multiplexers.
+# The gates' test enables are tied low here and joined to scan_en in the layout's scan stage.
+set_clock_gating -cells ICGx1_ASAP7_75t_R -min_bits 8
 
 read_rtl -top $top {*}$sources
 link_design $top
@@ -44,6 +51,7 @@ read_sdc -read_dir /opt/signoff $option(sdc)
 set_layout_estimate -figures {derate 0.05}
 
 synthesize -effort high -stages $out/stages
+write_hints $out/hints
 report_results
 write_netlist $out/$top.v
 report_cell_usage -flat > $out/cells.rpt
