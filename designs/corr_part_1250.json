@@ -4,6 +4,7 @@
     "rtl/dd_pkg.sv",
     "rtl/bcast_relay.sv",
     "rtl/beat_decoder.sv",
+    "rtl/clock_gate.sv",
     "rtl/code_mult.sv",
     "rtl/corr_part.sv",
     "rtl/fft256.sv",
@@ -47,7 +48,6 @@
       "rtl/axi_slave.sv",
       "rtl/bcast_seq.sv",
       "rtl/clk_div2.sv",
-      "rtl/clock_gate.sv",
       "rtl/code_store.sv",
       "rtl/dd_tracker.sv",
       "rtl/meas_out.sv",

@@ -1,6 +1,6 @@
 # checks of the netlists and of the RTL in simulation
 CHECK_DIR = build/checks
-CHECK_RTL = rtl/dd_pkg.sv $(filter-out rtl/dd_pkg.sv,$(wildcard rtl/*.sv)) $(wildcard macros/*.v)
+CHECK_RTL = rtl/dd_pkg.sv $(filter-out rtl/dd_pkg.sv,$(wildcard rtl/*.sv)) $(wildcard macros/*.v tests/models/*.v)
 VERILATOR_CHECK = verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --build-jobs 4
 
 .PHONY: scan-check x-check latency-check checks

@@ -3,7 +3,9 @@ module bcast_seq
 (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         test_enable,
 
+  input  logic         block_ahead,
   input  logic         block_done,
   input  logic [15:0]  block_number,
 
@@ -22,6 +24,7 @@ module bcast_seq
   input  logic [127:0] code_word,
   output logic         code_busy,
 
+  input  logic         map_read_ahead,
   input  logic         map_read_request,
   input  logic [11:0]  map_read_address,
   output logic         map_read_taken,
@@ -58,6 +61,7 @@ module bcast_seq
   phase_t      phase;
   logic [10:0] count;
   logic        last_code;
+  logic [2:0]  kind_read;
 
   // flags the last code beat one cycle ahead, since a block decision waits on it
   always_ff @(posedge clk) begin
@@ -95,15 +99,47 @@ module bcast_seq
   logic [15:0] open_code_phase;
   logic [3:0]  open_m1;
 
+  // block gate
+  // Block decisions change only with block_done, and the payload stages only for a header or a read
+  // beat, so the gate opens a cycle ahead of each and closes once they have passed.
+  logic block_gate_open;
+  logic block_clk;
+
   always_ff @(posedge clk) begin
+    if (!rst_n)
+      block_gate_open <= 1'b1;
+    else
+      block_gate_open <= block_ahead || block_done || phase == HEADER || kind_read == BEAT_HEADER
+                         || map_read_ahead || map_read_request || kind_read == BEAT_READ;
+  end
+
+  clock_gate #(.DRIVE(1)) u_block_clock_gate (
+    .clk(clk),
+    .enable(block_gate_open || !rst_n),
+    .test_enable(test_enable),
+    .gated_clk(block_clk)
+  );
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      awaiting_measurement <= 1'b0;
+      held <= 1'b0;
+    end else begin
+      if (accept && block_first)
+        awaiting_measurement <= 1'b1;
+      else if (measurement_valid)
+        awaiting_measurement <= 1'b0;
+      held <= hold_now && phase == IDLE;
+    end
+  end
+
+  always_ff @(posedge block_clk) begin
     if (!rst_n) begin
       dwell_open <= 1'b0;
       dwell_remaining <= 4'd0;
-      awaiting_measurement <= 1'b0;
       settle_count <= 2'd0;
       held_count <= 16'd0;
       block_overrun_set <= 1'b0;
-      held <= 1'b0;
       dwell_block <= 16'd0;
       dwell_carrier <= 32'd0;
       dwell_code_phase <= 16'd0;
@@ -125,19 +161,13 @@ module bcast_seq
         dwell_length_m1 <= block_first ? dwell_m1 : open_m1;
       end
 
-      if (accept && block_first)
-        awaiting_measurement <= 1'b1;
-      else if (measurement_valid)
-        awaiting_measurement <= 1'b0;
-
       if (held_block)
         held_count <= held_count + 16'd1;
       block_overrun_set <= drop;
-      held <= hold_now && phase == IDLE;
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge block_clk) begin
     if (accept && block_first) begin
       open_carrier <= carrier_in_force;
       open_code_phase <= code_phase_in_force;
@@ -150,7 +180,7 @@ module bcast_seq
   logic [1:0]  block_segment;
   logic [7:0]  window_start;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge block_clk) begin
     if (accept) begin
       header_payload <= {mag_shift, prod_shift, block_last, block_first, block_write, block_number};
       block_segment <= block_number[1:0] + segment_offset;
@@ -214,7 +244,6 @@ module bcast_seq
   // beat pipeline, aligned with the two-cycle memory reads
   logic [2:0]  kind_issue;
   logic [27:0] payload_issue;
-  logic [2:0]  kind_read;
   logic [27:0] payload_read;
   logic [1:0]  segment_read;
   logic        last_read;
@@ -254,7 +283,7 @@ module bcast_seq
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge block_clk) begin
     payload_read <= payload_issue;
     payload_data <= payload_read;
     segment_read <= block_segment;

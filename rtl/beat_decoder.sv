@@ -3,6 +3,7 @@ module beat_decoder
 (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic                  test_enable,
   input  logic [BEAT_WIDTH-1:0] beat,
 
   output logic                  block_write,
@@ -10,11 +11,13 @@ module beat_decoder
   output logic                  block_last,
   output logic [4:0]            block_mag_shift,
 
+  output logic                  sample_ahead,
   output logic                  sample_valid,
   output logic                  sample_first,
   output logic [7:0]            sample_i,
   output logic [7:0]            sample_q,
 
+  output logic                  code_ahead,
   output logic                  code_valid,
   output logic [2:0]            code_pass,
   output logic [7:0]            code_bin,
@@ -79,6 +82,9 @@ module beat_decoder
   end
 
   // decoded beat
+  assign sample_ahead = is_sample;
+  assign code_ahead = is_code;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       sample_valid <= 1'b0;

@@ -3,6 +3,8 @@ module code_mult
 (
   input  logic                         clk,
   input  logic                         rst_n,
+  input  logic                         test_enable,
+  input  logic                         code_ahead,
   input  logic                         code_valid,
   input  logic [2:0]                   code_pass,
   input  logic [7:0]                   code_bin,
@@ -29,6 +31,19 @@ module code_mult
   localparam logic signed [SHIFTED_WIDTH:0] LIMIT = (SHIFTED_WIDTH+1)'(CLAMP_LIMIT);
   localparam logic signed [SHIFTED_WIDTH:0] ONE = 1;
 
+  // clock gate
+  // Open from the first code beat through the cycle after the last product.
+  logic product_busy;
+  logic product_gate_open;
+  logic product_clk;
+
+  clock_gate #(.DRIVE(1)) u_product_clock_gate (
+    .clk         (clk),
+    .enable      (product_gate_open || !rst_n),
+    .test_enable (test_enable),
+    .gated_clk   (product_clk)
+  );
+
   // spectrum bin (k + d - 4) mod 256
   assign spectrum_read = code_valid;
   assign spectrum_address = code_bin + {5'd0, code_pass} - 8'd4;
@@ -41,7 +56,7 @@ module code_mult
   logic signed [15:0] code_real_pipe [READ_DELAY];
   logic signed [15:0] code_imag_pipe [READ_DELAY];
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge product_clk) begin
     for (int s = 0; s < DEPTH; s++) begin
       if (!rst_n)
         valid_pipe[s] <= 1'b0;
@@ -52,7 +67,7 @@ module code_mult
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge product_clk) begin
     for (int s = 0; s < DEPTH; s++) begin
       if (s == 0) begin
         first_pipe[s] <= code_bin == 8'd0;
@@ -66,7 +81,7 @@ module code_mult
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge product_clk) begin
     for (int s = 0; s < READ_DELAY; s++) begin
       if (s == 0) begin
         code_real_pipe[s] <= code_real;
@@ -85,28 +100,28 @@ module code_mult
   logic signed [PRODUCT_WIDTH-1:0] imag_real;
 
   split_multiplier #(.A_WIDTH(W), .B_WIDTH(16)) u_real_real (
-    .clk     (clk),
+    .clk     (product_clk),
     .a       (spectrum_real),
     .b       (code_real_pipe[READ_DELAY-1]),
     .product (real_real)
   );
 
   split_multiplier #(.A_WIDTH(W), .B_WIDTH(16)) u_imag_imag (
-    .clk     (clk),
+    .clk     (product_clk),
     .a       (spectrum_imag),
     .b       (code_imag_pipe[READ_DELAY-1]),
     .product (imag_imag)
   );
 
   split_multiplier #(.A_WIDTH(W), .B_WIDTH(16)) u_real_imag (
-    .clk     (clk),
+    .clk     (product_clk),
     .a       (spectrum_real),
     .b       (code_imag_pipe[READ_DELAY-1]),
     .product (real_imag)
   );
 
   split_multiplier #(.A_WIDTH(W), .B_WIDTH(16)) u_imag_real (
-    .clk     (clk),
+    .clk     (product_clk),
     .a       (spectrum_imag),
     .b       (code_real_pipe[READ_DELAY-1]),
     .product (imag_real)
@@ -116,7 +131,7 @@ module code_mult
   logic signed [SUM_WIDTH-1:0] sum_real;
   logic signed [SUM_WIDTH-1:0] sum_imag;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge product_clk) begin
     sum_real <= SUM_WIDTH'(real_real) - SUM_WIDTH'(imag_imag);
     sum_imag <= SUM_WIDTH'(real_imag) + SUM_WIDTH'(imag_real);
   end
@@ -125,7 +140,7 @@ module code_mult
   logic signed [SHIFTED_WIDTH-1:0] shifted_real;
   logic signed [SHIFTED_WIDTH-1:0] shifted_imag;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge product_clk) begin
     shifted_real <= SHIFTED_WIDTH'(sum_real >>> (7 + shift_pipe[READ_DELAY+2]));
     shifted_imag <= SHIFTED_WIDTH'(sum_imag >>> (7 + shift_pipe[READ_DELAY+2]));
   end
@@ -160,18 +175,32 @@ module code_mult
       clamped_imag = W'(rounded_imag);
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge product_clk) begin
     product_first <= first_pipe[DEPTH-1];
     product_pass <= pass_pipe[DEPTH-1];
     product_real <= clamped_real;
     product_imag <= -clamped_imag;
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge product_clk) begin
     if (!rst_n)
       product_valid <= 1'b0;
     else
       product_valid <= valid_pipe[DEPTH-1];
+  end
+
+  // gate enable from the valid pipeline
+  always_comb begin
+    product_busy = code_ahead || code_valid || product_valid;
+    for (int s = 0; s < DEPTH; s++)
+      product_busy = product_busy || valid_pipe[s];
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      product_gate_open <= 1'b0;
+    else
+      product_gate_open <= product_busy;
   end
 
 endmodule

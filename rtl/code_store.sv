@@ -1,6 +1,7 @@
 module code_store (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         test_enable,
 
   input  logic         code_read,
   input  logic [7:0]   code_bin,
@@ -79,6 +80,7 @@ module code_store (
 
   sram_1rw_256x128 u_sram (
     .clk(clk),
+    .test_enable(test_enable),
     .enable(ram_enable),
     .write(ram_write),
     .address(ram_address),

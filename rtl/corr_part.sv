@@ -66,10 +66,12 @@ module corr_part
   logic        block_first;
   logic        block_last;
   logic [4:0]  block_mag_shift;
+  logic        sample_ahead;
   logic        sample_valid;
   logic        sample_first;
   logic [7:0]  sample_i;
   logic [7:0]  sample_q;
+  logic        code_ahead;
   logic        code_valid;
   logic [2:0]  code_pass;
   logic [7:0]  code_bin;
@@ -84,15 +86,18 @@ module corr_part
   beat_decoder u_beat_decoder (
     .clk              (clk),
     .rst_n            (reset_n),
+    .test_enable      (scan_en),
     .beat             (beat),
     .block_write      (block_write),
     .block_first      (block_first),
     .block_last       (block_last),
     .block_mag_shift  (block_mag_shift),
+    .sample_ahead     (sample_ahead),
     .sample_valid     (sample_valid),
     .sample_first     (sample_first),
     .sample_i         (sample_i),
     .sample_q         (sample_q),
+    .code_ahead       (code_ahead),
     .code_valid       (code_valid),
     .code_pass        (code_pass),
     .code_bin         (code_bin),
@@ -114,7 +119,9 @@ module corr_part
   quarter_mixer #(.INPUT_DELAY(SAMPLE_PAD)) u_quarter_mixer (
     .clk          (clk),
     .rst_n        (reset_n),
+    .test_enable  (scan_en),
     .part_id      (part_id),
+    .sample_ahead (sample_ahead),
     .sample_valid (sample_valid),
     .sample_first (sample_first),
     .sample_i     (sample_i),
@@ -139,6 +146,8 @@ module corr_part
   code_mult u_code_mult (
     .clk              (clk),
     .rst_n            (reset_n),
+    .test_enable      (scan_en),
+    .code_ahead       (code_ahead),
     .code_valid       (code_valid),
     .code_pass        (code_pass),
     .code_bin         (code_bin),
@@ -203,6 +212,7 @@ module corr_part
   fft256 u_fft256 (
     .clk       (clk),
     .rst_n     (reset_n),
+    .test_enable (scan_en),
     .in_start  (fft_in_start),
     .in_real   (fft_in_real),
     .in_imag   (fft_in_imag),
@@ -226,6 +236,7 @@ module corr_part
   frame_tracker u_frame_tracker (
     .clk               (clk),
     .rst_n             (reset_n),
+    .test_enable       (scan_en),
     .frame_start       (fft_in_start),
     .start_inverse     (start_inverse),
     .start_pass        (start_pass),
@@ -251,6 +262,7 @@ module corr_part
   spectrum_buf u_spectrum_buf (
     .clk            (clk),
     .rst_n          (reset_n),
+    .test_enable    (scan_en),
     .write_enable   (element_valid && !element_inverse),
     .write_position (element_position),
     .write_real     (element_real),
@@ -264,9 +276,12 @@ module corr_part
   // map
   logic         accum_request;
   logic [6:0]   accum_lag;
-  logic         map_read_enable;
+  logic [1:0]   accum_banks;
+  logic [1:0]   map_read_enable;
   logic [6:0]   map_read_address;
   logic [127:0] read_cells;
+  logic         write_next_valid;
+  logic         write_next_block_last;
   logic         write_valid;
   logic [15:0]  write_value;
   logic [6:0]   write_lag;
@@ -276,97 +291,119 @@ module corr_part
   logic         write_last_cell;
 
   map_accum u_map_accum (
-    .clk               (clk),
-    .rst_n             (reset_n),
-    .element_valid     (element_valid),
-    .element_inverse   (element_inverse),
-    .element_pass      (element_pass),
-    .element_write     (element_write),
-    .element_first     (element_first),
-    .element_last      (element_last),
-    .element_mag_shift (element_mag_shift),
-    .element_position  (element_position),
-    .element_real      (element_real),
-    .element_imag      (element_imag),
-    .accum_request     (accum_request),
-    .accum_lag         (accum_lag),
-    .read_enable       (map_read_enable),
-    .read_address      (map_read_address),
-    .read_cells        (read_cells),
-    .write_valid       (write_valid),
-    .write_value       (write_value),
-    .write_lag         (write_lag),
-    .write_bin         (write_bin),
-    .write_block_last  (write_block_last),
-    .write_first_cell  (write_first_cell),
-    .write_last_cell   (write_last_cell)
+    .clk                   (clk),
+    .rst_n                 (reset_n),
+    .test_enable           (scan_en),
+    .element_valid         (element_valid),
+    .element_inverse       (element_inverse),
+    .element_pass          (element_pass),
+    .element_write         (element_write),
+    .element_first         (element_first),
+    .element_last          (element_last),
+    .element_mag_shift     (element_mag_shift),
+    .element_position      (element_position),
+    .element_real          (element_real),
+    .element_imag          (element_imag),
+    .accum_request         (accum_request),
+    .accum_lag             (accum_lag),
+    .accum_banks           (accum_banks),
+    .read_enable           (map_read_enable),
+    .read_address          (map_read_address),
+    .read_cells            (read_cells),
+    .write_next_valid      (write_next_valid),
+    .write_next_block_last (write_next_block_last),
+    .write_valid           (write_valid),
+    .write_value           (write_value),
+    .write_lag             (write_lag),
+    .write_bin             (write_bin),
+    .write_block_last      (write_block_last),
+    .write_first_cell      (write_first_cell),
+    .write_last_cell       (write_last_cell)
   );
 
   logic       exchange_request;
   logic [6:0] exchange_lag;
+  logic [1:0] exchange_banks;
   logic       exchange_grant;
   logic       peak_request;
   logic [6:0] peak_read_lag;
+  logic [1:0] peak_read_banks;
   logic       peak_grant;
   logic       reader_request;
   logic [6:0] reader_lag;
+  logic [1:0] reader_banks;
   logic       reader_grant;
 
   read_arbiter u_read_arbiter (
     .clk              (clk),
     .rst_n            (reset_n),
+    .test_enable      (scan_en),
     .accum_request    (accum_request),
     .accum_lag        (accum_lag),
+    .accum_banks      (accum_banks),
     .exchange_request (exchange_request),
     .exchange_lag     (exchange_lag),
+    .exchange_banks   (exchange_banks),
     .exchange_grant   (exchange_grant),
     .peak_request     (peak_request),
     .peak_lag         (peak_read_lag),
+    .peak_banks       (peak_read_banks),
     .peak_grant       (peak_grant),
     .reader_request   (reader_request),
     .reader_lag       (reader_lag),
+    .reader_banks     (reader_banks),
     .reader_grant     (reader_grant),
     .read_enable      (map_read_enable),
     .read_address     (map_read_address)
   );
 
   // peak and neighbours
+  logic                    peak_ready_next;
   logic                    peak_ready;
   logic [6:0]              peak_lag;
   logic                    exchange_done;
   logic [15:0]             lower_value;
   logic [15:0]             higher_value;
+  logic                    record_valid_next;
   logic                    record_valid;
   logic [RECORD_WIDTH-1:0] record;
 
   peak_track u_peak_track (
-    .clk               (clk),
-    .rst_n             (reset_n),
-    .part_id           (part_id),
-    .write_valid       (write_valid),
-    .write_value       (write_value),
-    .write_lag         (write_lag),
-    .write_bin         (write_bin),
-    .write_block_last  (write_block_last),
-    .write_first_cell  (write_first_cell),
-    .write_last_cell   (write_last_cell),
-    .peak_ready        (peak_ready),
-    .peak_lag          (peak_lag),
-    .read_request      (peak_request),
-    .read_lag          (peak_read_lag),
-    .read_grant        (peak_grant),
-    .read_cells        (read_cells),
-    .exchange_done     (exchange_done),
-    .lower_side_value  (lower_value),
-    .higher_side_value (higher_value),
-    .record_valid      (record_valid),
-    .record            (record)
+    .clk                   (clk),
+    .rst_n                 (reset_n),
+    .test_enable           (scan_en),
+    .part_id               (part_id),
+    .write_next_valid      (write_next_valid),
+    .write_next_block_last (write_next_block_last),
+    .write_valid           (write_valid),
+    .write_value           (write_value),
+    .write_lag             (write_lag),
+    .write_bin             (write_bin),
+    .write_block_last      (write_block_last),
+    .write_first_cell      (write_first_cell),
+    .write_last_cell       (write_last_cell),
+    .peak_ready_next       (peak_ready_next),
+    .peak_ready            (peak_ready),
+    .peak_lag              (peak_lag),
+    .read_request          (peak_request),
+    .read_lag              (peak_read_lag),
+    .read_banks            (peak_read_banks),
+    .read_grant            (peak_grant),
+    .read_cells            (read_cells),
+    .exchange_done         (exchange_done),
+    .lower_side_value      (lower_value),
+    .higher_side_value     (higher_value),
+    .record_valid_next     (record_valid_next),
+    .record_valid          (record_valid),
+    .record                (record)
   );
 
   nbr_xchg u_nbr_xchg (
     .clk                 (clk),
     .rst_n               (reset_n),
+    .test_enable         (scan_en),
     .part_id             (part_id),
+    .peak_ready_next     (peak_ready_next),
     .peak_ready          (peak_ready),
     .peak_lag            (peak_lag),
     .nxi_lag_out_valid   (nxi_lag_out_valid),
@@ -387,6 +424,7 @@ module corr_part
     .nxo_value_in        (nxo_value_in),
     .read_request        (exchange_request),
     .read_lag            (exchange_lag),
+    .read_banks          (exchange_banks),
     .read_grant          (exchange_grant),
     .read_cells          (read_cells),
     .exchange_done       (exchange_done),
@@ -395,40 +433,47 @@ module corr_part
   );
 
   // map reads
+  logic        reader_data_valid_next;
   logic        reader_data_valid;
   logic [15:0] reader_data;
 
   map_reader u_map_reader (
-    .clk         (clk),
-    .rst_n       (reset_n),
-    .part_id     (part_id),
-    .read_valid  (read_valid),
-    .read_lag    (read_lag),
-    .read_bin    (read_bin),
-    .read_part   (read_part),
-    .request     (reader_request),
-    .request_lag (reader_lag),
-    .grant       (reader_grant),
-    .read_cells  (read_cells),
-    .data_valid  (reader_data_valid),
-    .data        (reader_data)
+    .clk             (clk),
+    .rst_n           (reset_n),
+    .test_enable     (scan_en),
+    .part_id         (part_id),
+    .read_valid      (read_valid),
+    .read_lag        (read_lag),
+    .read_bin        (read_bin),
+    .read_part       (read_part),
+    .request         (reader_request),
+    .request_lag     (reader_lag),
+    .request_banks   (reader_banks),
+    .grant           (reader_grant),
+    .read_cells      (read_cells),
+    .data_valid_next (reader_data_valid_next),
+    .data_valid      (reader_data_valid),
+    .data            (reader_data)
   );
 
   // return chain
   peak_chain u_peak_chain (
-    .clk             (clk),
-    .rst_n           (reset_n),
-    .part_id         (part_id),
-    .record_valid    (record_valid),
-    .record          (record),
-    .read_data_valid (reader_data_valid),
-    .read_data       (reader_data),
-    .rc_in_valid     (rc_in_valid),
-    .rc_in_kind      (rc_in_kind),
-    .rc_in_data      (rc_in_data),
-    .rc_out_valid    (rc_out_valid),
-    .rc_out_kind     (rc_out_kind),
-    .rc_out_data     (rc_out_data)
+    .clk                  (clk),
+    .rst_n                (reset_n),
+    .test_enable          (scan_en),
+    .part_id              (part_id),
+    .record_valid_next    (record_valid_next),
+    .record_valid         (record_valid),
+    .record               (record),
+    .read_data_valid_next (reader_data_valid_next),
+    .read_data_valid      (reader_data_valid),
+    .read_data            (reader_data),
+    .rc_in_valid          (rc_in_valid),
+    .rc_in_kind           (rc_in_kind),
+    .rc_in_data           (rc_in_data),
+    .rc_out_valid         (rc_out_valid),
+    .rc_out_kind          (rc_out_kind),
+    .rc_out_data          (rc_out_data)
   );
 
 endmodule

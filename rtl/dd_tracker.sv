@@ -167,6 +167,7 @@ module dd_tracker
   logic         code_access_done;
   logic         code_access_done_write;
   logic [31:0]  code_access_read_data;
+  logic         map_read_ahead;
   logic         map_read_request;
   logic [11:0]  map_read_address;
   logic         map_read_taken;
@@ -177,7 +178,9 @@ module dd_tracker
     .clk(clk),
     .rst_n(core_rst_n),
     .axi_edge(axi_edge),
+    .test_enable(scan_en),
     .core_active(core_active),
+    .write_accept(axi_awready),
     .write_request(write_request),
     .write_address(write_address),
     .write_data(write_data),
@@ -187,6 +190,7 @@ module dd_tracker
     .write_response(write_response),
     .write_error(write_error),
     .write_response_epoch(write_response_epoch),
+    .read_accept(axi_arready),
     .read_request(read_request),
     .read_address(read_address),
     .read_epoch(read_epoch),
@@ -221,6 +225,7 @@ module dd_tracker
     .code_access_done(code_access_done),
     .code_access_done_write(code_access_done_write),
     .code_access_read_data(code_access_read_data),
+    .map_read_ahead(map_read_ahead),
     .map_read_request(map_read_request),
     .map_read_address(map_read_address),
     .map_read_taken(map_read_taken),
@@ -235,12 +240,14 @@ module dd_tracker
   logic [31:0] ring_write_data;
   logic [7:0]  ring_read_address;
   logic [31:0] ring_word;
+  logic        block_ahead;
   logic        block_done;
   logic [15:0] block_number;
 
   sample_intake u_sample_intake (
     .clk(clk),
     .rst_n(core_rst_n),
+    .test_enable(scan_en),
     .sample_i(sample_i),
     .sample_q(sample_q),
     .sample_valid(sample_valid),
@@ -248,6 +255,7 @@ module dd_tracker
     .ring_write(ring_write),
     .ring_address(ring_write_address),
     .ring_data(ring_write_data),
+    .block_ahead(block_ahead),
     .block_done(block_done),
     .block_number(block_number),
     .block_count(block_count),
@@ -257,6 +265,7 @@ module dd_tracker
   sample_ring u_sample_ring (
     .clk(clk),
     .rst_n(core_rst_n),
+    .test_enable(scan_en),
     .read_enable(ring_busy),
     .read_address(ring_read_address),
     .read_word(ring_word),
@@ -274,6 +283,7 @@ module dd_tracker
   code_store u_code_store (
     .clk(clk),
     .rst_n(core_rst_n),
+    .test_enable(scan_en),
     .code_read(code_read),
     .code_bin(code_bin),
     .code_word(code_word),
@@ -305,6 +315,8 @@ module dd_tracker
   bcast_seq u_bcast_seq (
     .clk(clk),
     .rst_n(core_rst_n),
+    .test_enable(scan_en),
+    .block_ahead(block_ahead),
     .block_done(block_done),
     .block_number(block_number),
     .map_hold(map_hold),
@@ -319,6 +331,7 @@ module dd_tracker
     .code_bin(code_bin),
     .code_word(code_word),
     .code_busy(code_busy),
+    .map_read_ahead(map_read_ahead),
     .map_read_request(map_read_request),
     .map_read_address(map_read_address),
     .map_read_taken(map_read_taken),
@@ -567,8 +580,10 @@ module dd_tracker
   );
 
   // peak, interpolation and prediction
+  logic              peak_ahead;
   logic              peak_valid;
   logic [91:0]       peak_record;
+  logic              result_ahead;
   logic              result_valid;
   logic [15:0]       peak_value;
   logic [6:0]        peak_lag;
@@ -578,16 +593,19 @@ module dd_tracker
   logic              lag_flag;
   logic              bin_flag;
   logic              peak_saturated;
+  logic              measurement_busy;
 
   peak_merge u_peak_merge (
     .clk(clk),
     .rst_n(core_rst_n),
+    .test_enable(scan_en),
     .west_valid(rc_out_valid[1]),
     .west_kind(rc_out_kind[1]),
     .west_data(rc_out_data[1]),
     .east_valid(rc_out_valid[2]),
     .east_kind(rc_out_kind[2]),
     .east_data(rc_out_data[2]),
+    .peak_ahead(peak_ahead),
     .peak_valid(peak_valid),
     .peak_record(peak_record),
     .read_valid(map_read_valid),
@@ -597,8 +615,11 @@ module dd_tracker
   peak_interp u_peak_interp (
     .clk(clk),
     .rst_n(core_rst_n),
+    .test_enable(scan_en),
+    .peak_ahead(peak_ahead),
     .peak_valid(peak_valid),
     .peak_record(peak_record),
+    .result_ahead(result_ahead),
     .result_valid(result_valid),
     .peak_value(peak_value),
     .peak_lag(peak_lag),
@@ -613,6 +634,8 @@ module dd_tracker
   track_predict u_track_predict (
     .clk(clk),
     .rst_n(core_rst_n),
+    .test_enable(scan_en),
+    .result_ahead(result_ahead),
     .result_valid(result_valid),
     .peak_value(peak_value),
     .peak_lag(peak_lag),
@@ -633,6 +656,7 @@ module dd_tracker
     .nco_code_phase(nco_code_phase),
     .carrier_in_force(carrier_in_force),
     .code_phase_in_force(code_phase_in_force),
+    .measurement_busy(measurement_busy),
     .measurement_valid(measurement_valid),
     .measurement(measurement)
   );
@@ -641,6 +665,8 @@ module dd_tracker
   meas_out u_meas_out (
     .clk(clk),
     .rst_n(core_rst_n),
+    .test_enable(scan_en),
+    .measurement_busy(measurement_busy),
     .measurement_valid(measurement_valid),
     .measurement(measurement),
     .meas_valid(meas_valid),

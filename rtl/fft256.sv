@@ -3,6 +3,7 @@ module fft256 #(
 ) (
   input  logic clk,
   input  logic rst_n,
+  input  logic test_enable,
   input  logic in_start,
   input  logic signed [WIDTH-1:0] in_real,
   input  logic signed [WIDTH-1:0] in_imag,
@@ -11,6 +12,7 @@ module fft256 #(
   output logic signed [WIDTH-1:0] out_imag
 );
 
+  logic start_ahead [5];
   logic start [5];
   logic signed [WIDTH-1:0] data_real [5];
   logic signed [WIDTH-1:0] data_imag [5];
@@ -29,6 +31,8 @@ module fft256 #(
     data_imag[0] <= in_imag;
   end
 
+  assign start_ahead[0] = in_start;
+
   // stage pairs
   for (genvar s = 0; s < 4; s++) begin : pair
     fft_stage #(
@@ -37,9 +41,12 @@ module fft256 #(
     ) stage (
       .clk(clk),
       .rst_n(rst_n),
+      .test_enable(test_enable),
+      .in_start_ahead(start_ahead[s]),
       .in_start(start[s]),
       .in_real(data_real[s]),
       .in_imag(data_imag[s]),
+      .out_start_ahead(start_ahead[s+1]),
       .out_start(start[s+1]),
       .out_real(data_real[s+1]),
       .out_imag(data_imag[s+1])

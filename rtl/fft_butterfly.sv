@@ -6,9 +6,11 @@ module fft_butterfly #(
 ) (
   input  logic clk,
   input  logic rst_n,
+  input  logic test_enable,
   input  logic in_start,
   input  logic signed [WIDTH-1:0] in_real,
   input  logic signed [WIDTH-1:0] in_imag,
+  output logic out_start_ahead,
   output logic out_start,
   output logic signed [WIDTH-1:0] out_real,
   output logic signed [WIDTH-1:0] out_imag
@@ -42,6 +44,7 @@ module fft_butterfly #(
   // block position, restarted by every frame marker
   assign position = in_start ? '0 : count;
   assign fire = (position == FIRE_POSITION) && (armed || in_start);
+  assign out_start_ahead = fire;
 
   // out_start comes LEAD cycles ahead of the first output
   always_ff @(posedge clk) begin
@@ -86,6 +89,7 @@ module fft_butterfly #(
     ) line (
       .clk(clk),
       .rst_n(rst_n),
+      .test_enable(test_enable),
       .in_data(line_in),
       .out_data(line_out)
     );
@@ -95,6 +99,7 @@ module fft_butterfly #(
     ) line (
       .clk(clk),
       .rst_n(rst_n),
+      .test_enable(test_enable),
       .in_data(line_in),
       .out_data(line_out)
     );

@@ -3,6 +3,7 @@ module fft_delay_sram_paired #(
 ) (
   input  logic clk,
   input  logic rst_n,
+  input  logic test_enable,
   input  logic [WIDTH-1:0] in_data,
   output logic [WIDTH-1:0] out_data
 );
@@ -39,6 +40,7 @@ module fft_delay_sram_paired #(
 
   sram_1r1w_64x64 memory (
     .clk(clk),
+    .test_enable(test_enable),
     .read_enable(!even),
     .read_address(read_row),
     .read_data(read_data),

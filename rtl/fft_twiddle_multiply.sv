@@ -7,6 +7,7 @@ module fft_twiddle_multiply #(
   input  logic lead_start,
   input  logic signed [WIDTH-1:0] in_real,
   input  logic signed [WIDTH-1:0] in_imag,
+  output logic out_start_ahead,
   output logic out_start,
   output logic signed [WIDTH-1:0] out_real,
   output logic signed [WIDTH-1:0] out_imag
@@ -43,6 +44,7 @@ module fft_twiddle_multiply #(
     end
   end
 
+  assign out_start_ahead = marker_shift[3];
   assign out_start = marker_shift[4];
 
   // twiddle index n r_g 4^s, r = (0, 2, 1, 3)

@@ -3,6 +3,7 @@ module map_accum
 (
   input  logic                         clk,
   input  logic                         rst_n,
+  input  logic                         test_enable,
 
   input  logic                         element_valid,
   input  logic                         element_inverse,
@@ -17,10 +18,13 @@ module map_accum
 
   output logic                         accum_request,
   output logic [6:0]                   accum_lag,
-  input  logic                         read_enable,
+  output logic [1:0]                   accum_banks,
+  input  logic [1:0]                   read_enable,
   input  logic [6:0]                   read_address,
   output logic [127:0]                 read_cells,
 
+  output logic                         write_next_valid,
+  output logic                         write_next_block_last,
   output logic                         write_valid,
   output logic [15:0]                  write_value,
   output logic [6:0]                   write_lag,
@@ -45,14 +49,19 @@ module map_accum
       lag[b] = element_position[7-b];
 
   // control pipeline
-  logic       valid_pipe [STAGES];
-  logic [6:0] lag_pipe [STAGES];
-  logic [2:0] bin_pipe [STAGES];
-  logic       first_pipe [STAGES];
-  logic       last_pipe [STAGES];
-  logic [4:0] shift_pipe [STAGES];
-  logic       first_cell_pipe [STAGES];
-  logic       last_cell_pipe [STAGES];
+  // A control word holds the take's lag, bin, first and last flags, shift, and first and last cells.
+  localparam int CONTROL_WIDTH = 19;
+
+  logic                     valid_pipe [STAGES];
+  logic [CONTROL_WIDTH-1:0] control_in;
+  logic [CONTROL_WIDTH-1:0] control_pipe [STAGES];
+  logic [6:0]               lag_pipe [STAGES];
+  logic [2:0]               bin_pipe [STAGES];
+  logic                     first_pipe [STAGES];
+  logic                     last_pipe [STAGES];
+  logic [4:0]               shift_pipe [STAGES];
+  logic                     first_cell_pipe [STAGES];
+  logic                     last_cell_pipe [STAGES];
 
   always_ff @(posedge clk) begin
     for (int s = 0; s < STAGES; s++) begin
@@ -65,31 +74,69 @@ module map_accum
     end
   end
 
+  assign control_in = {lag, element_pass, element_first, element_last, element_mag_shift,
+                       element_pass == 3'd0 && element_position == 8'd0,
+                       element_pass == 3'd7 && element_position == 8'd254};
+
+  always_comb
+    for (int s = 0; s < STAGES; s++)
+      {lag_pipe[s], bin_pipe[s], first_pipe[s], last_pipe[s], shift_pipe[s], first_cell_pipe[s],
+       last_cell_pipe[s]} = control_pipe[s];
+
+  // stage gates
+  // Takes come at most every other cycle, so stages 1 and 3 load in the same cycles and share a gate,
+  // and stages 2 and 4 share the other. Stage 0 and the squarers take the element in the cycle of its
+  // take, which no register announces a cycle ahead, so they stay on the free clock.
+  logic stage_odd_gate_open;
+  logic stage_even_gate_open;
+  logic stage_odd_clk;
+  logic stage_even_clk;
+
   always_ff @(posedge clk) begin
-    for (int s = 0; s < STAGES; s++) begin
-      if (s == 0) begin
-        lag_pipe[s] <= lag;
-        bin_pipe[s] <= element_pass;
-        first_pipe[s] <= element_first;
-        last_pipe[s] <= element_last;
-        shift_pipe[s] <= element_mag_shift;
-        first_cell_pipe[s] <= element_pass == 3'd0 && element_position == 8'd0;
-        last_cell_pipe[s] <= element_pass == 3'd7 && element_position == 8'd254;
-      end else begin
-        lag_pipe[s] <= lag_pipe[s-1];
-        bin_pipe[s] <= bin_pipe[s-1];
-        first_pipe[s] <= first_pipe[s-1];
-        last_pipe[s] <= last_pipe[s-1];
-        shift_pipe[s] <= shift_pipe[s-1];
-        first_cell_pipe[s] <= first_cell_pipe[s-1];
-        last_cell_pipe[s] <= last_cell_pipe[s-1];
-      end
+    if (!rst_n) begin
+      stage_odd_gate_open <= 1'b0;
+      stage_even_gate_open <= 1'b0;
+    end else begin
+      stage_odd_gate_open <= take || valid_pipe[1];
+      stage_even_gate_open <= valid_pipe[0] || valid_pipe[2];
     end
+  end
+
+  clock_gate #(.DRIVE(1)) u_stage_odd_clock_gate (
+    .clk         (clk),
+    .enable      (stage_odd_gate_open || !rst_n),
+    .test_enable (test_enable),
+    .gated_clk   (stage_odd_clk)
+  );
+
+  clock_gate #(.DRIVE(1)) u_stage_even_clock_gate (
+    .clk         (clk),
+    .enable      (stage_even_gate_open || !rst_n),
+    .test_enable (test_enable),
+    .gated_clk   (stage_even_clk)
+  );
+
+  for (genvar s = 0; s < STAGES; s++) begin : stage
+    logic [CONTROL_WIDTH-1:0] control;
+
+    if (s == 0) begin : free
+      always_ff @(posedge clk)
+        control <= control_in;
+    end else if (s % 2 == 1) begin : odd
+      always_ff @(posedge stage_odd_clk)
+        control <= control_pipe[s-1];
+    end else begin : even
+      always_ff @(posedge stage_even_clk)
+        control <= control_pipe[s-1];
+    end
+
+    assign control_pipe[s] = control;
   end
 
   // old cell read, not needed for the first block of a dwell
   assign accum_request = valid_pipe[0] && !first_pipe[0];
   assign accum_lag = lag_pipe[0];
+  assign accum_banks = {bin_pipe[0][2], !bin_pipe[0][2]};
 
   // squares
   logic signed [SQUARE_WIDTH-1:0] square_real;
@@ -111,7 +158,7 @@ module map_accum
 
   logic [SQUARE_WIDTH:0] power;
 
-  always_ff @(posedge clk)
+  always_ff @(posedge stage_even_clk)
     power <= (SQUARE_WIDTH+1)'(unsigned'(square_real)) + (SQUARE_WIDTH+1)'(unsigned'(square_imag));
 
   // scale and saturate to 16 bits
@@ -120,7 +167,7 @@ module map_accum
 
   assign scaled = power >> shift_pipe[2];
 
-  always_ff @(posedge clk)
+  always_ff @(posedge stage_odd_clk)
     magnitude <= (scaled > (SQUARE_WIDTH+1)'(16'hFFFF)) ? 16'hFFFF : scaled[15:0];
 
   // read-add-write
@@ -147,11 +194,13 @@ module map_accum
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_even_clk) begin
     ram_write_data <= {4{new_cell}};
     ram_write_mask <= 64'hFFFF << {bin_pipe[3][1:0], 4'd0};
   end
 
+  assign write_next_valid = valid_pipe[3];
+  assign write_next_block_last = last_pipe[3];
   assign write_valid = valid_pipe[4];
   assign write_value = ram_write_data[15:0];
   assign write_lag = lag_pipe[4];
@@ -166,7 +215,8 @@ module map_accum
 
   sram_1r1w_128x64 u_bank_low (
     .clk           (clk),
-    .read_enable   (read_enable),
+    .test_enable   (test_enable),
+    .read_enable   (read_enable[0]),
     .read_address  (read_address),
     .read_data     (low_read_data),
     .write_enable  (write_low),
@@ -177,7 +227,8 @@ module map_accum
 
   sram_1r1w_128x64 u_bank_high (
     .clk           (clk),
-    .read_enable   (read_enable),
+    .test_enable   (test_enable),
+    .read_enable   (read_enable[1]),
     .read_address  (read_address),
     .read_data     (high_read_data),
     .write_enable  (write_high),
@@ -186,7 +237,26 @@ module map_accum
     .write_mask    (ram_write_mask)
   );
 
-  always_ff @(posedge clk)
+  // read register, loaded in the cycle after a read enable, when the read data arrives
+  // A bank that was not read keeps its output, so its half loads the same word again.
+  logic read_cells_gate_open;
+  logic read_cells_clk;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      read_cells_gate_open <= 1'b0;
+    else
+      read_cells_gate_open <= read_enable[0] || read_enable[1];
+  end
+
+  clock_gate #(.DRIVE(1)) u_read_cells_clock_gate (
+    .clk         (clk),
+    .enable      (read_cells_gate_open || !rst_n),
+    .test_enable (test_enable),
+    .gated_clk   (read_cells_clk)
+  );
+
+  always_ff @(posedge read_cells_clk)
     read_cells <= {high_read_data, low_read_data};
 
 endmodule

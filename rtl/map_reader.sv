@@ -1,6 +1,7 @@
 module map_reader (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         test_enable,
   input  logic [1:0]   part_id,
   input  logic         read_valid,
   input  logic [6:0]   read_lag,
@@ -8,8 +9,10 @@ module map_reader (
   input  logic [1:0]   read_part,
   output logic         request,
   output logic [6:0]   request_lag,
+  output logic [1:0]   request_banks,
   input  logic         grant,
   input  logic [127:0] read_cells,
+  output logic         data_valid_next,
   output logic         data_valid,
   output logic [15:0]  data
 );
@@ -17,29 +20,52 @@ module map_reader (
   localparam int READ_LATENCY = 3;
 
   // one read outstanding in the whole tracker
+  logic       own_read;
   logic [2:0] request_bin;
+
+  assign own_read = read_valid && read_part == part_id;
 
   always_ff @(posedge clk) begin
     if (!rst_n)
       request <= 1'b0;
-    else if (read_valid && read_part == part_id)
+    else if (own_read)
       request <= 1'b1;
     else if (grant)
       request <= 1'b0;
   end
 
   always_ff @(posedge clk) begin
-    if (read_valid && read_part == part_id) begin
+    if (own_read) begin
       request_lag <= read_lag;
       request_bin <= read_bin;
     end
   end
 
-  // cell of the requested bin
+  assign request_banks = request_bin[2] ? 2'b10 : 2'b01;
+
+  // return gate, open from the first cycle of a request to the cycle of data_valid
+  logic reader_gate_open;
+  logic reader_clk;
+
   logic       return_valid [READ_LATENCY];
   logic [2:0] return_bin [READ_LATENCY];
 
   always_ff @(posedge clk) begin
+    if (!rst_n)
+      reader_gate_open <= 1'b0;
+    else
+      reader_gate_open <= own_read || request || return_valid[0] || return_valid[1] || return_valid[2];
+  end
+
+  clock_gate #(.DRIVE(1)) u_reader_clock_gate (
+    .clk         (clk),
+    .enable      (reader_gate_open || !rst_n),
+    .test_enable (test_enable),
+    .gated_clk   (reader_clk)
+  );
+
+  // cell of the requested bin
+  always_ff @(posedge reader_clk) begin
     for (int s = 0; s < READ_LATENCY; s++) begin
       if (!rst_n)
         return_valid[s] <= 1'b0;
@@ -50,7 +76,7 @@ module map_reader (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge reader_clk) begin
     for (int s = 0; s < READ_LATENCY; s++) begin
       if (s == 0)
         return_bin[s] <= request_bin;
@@ -59,14 +85,16 @@ module map_reader (
     end
   end
 
-  always_ff @(posedge clk) begin
+  assign data_valid_next = return_valid[READ_LATENCY-1];
+
+  always_ff @(posedge reader_clk) begin
     if (!rst_n)
       data_valid <= 1'b0;
     else
-      data_valid <= return_valid[READ_LATENCY-1];
+      data_valid <= data_valid_next;
   end
 
-  always_ff @(posedge clk)
+  always_ff @(posedge reader_clk)
     if (return_valid[READ_LATENCY-1])
       data <= read_cells[{return_bin[READ_LATENCY-1], 4'd0} +: 16];
 

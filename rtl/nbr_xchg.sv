@@ -1,8 +1,10 @@
 module nbr_xchg (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         test_enable,
   input  logic [1:0]   part_id,
 
+  input  logic         peak_ready_next,
   input  logic         peak_ready,
   input  logic [6:0]   peak_lag,
 
@@ -26,6 +28,7 @@ module nbr_xchg (
 
   output logic         read_request,
   output logic [6:0]   read_lag,
+  output logic [1:0]   read_banks,
   input  logic         read_grant,
   input  logic [127:0] read_cells,
 
@@ -70,8 +73,19 @@ module nbr_xchg (
     value_in[1] <= nxo_value_in;
   end
 
+  // registers behind the pins run on the exchange clock
+  logic exchange_gate_open;
+  logic exchange_clk;
+
+  clock_gate #(.DRIVE(1)) u_exchange_clock_gate (
+    .clk         (clk),
+    .enable      (exchange_gate_open || !rst_n),
+    .test_enable (test_enable),
+    .gated_clk   (exchange_clk)
+  );
+
   // own peak lag to both sides
-  always_ff @(posedge clk) begin
+  always_ff @(posedge exchange_clk) begin
     if (!rst_n) begin
       nxi_lag_out_valid <= 1'b0;
       nxo_lag_out_valid <= 1'b0;
@@ -81,7 +95,7 @@ module nbr_xchg (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge exchange_clk) begin
     if (peak_ready) begin
       nxi_lag_out <= peak_lag;
       nxo_lag_out <= peak_lag;
@@ -109,7 +123,10 @@ module nbr_xchg (
   assign grant_side = !answer_ready[0];
   assign read_lag = requested_lag[grant_side];
 
-  always_ff @(posedge clk) begin
+  // bin 0 of the low bank for the lower side, bin 7 of the high bank for the higher side
+  assign read_banks = (grant_side ^ inner_is_lower) ? 2'b01 : 2'b10;
+
+  always_ff @(posedge exchange_clk) begin
     for (int side = 0; side < 2; side++) begin
       if (!rst_n) begin
         pending[side] <= 1'b0;
@@ -121,7 +138,7 @@ module nbr_xchg (
     end
   end
 
-  always_ff @(posedge clk)
+  always_ff @(posedge exchange_clk)
     for (int side = 0; side < 2; side++)
       if (lag_in_valid[side])
         pending_lag[side] <= lag_in[side];
@@ -134,7 +151,7 @@ module nbr_xchg (
   logic returned_to_lower;
   logic [15:0] answer;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge exchange_clk) begin
     for (int s = 0; s < READ_LATENCY; s++) begin
       if (!rst_n)
         return_valid[s] <= 1'b0;
@@ -145,7 +162,7 @@ module nbr_xchg (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge exchange_clk) begin
     for (int s = 0; s < READ_LATENCY; s++) begin
       if (s == 0)
         return_side[s] <= grant_side;
@@ -159,7 +176,7 @@ module nbr_xchg (
   assign returned_to_lower = returned_side ^ inner_is_lower;
   assign answer = returned_to_lower ? read_cells[15:0] : read_cells[127:112];
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge exchange_clk) begin
     if (!rst_n) begin
       nxi_value_out_valid <= 1'b0;
       nxo_value_out_valid <= 1'b0;
@@ -169,7 +186,7 @@ module nbr_xchg (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge exchange_clk) begin
     if (returned && !returned_side)
       nxi_value_out <= answer;
     if (returned && returned_side)
@@ -193,7 +210,7 @@ module nbr_xchg (
 
   assign complete = waiting && got[0] && (got[1] || !outer_present);
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge exchange_clk) begin
     if (!rst_n) begin
       waiting <= 1'b0;
       received[0] <= 1'b0;
@@ -213,16 +230,29 @@ module nbr_xchg (
     end
   end
 
-  always_ff @(posedge clk)
+  always_ff @(posedge exchange_clk)
     for (int side = 0; side < 2; side++)
       if (value_in_valid[side])
         received_value[side] <= value_in[side];
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge exchange_clk) begin
     if (complete) begin
       lower_value <= inner_is_lower ? got_value[0] : (outer_present ? got_value[1] : 16'd0);
       higher_value <= inner_is_lower ? (outer_present ? got_value[1] : 16'd0) : got_value[0];
     end
+  end
+
+  // exchange gate
+  // Each term announces a cycle in which a register above can change. The ports stand for the pin
+  // registers a cycle later, since a lag or an answer is taken in the cycle it reaches them.
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      exchange_gate_open <= 1'b0;
+    else
+      exchange_gate_open <= peak_ready_next || peak_ready
+                            || nxi_lag_in_valid || nxo_lag_in_valid || nxi_value_in_valid || nxo_value_in_valid
+                            || value_in_valid[0] || value_in_valid[1] || read_request
+                            || return_valid[0] || return_valid[1] || return_valid[2] || complete;
   end
 
 endmodule

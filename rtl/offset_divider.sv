@@ -8,6 +8,7 @@ module offset_divider #(
   input  logic [17:0]          divisor,
   input  logic [TAG_WIDTH-1:0] in_tag,
   output logic                 out_valid,
+  output logic                 busy,
   output logic [7:0]           quotient,
   output logic [TAG_WIDTH-1:0] out_tag
 );
@@ -71,6 +72,7 @@ module offset_divider #(
   end
 
   assign out_valid = valid[STAGES];
+  assign busy = |valid[STAGES:1];
   assign quotient = partial[STAGES];
   assign out_tag = tag[STAGES];
 

@@ -1,8 +1,11 @@
 module peak_interp (
   input  logic              clk,
   input  logic              rst_n,
+  input  logic              test_enable,
+  input  logic              peak_ahead,
   input  logic              peak_valid,
   input  logic [91:0]       peak_record,
+  output logic              result_ahead,
   output logic              result_valid,
   output logic [15:0]       peak_value,
   output logic [6:0]        peak_lag,
@@ -15,6 +18,27 @@ module peak_interp (
 );
 
   localparam logic [15:0] FULL_SCALE = 16'hffff;
+
+  // pipeline gate, open from peak_valid until result_valid falls
+  logic interp_gate_open;
+  logic interp_clk;
+  logic first_valid;
+  logic second_valid;
+  logic divider_busy;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      interp_gate_open <= 1'b1;
+    else
+      interp_gate_open <= peak_ahead || peak_valid || first_valid || second_valid || divider_busy;
+  end
+
+  clock_gate #(.DRIVE(1)) u_interp_clock_gate (
+    .clk(clk),
+    .enable(interp_gate_open || !rst_n),
+    .test_enable(test_enable),
+    .gated_clk(interp_clk)
+  );
 
   // record fields
   logic [15:0] centre;
@@ -52,7 +76,6 @@ module peak_interp (
   logic        bin_negative;
   logic [15:0] bin_difference;
   logic [16:0] bin_curvature;
-  logic        first_valid;
   logic        first_lag_skip;
   logic        first_bin_skip;
   logic [15:0] first_value;
@@ -60,7 +83,7 @@ module peak_interp (
   logic [4:0]  first_bin;
   logic        first_saturated;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge interp_clk) begin
     if (!rst_n) begin
       first_valid <= 1'b0;
     end else begin
@@ -68,7 +91,7 @@ module peak_interp (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge interp_clk) begin
     lag_negative <= lag_lower > lag_higher;
     lag_difference <= lag_lower > lag_higher ? lag_lower - lag_higher : lag_higher - lag_lower;
     lag_curvature <= {centre, 1'b0} - {1'b0, lag_lower} - {1'b0, lag_higher};
@@ -88,7 +111,6 @@ module peak_interp (
   logic [17:0] lag_divisor;
   logic [24:0] bin_dividend;
   logic [17:0] bin_divisor;
-  logic        second_valid;
   logic        second_lag_negative;
   logic        second_lag_skip;
   logic        second_bin_negative;
@@ -98,7 +120,7 @@ module peak_interp (
   logic [4:0]  second_bin;
   logic        second_saturated;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge interp_clk) begin
     if (!rst_n) begin
       second_valid <= 1'b0;
     end else begin
@@ -106,7 +128,7 @@ module peak_interp (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge interp_clk) begin
     lag_dividend <= {1'b0, lag_difference, 8'd0} + {8'd0, lag_curvature};
     lag_divisor <= {lag_curvature, 1'b0};
     bin_dividend <= {1'b0, bin_difference, 8'd0} + {8'd0, bin_curvature};
@@ -133,13 +155,14 @@ module peak_interp (
   offset_divider #(
     .TAG_WIDTH(TAG_WIDTH)
   ) u_lag_divider (
-    .clk(clk),
+    .clk(interp_clk),
     .rst_n(rst_n),
     .in_valid(second_valid),
     .dividend(lag_dividend),
     .divisor(lag_divisor),
     .in_tag({second_value, second_lag, second_bin, second_saturated, second_lag_negative, second_lag_skip}),
     .out_valid(divided_valid),
+    .busy(divider_busy),
     .quotient(lag_quotient),
     .out_tag(lag_tag)
   );
@@ -147,13 +170,14 @@ module peak_interp (
   offset_divider #(
     .TAG_WIDTH(2)
   ) u_bin_divider (
-    .clk(clk),
+    .clk(interp_clk),
     .rst_n(rst_n),
     .in_valid(second_valid),
     .dividend(bin_dividend),
     .divisor(bin_divisor),
     .in_tag({second_bin_negative, second_bin_skip}),
     .out_valid(),
+    .busy(),
     .quotient(bin_quotient),
     .out_tag(bin_tag)
   );
@@ -175,7 +199,9 @@ module peak_interp (
   assign lag_magnitude = divided_lag_skip ? 9'd0 : {1'b0, lag_quotient};
   assign bin_magnitude = divided_bin_skip ? 9'd0 : {1'b0, bin_quotient};
 
-  always_ff @(posedge clk) begin
+  assign result_ahead = divided_valid;
+
+  always_ff @(posedge interp_clk) begin
     if (!rst_n) begin
       result_valid <= 1'b0;
     end else begin
@@ -183,7 +209,7 @@ module peak_interp (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge interp_clk) begin
     peak_value <= divided_value;
     peak_lag <= divided_lag;
     peak_bin <= divided_bin;

@@ -3,12 +3,14 @@ module peak_merge
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_enable,
   input  logic        west_valid,
   input  logic        west_kind,
   input  logic [91:0] west_data,
   input  logic        east_valid,
   input  logic        east_kind,
   input  logic [91:0] east_data,
+  output logic        peak_ahead,
   output logic        peak_valid,
   output logic [91:0] peak_record,
   output logic        read_valid,
@@ -23,18 +25,22 @@ module peak_merge
   logic [91:0] west_record;
   logic [91:0] east_record;
   logic        both_full;
+  logic        west_full_next;
+  logic        east_full_next;
 
   assign west_take = west_valid && west_kind == RC_PEAK;
   assign east_take = east_valid && east_kind == RC_PEAK;
   assign both_full = west_full && east_full;
+  assign west_full_next = west_take || (west_full && !both_full);
+  assign east_full_next = east_take || (east_full && !both_full);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       west_full <= 1'b0;
       east_full <= 1'b0;
     end else begin
-      west_full <= west_take || (west_full && !both_full);
-      east_full <= east_take || (east_full && !both_full);
+      west_full <= west_full_next;
+      east_full <= east_full_next;
     end
   end
 
@@ -47,13 +53,35 @@ module peak_merge
     end
   end
 
+  // merged record gate
+  // The records and read data above are captured on the free clock, since the return chain can
+  // deliver in any cycle. The gate follows both_full and stays open one cycle more for peak_valid.
+  logic merge_gate_open;
+  logic merge_clk;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      merge_gate_open <= 1'b1;
+    else
+      merge_gate_open <= (west_full_next && east_full_next) || both_full;
+  end
+
+  clock_gate #(.DRIVE(1)) u_merge_clock_gate (
+    .clk(clk),
+    .enable(merge_gate_open || !rst_n),
+    .test_enable(test_enable),
+    .gated_clk(merge_clk)
+  );
+
+  assign peak_ahead = both_full;
+
   // larger value, then lower partition
   logic west_wins;
 
   assign west_wins = west_record[15:0] > east_record[15:0]
                      || (west_record[15:0] == east_record[15:0] && west_record[27:26] < east_record[27:26]);
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge merge_clk) begin
     if (!rst_n) begin
       peak_valid <= 1'b0;
     end else begin
@@ -61,7 +89,7 @@ module peak_merge
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge merge_clk) begin
     if (both_full) begin
       peak_record <= west_wins ? west_record : east_record;
     end

@@ -5,7 +5,9 @@ module quarter_mixer
 ) (
   input  logic                         clk,
   input  logic                         rst_n,
+  input  logic                         test_enable,
   input  logic [1:0]                   part_id,
+  input  logic                         sample_ahead,
   input  logic                         sample_valid,
   input  logic                         sample_first,
   input  logic signed [7:0]            sample_i,
@@ -19,13 +21,26 @@ module quarter_mixer
   localparam int W = WORD_WIDTH;
   localparam int STAGES = INPUT_DELAY + 1;
 
+  // clock gate
+  // Open from the first sample through the cycle after the last mixed output.
+  logic mixer_busy;
+  logic mixer_gate_open;
+  logic mixer_clk;
+
+  clock_gate #(.DRIVE(1)) u_mixer_clock_gate (
+    .clk         (clk),
+    .enable      (mixer_gate_open || !rst_n),
+    .test_enable (test_enable),
+    .gated_clk   (mixer_clk)
+  );
+
   logic              valid_pipe [STAGES];
   logic              first_pipe [STAGES];
   logic signed [7:0] i_pipe [STAGES];
   logic signed [7:0] q_pipe [STAGES];
 
   // input delay and twiddle stage
-  always_ff @(posedge clk) begin
+  always_ff @(posedge mixer_clk) begin
     for (int s = 0; s < STAGES; s++) begin
       if (!rst_n)
         valid_pipe[s] <= 1'b0;
@@ -36,7 +51,7 @@ module quarter_mixer
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge mixer_clk) begin
     for (int s = 0; s < STAGES; s++) begin
       if (s == 0) begin
         first_pipe[s] <= sample_first;
@@ -70,7 +85,7 @@ module quarter_mixer
   assign step = {3'b000, part_id, 3'b000} - 8'd12;
   assign index = index_first ? 8'd0 : phase;
 
-  always_ff @(posedge clk)
+  always_ff @(posedge mixer_clk)
     if (index_valid)
       phase <= index + step;
 
@@ -78,7 +93,7 @@ module quarter_mixer
   logic signed [W-1:0] twiddle_imag;
 
   twiddle_rom u_twiddle (
-    .clk       (clk),
+    .clk       (mixer_clk),
     .index     (index),
     .real_part (twiddle_real),
     .imag_part (twiddle_imag)
@@ -92,14 +107,14 @@ module quarter_mixer
   logic signed [W+7:0]   i_imag;
   logic signed [W+7:0]   q_real;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge mixer_clk) begin
     if (!rst_n)
       product_valid <= 1'b0;
     else
       product_valid <= valid_pipe[STAGES-1];
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge mixer_clk) begin
     product_first <= first_pipe[STAGES-1];
     i_real <= i_pipe[STAGES-1] * twiddle_real;
     q_imag <= q_pipe[STAGES-1] * twiddle_imag;
@@ -116,17 +131,31 @@ module quarter_mixer
   assign sum_real = i_real - q_imag + HALF;
   assign sum_imag = i_imag + q_real + HALF;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge mixer_clk) begin
     if (!rst_n)
       mixed_valid <= 1'b0;
     else
       mixed_valid <= product_valid;
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge mixer_clk) begin
     mixed_first <= product_first;
     mixed_real <= sum_real[W+6:7];
     mixed_imag <= sum_imag[W+6:7];
+  end
+
+  // gate enable from the valid pipeline
+  always_comb begin
+    mixer_busy = sample_ahead || sample_valid || product_valid || mixed_valid;
+    for (int s = 0; s < STAGES; s++)
+      mixer_busy = mixer_busy || valid_pipe[s];
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      mixer_gate_open <= 1'b0;
+    else
+      mixer_gate_open <= mixer_busy;
   end
 
 endmodule

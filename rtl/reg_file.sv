@@ -2,8 +2,10 @@ module reg_file (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        axi_edge,
+  input  logic        test_enable,
 
   output logic        core_active,
+  input  logic        write_accept,
   input  logic        write_request,
   input  logic [13:0] write_address,
   input  logic [31:0] write_data,
@@ -13,6 +15,7 @@ module reg_file (
   output logic        write_response,
   output logic        write_error,
   output logic        write_response_epoch,
+  input  logic        read_accept,
   input  logic        read_request,
   input  logic [13:0] read_address,
   input  logic        read_epoch,
@@ -51,6 +54,7 @@ module reg_file (
   input  logic        code_access_done_write,
   input  logic [31:0] code_access_read_data,
 
+  output logic        map_read_ahead,
   output logic        map_read_request,
   output logic [11:0] map_read_address,
   input  logic        map_read_taken,
@@ -86,8 +90,37 @@ module reg_file (
     return address[13:12] == 2'b01;
   endfunction
 
+  // slot states
+  logic write_pending;
+  logic read_pending;
+  logic read_code_wait;
+  logic read_map_wait;
+  logic read_finished;
+
+  // access gate
+  // The slave's ready is high in the cycle before the core takes a request, so the gate opens on it
+  // for the slot's capture. It stays open while a slot's result or error is still to be formed, and
+  // for the axi step that passes a finished read to the response registers.
+  logic access_gate_open;
+  logic access_clk;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      access_gate_open <= 1'b1;
+    else
+      access_gate_open <= ((write_accept || read_accept) && axi_edge) || ((write_request || read_request) && axi_step)
+                          || write_pending || read_pending || read_code_wait || read_map_wait
+                          || (read_finished && axi_edge);
+  end
+
+  clock_gate #(.DRIVE(1)) u_access_clock_gate (
+    .clk(clk),
+    .enable(access_gate_open || !rst_n),
+    .test_enable(test_enable),
+    .gated_clk(access_clk)
+  );
+
   // write slot
-  logic        write_pending;
   logic        write_code_wait;
   logic        write_finished;
   logic        write_failed;
@@ -134,7 +167,7 @@ module reg_file (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge access_clk) begin
     if (axi_step && write_request) begin
       write_slot_address <= write_address;
       write_slot_data <= write_data;
@@ -231,10 +264,6 @@ module reg_file (
 
   // read slot
   // A read starts only when no write waits, so a write taken with it is seen.
-  logic        read_pending;
-  logic        read_code_wait;
-  logic        read_map_wait;
-  logic        read_finished;
   logic        read_failed;
   logic [31:0] read_result;
   logic        read_slot_epoch;
@@ -292,7 +321,7 @@ module reg_file (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge access_clk) begin
     if (axi_step && read_request) begin
       read_slot_address <= read_address;
       read_slot_epoch <= read_epoch;
@@ -314,6 +343,7 @@ module reg_file (
     end
   end
 
+  assign map_read_ahead = read_start && is_map(read_slot_address);
   assign map_read_address = read_slot_address[11:0];
 
   // code store access, writes first

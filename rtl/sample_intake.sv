@@ -1,6 +1,7 @@
 module sample_intake (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_enable,
   input  logic [7:0]  sample_i,
   input  logic [7:0]  sample_q,
   input  logic        sample_valid,
@@ -8,6 +9,7 @@ module sample_intake (
   output logic        ring_write,
   output logic [7:0]  ring_address,
   output logic [31:0] ring_data,
+  output logic        block_ahead,
   output logic        block_done,
   output logic [15:0] block_number,
   output logic [15:0] block_count,
@@ -36,14 +38,37 @@ module sample_intake (
     aligned_q <= pin_q;
   end
 
+  // intake gate
+  // The two stages above stay on the free clock, as a sample can come in any cycle. The gate opens
+  // behind them for each sample, while the queue holds a sample and until a block's completion has passed.
+  logic       intake_gate_open;
+  logic       intake_clk;
+  logic [4:0] queue_count;
+  logic [1:0] completion_hold;
+
   always_ff @(posedge clk) begin
+    if (!rst_n)
+      intake_gate_open <= 1'b1;
+    else
+      intake_gate_open <= pin_valid || aligned_valid || arrived || queue_count != 5'd0 || completion_hold != 2'd0;
+  end
+
+  clock_gate #(.DRIVE(1)) u_intake_clock_gate (
+    .clk(clk),
+    .enable(intake_gate_open || !rst_n),
+    .test_enable(test_enable),
+    .gated_clk(intake_clk)
+  );
+
+  always_ff @(posedge intake_clk) begin
     if (!rst_n)
       arrived <= 1'b0;
     else
       arrived <= aligned_valid;
   end
 
-  always_ff @(posedge clk) begin
+  // only read with arrived, so they follow the aligned stage while the gate is open
+  always_ff @(posedge intake_clk) begin
     arrived_i <= aligned_i;
     arrived_q <= aligned_q;
   end
@@ -51,7 +76,7 @@ module sample_intake (
   // arrival index, counting dropped samples too
   logic [15:0] arrival_index;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge intake_clk) begin
     if (!rst_n)
       arrival_index <= 16'd0;
     else if (arrived)
@@ -62,17 +87,15 @@ module sample_intake (
   logic [31:0] queue [16];
   logic [3:0]  queue_head;
   logic [3:0]  queue_tail;
-  logic [4:0]  queue_count;
   logic        push;
   logic        pop;
-  logic [1:0]  completion_hold;
 
   // After a completing write the ring is left alone for two cycles, until the broadcast has started
   // reading the block's oldest sample, which the next write would overwrite.
   assign push = arrived && queue_count != 5'd16;
   assign pop = queue_count != 5'd0 && !ring_busy && completion_hold == 2'd0;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge intake_clk) begin
     if (!rst_n) begin
       queue_head <= 4'd0;
       queue_tail <= 4'd0;
@@ -91,7 +114,7 @@ module sample_intake (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge intake_clk) begin
     if (push)
       queue[queue_tail] <= {arrival_index, arrived_q, arrived_i};
   end
@@ -106,7 +129,7 @@ module sample_intake (
   assign ring_data = queue[queue_head];
   assign completes = pop && write_address[6:0] == 7'd127 && (ring_primed || write_address[7]);
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge intake_clk) begin
     if (!rst_n) begin
       write_address <= 8'd0;
       ring_primed <= 1'b0;
@@ -125,6 +148,7 @@ module sample_intake (
     end
   end
 
+  assign block_ahead = completes;
   assign block_number = block_count;
 
 endmodule

@@ -1,6 +1,7 @@
 module sample_ring (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_enable,
   input  logic        read_enable,
   input  logic [7:0]  read_address,
   output logic [31:0] read_word,
@@ -13,6 +14,7 @@ module sample_ring (
 
   sram_1rw_256x32 u_sram (
     .clk(clk),
+    .test_enable(test_enable),
     .enable(read_enable || write_enable),
     .write(!read_enable),
     .address(read_enable ? read_address : write_address),

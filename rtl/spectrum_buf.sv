@@ -3,6 +3,7 @@ module spectrum_buf
 (
   input  logic                         clk,
   input  logic                         rst_n,
+  input  logic                         test_enable,
   input  logic                         write_enable,
   input  logic [7:0]                   write_position,
   input  logic signed [WORD_WIDTH-1:0] write_real,
@@ -45,12 +46,13 @@ module spectrum_buf
   end
 
   sram_1rw_256x32 u_ram (
-    .clk        (clk),
-    .enable     (ram_enable),
-    .write      (ram_write),
-    .address    (ram_address),
-    .write_data (ram_write_data),
-    .read_data  (ram_read_data)
+    .clk         (clk),
+    .test_enable (test_enable),
+    .enable      (ram_enable),
+    .write       (ram_write),
+    .address     (ram_address),
+    .write_data  (ram_write_data),
+    .read_data   (ram_read_data)
   );
 
   always_ff @(posedge clk) begin

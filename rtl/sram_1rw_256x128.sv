@@ -1,5 +1,6 @@
 module sram_1rw_256x128 (
   input  logic         clk,
+  input  logic         test_enable,
   input  logic         enable,
   input  logic         write,
   input  logic [7:0]   address,
@@ -7,13 +8,23 @@ module sram_1rw_256x128 (
   output logic [127:0] read_data
 );
 
+  // macro clock, gated by the access enable
+  logic macro_clk;
+
+  clock_gate #(.DRIVE(4)) u_macro_clock_gate (
+    .clk         (clk),
+    .enable      (enable),
+    .test_enable (test_enable),
+    .gated_clk   (macro_clk)
+  );
+
   fakeram_256x128 u_macro (
-    .clk(clk),
-    .ce_in(enable),
-    .we_in(write),
-    .addr_in(address),
-    .wd_in(write_data),
-    .rd_out(read_data)
+    .clk     (macro_clk),
+    .ce_in   (enable),
+    .we_in   (write),
+    .addr_in (address),
+    .wd_in   (write_data),
+    .rd_out  (read_data)
   );
 
 endmodule

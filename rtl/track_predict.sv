@@ -1,6 +1,8 @@
 module track_predict (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               test_enable,
+  input  logic               result_ahead,
   input  logic               result_valid,
   input  logic [15:0]        peak_value,
   input  logic [6:0]         peak_lag,
@@ -21,9 +23,34 @@ module track_predict (
   output logic [15:0]        nco_code_phase,
   output logic [31:0]        carrier_in_force,
   output logic [15:0]        code_phase_in_force,
+  output logic               measurement_busy,
   output logic               measurement_valid,
   output logic [117:0]       measurement
 );
+
+  // predictor gate, open from result_valid until nco_valid falls
+  logic predict_gate_open;
+  logic predict_clk;
+  logic measured_valid;
+  logic stepped_valid;
+  logic rated_valid;
+  logic predicted_valid;
+
+  assign measurement_busy = result_valid || measured_valid || stepped_valid || rated_valid || predicted_valid;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      predict_gate_open <= 1'b1;
+    else
+      predict_gate_open <= result_ahead || measurement_busy;
+  end
+
+  clock_gate #(.DRIVE(1)) u_predict_clock_gate (
+    .clk(clk),
+    .enable(predict_gate_open || !rst_n),
+    .test_enable(test_enable),
+    .gated_clk(predict_clk)
+  );
 
   // measured carrier and code phase
   // 256 (BIN - 16) and 256 (LAG - 64) are the index with its top bit inverted, read as signed and moved up a byte.
@@ -32,12 +59,11 @@ module track_predict (
   logic [31:0] measured_carrier;
   logic [15:0] measured_code;
   logic [15:0] measured_block;
-  logic        measured_valid;
 
   assign bin_term = {{3{!peak_bin[4]}}, !peak_bin[4], peak_bin[3:0], 8'd0} + {{7{bin_offset[8]}}, bin_offset};
   assign lag_term = {!peak_lag[6], !peak_lag[6], peak_lag[5:0], 8'd0} + {{7{lag_offset[8]}}, lag_offset};
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge predict_clk) begin
     if (!rst_n) begin
       measured_valid <= 1'b0;
     end else begin
@@ -45,7 +71,7 @@ module track_predict (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge predict_clk) begin
     if (result_valid) begin
       measured_carrier <= {dwell_carrier[31:16] + bin_term, dwell_carrier[15:0]};
       measured_code <= dwell_code_phase + lag_term;
@@ -58,7 +84,7 @@ module track_predict (
   // rather than piped alongside the predictor.
   logic restart;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge predict_clk) begin
     if (result_valid) begin
       measurement[15:0] <= dwell_block;
       measurement[31:16] <= peak_value;
@@ -102,7 +128,7 @@ module track_predict (
   assign interval = measured_block - last_block;
   assign spaced = history_count[1] && interval == last_interval;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge predict_clk) begin
     if (!rst_n) begin
       history_count <= 2'd0;
     end else if (measured_valid) begin
@@ -114,7 +140,7 @@ module track_predict (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge predict_clk) begin
     if (measured_valid) begin
       last_carrier <= measured_carrier;
       last_carrier_step <= carrier_step;
@@ -126,7 +152,6 @@ module track_predict (
   end
 
   // rate inputs
-  logic        stepped_valid;
   logic        stepped_spaced;
   logic [31:0] stepped_carrier;
   logic [30:0] stepped_carrier_step;
@@ -135,7 +160,7 @@ module track_predict (
   logic [14:0] stepped_code_step;
   logic [15:0] previous_code_step;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge predict_clk) begin
     if (!rst_n) begin
       stepped_valid <= 1'b0;
     end else begin
@@ -143,7 +168,7 @@ module track_predict (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge predict_clk) begin
     if (measured_valid) begin
       stepped_spaced <= spaced;
       restart <= !spaced;
@@ -158,13 +183,12 @@ module track_predict (
 
   // held rates
   // With three entries A' - A2 = 2 (A2 - A1) - (A1 - A0), and A' = A2 + rate in either case.
-  logic        rated_valid;
   logic [31:0] rated_carrier;
   logic [15:0] rated_code;
   logic [31:0] carrier_rate;
   logic [15:0] code_rate;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge predict_clk) begin
     if (!rst_n) begin
       rated_valid <= 1'b0;
       carrier_rate <= '0;
@@ -178,7 +202,7 @@ module track_predict (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge predict_clk) begin
     if (stepped_valid) begin
       rated_carrier <= stepped_carrier;
       rated_code <= stepped_code;
@@ -186,11 +210,10 @@ module track_predict (
   end
 
   // prediction
-  logic        predicted_valid;
   logic [31:0] predicted_carrier;
   logic [15:0] predicted_code;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge predict_clk) begin
     if (!rst_n) begin
       predicted_valid <= 1'b0;
     end else begin
@@ -198,7 +221,7 @@ module track_predict (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge predict_clk) begin
     if (rated_valid) begin
       predicted_carrier <= rated_carrier + carrier_rate;
       predicted_code <= rated_code + code_rate;
@@ -206,7 +229,7 @@ module track_predict (
   end
 
   // nco words
-  always_ff @(posedge clk) begin
+  always_ff @(posedge predict_clk) begin
     if (!rst_n) begin
       nco_valid <= 1'b0;
       measurement_valid <= 1'b0;

@@ -33,7 +33,7 @@ for name in $(ls "$build/cases"); do
 done
 
 # build
-files="rtl/dd_pkg.sv $(ls rtl/*.sv | grep -v '/dd_pkg.sv$') $(ls macros/*.v) $(ls tb/*.sv)"
+files="rtl/dd_pkg.sv $(ls rtl/*.sv | grep -v '/dd_pkg.sv$') $(ls macros/*.v tests/models/*.v) $(ls tb/*.sv)"
 verilator --binary --timing -Wno-fatal -j 4 --top-module dd_tracker_tb \
   -Mdir "$build/obj" -o bench $files > "$build/build.log" 2>&1
 if [ $? -ne 0 ]; then
@@ -69,7 +69,7 @@ part_runs="part=0,seed=1
 part=3,seed=2"
 part_files="$(python3 -c "import json; print(' '.join(json.load(open('designs/corr_part.json'))['files']))")"
 verilator --binary --timing -Wno-fatal -j 4 --top-module corr_part_exchange_tb \
-  -Mdir "$build/part_obj" -o bench $part_files $(ls macros/*.v) tb/corr_part_exchange_tb.sv > "$build/part_build.log" 2>&1
+  -Mdir "$build/part_obj" -o bench $part_files $(ls macros/*.v tests/models/*.v) tb/corr_part_exchange_tb.sv > "$build/part_build.log" 2>&1
 if [ $? -ne 0 ]; then
   grep '%Error' "$build/part_build.log" | head -20
   echo "partition bench build failed"

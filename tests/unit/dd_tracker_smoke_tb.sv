@@ -162,8 +162,15 @@ module dd_tracker_smoke_tb;
   end
 
   // block completion to header, seen at the inner partitions
+  // A block's header reaches the west inner partition a fixed number of cycles after the sample
+  // that completed the block, since the ring is never read when a block completes.
+  localparam int SAMPLE_TO_HEADER = 9;
+
   int completion_cycle = -1;
   int header_delay = -1;
+  int sample_cycle = -1;
+  int headers_timed = 0;
+  int headers_late = 0;
   int nco_pulses = 0;
   int measurements = 0;
 
@@ -172,6 +179,15 @@ module dd_tracker_smoke_tb;
       completion_cycle <= cycle;
     if (u_dut.bc_in[1][39:37] == 3'd1 && completion_cycle >= 0 && header_delay < 0)
       header_delay <= cycle - completion_cycle;
+    if (sample_valid)
+      sample_cycle <= cycle;
+    if (u_dut.bc_in[1][39:37] == 3'd1 && sample_cycle >= 0) begin
+      headers_timed <= headers_timed + 1;
+      if (cycle - sample_cycle != SAMPLE_TO_HEADER) begin
+        headers_late <= headers_late + 1;
+        $display("info header %0d cycles after the last sample at cycle %0d", cycle - sample_cycle, cycle);
+      end
+    end
     if (nco_valid)
       nco_pulses <= nco_pulses + 1;
     if (meas_valid && meas_ready)
@@ -234,7 +250,7 @@ module dd_tracker_smoke_tb;
 
     // registers
     axi_read(16'h0000, value, response);
-    check(value == 32'h0DD7_0001 && response == 2'b00, $sformatf("ID reads 0x%08x", value));
+    check(value == 32'h0DD7_0002 && response == 2'b00, $sformatf("ID reads 0x%08x", value));
     axi_read(16'h0004, value, response);
     check(value == 32'h0000_0A00 && response == 2'b00, $sformatf("CONTROL resets to 0x%08x", value));
     axi_write(16'h0004, 32'h0000_0501, 4'b0010, response);
@@ -278,6 +294,9 @@ module dd_tracker_smoke_tb;
     axi_read(16'h0014, value, response);
     check(value[2:1] == 2'b00, $sformatf("no overrun flagged, STATUS 0x%08x", value));
     check(block_seen >= 4 && shape_errors == 0, $sformatf("%0d blocks with header, 256 samples, 320 gap and 2048 code beats, %0d errors", block_seen, shape_errors));
+    check(headers_timed >= 4 && headers_late == 0,
+          $sformatf("%0d headers %0d cycles after their block's last sample, %0d others", headers_timed - headers_late,
+                    SAMPLE_TO_HEADER, headers_late));
 
     // hold and a map read under it
     axi_write(16'h0004, 32'h0000_0A01, 4'b0001, response);
@@ -329,7 +348,7 @@ module dd_tracker_smoke_tb;
     check(!axi_rvalid && !axi_arready, "axi reset clears rvalid and arready");
     start = cycle;
     axi_read(16'h0000, value, response);
-    check(value == 32'h0DD7_0001 && response == 2'b00, $sformatf("read after the axi reset gets its own data 0x%08x after %0d cycles", value, cycle - start));
+    check(value == 32'h0DD7_0002 && response == 2'b00, $sformatf("read after the axi reset gets its own data 0x%08x after %0d cycles", value, cycle - start));
 
     // core reset with a map read waiting
     wait (u_dut.u_bcast_seq.phase == 3'd4);

@@ -22,6 +22,7 @@ module fft256_tb;
   string folder;
 
   int cycle = 0;
+  int first_cycle = -1;
   int start_cycle [FRAMES_MAX];
   int frames_in = 0;
   int frames_out = 0;
@@ -30,11 +31,18 @@ module fft256_tb;
   int errors = 0;
   int checked = 0;
 
+  // pair gates, recorded per cycle and compared with the frame windows at the end
+  logic pair_start [4][CYCLES_MAX + 1024];
+  logic pair_open [4][CYCLES_MAX + 1024];
+  int pair_latency [4] = '{-1, -1, -1, -1};
+  int pair_pending [4][$];
+
   fft256 #(
     .WIDTH(WIDTH)
   ) dut (
     .clk(clk),
     .rst_n(rst_n),
+    .test_enable(1'b0),
     .in_start(in_start),
     .in_real(in_real),
     .in_imag(in_imag),
@@ -96,6 +104,63 @@ module fft256_tb;
     end
   end
 
+  for (genvar g = 0; g < 4; g++) begin : gate_monitor
+    always @(posedge clk) begin
+      if (rst_n && cycle < CYCLES_MAX + 1024) begin
+        if (first_cycle < 0) begin
+          first_cycle = cycle;
+        end
+        pair_start[g][cycle] = dut.start[g];
+        pair_open[g][cycle] = dut.pair[g].stage.pair_gate_open;
+        if (dut.start[g]) begin
+          pair_pending[g].push_back(cycle);
+        end
+        if (dut.start[g+1] && pair_pending[g].size() > 0) begin
+          int entered;
+          entered = pair_pending[g].pop_front();
+          if (pair_latency[g] < 0) begin
+            pair_latency[g] = cycle - entered;
+          end else if (cycle - entered != pair_latency[g]) begin
+            fail($sformatf("pair %0d latency %0d, first frame %0d", g, cycle - entered, pair_latency[g]));
+          end
+        end
+      end
+    end
+  end
+
+  // Each pair's gate must be open from a frame's start at the pair through the cycle after the
+  // pair's last output of that frame, and closed in every other cycle after the reset.
+  task automatic check_gates(input int first, input int last);
+    for (int g = 0; g < 4; g++) begin
+      int open_cycles = 0;
+      int window_end = -1;
+      int closed_inside = 0;
+      int open_outside = 0;
+      for (int c = first; c <= last; c++) begin
+        if (pair_start[g][c]) begin
+          window_end = c + pair_latency[g] + 256;
+        end
+        if (pair_open[g][c]) begin
+          open_cycles++;
+        end
+        if (c <= window_end && !pair_open[g][c]) begin
+          closed_inside++;
+          if (closed_inside <= 3) begin
+            fail($sformatf("pair %0d gate closed in cycle %0d of a frame", g, c));
+          end
+        end
+        if (c > window_end && pair_open[g][c]) begin
+          open_outside++;
+          if (open_outside <= 3) begin
+            fail($sformatf("pair %0d gate open in cycle %0d outside the frames", g, c));
+          end
+        end
+      end
+      $display("W=%0d pair %0d latency %0d, gate open %0d of %0d cycles", WIDTH, g, pair_latency[g],
+               open_cycles, last - first + 1);
+    end
+  endtask
+
   // stimulus
   initial begin
     if (!$value$plusargs("cases=%s", folder)) begin
@@ -123,6 +188,7 @@ module fft256_tb;
     if (frames_out != frames_in) begin
       fail($sformatf("%0d frames sent, %0d received", frames_in, frames_out));
     end
+    check_gates(first_cycle, cycle - 1);
     $display("W=%0d latency %0d, %0d frames, %0d elements checked, %0d errors", WIDTH, latency, frames_out, checked, errors);
     if (errors == 0) begin
       $display("PASS");

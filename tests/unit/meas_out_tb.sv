@@ -5,6 +5,10 @@ module meas_out_tb;
 
   logic         clk = 1'b0;
   logic         rst_n = 1'b0;
+  logic         test_enable = 1'b0;
+  logic         next_valid = 1'b0;
+  logic [117:0] next_measurement = '0;
+  logic         measurement_busy;
   logic         measurement_valid = 1'b0;
   logic [117:0] measurement = '0;
   logic         meas_valid;
@@ -16,6 +20,8 @@ module meas_out_tb;
   meas_out dut (
     .clk(clk),
     .rst_n(rst_n),
+    .test_enable(test_enable),
+    .measurement_busy(measurement_busy),
     .measurement_valid(measurement_valid),
     .measurement(measurement),
     .meas_valid(meas_valid),
@@ -26,6 +32,15 @@ module meas_out_tb;
   );
 
   always #5 clk = !clk;
+
+  // A measurement reaches the unit a cycle after the bench forms it, with measurement_busy high in
+  // that cycle before, as the predictor's pipeline is.
+  assign measurement_busy = next_valid;
+
+  always @(posedge clk) begin
+    measurement_valid <= next_valid;
+    measurement <= next_measurement;
+  end
 
   int errors = 0;
   longint cycle = 0;
@@ -129,15 +144,15 @@ module meas_out_tb;
     taken++;
   endtask
 
-  // one measurement this cycle
+  // one measurement, reaching the unit in the next cycle
   task automatic form();
-    measurement_valid = 1'b1;
-    measurement = payload(sent);
-    if (sent < MAX_MEAS) arrival[sent] = cycle;
+    next_valid = 1'b1;
+    next_measurement = payload(sent);
+    if (sent < MAX_MEAS) arrival[sent] = cycle + 1;
     sent++;
     @(negedge clk);
-    measurement_valid = 1'b0;
-    measurement = '0;
+    next_valid = 1'b0;
+    next_measurement = '0;
   endtask
 
   task automatic idle(input int cycles);
@@ -147,7 +162,7 @@ module meas_out_tb;
   task automatic apply_reset();
     monitor_on = 1'b0;
     rst_n = 1'b0;
-    measurement_valid = 1'b0;
+    next_valid = 1'b0;
     idle(4);
     rst_n = 1'b1;
     clear_run();

@@ -5,8 +5,12 @@ module peak_interp_tb;
 
   logic              clk = 1'b0;
   logic              rst_n = 1'b0;
+  logic              test_enable = 1'b0;
+  logic              peak_ahead = 1'b0;
+  logic [91:0]       record_ahead = '0;
   logic              peak_valid = 1'b0;
   logic [91:0]       peak_record = '0;
+  logic              result_ahead;
   logic              result_valid;
   logic [15:0]       peak_value;
   logic [6:0]        peak_lag;
@@ -20,6 +24,12 @@ module peak_interp_tb;
   peak_interp dut (.*);
 
   always #5 clk = !clk;
+
+  // the record and its valid come a cycle after peak_ahead, as from the merge
+  always @(posedge clk) begin
+    peak_valid <= peak_ahead;
+    peak_record <= record_ahead;
+  end
 
   logic [159:0] cases [MAXIMUM_CASES];
   logic [48:0]  expected [$];
@@ -82,28 +92,31 @@ module peak_interp_tb;
     repeat (4) @(negedge clk);
     rst_n = 1'b1;
 
-    // back to back in the first pass, with random gaps in the second
-    for (int pass = 0; pass < 2; pass++) begin
+    // back to back in the first pass, with random gaps in the second, and in the third with gaps
+    // that let the pipeline's clock gate close between records
+    for (int pass = 0; pass < 3; pass++) begin
       for (int index = 0; index < case_count; index++) begin
-        peak_valid = 1'b1;
-        peak_record = cases[index][155:64];
+        peak_ahead = 1'b1;
+        record_ahead = cases[index][155:64];
         expected.push_back(cases[index][48:0]);
         @(negedge clk);
-        peak_valid = 1'b0;
-        peak_record = {92{pass[0]}};
+        peak_ahead = 1'b0;
+        record_ahead = {92{pass[0]}};
         if (pass == 1) begin
           repeat ($urandom_range(0, 3)) @(negedge clk);
+        end else if (pass == 2) begin
+          repeat ($urandom_range(0, 12)) @(negedge clk);
         end
       end
     end
 
-    repeat (LATENCY + 4) @(negedge clk);
-    if (case_count == 0 || checked != 2 * case_count || expected.size() != 0) begin
-      $display("FAIL %0d results for %0d cases", checked, 2 * case_count);
+    repeat (LATENCY + 5) @(negedge clk);
+    if (case_count == 0 || checked != 3 * case_count || expected.size() != 0) begin
+      $display("FAIL %0d results for %0d cases", checked, 3 * case_count);
       errors++;
     end
     if (errors == 0) begin
-      $display("PASS peak_interp: %0d cases, two passes, %0d results, latency %0d, %0d cycles", case_count, checked, LATENCY, cycle);
+      $display("PASS peak_interp: %0d cases, three passes, %0d results, latency %0d, %0d cycles", case_count, checked, LATENCY, cycle);
     end else begin
       $display("FAIL peak_interp: %0d errors in %0d results", errors, checked);
     end

@@ -6,12 +6,14 @@ module peak_merge_tb;
 
   logic        clk = 1'b0;
   logic        rst_n = 1'b0;
+  logic        test_enable = 1'b0;
   logic        west_valid = 1'b0;
   logic        west_kind = 1'b0;
   logic [91:0] west_data = '0;
   logic        east_valid = 1'b0;
   logic        east_kind = 1'b0;
   logic [91:0] east_data = '0;
+  logic        peak_ahead;
   logic        peak_valid;
   logic [91:0] peak_record;
   logic        read_valid;
@@ -20,6 +22,7 @@ module peak_merge_tb;
   peak_merge dut (.*);
 
   // the rest of the chain, for its latency
+  logic              result_ahead;
   logic              result_valid;
   logic [15:0]       peak_value;
   logic [6:0]        peak_lag;
@@ -35,6 +38,7 @@ module peak_merge_tb;
   logic [15:0]       nco_code_phase;
   logic [31:0]       carrier_in_force;
   logic [15:0]       code_phase_in_force;
+  logic              measurement_busy;
   logic              measurement_valid;
   logic [117:0]      measurement;
 

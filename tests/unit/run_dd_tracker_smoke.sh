@@ -12,6 +12,6 @@ for extra in "$@"; do
 done
 verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style \
   --top-module dd_tracker_smoke_tb --Mdir "$build" -o smoke \
-  "$root/rtl/dd_pkg.sv" $sources "$root"/macros/*.v "$root/tests/unit/dd_tracker_smoke_tb.sv" > "$build/build.log" 2>&1 \
+  "$root/rtl/dd_pkg.sv" $sources "$root"/macros/*.v "$root"/tests/models/*.v "$root/tests/unit/dd_tracker_smoke_tb.sv" > "$build/build.log" 2>&1 \
   || { tail -40 "$build/build.log"; exit 1; }
 "$build/smoke"

@@ -5,7 +5,8 @@ root=$(cd "$(dirname "$0")/../.." && pwd)
 build=${BUILD_DIR:-$root/build/fft/unit}
 cases=${CASES:-$root/tests/cases/fft256}
 widths=${*:-"12 14 16"}
-sources="rtl/dd_pkg.sv rtl/twiddle_rom.sv rtl/sram_1r1w_64x64.sv macros/fakeregfile_64x64.v
+sources="rtl/dd_pkg.sv rtl/clock_gate.sv macros/ICGx1_ASAP7_75t_R.v tests/models/ICGx4_ASAP7_75t_R.v
+  rtl/twiddle_rom.sv rtl/sram_1r1w_64x64.sv macros/fakeregfile_64x64.v
   rtl/fft_delay_line.sv rtl/fft_delay_sram.sv rtl/fft_delay_sram_paired.sv rtl/fft_butterfly.sv
   rtl/fft_twiddle_multiply.sv rtl/fft_stage.sv rtl/fft256.sv tests/unit/fft256_tb.sv"
 status=0

@@ -6,6 +6,7 @@ out=${BUILD_DIR:-$root/build/unit}/status_flag
 mkdir -p "$out"
 
 if ! verilator --binary --timing --assert -j 4 --top-module status_flag_tb -Mdir "$out" \
+    "$root/rtl/clock_gate.sv" "$root/macros/ICGx1_ASAP7_75t_R.v" "$root/tests/models/ICGx4_ASAP7_75t_R.v" \
     "$root/rtl/reg_file.sv" "$root/tests/unit/status_flag_tb.sv" \
     > "$out/build.log" 2>&1; then
   tail -20 "$out/build.log"

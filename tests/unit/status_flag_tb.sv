@@ -10,7 +10,9 @@ module status_flag_tb;
   logic        clk = 1'b0;
   logic        rst_n = 1'b0;
   logic        axi_edge = 1'b0;
+  logic        test_enable = 1'b0;
   logic        core_active;
+  logic        write_accept = 1'b0;
   logic        write_request = 1'b0;
   logic [13:0] write_address = '0;
   logic [31:0] write_data = '0;
@@ -20,6 +22,7 @@ module status_flag_tb;
   logic        write_response;
   logic        write_error;
   logic        write_response_epoch;
+  logic        read_accept = 1'b0;
   logic        read_request = 1'b0;
   logic [13:0] read_address = '0;
   logic        read_epoch = 1'b0;
@@ -53,7 +56,9 @@ module status_flag_tb;
     .clk(clk),
     .rst_n(rst_n),
     .axi_edge(axi_edge),
+    .test_enable(test_enable),
     .core_active(core_active),
+    .write_accept(write_accept),
     .write_request(write_request),
     .write_address(write_address),
     .write_data(write_data),
@@ -63,6 +68,7 @@ module status_flag_tb;
     .write_response(write_response),
     .write_error(write_error),
     .write_response_epoch(write_response_epoch),
+    .read_accept(read_accept),
     .read_request(read_request),
     .read_address(read_address),
     .read_epoch(read_epoch),
@@ -97,6 +103,7 @@ module status_flag_tb;
     .code_access_done(1'b0),
     .code_access_done_write(1'b0),
     .code_access_read_data(32'd0),
+    .map_read_ahead(),
     .map_read_request(map_read_request),
     .map_read_address(map_read_address),
     .map_read_taken(1'b0),
@@ -130,6 +137,18 @@ module status_flag_tb;
     while (cycle[0] != 1'b0) next();
   endtask
 
+  // to the falling edge of a cycle that takes requests, with the slave's ready high in the cycle
+  // before, as axi_awready and axi_arready are an AXI cycle ahead of the request
+  task automatic to_accepted_step(input logic write);
+    next();
+    while (cycle[0] != 1'b1) next();
+    write_accept = write;
+    read_accept = !write;
+    next();
+    write_accept = 1'b0;
+    read_accept = 1'b0;
+  endtask
+
   // A write is held over one AXI cycle from the falling edge of a cycle that takes requests, and is
   // taken at the end of that cycle. Addresses are word addresses.
   task automatic drive_write(input logic [13:0] address, input logic [31:0] data, input logic [3:0] strobe);
@@ -145,7 +164,7 @@ module status_flag_tb;
 
   task automatic start_write(input logic [13:0] address, input logic [31:0] data, input logic [3:0] strobe,
                              output longint taken);
-    to_step();
+    to_accepted_step(1'b1);
     taken = cycle;
     drive_write(address, data, strobe);
   endtask
@@ -190,7 +209,7 @@ module status_flag_tb;
 
   task automatic read(input logic [13:0] address, output logic [31:0] data);
     int waited;
-    to_step();
+    to_accepted_step(1'b0);
     read_request = 1'b1;
     read_address = address;
     next();
@@ -214,7 +233,7 @@ module status_flag_tb;
 
   task automatic read_unmapped(input logic [13:0] address);
     int waited;
-    to_step();
+    to_accepted_step(1'b0);
     read_request = 1'b1;
     read_address = address;
     next();
@@ -296,7 +315,10 @@ module status_flag_tb;
     end
     fork
       begin
-        while (cycle < taken) next();
+        while (cycle < taken - 1) next();
+        write_accept = 1'b1;
+        next();
+        write_accept = 1'b0;
         drive_write(ADDR_STATUS, data, 4'h1);
         finish_write();
       end

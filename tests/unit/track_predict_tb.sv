@@ -5,6 +5,8 @@ module track_predict_tb;
 
   logic               clk = 1'b0;
   logic               rst_n = 1'b0;
+  logic               test_enable = 1'b0;
+  logic               result_ahead = 1'b0;
   logic               result_valid = 1'b0;
   logic [15:0]        peak_value = '0;
   logic [6:0]         peak_lag = '0;
@@ -25,6 +27,7 @@ module track_predict_tb;
   logic [15:0]        nco_code_phase;
   logic [31:0]        carrier_in_force;
   logic [15:0]        code_phase_in_force;
+  logic               measurement_busy;
   logic               measurement_valid;
   logic [117:0]       measurement;
 
@@ -119,8 +122,10 @@ module track_predict_tb;
       if (reset_before) begin
         @(negedge clk);
         rst_n = 1'b0;
+        result_ahead = 1'b1;
         result_valid = 1'b1;
         repeat (3) @(negedge clk);
+        result_ahead = 1'b0;
         result_valid = 1'b0;
         repeat (4) @(negedge clk);
         rst_n = 1'b1;
@@ -130,6 +135,10 @@ module track_predict_tb;
         end
       end
 
+      // result_ahead leads the result by a cycle, as from the interpolator
+      result_ahead = 1'b1;
+      @(negedge clk);
+      result_ahead = 1'b0;
       result_valid = 1'b1;
       @(negedge clk);
       result_valid = 1'b0;
