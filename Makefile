@@ -133,6 +133,7 @@ include mk/spares.mk
 include mk/checks.mk
 include mk/handoff_sdc.mk
 include mk/unit.mk
+include mk/gating.mk
 
 # a session on a level's stage for reading paths: make shell LEVEL_ENV=corr|top SCRIPT=file.tcl
 .PHONY: shell

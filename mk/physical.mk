@@ -98,7 +98,7 @@ SIGNOFF_OUT = build/signoff
 SIGNOFF_FAILED = $(SIGNOFF_OUT)/failed_checks
 SIGNOFF_CONFIGS = corr_part_1250 corr_part dd_tracker_1250 dd_tracker
 PROJECT_CHECKS = flat-timing-grades share-check top-clock-report scan-check x-check latency-check bump-currents \
-	spare-check spare-check-faults share-check-faults unit
+	spare-check spare-check-faults share-check-faults unit gating-check gating-check-fault
 signoff:
 	mkdir -p $(SIGNOFF_OUT)
 	rm -f $(SIGNOFF_FAILED)

@@ -89,6 +89,11 @@ step x_check make x-check
 step latency_check make latency-check
 step scan_check make scan-check
 
+# clock gates against the work of their units in the sustained workload, and the check seen to fail on a gate
+# held open
+step gating_check make gating-check
+step gating_check_fault make gating-check-fault
+
 collect
 echo "ci: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]
