@@ -29,10 +29,15 @@ create_clock -name clk -period $period [get_ports clk]
 
 # axi clock at the divider's clock gate
 # The gate passes every second high phase of clk, so the clock keeps clk's pulse at twice the period.
-# The top has no other ICGx1, so the cell type finds it.
-set axi_gate [get_cells -hierarchical -filter "ref_name == ICGx1_ASAP7_75t_R" *]
+# Every unit has gates of the same cell, so the divider's gate is found by its instance.
+set axi_gate {}
+foreach cell [get_cells -hierarchical -filter "ref_name =~ ICG*" *] {
+    if {[string match *u_axi_clock_gate* [get_full_name $cell]]} {
+        lappend axi_gate $cell
+    }
+}
 if {[llength $axi_gate] != 1} {
-    error "expected one AXI clock gate (ICGx1_ASAP7_75t_R), found [llength $axi_gate]"
+    error "expected one AXI clock gate (u_axi_clock_gate), found [llength $axi_gate]"
 }
 create_generated_clock -name axi_clk -source [get_ports clk] -edges {1 2 5} \
     [get_pins -of_objects $axi_gate -filter "direction == output"]

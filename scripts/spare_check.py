@@ -14,7 +14,7 @@ CLUSTER = {
 }
 SPARE_VT = "_ASAP7_75t_L"
 SPARE = re.compile(r"^spare_(\d\d)_(clk|axi_clk)_(\w+)$")
-AXI_GATE = "ICGx1_ASAP7_75t_R"
+AXI_GATE = "u_axi_clock_gate"
 REPEATER = re.compile(r"^(BUF|INV|HB|CKBUF|CKINV)")
 INVERTER = re.compile(r"^(INV|CKINV)")
 PARTITION = "corr_part"
@@ -290,7 +290,7 @@ def trace_clock(net, design, repeaters, drivers, axi_gates):
         if instance == "PIN":
             return pin
         master = design["components"][instance]["master"]
-        if master == AXI_GATE and len(axi_gates) == 1:
+        if instance in axi_gates and len(axi_gates) == 1:
             return "axi_clk"
         if instance not in repeaters:
             return "%s %s (%s)" % (instance, pin, master)
@@ -386,7 +386,8 @@ def check_scan(design, masters, arguments, clusters, net_of, drivers, loads, fai
     if count == 0:
         fail(failures, "scan", "no chain count for %s: give --chains" % design["name"])
 
-    axi_gates = [name for name, component in components.items() if component["master"] == AXI_GATE]
+    axi_gates = [name for name, component in components.items()
+                 if component["master"].startswith("ICG") and AXI_GATE in name]
     off_chain = []
     off_enable = []
     wrong_clock = []
@@ -413,7 +414,7 @@ def check_scan(design, masters, arguments, clusters, net_of, drivers, loads, fai
         else:
             wrong_clock.append("%s traces to %s" % (flop, source))
     if any(clock == "axi_clk" for _, clock in clusters) and len(axi_gates) != 1:
-        fail(failures, "clock", "%d %s cells in %s, so axi_clk has no single gate" % (len(axi_gates), AXI_GATE, design["name"]))
+        fail(failures, "clock", "%d clock gates named %s in %s, so axi_clk has no single gate" % (len(axi_gates), AXI_GATE, design["name"]))
     print("spare flops %s: %d on chains, %d traced to clk, %d to axi_clk" % (
         design["name"], sum(cells.get("flop") in chain_of for cells in clusters.values()), on_clock["clk"], on_clock["axi_clk"]))
     fail(failures, "scan", "spare flops are off every chain", off_chain)

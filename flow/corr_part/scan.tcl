@@ -25,6 +25,7 @@ foreach inst [$block getInsts] {
 set unswapped [lmap inst [$block getInsts] {
     set master [$inst getMaster]
     if {![$master isSequential] || [string match SDFH* [$master getName]] || [$master isBlock]} continue
+    if {[string match ICG* [$master getName]]} continue
     $inst getName
 }]
 if {[llength $unswapped]} {
@@ -51,15 +52,42 @@ proc centre {inst} {
     set box [$inst getBBox]
     list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
+# A chain visits the flops of one clock gate in one run. Each step from a flop to the next on another
+# gate's branch is a shift path between two branches of the tree, and needs hold buffers where the
+# second branch is the later, so the runs are kept few: the gates' groups follow each other by their
+# mean height, and each group is walked in a serpentine.
+proc clock_group {inst} {
+    foreach iterm [[[$inst findITerm CLK] getNet] getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [[$iterm getInst] getName]
+        }
+    }
+    return ""
+}
 proc serpentine {members upward} {
     global dbu
     set bin [expr {2 * $dbu}]
-    set keyed [lmap inst $members {
-        lassign [centre $inst] x y
-        set row [expr {$y / $bin}]
-        list $inst [expr {$upward ? $row : -$row}] [expr {$row % 2 ? -$x : $x}]
+    set groups {}
+    foreach inst $members {
+        dict lappend groups [clock_group $inst] $inst
+    }
+    set heights [lmap {group insts} $groups {
+        set sum 0
+        foreach inst $insts {
+            incr sum [lindex [centre $inst] 1]
+        }
+        list $group [expr {($upward ? 1 : -1) * $sum / [llength $insts]}]
     }]
-    lmap entry [lsort -integer -index 1 [lsort -integer -index 2 $keyed]] { lindex $entry 0 }
+    set order {}
+    foreach entry [lsort -integer -index 1 $heights] {
+        set keyed [lmap inst [dict get $groups [lindex $entry 0]] {
+            lassign [centre $inst] x y
+            set row [expr {$y / $bin}]
+            list $inst [expr {$upward ? $row : -$row}] [expr {$row % 2 ? -$x : $x}]
+        }]
+        lappend order {*}[lmap item [lsort -integer -index 1 [lsort -integer -index 2 $keyed]] { lindex $item 0 }]
+    }
+    return $order
 }
 set by_x [lmap entry [lsort -integer -index 1 [lmap inst $flops { list $inst [lindex [centre $inst] 0] }]] { lindex $entry 0 }]
 set total [llength $by_x]
@@ -161,6 +189,40 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     }
     lappend branches [add_buffer scan_en_branch_$chain BUFx6f_ASAP7_75t_R $leaves]
 }
+
+# test enable of the clock gates
+# The RTL's gates take scan_en, and synthesis ties the SE pin of the gates that it adds low, which would
+# stop their registers in shift. Every gate gets scan_en from leaves of a branch of its own, 32 gates a
+# leaf from west to east, and the ties left without a load go.
+set gates {}
+set ties {}
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set pin [$inst findITerm SE]
+    set net [$pin getNet]
+    if {$net ne "NULL" && $net ne $scan_en} {
+        lappend ties $net
+    }
+    lappend gates [list [lindex [centre $inst] 0] $pin]
+}
+set gates [lmap entry [lsort -integer -index 0 $gates] { lindex $entry 1 }]
+if {[llength $gates]} {
+    set leaves {}
+    for {set first 0} {$first < [llength $gates]} {incr first $leaf_size} {
+        set group [lrange $gates $first [expr {$first + $leaf_size - 1}]]
+        lappend leaves [add_buffer scan_en_gate_leaf_[expr {$first / $leaf_size}] BUFx4_ASAP7_75t_R $group]
+    }
+    lappend branches [add_buffer scan_en_branch_gates BUFx6f_ASAP7_75t_R $leaves]
+}
+foreach net [lsort -unique $ties] {
+    set drivers [lmap iterm [$net getITerms] { if {![$iterm isOutputSignal]} continue; $iterm getInst }]
+    if {[llength [$net getITerms]] == [llength $drivers]} {
+        foreach inst $drivers { odb::dbInst_destroy $inst }
+        odb::dbNet_destroy $net
+    }
+}
+puts "clock gates on scan_en: [llength $gates], of them tied low by synthesis: [llength [lsort -unique $ties]] nets"
+
 set root [add_buffer scan_en_root BUFx12f_ASAP7_75t_R $branches]
 foreach iterm [$scan_en getITerms] {
     if {[$iterm getInst] ne [$root getInst]} {

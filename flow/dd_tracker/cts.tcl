@@ -13,16 +13,20 @@ set_wire_rc -clock -layer M5
 source [file join [file dirname [info script]] htree.tcl]
 
 # the top's own taps on the root
-# Core registers and the memories hang on one tap, the AXI clock gate on another, so that each branch
-# can be delayed to the partitions' insertion on its own.
-set memory_clocks {}
+# Core registers, the units' clock gates and the memories' gates hang on one tap, the AXI clock gate on
+# another, so that each branch can be delayed to the partitions' insertion on its own. The divider's gate
+# is found by its instance, since the units' gates are the same cell.
+set memory_gates {}
 set gate_clocks {}
 set core_clocks {}
 foreach iterm $top_loads {
-    set master [[$iterm getInst] getMaster]
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
     if {[$master isBlock]} {
-        lappend memory_clocks $iterm
-    } elseif {[string match ICG* [$master getName]]} {
+        error "memory clock pin [$inst getName] on clk: every memory clock is behind its gate"
+    } elseif {[string match ICGx4* [$master getName]]} {
+        lappend memory_gates $inst
+    } elseif {[string match ICG* [$master getName]] && [string match *u_axi_clock_gate* [$inst getName]]} {
         lappend gate_clocks $iterm
     } else {
         lappend core_clocks $iterm
@@ -30,6 +34,17 @@ foreach iterm $top_loads {
 }
 if {[llength $gate_clocks] != 1} {
     error "expected one AXI clock gate on clk, found [llength $gate_clocks]"
+}
+set memory_clocks {}
+foreach gate $memory_gates {
+    foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+        if {[[[$iterm getInst] getMaster] isBlock]} {
+            lappend memory_clocks $iterm
+        }
+    }
+}
+if {[llength $memory_clocks] != [llength $memory_gates]} {
+    error "[llength $memory_gates] memory clock gates drive [llength $memory_clocks] memory clock pins"
 }
 set tap_master BUFx4_ASAP7_75t_L
 set core_tap [place_buffer clk_core_tap $tap_master [expr {$entry_x - 6}] $root_y]
@@ -50,53 +65,109 @@ set axi_gate [[lindex $gate_clocks 0] getInst]
 set axi_net [[$axi_gate findITerm GCLK] getNet]
 utl::report "taps: [llength $core_clocks] core registers, [llength $memory_clocks] memory clocks, AXI gate [$axi_gate getName]"
 
-# memory clock pins off the net
-# The tree builder would give the memories a tree of their own, balanced apart from the registers, so they
-# join the register tree once it stands.
-foreach iterm $memory_clocks {
-    $iterm disconnect
+# memory clock gates off the net
+# The tree builder would give the memories' gates a tree of their own, balanced apart from the registers,
+# so they join the register tree once it stands.
+foreach gate $memory_gates {
+    [$gate findITerm CLK] disconnect
 }
 
-# trees below the taps
-# LVT buffers of one family. The gate is kept single, because the constraints find the AXI clock by it.
-clock_tree_synthesis -clk_nets [list [$core_net getName] [$axi_net getName]] -root_buf BUFx12f_ASAP7_75t_L \
-    -buf_list {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} -max_skew 30 -max_sink_slew 60 -apply_ndr none \
-    -no_gate_clones
+# trees behind the unit gates, then below the taps
+# Only listed nets get a tree. The builder balances a tree against the delay behind the gates that it
+# reaches, so the trees behind the gates are built first, the innermost first, and the taps' last. LVT
+# buffers of one family. The gates are kept single, because the constraints find the AXI clock by its
+# gate.
+proc gate_above {net} {
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        set driver [$iterm getInst]
+        if {[string match ICG* [[$driver getMaster] getName]]} {
+            return [$driver getName]
+        }
+        if {![regexp {^(BUF|INV)} [[$driver getMaster] getName]]} {
+            return ""
+        }
+        return [gate_above [[$driver findITerm A] getNet]]
+    }
+    return ""
+}
+set axi_name [$axi_gate getName]
+set gate_nets {}
+foreach inst [$block getInsts] {
+    set name [[$inst getMaster] getName]
+    if {![string match ICG* $name] || [string match ICGx4* $name] || [$inst getName] eq $axi_name} {
+        continue
+    }
+    set depth 0
+    for {set above [gate_above [[$inst findITerm CLK] getNet]]} {$above ne "" && $above ne $axi_name} \
+            {set above [gate_above [[[$block findInst $above] findITerm CLK] getNet]]} {
+        incr depth
+    }
+    dict lappend gate_nets $depth [[[$inst findITerm GCLK] getNet] getName]
+}
+set tree_options [list -root_buf BUFx12f_ASAP7_75t_L -buf_list {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} -max_skew 30 \
+    -max_sink_slew 60 -apply_ndr none -no_gate_clones]
+foreach depth [lsort -integer -decreasing [dict keys $gate_nets]] {
+    utl::report "trees behind [llength [dict get $gate_nets $depth]] gates at depth $depth"
+    clock_tree_synthesis -clk_nets [dict get $gate_nets $depth] {*}$tree_options
+}
+clock_tree_synthesis -clk_nets [list [$core_net getName] [$axi_net getName]] {*}$tree_options
 
-# memory clock pins onto the register tree
-# Each memory gets a BUFx12f at its pin, driven from the input of the nearest core leaf buffer, so that
-# it is clocked with the registers around it and the leaf keeps its slew.
+# memory clock gates onto the register tree
+# Each memory clock pin gets a BUFx12f behind its gate, and the gate is driven from the input of the core
+# leaf buffer nearest to it, so that the pin is clocked with the registers around it and the leaf keeps
+# its slew. Leaves behind a unit's gate are passed over, since their clock stops with that unit.
+proc ungated {net} {
+    if {[llength [$net getBTerms]]} {
+        return 1
+    }
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        set driver [$iterm getInst]
+        if {[string match ICG* [[$driver getMaster] getName]]} {
+            return 0
+        }
+        return [ungated [[$driver findITerm A] getNet]]
+    }
+    return 0
+}
 set leaves {}
 foreach iterm $core_clocks {
     set net [$iterm getNet]
     if {[dict exists $leaves $net]} continue
     foreach driver [$net getITerms] {
-        if {[$driver isOutputSignal]} {
+        if {[$driver isOutputSignal] && ![string match ICG* [[[$driver getInst] getMaster] getName]]
+                && [ungated [[[$driver getInst] findITerm A] getNet]]} {
             dict set leaves $net [$driver getInst]
         }
     }
 }
 set index 0
-foreach iterm $memory_clocks {
-    lassign [box_centre [$iterm getBBox]] pin_x pin_y
+foreach gate $memory_gates iterm $memory_clocks {
+    lassign [box_centre [$gate getBBox]] gate_x gate_y
     set best ""
     dict for {net driver} $leaves {
         lassign [box_centre [$driver getBBox]] x y
-        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+        set distance [expr {abs($x - $gate_x) + abs($y - $gate_y)}]
         if {$best eq "" || $distance < $best_distance} {
             set best $driver
             set best_distance $distance
         }
     }
+    if {$best eq ""} {
+        error "no core leaf buffer for [$gate getName]"
+    }
+    [$gate findITerm CLK] connect [[$best findITerm A] getNet]
+    lassign [box_centre [$iterm getBBox]] pin_x pin_y
     set buffer [odb::dbInst_create $block [$db findMaster BUFx12f_ASAP7_75t_L] clkbuf_memory_$index]
     set net [new_clock_net clknet_memory_$index]
-    [$buffer findITerm A] connect [[$best findITerm A] getNet]
+    [$buffer findITerm A] connect [[$gate findITerm GCLK] getNet]
     [$buffer findITerm Y] connect $net
     $iterm connect $net
     $buffer setLocation [expr {round($pin_x * $dbu)}] [expr {round($pin_y * $dbu)}]
     $buffer setPlacementStatus PLACED
-    utl::report [format "%s clocked by %s from the input of %s, %.1f um away" [[$iterm getInst] getName] \
-        [$buffer getName] [$best getName] $best_distance]
+    utl::report [format "%s clocked by %s behind %s, from the input of %s, %.1f um away" \
+        [[$iterm getInst] getName] [$buffer getName] [$gate getName] [$best getName] $best_distance]
     incr index
 }
 

@@ -207,7 +207,7 @@ set axi_region [list [tcl::mathfunc::min {*}$axi_x] [$core_box yMin] [tcl::mathf
     [expr {[$core_box yMin] + 20 * $dbu}]]
 set axi_gate ""
 foreach inst [$block getInsts] {
-    if {[string match ICG* [[$inst getMaster] getName]]} {
+    if {[string match ICG* [[$inst getMaster] getName]] && [string match *u_axi_clock_gate* [$inst getName]]} {
         lappend axi_gate $inst
     }
 }

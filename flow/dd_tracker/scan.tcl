@@ -46,26 +46,62 @@ foreach flop $flops {
     [$flop findITerm SE] connect $enable
 }
 
+# test enable of the clock gates
+# Synthesis ties the SE pin of the gates that it adds low, which would stop their registers in shift, so
+# every gate but the divider's, whose test enable is test_mode, takes scan_en, and ties left without a
+# load go.
+set ties {}
+set gate_count 0
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]] || [string match *u_axi_clock_gate* [$inst getName]]} {
+        continue
+    }
+    set pin [$inst findITerm SE]
+    set net [$pin getNet]
+    if {$net ne "NULL" && $net ne $enable} {
+        lappend ties $net
+        $pin connect $enable
+    }
+    incr gate_count
+}
+foreach net [lsort -unique $ties] {
+    set drivers [lmap iterm [$net getITerms] { if {![$iterm isOutputSignal]} continue; $iterm getInst }]
+    if {[llength [$net getITerms]] == [llength $drivers]} {
+        foreach inst $drivers { odb::dbInst_destroy $inst }
+        odb::dbNet_destroy $net
+    }
+}
+utl::report "clock gates on scan_en: $gate_count, [llength [lsort -unique $ties]] tie nets moved"
+
 # first placement, to stitch by location
 global_placement -skip_io -density 0.6
 
 # clock domains
 # Flops behind the AXI clock gate get chains of their own, so no chain crosses from one clock branch to
-# the other and shift needs no lockup latch.
-proc clock_driver {flop} {
-    set net [[$flop findITerm CLK] getNet]
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            return [[$iterm getInst] getMaster]
-        }
+# the other and shift needs no lockup latch. A flop's clock is traced up through the unit gates, since
+# only the divider's gate makes axi_clk.
+proc axi_domain {inst} {
+    set net [[$inst findITerm CLK] getNet]
+    if {$net eq "NULL"} {
+        return 0
     }
-    return ""
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        set driver [$iterm getInst]
+        if {![string match ICG* [[$driver getMaster] getName]]} {
+            return 0
+        }
+        if {[string match *u_axi_clock_gate* [$driver getName]]} {
+            return 1
+        }
+        return [axi_domain $driver]
+    }
+    return 0
 }
 set gated {}
 set free {}
 foreach flop $flops {
-    set driver [clock_driver $flop]
-    if {$driver ne "" && [string match ICG* [$driver getName]]} {
+    if {[axi_domain $flop]} {
         lappend gated $flop
     } else {
         lappend free $flop
