@@ -3,7 +3,6 @@ module beat_decoder
 (
   input  logic                  clk,
   input  logic                  rst_n,
-  input  logic                  test_enable,
   input  logic [BEAT_WIDTH-1:0] beat,
 
   output logic                  block_write,

@@ -86,7 +86,6 @@ module corr_part
   beat_decoder u_beat_decoder (
     .clk              (clk),
     .rst_n            (reset_n),
-    .test_enable      (scan_en),
     .beat             (beat),
     .block_write      (block_write),
     .block_first      (block_first),
@@ -236,7 +235,6 @@ module corr_part
   frame_tracker u_frame_tracker (
     .clk               (clk),
     .rst_n             (reset_n),
-    .test_enable       (scan_en),
     .frame_start       (fft_in_start),
     .start_inverse     (start_inverse),
     .start_pass        (start_pass),
@@ -280,8 +278,6 @@ module corr_part
   logic [1:0]   map_read_enable;
   logic [6:0]   map_read_address;
   logic [127:0] read_cells;
-  logic         write_next_valid;
-  logic         write_next_block_last;
   logic         write_valid;
   logic [15:0]  write_value;
   logic [6:0]   write_lag;
@@ -310,8 +306,6 @@ module corr_part
     .read_enable           (map_read_enable),
     .read_address          (map_read_address),
     .read_cells            (read_cells),
-    .write_next_valid      (write_next_valid),
-    .write_next_block_last (write_next_block_last),
     .write_valid           (write_valid),
     .write_value           (write_value),
     .write_lag             (write_lag),
@@ -337,7 +331,6 @@ module corr_part
   read_arbiter u_read_arbiter (
     .clk              (clk),
     .rst_n            (reset_n),
-    .test_enable      (scan_en),
     .accum_request    (accum_request),
     .accum_lag        (accum_lag),
     .accum_banks      (accum_banks),
@@ -371,10 +364,7 @@ module corr_part
   peak_track u_peak_track (
     .clk                   (clk),
     .rst_n                 (reset_n),
-    .test_enable           (scan_en),
     .part_id               (part_id),
-    .write_next_valid      (write_next_valid),
-    .write_next_block_last (write_next_block_last),
     .write_valid           (write_valid),
     .write_value           (write_value),
     .write_lag             (write_lag),
@@ -440,7 +430,6 @@ module corr_part
   map_reader u_map_reader (
     .clk             (clk),
     .rst_n           (reset_n),
-    .test_enable     (scan_en),
     .part_id         (part_id),
     .read_valid      (read_valid),
     .read_lag        (read_lag),

@@ -30,7 +30,7 @@ module fft_delay_sram #(
     write_data <= in_data;
   end
 
-  sram_1r1w_64x64 memory (
+  sram_1r1w_64x64 #(.GATED(0)) memory (
     .clk(clk),
     .test_enable(test_enable),
     .read_enable(1'b1),

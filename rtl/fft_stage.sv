@@ -24,30 +24,36 @@ module fft_stage #(
   // pair clock gate
   // Open from the frame start through the cycle after the pair's last output. The delay
   // lines and position counters stop with the clock, so a frame sees consecutive cycles.
-  logic [COUNT_WIDTH-1:0] pair_remaining;
-  logic pair_gate_open;
+  // The last pair holds too few flops to pay for a gate and its count, and runs free.
   logic pair_clk;
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      pair_remaining <= '0;
-      pair_gate_open <= 1'b0;
-    end else if (in_start_ahead) begin
-      pair_remaining <= COUNT_WIDTH'(OPEN_CYCLES - 1);
-      pair_gate_open <= 1'b1;
-    end else begin
-      pair_gate_open <= pair_remaining != '0;
-      if (pair_remaining != '0)
-        pair_remaining <= pair_remaining - 1'b1;
-    end
-  end
+  if (STAGE < 3) begin : gated
+    logic [COUNT_WIDTH-1:0] pair_remaining;
+    logic pair_gate_open;
 
-  clock_gate #(.DRIVE(1)) u_pair_clock_gate (
-    .clk(clk),
-    .enable(pair_gate_open || !rst_n),
-    .test_enable(test_enable),
-    .gated_clk(pair_clk)
-  );
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        pair_remaining <= '0;
+        pair_gate_open <= 1'b0;
+      end else if (in_start_ahead) begin
+        pair_remaining <= COUNT_WIDTH'(OPEN_CYCLES - 1);
+        pair_gate_open <= 1'b1;
+      end else begin
+        pair_gate_open <= pair_remaining != '0;
+        if (pair_remaining != '0)
+          pair_remaining <= pair_remaining - 1'b1;
+      end
+    end
+
+    clock_gate #(.DRIVE(1)) u_pair_clock_gate (
+      .clk(clk),
+      .enable(pair_gate_open || !rst_n),
+      .test_enable(test_enable),
+      .gated_clk(pair_clk)
+    );
+  end else begin : free
+    assign pair_clk = clk;
+  end
 
   logic first_start;
   logic signed [WIDTH-1:0] first_real;

@@ -3,7 +3,6 @@ module frame_tracker
 (
   input  logic                         clk,
   input  logic                         rst_n,
-  input  logic                         test_enable,
 
   input  logic                         frame_start,
   input  logic                         start_inverse,

@@ -22,9 +22,6 @@ module map_accum
   input  logic [1:0]                   read_enable,
   input  logic [6:0]                   read_address,
   output logic [127:0]                 read_cells,
-
-  output logic                         write_next_valid,
-  output logic                         write_next_block_last,
   output logic                         write_valid,
   output logic [15:0]                  write_value,
   output logic [6:0]                   write_lag,
@@ -199,8 +196,6 @@ module map_accum
     ram_write_mask <= 64'hFFFF << {bin_pipe[3][1:0], 4'd0};
   end
 
-  assign write_next_valid = valid_pipe[3];
-  assign write_next_block_last = last_pipe[3];
   assign write_valid = valid_pipe[4];
   assign write_value = ram_write_data[15:0];
   assign write_lag = lag_pipe[4];

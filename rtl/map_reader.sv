@@ -1,7 +1,6 @@
 module map_reader (
   input  logic         clk,
   input  logic         rst_n,
-  input  logic         test_enable,
   input  logic [1:0]   part_id,
   input  logic         read_valid,
   input  logic [6:0]   read_lag,
@@ -43,29 +42,11 @@ module map_reader (
 
   assign request_banks = request_bin[2] ? 2'b10 : 2'b01;
 
-  // return gate, open from the first cycle of a request to the cycle of data_valid
-  logic reader_gate_open;
-  logic reader_clk;
-
   logic       return_valid [READ_LATENCY];
   logic [2:0] return_bin [READ_LATENCY];
 
-  always_ff @(posedge clk) begin
-    if (!rst_n)
-      reader_gate_open <= 1'b0;
-    else
-      reader_gate_open <= own_read || request || return_valid[0] || return_valid[1] || return_valid[2];
-  end
-
-  clock_gate #(.DRIVE(1)) u_reader_clock_gate (
-    .clk         (clk),
-    .enable      (reader_gate_open || !rst_n),
-    .test_enable (test_enable),
-    .gated_clk   (reader_clk)
-  );
-
   // cell of the requested bin
-  always_ff @(posedge reader_clk) begin
+  always_ff @(posedge clk) begin
     for (int s = 0; s < READ_LATENCY; s++) begin
       if (!rst_n)
         return_valid[s] <= 1'b0;
@@ -76,7 +57,7 @@ module map_reader (
     end
   end
 
-  always_ff @(posedge reader_clk) begin
+  always_ff @(posedge clk) begin
     for (int s = 0; s < READ_LATENCY; s++) begin
       if (s == 0)
         return_bin[s] <= request_bin;
@@ -87,14 +68,14 @@ module map_reader (
 
   assign data_valid_next = return_valid[READ_LATENCY-1];
 
-  always_ff @(posedge reader_clk) begin
+  always_ff @(posedge clk) begin
     if (!rst_n)
       data_valid <= 1'b0;
     else
       data_valid <= data_valid_next;
   end
 
-  always_ff @(posedge reader_clk)
+  always_ff @(posedge clk)
     if (return_valid[READ_LATENCY-1])
       data <= read_cells[{return_bin[READ_LATENCY-1], 4'd0} +: 16];
 

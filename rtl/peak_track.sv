@@ -3,11 +3,7 @@ module peak_track
 (
   input  logic                    clk,
   input  logic                    rst_n,
-  input  logic                    test_enable,
   input  logic [1:0]              part_id,
-
-  input  logic                    write_next_valid,
-  input  logic                    write_next_block_last,
   input  logic                    write_valid,
   input  logic [15:0]             write_value,
   input  logic [6:0]              write_lag,
@@ -37,24 +33,6 @@ module peak_track
 
   localparam int READ_LATENCY = 3;
 
-  // running peak gate, open for the writes of a dwell's last block
-  logic running_gate_open;
-  logic running_clk;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n)
-      running_gate_open <= 1'b0;
-    else
-      running_gate_open <= write_next_valid && write_next_block_last;
-  end
-
-  clock_gate #(.DRIVE(1)) u_running_clock_gate (
-    .clk         (clk),
-    .enable      (running_gate_open || !rst_n),
-    .test_enable (test_enable),
-    .gated_clk   (running_clk)
-  );
-
   // running peak, ties to the lower bin and then the lower lag
   logic        last_block_write;
   logic [15:0] peak_value;
@@ -72,7 +50,7 @@ module peak_track
       better = write_lag < peak_lag;
   end
 
-  always_ff @(posedge running_clk) begin
+  always_ff @(posedge clk) begin
     if (last_block_write && (write_first_cell || better)) begin
       peak_value <= write_value;
       peak_lag <= write_lag;
@@ -89,29 +67,11 @@ module peak_track
       peak_ready <= peak_ready_next;
   end
 
-  // neighbour gate, open from peak_ready to record_valid
-  logic neighbour_gate_open;
-  logic neighbour_clk;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n)
-      neighbour_gate_open <= 1'b0;
-    else
-      neighbour_gate_open <= peak_ready_next || (neighbour_gate_open && !record_valid);
-  end
-
-  clock_gate #(.DRIVE(1)) u_neighbour_clock_gate (
-    .clk         (clk),
-    .enable      (neighbour_gate_open || !rst_n),
-    .test_enable (test_enable),
-    .gated_clk   (neighbour_clk)
-  );
-
   // reads of lag - 1, lag + 1 and lag
   logic       reading;
   logic [1:0] read_index;
 
-  always_ff @(posedge neighbour_clk) begin
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       reading <= 1'b0;
       read_index <= 2'd0;
@@ -147,7 +107,7 @@ module peak_track
   logic       return_valid [READ_LATENCY];
   logic [1:0] return_index [READ_LATENCY];
 
-  always_ff @(posedge neighbour_clk) begin
+  always_ff @(posedge clk) begin
     for (int s = 0; s < READ_LATENCY; s++) begin
       if (!rst_n)
         return_valid[s] <= 1'b0;
@@ -158,7 +118,7 @@ module peak_track
     end
   end
 
-  always_ff @(posedge neighbour_clk) begin
+  always_ff @(posedge clk) begin
     for (int s = 0; s < READ_LATENCY; s++) begin
       if (s == 0)
         return_index[s] <= read_index;
@@ -187,7 +147,7 @@ module peak_track
   assign below_cell = read_cells[{below_bin, 4'd0} +: 16];
   assign above_cell = read_cells[{above_bin, 4'd0} +: 16];
 
-  always_ff @(posedge neighbour_clk) begin
+  always_ff @(posedge clk) begin
     if (returned && return_index[READ_LATENCY-1] == 2'd0)
       minus_cell <= peak_lag == 7'd0 ? 16'd0 : centre_cell;
     if (returned && return_index[READ_LATENCY-1] == 2'd1)
@@ -206,7 +166,7 @@ module peak_track
 
   assign record_valid_next = reads_done && (exchange_seen || exchange_done);
 
-  always_ff @(posedge neighbour_clk) begin
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       reads_done <= 1'b0;
       exchange_seen <= 1'b0;
@@ -227,7 +187,7 @@ module peak_track
   assign lower_value = peak_bin == 3'd0 ? lower_side_value : lower_cell;
   assign higher_value = peak_bin == 3'd7 ? higher_side_value : higher_cell;
 
-  always_ff @(posedge neighbour_clk) begin
+  always_ff @(posedge clk) begin
     if (record_valid_next)
       record <= {higher_value, lower_value, plus_cell, minus_cell, part_id, peak_bin, peak_lag, peak_value};
   end

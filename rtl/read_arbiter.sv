@@ -1,7 +1,6 @@
 module read_arbiter (
   input  logic       clk,
   input  logic       rst_n,
-  input  logic       test_enable,
   input  logic       accum_request,
   input  logic [6:0] accum_lag,
   input  logic [1:0] accum_banks,

@@ -1,4 +1,6 @@
-module sram_1r1w_64x64 (
+module sram_1r1w_64x64 #(
+  parameter bit GATED = 1
+) (
   input  logic        clk,
   input  logic        test_enable,
   input  logic        read_enable,
@@ -11,22 +13,29 @@ module sram_1r1w_64x64 (
 );
 
   // macro clocks, each gated by its own port's enable
+  // A user that reads and writes in every cycle takes the clock as it comes, since its gates would never
+  // close.
   logic read_clk;
   logic write_clk;
 
-  clock_gate #(.DRIVE(4)) u_read_clock_gate (
-    .clk         (clk),
-    .enable      (read_enable),
-    .test_enable (test_enable),
-    .gated_clk   (read_clk)
-  );
+  if (GATED) begin : gates
+    clock_gate #(.DRIVE(4)) u_read_clock_gate (
+      .clk         (clk),
+      .enable      (read_enable),
+      .test_enable (test_enable),
+      .gated_clk   (read_clk)
+    );
 
-  clock_gate #(.DRIVE(4)) u_write_clock_gate (
-    .clk         (clk),
-    .enable      (write_enable),
-    .test_enable (test_enable),
-    .gated_clk   (write_clk)
-  );
+    clock_gate #(.DRIVE(4)) u_write_clock_gate (
+      .clk         (clk),
+      .enable      (write_enable),
+      .test_enable (test_enable),
+      .gated_clk   (write_clk)
+    );
+  end else begin : free
+    assign read_clk = clk;
+    assign write_clk = clk;
+  end
 
   fakeregfile_64x64 regfile (
     .wclk      (write_clk),

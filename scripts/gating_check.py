@@ -249,6 +249,7 @@ def compare(entries, monitors, top, first, period, edges, window):
     # work of each entry, spread by its lead and tail
     problems = []
     found = set()
+    matched = set()
     for (kind, path, index), runs in monitors.items():
         if kind != "work":
             continue
@@ -257,16 +258,16 @@ def compare(entries, monitors, top, first, period, edges, window):
         entry = entries[index]
         gate = path.rsplit(".", 1)[0] + "." + entry["gate"]
         found.add(index)
+        # a parameter can leave the gate out of some instances of its module
         if gate not in gates:
-            problems.append(f"bound line {entry['line']} ({entry['module']} {entry['gate']}) matches no gate at "
-                            f"{relative(gate, top)}")
             continue
+        matched.add(index)
         gates[gate]["entries"].append(entry)
         for start, step, count in cycles(runs, first, period, path):
             for shift in range(-entry["lead"], entry["tail"] + 1):
                 mark(gates[gate]["allowed"], start - low + shift, step, count)
     for entry in entries:
-        if entry["index"] not in found:
+        if entry["index"] not in matched:
             problems.append(f"bound line {entry['line']} ({entry['module']} {entry['gate']}) matches no gate "
                             f"in the workload's design")
 

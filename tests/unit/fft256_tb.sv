@@ -104,14 +104,23 @@ module fft256_tb;
     end
   end
 
+  // the last pair runs on the free clock
   for (genvar g = 0; g < 4; g++) begin : gate_monitor
+    logic open_now;
+
+    if (g < 3) begin : gated
+      assign open_now = dut.pair[g].stage.gated.pair_gate_open;
+    end else begin : free
+      assign open_now = 1'b1;
+    end
+
     always @(posedge clk) begin
       if (rst_n && cycle < CYCLES_MAX + 1024) begin
         if (first_cycle < 0) begin
           first_cycle = cycle;
         end
         pair_start[g][cycle] = dut.start[g];
-        pair_open[g][cycle] = dut.pair[g].stage.pair_gate_open;
+        pair_open[g][cycle] = open_now;
         if (dut.start[g]) begin
           pair_pending[g].push_back(cycle);
         end
@@ -131,7 +140,7 @@ module fft256_tb;
   // Each pair's gate must be open from a frame's start at the pair through the cycle after the
   // pair's last output of that frame, and closed in every other cycle after the reset.
   task automatic check_gates(input int first, input int last);
-    for (int g = 0; g < 4; g++) begin
+    for (int g = 0; g < 3; g++) begin
       int open_cycles = 0;
       int window_end = -1;
       int closed_inside = 0;
