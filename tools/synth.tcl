@@ -1,4 +1,4 @@
-# gatesyn tools/synth.tcl threads=N top=NAME sdc=FILE out=DIR files..
+# gatesyn tools/synth.tcl threads=N top=NAME sdc=FILE out=DIR [behind_gates=no] files..
 # LIBERTY (standard cells, slow corner) and MACRO_LIBERTY come from the environment.
 
 set sources {}
@@ -39,8 +39,14 @@ set_design_rules -same_polarity
 
 # clock gates on enable registers
 # Registers that share an enable, eight bits or more, get an ICGx1 in place of their hold multiplexers.
-# The gates' test enables are tied low here and joined to scan_en in the layout's scan stage.
-set_clock_gating -cells ICGx1_ASAP7_75t_R -min_bits 8
+# The gates' test enables are tied low here and joined to scan_en in the layout's scan stage. With
+# behind_gates=no, registers behind one of the RTL's gates get none: a second gate in series deepens
+# that branch of the tree and saves little where the first is mostly shut.
+set gating_options {-cells ICGx1_ASAP7_75t_R -min_bits 8}
+if {[info exists option(behind_gates)] && $option(behind_gates) eq "no"} {
+    lappend gating_options -not_behind_gates
+}
+set_clock_gating {*}$gating_options
 
 read_rtl -top $top {*}$sources
 link_design $top
