@@ -23,7 +23,10 @@ the metal-only change, read against the 2.0 netlist and layout with nothing
 run. G1 to G6 were raised on the plan's revision for release 3.0, the
 1.25 GHz grade, read against the locked limits of both grades, the sign-off
 command's rules on timing and levels and the setup reports of the 2.1
-rebuild at 941 ps, with nothing run.
+rebuild at 941 ps, with nothing run. H1 to H5 were raised on the plan's
+revision for release 4.0, power recovery, read against the RTL of release
+3.0, the locked limits of the 1.25 GHz grade, the SRAM and gate views and
+the power tables of a clean rebuild of 3.0 at 1.25 GHz.
 
 .. list-table::
    :header-rows: 1
@@ -503,6 +506,79 @@ rebuild at 941 ps, with nothing run.
      - Hold at FF is repaired after the Vt stage and after useful skew.
      - Hold at FF of both grades, flat and at each level, which reads
        +7.6 ps flat in both grades, +9.8 ps in the partition's sign-off and +7.8 ps in the top's, the same in both grades (run signoff_clean_08).
+   * - H1
+     - The map's read register ``read_cells`` feeds the peak tracker, the
+       neighbour exchange and the map reader, and the map reader, peak
+       chain and peak merge forward firmware's map reads. Gated to the
+       inverse passes and the dwell end, the register closes about two
+       cycles after the last map write while the arbiter reads four cycles
+       after it, so every peak record takes stale neighbour cells; in map
+       hold no block is broadcast, so every read of the hold readout case
+       returns one word, and a read forwarded along the return chain never
+       completes.
+     - serious
+     - The read register's gate opens in each cycle after a read of either
+       bank, when the read data arrives, whoever asked for it. The map
+       reader, the peak chain and the peak merge open on their own
+       requests and transfers, and the capture registers of the return
+       chain stay on the free clock.
+     - The bench's hold readout, exchange and workload runs on the gated
+       RTL, which compare every map read and every measurement with the
+       model. A one-off comparison, not among the project's checks, found
+       every partition output equal to that of release 3.0's RTL in all 12
+       runs, cycle for cycle, and caught a read register gate opened one
+       cycle early.
+   * - H2
+     - A macro clock pin loads 25 fF with a 227 ps transition limit. The
+       small gate gives about 357 ps and 174 ps of delay at SS there, so
+       every gated macro pin fails the electrical check and comes later than
+       the flops (161 ps). Groups of 8 flops on the small gate pass 60 ps at
+       TT only with no wire.
+     - serious
+     - The gate wrapper takes a drive choice, and the SRAM wrappers use the
+       strong gate (``ICGx4``). The clock tree step puts a BUFx12f at every
+       macro clock pin behind its gate and drives the gate from the point of
+       the register tree that brings the pin nearest to the registers
+       around it. Gates that synthesis adds are ``ICGx1``, and every gated
+       net gets a tree.
+     - The electrical and clock items of the four sign-offs and the clock
+       report's insertion and skew. In the clock tree stage of the first
+       gated layout, the macro pins came within 6 ps of the flops of their
+       leaves, after 66 to 72 ps through gate and buffer.
+   * - H3
+     - The plan's macro savings of about 5 mW a partition missed that each
+       map bank's clocks are needed only about 19% of the cycles and the
+       paired delay line's each half the time, which gives about 15 mW.
+       Against goals of 52 and 222 mW a layout that left both map read
+       clocks ungated (about 45 and 189 mW) would still pass.
+     - serious
+     - The expected figures are restated as estimates (partition about
+       39.5 mW, tracker about 167 mW) and the goals set from them: partition
+       at most 44.0 mW and tracker at most 185 mW, with standard-cell goals
+       of 17.0 and 4.0 mW.
+     - The power goals of ``corr_part_1250`` and ``dd_tracker_1250``.
+   * - H4
+     - The top's power is averaged over the whole workload (124,486 ns) and
+       the partition's over its steady window (31,126 ns), so the top's
+       baseline and goal stand on another footing than the partition's.
+     - minor
+     - Both levels take the steady window, and the top's baseline is
+       restated from a run of release 3.0 with that window before the
+       change.
+     - The window keys of both levels' power tables, and run
+       power_baseline_01 (tracker 248.01 mW, the top's cells 6.86 mW, at
+       1.25 GHz over the window).
+   * - H5
+     - Port capture registers cannot know a cycle ahead that a transfer
+       comes: a sample, an AXI or measurement handshake in the first cycle
+       after ready, or a neighbour's request.
+     - minor
+     - Port capture registers stay on the free clock and gating starts
+       behind them. Where a gate must open in the cycle that a capture
+       register loads, its enable flop reads the port.
+     - The bench's reset runs, which transfer in the first cycle after
+       ready, and its backpressure and exchange runs, with back-to-back
+       transfers, on the gated RTL.
 
 Reading of the spare-cell stage
 -------------------------------

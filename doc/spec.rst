@@ -556,6 +556,131 @@ core period. The divider runs through a core reset and takes its phase from
 the power-on reset alone. In scan shift the gate's test enable passes
 ``clk``.
 
+Clock gating
+------------
+
+Every register resets synchronously, and most units work in bursts that
+the block schedule bounds, so the clock of each such unit is gated while
+it is idle. A gate is the wrapper ``clock_gate`` around the kit's
+integrated gate, which latches its enable while the clock is low and
+passes the next rising edge when the latched enable or the test enable is
+high. Gated clocks are the same clocks as ``clk`` and ``axi_clk``: no clock
+is generated at a gate, and the timing of each enable is checked as a
+clock-gating check.
+
+Each unit gate's enable is a flop on the free clock, loaded one cycle ahead
+from a register of the unit or of the unit that feeds it (a valid pipeline,
+a request register or a count of the cycles left in a frame), and ORed with
+the inverted synchronous reset of the unit, so that the gate is open in
+every cycle of a reset. The test enable of every gate is ``scan_en``, so
+that every register shifts in scan; the AXI divider's gate keeps
+``test_mode``. Registers that capture a port or a handshake whose first
+transfer can come in any cycle stay on the free clock, and gating starts
+at the registers behind them.
+
+.. list-table:: Unit gates of the partition
+   :header-rows: 1
+
+   * - Gate
+     - Registers
+     - Open
+   * - ``u_fft256.pair[s].stage.gated.u_pair_clock_gate``, stage pairs 0
+       to 2
+     - The pair's butterflies, twiddle multiplier and delay lines, with
+       their row counters
+     - From the cycle of the pair's frame start through the cycle after its
+       last output (latency plus 257 cycles; frames that follow at once keep
+       it open)
+   * - ``u_code_mult.u_product_clock_gate``
+     - The whole product pipeline
+     - From the first code beat through 9 cycles after the last
+   * - ``u_quarter_mixer.u_mixer_clock_gate``
+     - The whole mixer
+     - From the first sample beat through 9 cycles after the last
+   * - ``u_map_accum.u_stage_odd_clock_gate``, ``u_stage_even_clock_gate``
+     - Stages 1 and 3, and stages 2 and 4 with the write data and mask
+     - In the cycles that load those stages
+   * - ``u_map_accum.u_read_cells_clock_gate``
+     - The map's read register ``read_cells``
+     - In each cycle after a read of either bank, when the read data
+       arrives, whichever unit asked for it
+   * - ``u_nbr_xchg.u_exchange_clock_gate``
+     - Everything behind the pin registers
+     - For the own peak, each lag or value that arrives, and each read and
+       its return
+   * - ``u_peak_chain.u_chain_clock_gate``, ``u_own_record_clock_gate``,
+       ``u_outer_record_clock_gate``
+     - The chain's pending flags and output, and each record
+     - For each record, read data or chain transfer, and while a send is
+       pending
+
+.. list-table:: Unit gates of the top
+   :header-rows: 1
+
+   * - Gate
+     - Registers
+     - Open
+   * - ``u_sample_intake.u_intake_clock_gate``
+     - Everything behind the two pin stages
+     - For each sample, while the queue holds one, and for a block's
+       completion
+   * - ``u_bcast_seq.u_block_clock_gate``
+     - Block decisions, header, segment and payload registers
+     - For each block completion and header, and for each map read
+   * - ``u_reg_file.u_access_clock_gate``
+     - Access slots, results and response registers
+     - For each register access from the cycle before the core takes it
+       until its response is formed
+   * - ``u_peak_merge.u_merge_clock_gate``
+     - The merged record
+     - When both records are in, and one cycle more
+   * - ``u_peak_interp.u_interp_clock_gate``
+     - Both axes and both dividers
+     - From ``peak_valid`` through the result
+   * - ``u_track_predict.u_predict_clock_gate``
+     - The predictor and the NCO words
+     - From the interpolated result through ``nco_valid``
+   * - ``u_meas_out.u_meas_clock_gate``
+     - The measurement and holding registers and counts
+     - While a measurement is formed and in each cycle after the output
+       register was full
+
+Each SRAM wrapper gates every macro clock by its own access enable: the
+single-port macros' clock by the chip enable, the two-port macros' read
+clock by the read enable and their write clock by the write enable. The
+map accumulator reads only the bank that holds the cell it needs. A macro
+clock pin loads 25 fF with a 227 ps transition limit, so the macro gates
+use the strong cell ``ICGx4``, and the clock tree step puts a BUFx12f at
+every macro clock pin behind its gate and drives the gate from the point of
+the register tree whose arrival, with the gate and buffer, is nearest to
+the registers around it. The delay line of the FFT's first stage pair that
+is read and written in every cycle has no gate of its own and takes the
+pair's clock.
+
+A gate costs its cell, its enable flop and the root of a tree of its own,
+and the tree builder pads every other branch to the deepest gated tree. So
+the last stage pair (149 flops, idle 14% of a block), the map reader (13
+flops) and the peak tracker, whose registers sit behind the gates that
+synthesis adds on their enables, run on the free clock.
+
+Synthesis adds gates (``ICGx1``) on enable registers where eight bits or
+more share one enable, in place of their hold multiplexers, and writes the
+hints by which equivalence is proved. Their test enables are joined to
+``scan_en`` in the layout's scan stage.
+
+The clock tree builder balances the branches behind the gates against the
+free registers. At the top, where only listed nets get a tree, the trees
+behind the gates are built first, innermost first, and the taps' trees
+last, so that each is balanced against the delay behind the gates that it
+reaches. Scan chains visit the registers of one gate in one run, so that
+few shift paths cross from one branch to another.
+
+A gate held open changes only power, which the testbench cannot see. The
+gating check (``make gating-check``) runs the sustained workload and
+counts, for each gate, the cycles in which it passed the clock in the
+steady window, against the cycles that its unit's work allows, from the
+table ``tests/gating/bounds.txt``.
+
 Speed grades
 ------------
 

@@ -123,7 +123,7 @@ HANDOFF_CONFIGS = corr_part_1250 corr_part dd_tracker_1250 dd_tracker
 HANDOFF_FLAT_1250 = $(FLAT_1250)
 HANDOFF_FLAT_1062 = $(FLAT)
 SIGNOFF_CORNERS = SS TT FF
-SIGNOFF_REPORTS = report.json ir/VDD.log ir/VSS.log ir/VDD.voltage.csv ir/VSS.voltage.csv \
+SIGNOFF_REPORTS = report.json power/instances.tsv ir/VDD.log ir/VSS.log ir/VDD.voltage.csv ir/VSS.voltage.csv \
 	$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(SIGNOFF_CORNERS),timing/$(mode)/$(corner)/setup.rpt timing/$(mode)/$(corner)/hold.rpt))
 FLAT_REPORTS = $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(foreach report,setup hold cross_hold,$(mode)_$(corner)/$(report).rpt))) \
 	$(foreach group,register_read measurement_formation,func_SS/group_$(group).rpt)

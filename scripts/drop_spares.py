@@ -32,8 +32,12 @@ kept = INSTANCE.sub("", text)
 for net in ties:
     if re.search(r"\(" + re.escape(net) + r"\)", kept):
         problems.append(f"tie net {net} reaches a cell that is not a spare")
+# two spare flops may follow each other in a chain, and the link then runs on through the second
+spare_scan_ins = set(links.values())
 for net, scan_in in links.items():
     loads = re.findall(r"\.(\w+)\(" + re.escape(net) + r"\)", kept)
+    if not loads and net in spare_scan_ins:
+        loads = ["SI"]
     if loads != ["SI"]:
         problems.append(f"spare flop output {net} has loads {loads or 'none'}, not one scan input")
     if not scan_in:

@@ -38,12 +38,12 @@ if {[llength $memory_clocks] != [llength $memory_gates]} {
 puts "memory clock gates taken off the tree: [llength $memory_gates]"
 
 # tree
-# LVT buffers, a BUFx16f root for each tree, and a slew aim that keeps the typical corner under 60 ps
-# at the flops. The trees behind the gates drive from a few flops to a few hundred, so the small BUFx4
-# and BUFx6f are offered beside BUFx8 and BUFx12f.
+# LVT buffers and a slew aim that keeps the typical corner under 60 ps at the flops. The trees behind
+# the gates drive from eight flops to a few hundred, so the small BUFx4 and BUFx6f are offered beside
+# BUFx8 and BUFx12f, and each tree's root is sized by its load: a BUFx16f root for every tree put
+# 0.3 um2 behind each gate of eight flops.
 set tree_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
-clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_L -buf_list $tree_buffers -max_skew 30 -max_sink_slew 60 \
-    -apply_ndr none
+clock_tree_synthesis -buf_list $tree_buffers -max_skew 30 -max_sink_slew 60 -apply_ndr none
 
 # memory clock gates onto the register tree
 # A memory's clock pin loads 25 fF, as much as 60 flops, so each pin gets a BUFx12f of its own behind its

@@ -192,9 +192,13 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
 
 # test enable of the clock gates
 # The RTL's gates take scan_en, and synthesis ties the SE pin of the gates that it adds low, which would
-# stop their registers in shift. Every gate gets scan_en from leaves of a branch of its own, 32 gates a
-# leaf from west to east, and the ties left without a load go.
-set gates {}
+# stop their registers in shift. Each gate takes scan_en from the nearest leaf of the flops' enable
+# tree, since the gates lie scattered among the flops, and the ties left without a load go.
+set enable_leaves [lmap inst [$block getInsts] {
+    if {![string match scan_en_leaf_* [$inst getName]]} continue
+    set inst
+}]
+set gates 0
 set ties {}
 foreach inst [$block getInsts] {
     if {![string match ICG* [[$inst getMaster] getName]]} continue
@@ -203,16 +207,18 @@ foreach inst [$block getInsts] {
     if {$net ne "NULL" && $net ne $scan_en} {
         lappend ties $net
     }
-    lappend gates [list [lindex [centre $inst] 0] $pin]
-}
-set gates [lmap entry [lsort -integer -index 0 $gates] { lindex $entry 1 }]
-if {[llength $gates]} {
-    set leaves {}
-    for {set first 0} {$first < [llength $gates]} {incr first $leaf_size} {
-        set group [lrange $gates $first [expr {$first + $leaf_size - 1}]]
-        lappend leaves [add_buffer scan_en_gate_leaf_[expr {$first / $leaf_size}] BUFx4_ASAP7_75t_R $group]
+    lassign [centre $inst] x y
+    set best ""
+    foreach leaf $enable_leaves {
+        lassign [centre $leaf] leaf_x leaf_y
+        set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+        if {$best eq "" || $distance < $best_distance} {
+            set best $leaf
+            set best_distance $distance
+        }
     }
-    lappend branches [add_buffer scan_en_branch_gates BUFx6f_ASAP7_75t_R $leaves]
+    $pin connect [[$best findITerm Y] getNet]
+    incr gates
 }
 foreach net [lsort -unique $ties] {
     set drivers [lmap iterm [$net getITerms] { if {![$iterm isOutputSignal]} continue; $iterm getInst }]
@@ -221,7 +227,7 @@ foreach net [lsort -unique $ties] {
         odb::dbNet_destroy $net
     }
 }
-puts "clock gates on scan_en: [llength $gates], of them tied low by synthesis: [llength [lsort -unique $ties]] nets"
+puts "clock gates on scan_en: $gates, of them tied low by synthesis: [llength [lsort -unique $ties]] nets"
 
 set root [add_buffer scan_en_root BUFx12f_ASAP7_75t_R $branches]
 foreach iterm [$scan_en getITerms] {

@@ -46,7 +46,7 @@ top-place: part-views $(TOP)/synth.v $(TOP)/5_place.odb $(TOP)/reports/5_place.p
 
 $(TOP)/synth/dd_tracker.v: $(TOP_RTL) $(TOP_SDC) $(PART_LIB) tools/synth.tcl tools/tools.mk
 	mkdir -p $(TOP)/synth
-	$(TOP_ENV) LIBERTY="$(SYNTH_LIBERTY)" $(SYNTH) top=dd_tracker sdc=$(TOP_SDC) out=$(TOP)/synth $(TOP_RTL) > $(TOP)/synth/synth.log 2>&1
+	$(TOP_ENV) LIBERTY="$(SYNTH_LIBERTY)" $(SYNTH) top=dd_tracker sdc=$(TOP_SDC) out=$(TOP)/synth behind_gates=no $(TOP_RTL) > $(TOP)/synth/synth.log 2>&1
 
 # the netlist where the sign-off configuration reads it
 # It is synthesis's netlist with the spare cells that the reserve step adds. A spare flop behind the AXI
