@@ -114,7 +114,7 @@ $(CORR)/equiv/report.json: $(CORR)/4_place.odb tools/equiv_rtl.yaml scripts/drop
 	$(REFERENCE) --top corr_part $(foreach lib,$(CORR_EQUIV_LIBS),--lib $(lib)) --remove-port scan_out \
 		-o $(CORR)/equiv/in/reference.v $(CORR_RTL) > $(CORR)/equiv/reference.log 2>&1
 	python3 scripts/drop_output.py scan_out < $(CORR)/4_place.v | python3 scripts/drop_spares.py > $(CORR)/equiv/in/netlist.v
-	sed -e 's|@TOP@|corr_part|' -e 's|@THREADS@|$(THREADS)|' -e 's|@HINTS@|$(abspath $(CORR)/synth/hints)|' \
+	sed -e 's|@TOP@|corr_part|' -e 's|@THREADS@|$(THREADS)|' -e "s|@HINTS@|$$(readlink -f $(CORR)/synth/hints)|" \
 		-e "s|@LIBERTY@|[$(subst $(space),$(comma) ,$(strip $(foreach lib,$(CORR_EQUIV_LIBS),'$(lib)')))]|" \
 		tools/equiv_rtl.yaml > $(CORR)/equiv/job.yaml
 	cd $$(readlink -f $(CORR)/equiv) && $(EQUIV) job.yaml > run.log 2>&1
