@@ -201,11 +201,14 @@ estimate_parasitics -placement
 report_tree $reports/cts_tree_balanced.rpt
 
 # threshold voltage on the built tree, then timing repair at both corners
-# Setup repair changes only the cells of failing paths, since the core has room for little more area and a
-# repair of every path undoes the Vt stage for area's sake. Hold is repaired after the swaps, which shorten
-# paths too, and gets 10 ps over its target, because the block is 4 to 6 ps worse in flat timing than alone.
+# The swaps aim at 20 ps of setup: the top times the partition by its views, whose minimum period is read
+# on the router's extraction, and with the gates' trees the partition signed off at +6.1 ps while the top
+# read its minimum period 2.3 ps short. Setup repair changes only the cells of failing paths, since the core
+# has room for little more area and a repair of every path undoes the Vt stage for area's sake. Hold is
+# repaired after the swaps, which shorten paths too, and gets 10 ps over its target, because the block is 4
+# to 6 ps worse in flat timing than alone.
 source [file join [file dirname [info script]] .. common vt_stage.tcl]
-vt_stage $reports/vt_cts.txt 10 0.20 SS
+vt_stage $reports/vt_cts.txt 20 0.20 SS
 repair_failing_setup
 repair_timing -hold -hold_margin 10
 detailed_placement

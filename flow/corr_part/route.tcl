@@ -14,8 +14,12 @@ estimate_parasitics -global_routing
 write_slacks $reports/global_route_summary.txt
 
 # repair on the global routes
+# A second Vt pass on the routed estimate takes the paths under 15 ps back up, since the top reads the
+# partition's minimum period from its views on this extraction.
 global_route -start_incremental
 repair_design
+source [file join [file dirname [info script]] .. common vt_stage.tcl]
+vt_stage $reports/vt_route.txt 15 0.20 SS
 repair_failing_setup
 repair_timing -hold -hold_margin 10
 detailed_placement
