@@ -12,7 +12,7 @@ checks: scan-check x-check latency-check
 SCAN = $(CHECK_DIR)/scan
 SCAN_PART_NETLIST ?= $(firstword $(shell ls -t $(CORR)/final.v $(CORR)/4_place.v 2>/dev/null))
 SCAN_TOP_NETLIST ?= $(firstword $(shell ls -t $(TOP)/final.v $(TOP)/5_place.v 2>/dev/null))
-SCAN_MODELS = $(SCAN)/cells.v tests/scan/clock_gate_model.sv tests/scan/tap_cell_model.sv $(wildcard macros/fake*.v)
+SCAN_MODELS = $(SCAN)/cells.v tests/scan/clock_gate_model.sv tests/scan/strong_clock_gate_model.sv tests/scan/tap_cell_model.sv $(wildcard macros/fake*.v)
 
 $(SCAN)/cells.v: scripts/gen_cell_models.py
 	mkdir -p $(SCAN)
