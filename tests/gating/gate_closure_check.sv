@@ -1,22 +1,23 @@
-// Bound into every clock gate by the sign-off's extra bench. A gate whose enable is held true changes
+// Bound into every clock gate cell by the sign-off's extra bench. A gate whose enable is held true changes
 // only power, so the locked bench passes it; this check fails a run in which a gate never closes after
-// reset, or in which its clock rises away from a rising edge of clk.
+// reset, or in which its clock rises away from a rising edge of the bench's clk. It binds to the cells,
+// since the sign-off simulates its mutants on a flat netlist, where the gate wrapper no longer stands.
 module gate_closure_check (
-  input logic clk,
-  input logic enable,
-  input logic test_enable,
-  input logic gated_clk
+  input logic CLK,
+  input logic ENA,
+  input logic SE,
+  input logic GCLK
 );
 
   bit closed;
 
-  always @(posedge clk) begin
-    if (enable === 1'b0 && test_enable === 1'b0)
+  always @(posedge dd_tracker_tb.clk) begin
+    if (ENA === 1'b0 && SE === 1'b0)
       closed <= 1'b1;
   end
 
-  always @(posedge gated_clk) begin
-    if (clk !== 1'b1)
+  always @(posedge GCLK) begin
+    if (dd_tracker_tb.clk !== 1'b1)
       $error("%m: the gated clock rose while clk was low");
   end
 
@@ -27,9 +28,16 @@ module gate_closure_check (
 
 endmodule
 
-bind clock_gate gate_closure_check u_gate_closure_check (
-  .clk         (clk),
-  .enable      (enable),
-  .test_enable (test_enable),
-  .gated_clk   (gated_clk)
+bind ICGx1_ASAP7_75t_R gate_closure_check u_gate_closure_check (
+  .CLK  (CLK),
+  .ENA  (ENA),
+  .SE   (SE),
+  .GCLK (GCLK)
+);
+
+bind ICGx4_ASAP7_75t_R gate_closure_check u_gate_closure_check (
+  .CLK  (CLK),
+  .ENA  (ENA),
+  .SE   (SE),
+  .GCLK (GCLK)
 );
