@@ -73,7 +73,8 @@
   "bench": {
     "top": "dd_tracker_tb",
     "files": [
-      "tb/dd_tracker_tb.sv"
+      "tb/dd_tracker_tb.sv",
+      "tests/gating/gate_closure_check.sv"
     ],
     "inc": [],
     "data": [

@@ -33,7 +33,7 @@ for name in $(ls "$build/cases"); do
 done
 
 # build
-files="rtl/dd_pkg.sv $(ls rtl/*.sv | grep -v '/dd_pkg.sv$') $(ls macros/*.v tests/models/*.v) $(ls tb/*.sv)"
+files="rtl/dd_pkg.sv $(ls rtl/*.sv | grep -v '/dd_pkg.sv$') $(ls macros/*.v tests/models/*.v) $(ls tb/*.sv) tests/gating/gate_closure_check.sv"
 verilator --binary --timing -Wno-fatal -j 4 --top-module dd_tracker_tb \
   -Mdir "$build/obj" -o bench $files > "$build/build.log" 2>&1
 if [ $? -ne 0 ]; then

@@ -1,7 +1,8 @@
-// Bound into every clock gate cell by the sign-off's extra bench. A gate whose enable is held true changes
-// only power, so the locked bench passes it; this check fails a run in which a gate never closes after
-// reset, or in which its clock rises away from a rising edge of the bench's clk. It binds to the cells,
-// since the sign-off simulates its mutants on a flat netlist, where the gate wrapper no longer stands.
+// Bound into every clock gate cell of the bench's build. A gate whose enable is held true changes only
+// power, so the bench's own checks pass it; this check fails the workload run if a gate never closes in
+// it, and any run in which a gate's clock rises away from a rising edge of the bench's clk. It binds to
+// the cells, since the sign-off simulates its mutants on a flat netlist, where the gate wrapper no longer
+// stands. Shorter runs may keep a gate open throughout, so only the workload run counts closures.
 module gate_closure_check (
   input logic CLK,
   input logic ENA,
@@ -22,8 +23,8 @@ module gate_closure_check (
   end
 
   final begin
-    if (!closed)
-      $error("%m: the gate never closed");
+    if (!closed && $test$plusargs("test=workload"))
+      $error("%m: the gate never closed in the workload");
   end
 
 endmodule
