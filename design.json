@@ -73,8 +73,7 @@
   "bench": {
     "top": "dd_tracker_tb",
     "files": [
-      "tb/dd_tracker_tb.sv",
-      "tests/gating/gate_closure_check.sv"
+      "tb/dd_tracker_tb.sv"
     ],
     "inc": [],
     "data": [

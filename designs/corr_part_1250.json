@@ -61,8 +61,7 @@
       "rtl/sample_ring.sv",
       "rtl/sram_1rw_256x128.sv",
       "rtl/track_predict.sv",
-      "tb/dd_tracker_tb.sv",
-      "tests/gating/gate_closure_check.sv"
+      "tb/dd_tracker_tb.sv"
     ],
     "inc": [],
     "data": [

@@ -1,8 +1,9 @@
-// Bound into every clock gate cell of the bench's build. A gate whose enable is held true changes only
-// power, so the bench's own checks pass it; this check fails the workload run if a gate never closes in
-// it, and any run in which a gate's clock rises away from a rising edge of the bench's clk. It binds to
-// the cells, since the sign-off simulates its mutants on a flat netlist, where the gate wrapper no longer
-// stands. Shorter runs may keep a gate open throughout, so only the workload run counts closures.
+// Bound into every clock gate cell by the top's extra bench and the bench script. A gate whose enable is
+// held true changes only power, so the bench's own checks pass it; this check fails the workload run if a
+// gate never closes in it, and any run in which a gate's clock rises away from a rising edge of the
+// bench's clk. It binds to the cells, since the sign-off simulates its mutants on a flat netlist, where
+// the gate wrapper no longer stands. Shorter runs may keep a gate open throughout, so only the workload
+// run counts closures.
 module gate_closure_check (
   input logic CLK,
   input logic ENA,
