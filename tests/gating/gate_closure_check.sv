@@ -12,9 +12,16 @@ module gate_closure_check (
 );
 
   bit closed;
+  int unsigned out_of_reset;
 
+  // closures count once the core reset has been released for 64 cycles, since a gate that closes in
+  // reset and stays open after it is as wrong as one that never closes
   always @(posedge dd_tracker_tb.clk) begin
-    if (ENA === 1'b0 && SE === 1'b0)
+    if (dd_tracker_tb.rst_n !== 1'b1 || dd_tracker_tb.por_n !== 1'b1)
+      out_of_reset <= 0;
+    else if (out_of_reset < 64)
+      out_of_reset <= out_of_reset + 1;
+    if (out_of_reset == 64 && ENA === 1'b0 && SE === 1'b0)
       closed <= 1'b1;
   end
 
