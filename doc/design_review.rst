@@ -556,7 +556,11 @@ the power tables of a clean rebuild of 3.0 at 1.25 GHz.
        39.5 mW, tracker about 167 mW) and the goals set from them: partition
        at most 44.0 mW and tracker at most 185 mW, with standard-cell goals
        of 17.0 and 4.0 mW.
-     - The power goals of ``corr_part_1250`` and ``dd_tracker_1250``.
+     - The power goals of ``corr_part_1250`` and ``dd_tracker_1250``,
+       which pass in run signoff_clean_10: partition 37.8 mW (standard
+       cells 16.3 mW), tracker 160.5 mW (the top's own standard cells
+       2.9 mW). With each map bank's clocks needed in 4 to 8% of the
+       workload's cycles, the banks read 1.0 mW against 13.7 mW.
    * - H4
      - The top's power is averaged over the whole workload (124,486 ns) and
        the partition's over its steady window (31,126 ns), so the top's

@@ -19,10 +19,81 @@ those that name run signoff_clean_05 are release 2.0's, kept where the
 revision does not change them. Those that name run signoff_clean_02 are
 release 1.0's, measured again unchanged on release 1.1 in run
 signoff_clean_04. Release 3.0 adds a 1.25 GHz speed grade on new base
-layers (see *Release 3.0*), and the sections after it describe release 2.1.
+layers (see *Release 3.0*), release 4.0 takes power out of both grades by
+clock gating (see *Release 4.0*), and the sections after them describe
+release 2.1.
 
-Release 3.0
+Release 4.0
 -----------
+
+To a user of release 3.0, release 4.0 is the same tracker in the same two
+speed grades, drawing less power. The function, the ports, the registers
+and ``ID`` (``0x0DD70002``) are those of release 3.0, and so are the
+clocks, the port budgets of both grades, the outline and every pin's layer
+and place. Both levels are laid out again on new base layers, so release
+4.0 is a new mask set and not a metal-only change.
+
+The registers of each unit whose work the block schedule bounds are clocked
+through a clock gate that opens only for that work, and each SRAM macro's
+clock passes only in the cycles that read or write it (*Delay-Doppler
+tracker specification*, section *Clock gating*). Firmware sees no change:
+no register's behaviour and no first-cycle rule of the interface changes.
+In scan shift every gate passes the clock under ``scan_en``, so the chains,
+their lengths and the shift frequency are those of release 3.0.
+
+The gates lengthen the clock tree: the SoC balances its own registers to
+the port registers' insertion, which grows by 54 to 69 ps at SS and by 30
+to 41 ps at FF (clock report of run signoff_clean_10).
+
+.. list-table:: Port-register insertion of the 4.0 layout, SS and FF (ps)
+   :header-rows: 1
+
+   * - Interface
+     - Release 4.0
+     - Release 3.0
+   * - Samples
+     - 353.5 and 207.0
+     - 291.3 and 171.7
+   * - NCO words
+     - 356.8 and 204.8
+     - 291.9 and 171.0
+   * - Measurement
+     - 359.2 and 210.3
+     - 290.6 and 169.9
+   * - Resets and the top's scan inputs
+     - 354.8 and 208.8
+     - 289.1 and 169.8
+   * - AXI4-Lite port registers
+     - 353.5 and 196.6
+     - 299.5 and 166.6
+   * - ``axi_aclk`` at its pin, the AXI budgets' reference
+     - 380.7 and 211.2
+     - 326.4 and 180.8
+
+Power is taken over the workload's steady window at both levels. The
+figures are estimates, because they rest on the SRAMs' typical-only views,
+which charge every edge of a macro clock pin whatever its enables say.
+
+.. list-table:: Power at SS of the 4.0 layout (mW, run signoff_clean_10)
+   :header-rows: 1
+
+   * - Group
+     - 1.25 GHz
+     - 1.0625 GHz
+     - 3.0, 1.25 GHz
+   * - One partition
+     - 37.83
+     - 33.42
+     - 57.8
+   * - Top's own cells
+     - 2.88
+     - 2.46
+     - 6.9
+   * - Tracker
+     - 160.5
+     - 142.0
+     - 248.0
+
 
 To a user of release 2.1, release 3.0 is the same tracker in two speed
 grades, 1.0625 GHz and 1.25 GHz, from one set of masks. The function, the

@@ -962,31 +962,43 @@ Power of the two grades
 
 LVT and SLVT raise leakage, and the shorter period raises dynamic power by
 about 18%. The 1.25 GHz grade's power and IR drop are taken with the
-bench's activity at 800 ps, and the top counts each partition with the
-power of the partition run of its own grade. The figures are estimates,
-because they rest on the SRAMs' typical-only views.
+bench's activity at 800 ps, over the workload's steady window at both
+levels, and the top counts each partition with the power of the partition
+run of its own grade. The figures are estimates, because they rest on the
+SRAMs' typical-only views, which charge every edge of a macro clock pin.
+The 1.25 GHz grade holds the power goals of release 4.0.
 
-.. list-table:: Power and static IR drop at SS, 3.0 layout
+.. list-table:: Power and static IR drop at SS, 4.0 layout (run signoff_clean_10)
    :header-rows: 1
 
    * - Figure
      - 1.25 GHz
      - 1.0625 GHz
-   * - Power of one partition
-     - 57.8 mW
-     - 50.4 mW
-   * - Power of the top's own cells
-     - 16.7 mW
-     - 14.7 mW
-   * - Power of the tracker
-     - 247.9 mW
-     - 216.3 mW
-   * - IR drop of the partition, VDD and VSS, share 1.0%
-     - 0.21% and 0.37%
-     - 0.19% and 0.33%
-   * - IR drop of the top, VDD and VSS, share 2.0%
-     - 1.46% and 1.46%
-     - 1.27% and 1.27%
+     - 1.25 GHz, 3.0 layout
+   * - Power of one partition, goal 44.0 mW
+     - 37.83 mW
+     - 33.42 mW
+     - 57.78 mW
+   * - Its standard cells, goal 17.0 mW
+     - 16.28 mW
+     - 13.89 mW
+     - 19.30 mW
+   * - Power of the top's own standard cells, goal 4.0 mW
+     - 2.88 mW
+     - 2.46 mW
+     - 6.86 mW
+   * - Power of the tracker, goal 185 mW
+     - 160.5 mW
+     - 142.0 mW
+     - 248.0 mW
+   * - IR drop of the partition, worst rail, share 1.0%
+     - 0.36%
+     - 0.31%
+     - 0.37%
+   * - IR drop of the top, worst rail, share 2.0%
+     - 0.96%
+     - 0.85%
+     - 1.46%
 
 Power
 -----

@@ -59,3 +59,6 @@ flat_extraction_01,dec7100,flat timing of both grades on the sign-off's extracti
 power_baseline_01,4d5ceec,power of release 3.0 over the steady window: tracker 248.01 mW (1.25 GHz) and 216.37 mW; top's standard cells 6.86 and 5.84 mW,,,,,,
 gating_trial_01,before 3e9004f,route of both levels with the clock gates: partition 37.79 mW (cells 16.24) and tracker 160.3 mW at 1.25 GHz; partition design area 5956 um2 (about 57.2%); partition SE slew fails,+4.2 (router) +13.2 (sign-off),0.0,+9.7 (partition sign-off),0,,5956 (design area)
 gating_area_01,48b676c,partition routed with chains by gate and roots sized by load: design area 5897 um2 (56.7%) against 5956; top without gates behind gates: skew 61.3 ps (100.7 before) and H-tree 1.50% (2.30 before),-2.3 (partition router) +26.6 (top router),-3.2,+9.8 (partition) +9.9 (top),0,,5897 (design area)
+mutants_02,4f2d2bd,top's mutants with the gate closure check as an extra bench: 26 of 30 and 19 of 20 in both grades (23 of 30 with the locked bench alone),,,,,,
+ci_gating_01,4f2d2bd,CI 22 of 22 in a clean clone with an empty home folder in 24.8 minutes beside make signoff,,,,,,
+signoff_clean_10,4f2d2bd,make signoff PASS: SIGNOFF PASS on corr_part_1250 corr_part dd_tracker_1250 dd_tracker and every project check in 98 minutes; partition 37.83 mW and tracker 160.52 mW at 1.25 GHz,+14.5 (corr_part_1250) and +14.8 (dd_tracker_1250),0.0,+9.9 (partition) and +11.2 (top),0,0,4471 (partition cells)

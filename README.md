@@ -7,57 +7,177 @@ peak of each dwell and steers the link's carrier and code NCOs. It is built
 in ASAP7 as a top `dd_tracker` and four copies of one hardened partition
 `corr_part`, joined by a scripted clock H-tree, with 22 SRAM macros. One
 layout serves two speed grades of the SoC: 1.0625 GHz, the requirements'
-clock, and 1.25 GHz.
+clock, and 1.25 GHz. Release 4.0 gates the clock of every unit and SRAM
+macro while it is idle.
 
-![Routed top of release 3.0, partitions west to east](runs/dd_tracker_route.png)
+![Routed top of release 4.0, partitions west to east](runs/dd_tracker_route.png)
 
-The routed top of release 3.0 (run signoff_clean_08, commit d9f8741, the same
-layout byte for byte as run signoff_clean_09 at the release commit 4d5ceec): the four
-partitions in one row, the left pair mirrored, and the centre region with
-the code store against the partitions' north edge, the sample ring on the
-die's middle line and the top's logic, all under the M8 and M9 power grid
-that feeds them from the SoC's bumps. Spare cell clusters and decap fill
-stand in the rows of both levels. The partition alone is in
+The routed top of release 4.0 (run signoff_clean_10, commit 4f2d2bd): the
+four partitions in one row, the left pair mirrored, and the centre region
+with the code store against the partitions' north edge, the sample ring on
+the die's middle line and the top's logic, all under the M8 and M9 power
+grid that feeds them from the SoC's bumps. Spare cell clusters and decap
+fill stand in the rows of both levels. The partition alone is in
 `runs/corr_part_route.png`.
 
 ## Targets and results
 
 Timing is at SS with 5% OCV and 30 ps of setup uncertainty, and hold also at
-FF, with parasitics extracted from the routed layouts. Figures that rest on
-the SRAM macros' typical-only views (memory paths, power, IR drop) are
-estimates. Release 3.0 figures come from run signoff_clean_09, a clean `make
-signoff` at the release commit 4d5ceec, which built each level once and
-signed it off in both grades; run signoff_clean_08 at commit d9f8741 gave
-the same layouts and figures. Release 2.1 figures come from run signoff_clean_07 at
-commit 040f91a. Cells are counted without taps, spare cells and fill.
+FF, with parasitics extracted from the routed layouts. Power is taken over
+the workload's steady window at both levels. Figures that rest on the SRAM
+macros' typical-only views (memory paths, power, IR drop) are estimates.
+Release 4.0 figures come from run signoff_clean_10, a clean `make signoff`
+at commit 4f2d2bd, which built each level once and signed it off in both
+grades. Release 3.0 figures come from run signoff_clean_09 at its release
+commit 4d5ceec, and its power over the steady window from run
+power_baseline_01. Cells are counted without taps, spare cells and fill.
 
-| Target | Limit | Release 3.0, 1.25 GHz grade | Release 3.0, 1.0625 GHz grade | Release 2.1 |
+| Target | Limit | Release 4.0, 1.25 GHz grade | Release 4.0, 1.0625 GHz grade | Release 3.0, 1.25 GHz grade |
 |---|---|---|---|---|
-| Clocks `clk`, `axi_clk` | | 800 ps, 1,600 ps | 941 ps, 1,882 ps | 941 ps, 1,882 ps |
-| Partition sign-off | SIGNOFF PASS | PASS, setup +11.5 ps, hold +9.8 ps | PASS, setup +152.5 ps, hold +9.8 ps | PASS, setup +33.1 ps, hold +10.8 ps |
-| Top sign-off | SIGNOFF PASS | PASS, setup +63.5 ps, hold +7.8 ps | PASS, setup +137.5 ps, hold +7.8 ps | PASS (`dd_tracker_eco2`), setup +30.0 ps, hold +9.1 ps |
-| Flat timing of both levels, both modes, SS and FF | no negative slack | setup +4.1 ps, hold +7.6 ps | setup +135.4 ps, hold +7.6 ps | setup +15.4 ps, hold +8.4 ps |
-| Hold on cross-partition paths | no negative slack | +19.7 ps at the worst, FF | +19.7 ps | +27.1 ps |
-| Register read path and measurement formation, setup at SS | 20 ps in the 1.25 GHz grade | +121.1 ps and +96.0 ps | +262.1 ps and +160.0 ps | |
+| Clocks `clk`, `axi_clk` | | 800 ps, 1,600 ps | 941 ps, 1,882 ps | 800 ps, 1,600 ps |
+| Partition sign-off | SIGNOFF PASS | PASS, setup +14.5 ps, hold +9.9 ps | PASS, setup +122.4 ps, hold +9.9 ps | PASS, setup +11.5 ps, hold +9.8 ps |
+| Top sign-off | SIGNOFF PASS | PASS, setup +14.8 ps, hold +11.2 ps | PASS, setup +78.8 ps, hold +11.2 ps | PASS, setup +63.5 ps, hold +7.8 ps |
+| Partition power (estimate) | at most 44.0 mW in the 1.25 GHz grade | 37.83 mW | 33.42 mW | 57.8 mW |
+| Partition standard-cell power (estimate) | at most 17.0 mW in the 1.25 GHz grade | 16.28 mW | 13.89 mW | 19.3 mW |
+| Tracker power (estimate) | at most 185 mW in the 1.25 GHz grade | 160.5 mW | 142.0 mW | 248.0 mW |
+| Top's own standard-cell power (estimate) | at most 4.0 mW in the 1.25 GHz grade | 2.88 mW | 2.46 mW | 6.86 mW |
+| Flat timing of both levels, both modes, SS and FF | no negative slack | setup +6.5 ps, hold +10.1 ps | setup +114.2 ps, hold +10.1 ps | setup +4.1 ps, hold +7.6 ps |
+| Hold on cross-partition paths | no negative slack | +18.7 ps at the worst, FF | +18.7 ps | +19.7 ps |
+| Register read path and measurement formation, setup at SS | 20 ps in the 1.25 GHz grade | +100.3 ps and +50.2 ps | +228.4 ps and +114.2 ps | +121.1 ps and +96.0 ps |
 | Throughput | 2,700 cycles a block | 2,688 | 2,688 | 2,688 |
-| Partition utilization | 54 +- 3% at the floorplan and routed | 54.0% at the floorplan, 55.0% placed, 56.3% routed | as 1.25 GHz (one layout) | 56.8% routed |
-| SLVT share, partition, top and die | 25% of cells | 10.3%, 0.0% and 8.8% | as 1.25 GHz | 0% |
-| Hold buffers | 10% of cell area | 2.0% and 2.0% | as 1.25 GHz | 2.0% |
-| Partition cells | estimate 26,000, ceiling 52,000 | 25,213 synthesized, 26,983 routed | as 1.25 GHz | 27,589 routed |
-| Top's own cells | estimate 14,000, ceiling 28,000 | 14,278 synthesized, 17,666 routed | as 1.25 GHz | 17,133 routed |
-| H-tree root-to-tap wire | within 2% | 0.72% | as 1.25 GHz | 0.45% |
-| Tap-to-tap spread, SS and FF | 15 ps | 1.2 and 0.8 ps | as 1.25 GHz | 0.6 and 0.5 ps |
-| Insertion to partition flops, SS | 595 ps | 280.5 ps | as 1.25 GHz | 281.6 ps |
-| Insertion to AXI flops, SS | 420 ps | 299.9 ps | as 1.25 GHz | 316.4 ps |
-| Skew over both clocks, SS and FF | 100 ps | 43.6 and 24.6 ps | as 1.25 GHz | 48.7 and 25.2 ps |
-| Useful skew offsets | within the skew limit | none needed | none | none |
-| Static IR drop of the partition, worst rail | 1.0% | 0.37% | 0.33% | 0.33% |
-| Static IR drop of the top, fed at the bumps, worst rail | 2.0% | 1.46% | 1.27% | 1.28% |
-| Power at SS (estimate) | none | 247.9 mW, of which the partitions 4 x 57.8 mW | 216.3 mW, of which the partitions 4 x 50.4 mW | 213.9 mW |
+| Partition utilization | 54 +- 3% at the floorplan and routed | 54.1% at the floorplan, 55.1% placed, 56.7% routed | as 1.25 GHz (one layout) | 54.0% at the floorplan, 56.3% routed |
+| SLVT share, partition, top and die | 25% of cells | 11.9%, 0.0% and 10.1% | as 1.25 GHz | 10.3%, 0.0% and 8.8% |
+| Hold buffers | 10% of cell area | 2.1% and 8.2% | as 1.25 GHz | 2.0% and 2.0% |
+| Partition cells | estimate 26,000, ceiling 52,000 | 25,179 synthesized, 27,178 routed | as 1.25 GHz | 25,213 synthesized, 26,983 routed |
+| Top's own cells | estimate 14,000, ceiling 28,000 | 13,446 synthesized, 19,170 routed | as 1.25 GHz | 14,278 synthesized, 17,666 routed |
+| Clock gates | | partition 12 unit, 7 macro, 71 from synthesis; top 8 unit with the AXI divider's, 2 macro, 38 from synthesis | as 1.25 GHz | the AXI divider's alone |
+| H-tree root-to-tap wire | within 2% | 0.77% | as 1.25 GHz | 0.72% |
+| Tap-to-tap spread, SS and FF | 15 ps | 0.3 and 0.1 ps | as 1.25 GHz | 1.2 and 0.8 ps |
+| Insertion to partition flops, SS | 595 ps | 324.4 ps | as 1.25 GHz | 280.5 ps |
+| Insertion to AXI flops, SS | 420 ps | 354.2 ps | as 1.25 GHz | 299.9 ps |
+| Skew over both clocks, SS and FF | 100 ps | 78.5 and 35.1 ps | as 1.25 GHz | 43.6 and 24.6 ps |
+| Static IR drop of the partition, worst rail | 1.0% | 0.36% | 0.31% | 0.37% |
+| Static IR drop of the top, fed at the bumps, worst rail | 2.0% | 0.96% | 0.85% | 1.46% |
 | Broadcast to the outer partitions | 5 cycles | 3 | 3 | 3 |
 | Last map write to NCO words | 40 cycles | 29 | 29 | 29 |
-| Scan chain length | 500 flops | 499 at the top, 495 in the partition | as 1.25 GHz | 499 and 495 |
-| Spare reach, partition | 15 um | 20.6 um (listed miss) | as 1.25 GHz | 20.8 um (listed miss) |
+| Scan chain length | 500 flops | 500 at the longest of 68 chains | as 1.25 GHz | 499 at the top, 495 in the partition |
+| Spare reach, partition | 15 um | 20.8 um (listed miss) | as 1.25 GHz | 20.6 um (listed miss) |
+
+## Release 4.0
+
+Release 4.0 takes power out of both grades by clock gating, with exactly
+the function, ports, registers and `ID` (`0x0DD70002`) of release 3.0 and
+the same outline, pins, clocks and port budgets. Both levels are laid out
+again on new base layers, and the same layout of each level is signed off
+in both grades (*Delay-Doppler tracker specification*, section *Clock
+gating*).
+
+* Unit gates: the RTL gates each unit whose work the block schedule
+  bounds behind the wrapper `clock_gate`, with an enable from a register
+  that opens a cycle ahead of the unit's first valid input and closes a
+  cycle after its last valid output, open while the unit's reset is
+  asserted and passing the clock under `scan_en`. Port capture registers
+  stay on the free clock. Four gates that did not pay for their cell, flop
+  and tree were taken out again (run gating_area_01).
+* Macro gates: each SRAM wrapper gates every macro clock by its own access
+  enable on the strong gate `ICGx4`, the clock tree step puts a BUFx12f at
+  every macro clock pin and hangs each gate on the register tree where the
+  pin comes nearest to the registers around it, and each map bank's read
+  clock runs only for reads of that bank.
+* Synthesis adds `ICGx1` gates on enable registers of eight bits or more
+  (71 in the partition and 38 at the top), proved equal to the RTL with the hints that it writes. At
+  the top it gives none to registers behind a unit gate, which left the
+  top's skew at 100.7 ps before (run gating_area_01).
+* Layout: the scan stages join every gate's test enable to `scan_en`, and
+  the partition's chains visit each gate's registers in one run; the top
+  builds the trees behind its gates before the taps' trees. The partition's
+  Vt stage aims higher, since the top reads the partition's minimum period
+  from its views.
+* Checks: `make gating-check` runs the sustained workload and fails a gate
+  that passes the clock outside the cycles that its unit's work allows
+  (tests/gating/bounds.txt), and `make gating-check-fault` shows it failing
+  on a gate held open; both run in CI and `make signoff`. The top's
+  sign-off runs an extra bench that fails a gate that never closes or
+  that clocks on the wrong edge (run mutants_02).
+
+Power went from 57.8 to 37.83 mW a partition and from 248.0 to
+160.5 mW for the tracker in the 1.25 GHz grade, against goals of
+44.0 and 185 mW, with the partition's standard cells at 16.28 mW
+(goal 17.0) and the top's own at 2.88 mW (goal 4.0). These rest on
+the SRAMs' typical-only views, which charge every edge of a macro clock
+pin, and are estimates. The trial's expected figures and its results are in
+run gating_trial_01, and the figures by group and unit in run
+signoff_clean_10.
+
+One clean `make signoff` at commit 4f2d2bd (run signoff_clean_10, 98
+minutes) gave SIGNOFF PASS on `corr_part_1250`, `corr_part`,
+`dd_tracker_1250` and `dd_tracker`, with every project check passing in
+both grades, the gating check and its run on a gate held open among them.
+CI passed 22 of 22 steps in a clean clone of 4f2d2bd with an empty home
+folder, in 24.8 minutes beside that run (run ci_gating_01). The release
+bars (`signoff run --release`) and `make handoff` have not been run on this
+build, so release 4.0 has no release commit yet. The top's release bars are
+expected to fail the mutant bar, as the first item below says.
+
+To rebuild release 3.0, check out 4d5ceec in a clean clone and run `make
+signoff` there. The lock now holds the limits of release 4.0, whose 1.25 GHz
+grade adds power goals that the 3.0 layouts do not meet, so the rebuild runs
+either beside the lock of release 3.0 or with no lock beside the clone, in
+which case the lock check is the one item that does not pass.
+
+These stay open and listed:
+
+* The top's mutant bar at a release. The sign-off counts an extra bench
+  for coverage and mutants but not at a release, and the locked bench
+  cannot see a gate held open, so the release bars of `dd_tracker` and
+  `dd_tracker_1250` are expected to read 23 of 30 mutants caught, against
+  26. With the gate closure check as an extra bench the top's mutants read
+  26 of 30 and 19 of 20 in both grades (run mutants_02). The check would have to join the locked bench.
+* The routed partition holds 36 um2 more standard cells than release
+  3.0's (clock buffers, gates and enable flops, less the logic that the
+  gates replaced), so its routed utilization reads 56.7% against
+  its 57% ceiling, while the synthesized cell area is within 0.1% of
+  release 3.0's (run gating_area_01). The plan's aim that the gated
+  netlist not grow the cell area holds for the netlist, not for the layout.
+* The gates lengthen the clock tree, so the port registers' insertion that
+  the SoC balances to grows by 54 to 69 ps at SS
+  (*Integration of the delay-Doppler tracker*, section *Release 4.0*).
+* The gating check runs the workload alone. Three enable terms of the top
+  (`measurement_valid` of the measurement gate, `completion_hold` of the
+  intake gate, a header beat of the block gate) keep internal registers as
+  release 3.0 has them and change no port, so no test sees them removed.
+* The map banks' clocks are needed in 4 to 8% of the cycles of the
+  workload, against the plan's 19%; the goals rest on this workload.
+* The partition's 24 spare clusters reach 20.6 um at worst, against 15 um,
+  as in release 2.0. The spare check lists the miss up to 21.5 um.
+* The top's own share of the drop, planned at 0.5% inside the top's 2.0%,
+  read 0.87% on VDD and 0.73% on VSS in release 3.0 (run
+  dd_tracker_ir_04); the whole top reads 0.96% in release 4.0.
+* The fault that decodes the read of `STATUS` bit 4 on the low address bits
+  alone survives the top-level bench, since the AXI slave drives read data
+  to 0 on every SLVERR. Only the unit bench of the flag catches it.
+* Decap cells have no power view, so their leakage is not counted, and the
+  IR analysis is static, so their benefit is not claimed.
+* The bench's surviving mutants of release 3.0 (runs mutants_01 and
+  mutants_02); the top-level bench cannot reach 65,535 losses, so
+  saturation is tested by the unit bench of `meas_out` and the model's
+  tests.
+* OpenSTA reads up to about 40 ps more slack than the router on output
+  budgets that count from a register pin (runs handoff_sdc_01 and
+  handoff_sdc_02).
+* Flat timing reads the router's extraction of each level, which gives the
+  nets about 10% more capacitance than the sign-off's own extraction (run
+  flat_extraction_01, `make flat-timing-signoff-rc`).
+* The Vt stage estimates each swap's gain from fixed medians of the kit's
+  tables (run vt_stage_01).
+* Flat timing counts the top's output budgets from the mean arrival over
+  every register of `clk`, ahead of the mean over the top's own registers
+  that the top's sign-off and the integration notes use.
+* The figures that rest on the SRAMs' typical-only views are estimates, and
+  the sign-off DRC judges a sample of windows.
+
+No item stands open in the sign-off's pending list, and no locked limit
+was found to misstate the requirements.
 
 ## Release 3.0
 
@@ -108,56 +228,7 @@ the background (run ci_time_01), and commit dec7100 adds a flat timing
 target on the sign-off's extraction (run flat_extraction_01); none changes
 the design or a step that builds or signs it off.
 
-To rebuild release 3.0, check out 4d5ceec in a clean clone and run `make
-signoff` there. The lock now holds the limits of release 4.0, whose 1.25 GHz
-grade adds power goals that the 3.0 layouts do not meet, so the rebuild runs
-either beside the lock of release 3.0 or with no lock beside the clone, in
-which case the lock check is the one item that does not pass.
-
-These stay open and listed:
-
-* The partition's 24 spare clusters reach 20.6 um at worst, against 15 um,
-  at the south edge and in the pockets between the macros, as in release
-  2.0. The spare check lists the miss up to 21.5 um.
-* The top's own share of the drop, planned at 0.5% inside the top's 2.0%,
-  reads 0.87% on VDD and 0.73% on VSS in the 1.25 GHz grade, at core clock
-  buffers of the centre region (run dd_tracker_ir_04, on the layout of
-  signoff_clean_08), against 0.70% and 0.61% in release 2.0. The whole
-  top reads 1.46%, within its 2.0% limit.
-* The partition's routed utilization, 56.3%, leaves little room under
-  its 57% ceiling for a later change of the base layers.
-* The fault that decodes the read of `STATUS` bit 4 on the low address bits
-  alone survives the top-level bench, since the AXI slave drives read data
-  to 0 on every SLVERR. Only the unit bench of the flag catches it.
-* Decap cells have no power view, so their leakage is not counted, and the
-  IR analysis is static, so their benefit is not claimed.
-* The bench's surviving mutants, as in release 2.1; the top-level bench
-  cannot reach 65,535 losses, so saturation is tested by the unit bench of
-  `meas_out` and the model's tests.
-* OpenSTA reads up to about 40 ps more slack than the router on output
-  budgets that count from a register pin (runs handoff_sdc_01 and
-  handoff_sdc_02).
-* Flat timing reads the router's extraction of each level, which gives the
-  nets about 10% more capacitance than the sign-off's own extraction. Flat
-  setup at 1.25 GHz reads +4.1 ps on the partition's first twiddle
-  multiplier on the router's extraction and +10.8 ps on the sign-off's,
-  against +11.5 ps in the partition's sign-off; worst flat hold at FF reads
-  +7.6 ps on the router's and +7.4 ps on the sign-off's (run
-  flat_extraction_01, `make flat-timing-signoff-rc`). Which extraction is
-  nearer to silicon was not judged.
-* The Vt stage estimates each swap's gain from fixed medians of the kit's
-  tables, and on the partition's tree both of its passes stopped at their
-  round limits, leaving the last 15 failing endpoints to setup repair (run
-  vt_stage_01).
-* Flat timing counts the top's output budgets from the mean arrival over
-  every register of `clk`, about 75 ps ahead of the mean over the top's own
-  registers that the top's sign-off and the integration notes use. The Vt
-  stage gives the top's output paths 80 ps more target to cover it.
-* The figures that rest on the SRAMs' typical-only views are estimates, and
-  the sign-off DRC judges a sample of windows.
-
-No item stands open in the sign-off's pending list, and no locked limit
-was found to misstate the requirements.
+What stayed open at release 3.0 carries over to release 4.0, as listed there.
 
 ## Release 2.1
 
@@ -261,9 +332,10 @@ grades, with coverage, the unit benches, the partition's flow through
 placement with its checks, the spare check of the placed partition, the
 proof that the placed partition equals its RTL, the early constraint checks
 of both levels in both grades, the port budget reader and its faults, the
-floorplan checks of both levels, and the four-state, latency and scan shift
-checks. The top's run also plants the faults of releases 1.1 and 2.1 and
-expects the bench or the unit benches to catch each.
+floorplan checks of both levels, the four-state, latency and scan shift
+checks, and the gating check with its run on a gate held open. The top's
+run also plants the faults of releases 1.1 and 2.1 and expects the bench
+or the unit benches to catch each.
 The four sign-off runs read only the sources, so they run in the
 background beside the flow's steps, and their verdicts are counted at the
 end. CI took 12.6 minutes alone in a clean clone of commit e13da93, against
@@ -283,11 +355,12 @@ end. CI took 12.6 minutes alone in a clean clone of commit e13da93, against
 | `make top-check-floorplan`, `make top-check-pins-fault` | outline, partition row, released pins and chains of the placed top, and the pin check on a copy with one pin moved, which must fail |
 | `make spare-check-faults`, `make share-check-faults` | the spare check on thirteen bad copies of the placed top, and the share check with the fill counted as cells, each of which must fail |
 | `make unit` | unit benches of `meas_out` and the `STATUS` flag on `rtl/` |
+| `make gating-check`, `make gating-check-fault` | each clock gate's passed edges in the sustained workload against its unit's work, and the check on a copy with one gate held open, which must fail |
 | `make equiv` | the placed partition's netlist against its RTL, the spare cells taken out once their outputs are seen open |
 | `make handoff-sdc`, `make handoff-sdc-check`, `make handoff-sdc-paths` | stand-alone constraints of both levels in both grades from the routed layouts, their port slacks against the committed constraints in the router, and the ports that a plain OpenSTA session times |
 | `make handoff-sdc-fault`, `make handoff-budgets-fault` | the port slack comparison, the stand-alone writer and the port budget reader on bad inputs, each of which must fail |
 | `make signoff` | both levels from a clean checkout to GDS, the sign-off command with `--record` on `corr_part_1250`, `corr_part`, `dd_tracker_1250` and `dd_tracker`, and the checks above |
-| `make handoff` | the 3.0 set in `build/handoff/` with a manifest: GDS, LEF, netlist and SPEF of both levels, the partition's Liberty, the stand-alone SDCs and port budgets of both grades, the spare-cell lists, the H-tree script and the reports of all four sign-offs, of flat timing in both grades and of the clock tree, refusing a missing or stale file |
+| `make handoff` | the 4.0 set in `build/handoff/` with a manifest: GDS, LEF, netlist and SPEF of both levels, the partition's Liberty, the stand-alone SDCs and port budgets of both grades, the spare-cell lists, the H-tree script and the reports of all four sign-offs with their instance power tables, of flat timing in both grades and of the clock tree, refusing a missing or stale file |
 | `make shell SCRIPT=file.tcl` | a router session with the partition's settings (`LEVEL_ENV=top` for the top's), for reading paths |
 
 The project needs the `signoff` command, the team's synthesis, layout,
@@ -301,6 +374,7 @@ patch and Python 3 with NumPy.
 |---|---|
 | `doc/` | specification, interface manual, integration notes, design review |
 | `rtl/`, `macros/` | RTL, and simulation models of the SRAM macros and the clock gate |
+| `tests/gating/`, `tests/models/` | the gating check's bounds and monitors, the gate closure check, and the strong clock gate's simulation model |
 | `model/`, `tb/`, `tests/` | reference model, testbench, generated cases, unit tests and project checks |
 | `constraints/`, `flow/`, `tools/` | constraints by level and mode, layout stages, tool scripts |
 | `signoff/`, `design.json`, `designs/` | sign-off configurations of both levels in both grades |
