@@ -62,3 +62,4 @@ gating_area_01,48b676c,partition routed with chains by gate and roots sized by l
 mutants_02,4f2d2bd,top's mutants with the gate closure check as an extra bench: 26 of 30 and 19 of 20 in both grades (23 of 30 with the locked bench alone),,,,,,
 ci_gating_01,4f2d2bd,CI 22 of 22 in a clean clone with an empty home folder in 24.8 minutes beside make signoff,,,,,,
 signoff_clean_10,4f2d2bd,make signoff PASS: SIGNOFF PASS on corr_part_1250 corr_part dd_tracker_1250 dd_tracker and every project check in 98 minutes; partition 37.83 mW and tracker 160.52 mW at 1.25 GHz,+14.5 (corr_part_1250) and +14.8 (dd_tracker_1250),0.0,+9.9 (partition) and +11.2 (top),0,0,4471 (partition cells)
+release_07,4f2d2bd,release bars of corr_part_1250 on the build of signoff_clean_10: SIGNOFF PASS (29 passed); the other three configurations not run,+14.5,0.0,+9.9,0,0,

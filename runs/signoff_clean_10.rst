@@ -245,3 +245,19 @@ macros, the map banks fell most (13.72 to 1.04 mW), since each bank's read
 and write clocks now run in 4 to 8% of the cycles. The first stage pair's
 two delay-line SRAMs still take 9.95 mW: one reads and writes in every
 cycle and stops only with the pair's gate, the other alternates.
+
+After the run
+-------------
+
+The release bars passed on ``corr_part_1250`` on this build (run
+release_07, ``signoff run signoff/corr_part_1250.toml --release``: SIGNOFF
+PASS, 29 passed). The other three configurations' release bars were not
+run. ``make handoff`` on this build stopped at the stand-alone constraints
+of the top: the writer turns a cell lookup by type into fixed names, and
+the top's constraints now find the AXI divider's gate by its instance in a
+loop, which it refuses.
+
+.. code-block:: text
+
+   Error: handoff_sdc.tcl, 341 the stand-alone SDC still depends on the sign-off helper:
+     foreach cell [get_cells -hierarchical -filter "ref_name =~ ICG*" *] {

@@ -115,8 +115,10 @@ minutes) gave SIGNOFF PASS on `corr_part_1250`, `corr_part`,
 both grades, the gating check and its run on a gate held open among them.
 CI passed 22 of 22 steps in a clean clone of 4f2d2bd with an empty home
 folder, in 24.8 minutes beside that run (run ci_gating_01). The release
-bars (`signoff run --release`) and `make handoff` have not been run on this
-build, so release 4.0 has no release commit yet. The top's release bars are
+bars (`signoff run --release`) passed on `corr_part_1250` (run
+release_07) and have not yet been run on the other three, and `make
+handoff` stops at the stand-alone constraints, so
+release 4.0 has no release commit yet. The top's release bars are
 expected to fail the mutant bar, as the first item below says.
 
 To rebuild release 3.0, check out 4d5ceec in a clean clone and run `make
@@ -127,6 +129,12 @@ which case the lock check is the one item that does not pass.
 
 These stay open and listed:
 
+* `make handoff` stops at the stand-alone constraints: their writer
+  (`scripts/handoff_sdc.tcl`) turns a cell lookup by type into fixed names,
+  and the top's constraints now find the AXI divider's gate by its instance
+  in a loop, which the writer refuses ("the stand-alone SDC still depends on
+  the sign-off helper"), seen on the build of run signoff_clean_10. No hand-off
+  set of release 4.0 has been built.
 * The top's mutant bar at a release. The sign-off counts an extra bench
   for coverage and mutants but not at a release, and the locked bench
   cannot see a gate held open, so the release bars of `dd_tracker` and
