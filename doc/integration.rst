@@ -818,27 +818,37 @@ time an output budget that counts from a register pin: OpenSTA gave the
 output ports 10 to 41 ps more slack than the router, with either set of
 constraints (run handoff_sdc_01).
 
-In shift the committed constraints hold ``test_mode`` at 1 by case
-analysis, which holds the test enable ``SE`` of the AXI clock gate
-(``u_axi_clock_gate.u_cell``, an ``ICGx1_ASAP7_75t_R``) at 1. The kit's
-model of that cell passes the rising edge of ``CLK`` to ``GCLK`` only by
-an arc without a condition. OpenSTA 3.1.0, and OpenROAD used as a plain
-timer, disable that arc once a constant makes one of the cell's
-conditional arcs true. The AXI registers then saw only the falling edge of
-``clk``, and 111 ``axi_*`` ports, ``scan_in[7]`` and ``scan_out[7]`` had
-no timed path (run handoff_sdc_02). The stand-alone shift constraints
-therefore apply ``set_disable_timing`` to ``test_mode`` in place of the
-case analysis, since it does not switch in shift. The router gives the
-same port slacks with either form (0.00 ps of difference on 3,432 values).
-``make handoff-sdc-paths`` checks that a plain OpenSTA session times every
-port that the committed constraints time, and was seen to fail on the old
-form.
+In shift the committed constraints hold ``test_mode`` and ``scan_en`` at 1
+by case analysis. ``test_mode`` holds the test enable ``SE`` of the AXI
+clock gate (``u_axi_clock_gate.small_cell.u_cell``) at 1, and from release
+4.0 ``scan_en`` holds ``SE`` of every other clock gate at 1 (in the top 47,
+in each partition 90). The kit's model of the gate cells passes the rising
+edge of ``CLK`` to ``GCLK`` only by an arc without a condition. OpenSTA
+3.1.0, and OpenROAD used as a plain timer, disable that arc once a
+constant makes one of the cell's conditional arcs true. In release 2.0 the
+AXI registers then saw only the falling edge of ``clk``, and 111 ``axi_*``
+ports, ``scan_in[7]`` and ``scan_out[7]`` had no timed path (run
+handoff_sdc_02); the stand-alone shift constraints of releases 2.0 to 3.0
+applied ``set_disable_timing`` to ``test_mode`` in place of the case
+analysis. In release 4.0 that form would also have to free ``scan_en``,
+and the scan flops' ``SI`` setup would then be timed with ``SE`` unknown:
+OpenSTA took the worse of the cell's conditional setup values and gave
+``scan_in`` ports up to 4.7 ps less slack than the committed constraints
+on the router (``make handoff-sdc-check``, 2 ps tolerance, on the routed
+layouts of run signoff_clean_10). The stand-alone shift constraints of
+release 4.0 therefore keep both ports at 1 by case analysis and set the
+gates' ``SE`` pins to 0 by a case analysis of their own, which OpenSTA
+lets stand over the port's constant; each gate then keeps its arc for the
+rising edge, whose delay does not depend on ``SE``. ``make
+handoff-sdc-paths`` checks that a plain OpenSTA session times every port
+that the committed constraints time, and ``make handoff-sdc-fault`` shows
+it fail where the AXI gate's pin is left at ``test_mode``'s 1.
 
-An integrator who times the tracker in shift with OpenSTA must let no
-constant reach the tracker's ``test_mode`` pin, apply
-``set_disable_timing`` to that pin, and hold ``scan_en`` at 1 as before.
-``report_disabled_edges`` must then not list ``u_axi_clock_gate.u_cell
-CLK GCLK``.
+An integrator who times the tracker in shift with OpenSTA must hold
+``scan_en`` and ``test_mode`` at 1 and set the ``SE`` pins listed in the
+stand-alone shift constraints to 0, as those constraints do.
+``report_disabled_edges`` must then list no ``CLK`` to ``GCLK`` arc of a
+clock gate cell.
 
 Port budget file
 ~~~~~~~~~~~~~~~~

@@ -96,8 +96,9 @@ handoff-sdc-paths:
 
 # the comparison seen to fail on a copy of the partition's func SDC of grade 1062 with one budget changed, on a report
 # that lacks a port, on one cut short and on a pair of different grades; the check of timed paths on the top's shift
-# SDC with test_mode held by case analysis; and the writer on a grade block that sets a budget other than by a number
-# and on a budget that reads its grade's variable as ${name}, a form that the writer leaves unresolved
+# SDC with the AXI gate's test pin left at test_mode's 1; and the writer on a grade block that sets a budget other than by a number
+# and on a budget that reads its grade's variable as ${name}, a form that the writer leaves unresolved; and on the
+# top's func SDC with the AXI gate's lookup loop left without the empty list that it starts from
 HANDOFF_FAULT = $(HANDOFF_SDC)/fault
 HANDOFF_ROUTED = $(call handoff_report,corr_part,1062)_routed.txt
 handoff-sdc-fault: handoff-sdc-check
@@ -119,7 +120,7 @@ handoff-sdc-fault: handoff-sdc-check
 		> $(HANDOFF_FAULT)/grades.txt
 	grep -A 1 '^port-slacks FAIL' $(HANDOFF_FAULT)/grades.txt
 	grep -q 'clock periods clk 941.00 in .*, clk 800.00 in' $(HANDOFF_FAULT)/grades.txt
-	sed 's/^set_disable_timing \[get_ports test_mode\]$$/set_case_analysis 1 [get_ports test_mode]/' \
+	sed '/^set_case_analysis 0 \[get_pins {u_axi_clock_gate[^ ]*\/SE}\]$$/d' \
 		$(HANDOFF_SDC)/shift/dd_tracker_shift.sdc > $(HANDOFF_FAULT)/dd_tracker_shift.sdc
 	! cmp -s $(HANDOFF_SDC)/shift/dd_tracker_shift.sdc $(HANDOFF_FAULT)/dd_tracker_shift.sdc
 	$(foreach corner,SS FF,$(call handoff_env,dd_tracker,shift) NETLIST=$(HANDOFF_dd_tracker_NETLIST) CORNERS=$(corner) \
@@ -140,9 +141,15 @@ handoff-sdc-fault: handoff-sdc-check
 	! $(call handoff_env,corr_part,1250) DB=$(HANDOFF_corr_part_DB) SDC=$(HANDOFF_FAULT)/braced.sdc \
 		OUT=$(HANDOFF_FAULT)/braced_standalone.sdc $(PNR) -log $(HANDOFF_FAULT)/braced.log scripts/handoff_sdc.tcl > /dev/null
 	grep 'reads $${channel_budget}, which it does not set' $(HANDOFF_FAULT)/braced.log
-	test ! -e $(HANDOFF_FAULT)/computed_standalone.sdc -a ! -e $(HANDOFF_FAULT)/braced_standalone.sdc
+	sed '/^set axi_gate {}$$/d' constraints/dd_tracker_func.sdc > $(HANDOFF_FAULT)/unset.sdc
+	! cmp -s constraints/dd_tracker_func.sdc $(HANDOFF_FAULT)/unset.sdc
+	! $(call handoff_env,dd_tracker,1250) DB=$(HANDOFF_dd_tracker_DB) SDC=$(HANDOFF_FAULT)/unset.sdc \
+		OUT=$(HANDOFF_FAULT)/unset_standalone.sdc $(PNR) -log $(HANDOFF_FAULT)/unset.log scripts/handoff_sdc.tcl > /dev/null
+	grep 'axi_gate is not set once to an empty list before the loop' $(HANDOFF_FAULT)/unset.log
+	test ! -e $(HANDOFF_FAULT)/computed_standalone.sdc -a ! -e $(HANDOFF_FAULT)/braced_standalone.sdc \
+		-a ! -e $(HANDOFF_FAULT)/unset_standalone.sdc
 	@echo "handoff-sdc-fault: the comparison failed on all four faults, the check of timed paths on the held gate" \
-		"and the writer on both of its faults"
+		"and the writer on its three faults"
 
 # the partition's port budgets of both grades, then the budget reader seen to fail on a value it can't work out, a
 # grade block that sets a budget other than by a number, a command that it does not know, a mode that names no grade

@@ -167,15 +167,39 @@ if {![dict size $references]} {
     error "$::env(SDC) sets no budget from at_mean_arrival"
 }
 
-# cells found by type
+# cells found by type, or by type and instance
+# A lookup is one line, set NAME [get_cells ... -filter "ref_name == TYPE" ...], or a list that starts empty,
+# set NAME {}, and a foreach over get_cells with a ref_name filter that appends the cells it keeps. Either is
+# written out as the cells that it found in the routed database.
 set lookups {}
-foreach line $code {
-    if {![regexp {^\s*set\s+(\w+)\s+\[get_cells\s[^\]]*-filter\s+"ref_name == (\w+)"} $line -> name type]} continue
+set lookup_lines {}
+foreach command [commands_of $lines] {
+    lassign $command first last text
+    if {[regexp {^\s*set\s+(\w+)\s+\[get_cells\s[^\]]*-filter\s+"ref_name == (\w+)"} $text -> name type]} {
+        set how ", the one $type of the routed database"
+    } elseif {[regexp {^\s*foreach\s+\w+\s+\[get_cells\s[^\]]*-filter\s+"ref_name} $text] &&
+              [regexp {\mlappend\s+(\w+)\s} $text -> name]} {
+        set start [lsearch -regexp $lines "^\\s*set\\s+$name\\s+\\{\\}\\s*$"]
+        if {$start < 0 || $start > $first || [llength [lsearch -all -regexp $lines "^\\s*set\\s+$name\\s"]] != 1} {
+            error "$::env(SDC) line [expr {$first + 1}]: $name is not set once to an empty list before the loop"
+        }
+        set types [lsort -unique [lmap cell [set ::$name] { get_property $cell ref_name }]]
+        if {[llength $types] != 1} {
+            error "$::env(SDC): the cells that $name finds are not of one type: $types"
+        }
+        set type [lindex $types 0]
+        set how " in the routed database, a cell of type $type"
+        for {set index $first} {$index <= $last} {incr index} {
+            lappend lookup_lines $index
+        }
+    } else {
+        continue
+    }
     set names [lmap cell [set ::$name] { get_full_name $cell }]
     if {![llength $names] || [regexp {[\{\}\\]} $names]} {
         error "$::env(SDC): the $type that $name finds can't be named in the SDC"
     }
-    dict set lookups $name [list $type $names]
+    dict set lookups $name [list $type $names $how]
     utl::report "$name: $type $names"
 }
 
@@ -272,25 +296,31 @@ foreach paragraph $paragraphs {
             incr removed
             continue
         }
+        if {$index in $lookup_lines} {
+            incr removed
+            continue
+        }
         if {[regexp {^\s*set\s+(\w+)\s} $line -> name] && [dict exists $lookups $name]} {
-            lassign [dict get $lookups $name] type names
+            lassign [dict get $lookups $name] type names how
             set stem [lindex [split $type _] 0]
             set kept [lmap comment $kept {
                 if {[is_comment $comment] && [string first $stem $comment] >= 0} continue
                 set comment
             }]
-            lappend kept "# It is named by its instance, the one $type of the routed database."
+            lappend kept "# It is named by its instance$how."
             lappend kept "set $name \[get_cells {$names}\]"
             continue
         }
         if {[regexp {^\s*set_case_analysis\s+1\s+\[get_ports\s+(\w+)\]\s*$} $line -> port] && [dict exists $freed $port]} {
             set pins [dict get $freed $port]
-            set noun [expr {[llength $pins] > 1 ? "inputs" : "input"}]
-            lappend kept "# $port holds the clock gate $noun [join $pins { and }] at 1 in this mode."
-            lappend kept "# It is not set by case analysis here, since OpenSTA would then drop the gate's only arc"
-            lappend kept "# for the rising edge and leave the registers behind it without a clock. The port does"
-            lappend kept "# not switch, so its timing is disabled instead."
-            lappend kept "set_disable_timing \[get_ports $port\]"
+            set count [llength $pins]
+            set noun [expr {$count > 1 ? "the test pins of $count clock gates" : "the test pin of one clock gate"}]
+            lappend kept $line
+            lappend kept "# $port also holds $noun at 1 in this mode. OpenSTA would then drop each gate's only arc"
+            lappend kept "# for the rising edge and leave the registers behind it without a clock, so those pins are"
+            lappend kept "# set to 0 here. With its enable free, a gate keeps that arc, whose delay does not depend"
+            lappend kept "# on the test pin; every other load of $port still sees it at 1."
+            lappend kept "set_case_analysis 0 \[get_pins {$pins}\]"
             continue
         }
         dict for {name words} $references {
