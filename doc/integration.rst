@@ -94,6 +94,12 @@ which charge every edge of a macro clock pin whatever its enables say.
      - 142.0
      - 248.0
 
+The hand-off set of release 4.0 holds the files that *Hand-off set* lists,
+built by ``make handoff`` from a clean tree at the release commit
+``bedd639`` (runs signoff_clean_11 and release_08). Its stand-alone shift
+constraints hold ``scan_en`` and ``test_mode`` at 1 and set the gates' test
+pins to 0 by a case analysis of their own (see *Stand-alone constraints*).
+
 
 To a user of release 2.1, release 3.0 is the same tracker in two speed
 grades, 1.0625 GHz and 1.25 GHz, from one set of masks. The function, the

@@ -1,0 +1,98 @@
+Where the top's hold buffers sit
+================================
+
+Release 4.0's top carries 2,732 hold buffers, 8.2% of its own cell area
+(limit 10%), where release 3.0's carried 2.0%. This run traced where they
+sit on the routed top of run signoff_clean_11 (commit ``bedd639``; the
+netlist is the same file as run signoff_clean_10's). It reads the layout's
+logs and the flat netlist with ``scripts/hold_buffers.py``, which follows
+each chain of hold buffers from the cell or port that drives it to the
+pins that it reaches and counts the buffers by driver and endpoint. The
+script stops on a netlist that it can't read, and was seen to do so on an
+empty file and, before it skipped the port list, on the module's first
+statement. No change to the layout came of it.
+
+When they came
+--------------
+
+.. code-block:: text
+
+   build/dd_tracker/6_cts.log:    Found 674 endpoints with hold violations.  (worst -48.9 ps, u_sample_intake.pin_i[7]/D)
+                                  Inserted 1077 hold buffers.
+   build/dd_tracker/6_route.log:  Found 203 endpoints with hold violations.  (worst -9.0 ps, u_nbr_relay.to_east_value[9]/D)
+                                  Inserted 1650 hold buffers.
+
+Both steps repair hold at FF with ``-hold_margin 10`` (ps) on top of the
+constraints' 8 ps of hold uncertainty. The tree step's buffers are named
+``hold2155`` to ``hold3231`` in the routed database, and the 1,655 named
+above ``hold3231`` came after global routing (1,650 in the last repair
+and 5 in the setup repair's own hold step). The step after global routing
+thus added more buffers than the tree step, for 203 endpoints whose worst
+slack was -9.0 ps, about eight to an endpoint. For comparison, the
+partition's route step found 8 endpoints and added 200 buffers.
+
+Where they sit
+--------------
+
+All 2,732 (``python3 scripts/hold_buffers.py build/dd_tracker/final.v``):
+
+.. code-block:: text
+
+   2732 hold buffers in 1329 chains of build/dd_tracker/final.v
+    buffers   pins  endpoint unit and pin
+        569    192  u_peak_merge, flop D
+        344    125  u_code_store, SRAM pin wd_in
+        207     71  u_reg_file, flop D
+        206    143  u_bcast_seq, flop SI
+        198     50  u_nbr_relay, flop D
+        186     67  u_axi_slave, flop D
+        135    110  u_track_predict, flop SI
+         87     80  u_peak_interp, flop SI
+         74     43  u_meas_out, flop SI
+         71     17  u_sample_intake, flop D
+         58     26  u_sample_ring, SRAM pin wd_in
+         54     38  u_reg_file, flop SI
+
+The 1,655 added after global routing (``--above 3231``):
+
+.. code-block:: text
+
+    buffers  driver and endpoint
+        288  partition pin rc_out_data (u_corr1) -> u_peak_merge, flop D
+        190  AO32x1_ASAP7_75t_R Y (top logic) -> u_reg_file, flop D
+        148  partition pin rc_out_data (u_corr2) -> u_peak_merge, flop D
+         75  AO32x1_ASAP7_75t_R Y (top logic) -> u_axi_slave, flop D
+         75  partition pin nxi_value_out (u_corr1) -> u_nbr_relay, flop D
+         47  partition pin nxi_value_out (u_corr2) -> u_nbr_relay, flop D
+         43  flop QN (u_track_predict) -> u_bcast_seq, flop SI
+         33  flop QN (u_peak_interp) -> u_bcast_seq, flop SI
+         28  partition pin nxi_lag_out (u_corr1) -> u_nbr_relay, flop D
+
+Reading
+-------
+
+* The largest group is the return chain from the two inner partitions
+  into the peak merge, which release 4.0 gates, and their neighbour
+  outputs into the neighbour relay: 583 buffers after global routing,
+  about 2.5 to a pin. At FF the partition's view gives ``rc_out_data``
+  a shortest clock-to-output of 163.9 ps from its ``clk`` pin, which the
+  top's tree reaches at 65.0 ps, so the data leave the partition at about
+  229 ps; the peak merge's flops are clocked at 195.3 to 211.2 ps (median
+  198.0 ps), and with 8 ps of uncertainty and the repair's 10 ps of margin
+  a short path there has little room. These figures are from one session
+  of the router at FF on the routed top; release 3.0's were not measured
+  in the same way, so how much of the growth the gates make is not known.
+* The register file's and the AXI slave's ``D`` pins are fed by the
+  read-data multiplexers (``AO32x1``).
+* The SRAM inputs take 464 buffers (the code store's 366, most of them on
+  write data and from the tree step; the sample ring's 98). Each macro
+  clock stands behind its strong gate and a BUFx12f, which hang on the
+  register tree (the design review's H2).
+* 763 buffers sit on scan paths (``SI``) between units. The top's
+  chains are stitched by location and do not visit each gate's registers
+  in one run, as the partition's do.
+
+Not done: the same trace on release 3.0's top, the clock arrivals behind
+each group at the step after global routing, and a trial of the repair's
+margin or of chains grouped by gate at the top. The figure stays within its
+10% limit and is listed as open in the README.

@@ -26,9 +26,10 @@ Timing is at SS with 5% OCV and 30 ps of setup uncertainty, and hold also at
 FF, with parasitics extracted from the routed layouts. Power is taken over
 the workload's steady window at both levels. Figures that rest on the SRAM
 macros' typical-only views (memory paths, power, IR drop) are estimates.
-Release 4.0 figures come from run signoff_clean_10, a clean `make signoff`
-at commit 4f2d2bd, which built each level once and signed it off in both
-grades. Release 3.0 figures come from run signoff_clean_09 at its release
+Release 4.0 figures come from run signoff_clean_11, a clean `make signoff`
+at the release commit bedd639, which built each level once and signed it
+off in both grades; its layouts and figures are those of run
+signoff_clean_10 at commit 4f2d2bd. Release 3.0 figures come from run signoff_clean_09 at its release
 commit 4d5ceec, and its power over the steady window from run
 power_baseline_01. Cells are counted without taps, spare cells and fill.
 
@@ -109,17 +110,20 @@ pin, and are estimates. The trial's expected figures and its results are in
 run gating_trial_01, and the figures by group and unit in run
 signoff_clean_10.
 
-One clean `make signoff` at commit 4f2d2bd (run signoff_clean_10, 98
-minutes) gave SIGNOFF PASS on `corr_part_1250`, `corr_part`,
-`dd_tracker_1250` and `dd_tracker`, with every project check passing in
-both grades, the gating check and its run on a gate held open among them.
-CI passed 22 of 22 steps in a clean clone of 4f2d2bd with an empty home
-folder, in 24.8 minutes beside that run (run ci_gating_01). The release
-bars (`signoff run --release`) passed on `corr_part_1250` (run
-release_07) and have not yet been run on the other three, and `make
-handoff` stops at the stand-alone constraints, so
-release 4.0 has no release commit yet. The top's release bars are
-expected to fail the mutant bar, as the first item below says.
+Release 4.0 is commit bedd639. One clean `make signoff` there (run
+signoff_clean_11, 81 minutes) gave SIGNOFF PASS on `corr_part_1250`,
+`corr_part`, `dd_tracker_1250` and `dd_tracker`, with every project check
+passing in both grades, the gating check and its run on a gate held open
+among them; the layouts are byte for byte those of run signoff_clean_10 at
+4f2d2bd. In the same clean tree `make handoff` built the 4.0 set (126
+files), with the stand-alone constraints written by a writer that now
+reads the AXI gate's lookup by instance and keeps `scan_en` at 1 in shift
+(run handoff_sdc_03). The release bars (`signoff run --release`, run
+release_08) pass on `corr_part_1250` and `corr_part` and fail on
+`dd_tracker_1250` and `dd_tracker` on the mutant bar alone, 23 of 30
+against 26, as the first item below says, so the tops are not signed off at
+a release. CI passed 22 of 22 steps in a clean clone of bedd639 with an
+empty home folder, in 17 minutes beside that run.
 
 To rebuild release 3.0, check out 4d5ceec in a clean clone and run `make
 signoff` there. The lock now holds the limits of release 4.0, whose 1.25 GHz
@@ -129,18 +133,25 @@ which case the lock check is the one item that does not pass.
 
 These stay open and listed:
 
-* `make handoff` stops at the stand-alone constraints: their writer
-  (`scripts/handoff_sdc.tcl`) turns a cell lookup by type into fixed names,
-  and the top's constraints now find the AXI divider's gate by its instance
-  in a loop, which the writer refuses ("the stand-alone SDC still depends on
-  the sign-off helper"), seen on the build of run signoff_clean_10. No hand-off
-  set of release 4.0 has been built.
 * The top's mutant bar at a release. The sign-off counts an extra bench
   for coverage and mutants but not at a release, and the locked bench
   cannot see a gate held open, so the release bars of `dd_tracker` and
-  `dd_tracker_1250` are expected to read 23 of 30 mutants caught, against
-  26. With the gate closure check as an extra bench the top's mutants read
-  26 of 30 and 19 of 20 in both grades (run mutants_02). The check would have to join the locked bench.
+  `dd_tracker_1250` read 23 of 30 mutants caught, against 26, and fail (run
+  release_08; control logic 18 of 20, against 14). With the gate closure
+  check as an extra bench the top's mutants read 26 of 30 and 19 of 20 in
+  both grades (runs mutants_02 and signoff_clean_11). The check would have to
+  join the locked bench. No row stands in the sign-off's pending list, since
+  the normal run passes and the sign-off fails a row under which nothing
+  fails.
+* The top's hold buffers take 8.2% of its cell area (limit 10%) against
+  2.0% in release 3.0. 1,655 of the 2,732 came in the repair after global
+  routing, for 203 endpoints with -9.0 ps at worst; the largest groups are
+  the inner partitions' return and neighbour outputs into the peak merge
+  and the neighbour relay, the register file's read data, the SRAM inputs
+  and scan paths between units (run hold_buffers_01,
+  `scripts/hold_buffers.py`). How much of the growth the gates make, and
+  why the repair after routing takes about eight buffers an endpoint, is
+  not known.
 * The routed partition holds 36 um2 more standard cells than release
   3.0's (clock buffers, gates and enable flops, less the logic that the
   gates replaced), so its routed utilization reads 56.7% against
