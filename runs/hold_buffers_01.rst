@@ -27,9 +27,11 @@ constraints' 8 ps of hold uncertainty. The tree step's buffers are named
 ``hold2155`` to ``hold3231`` in the routed database, and the 1,655 named
 above ``hold3231`` came after global routing (1,650 in the last repair
 and 5 in the setup repair's own hold step). The step after global routing
-thus added more buffers than the tree step, for 203 endpoints whose worst
-slack was -9.0 ps, about eight to an endpoint. For comparison, the
-partition's route step found 8 endpoints and added 200 buffers.
+thus added more buffers than the tree step. Its log counts the 203
+endpoints below 0 ps (-9.0 ps at worst), but the repair works on every
+endpoint below its 10 ps margin: the 1,655 buffers stand in front of 1,068
+endpoint pins (``--above 3231``). For comparison, the partition's route
+step counted 8 endpoints below 0 ps and added 200 buffers.
 
 Where they sit
 --------------
@@ -39,6 +41,7 @@ All 2,732 (``python3 scripts/hold_buffers.py build/dd_tracker/final.v``):
 .. code-block:: text
 
    2732 hold buffers in 1329 chains of build/dd_tracker/final.v
+   1377 endpoint pins lie behind the counted buffers
     buffers   pins  endpoint unit and pin
         569    192  u_peak_merge, flop D
         344    125  u_code_store, SRAM pin wd_in
@@ -53,7 +56,8 @@ All 2,732 (``python3 scripts/hold_buffers.py build/dd_tracker/final.v``):
          58     26  u_sample_ring, SRAM pin wd_in
          54     38  u_reg_file, flop SI
 
-The 1,655 added after global routing (``--above 3231``):
+The 1,655 added after global routing (``--above 3231``; 1,068 endpoint
+pins lie behind them):
 
 .. code-block:: text
 

@@ -137,6 +137,7 @@ endpoints = collections.defaultdict(set)
 drivers = collections.Counter()
 reached = set()
 pairs = collections.Counter()
+counted_ends = set()
 for first in firsts:
     # driver of the chain
     net = input_of[first]
@@ -178,6 +179,8 @@ for first in firsts:
                 stack.append(load)
             else:
                 ends.add((load, pin))
+    if count:
+        counted_ends |= ends
     for load, pin in ends:
         key = ("output port", pin) if load == "output port" else (unit_of(load), kind_of(load, pin))
         chains[key] += count / len(ends)
@@ -189,6 +192,7 @@ total = len(holds)
 counted = sum(1 for name in holds if int(name[len(arguments.prefix):]) > arguments.above)
 print(f"{total} hold buffers in {len(firsts)} chains of {arguments.netlist}" +
       (f", {counted} of them numbered above {arguments.above} and counted below" if arguments.above >= 0 else ""))
+print(f"{len(counted_ends)} endpoint pins lie behind the counted buffers")
 print(f"{'buffers':>8} {'pins':>6}  endpoint unit and pin")
 for key, count in sorted(chains.items(), key=lambda item: -item[1])[:arguments.top]:
     print(f"{count:8.0f} {len(endpoints[key]):6d}  {key[0]}, {key[1]}")

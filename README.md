@@ -145,13 +145,13 @@ These stay open and listed:
   fails.
 * The top's hold buffers take 8.2% of its cell area (limit 10%) against
   2.0% in release 3.0. 1,655 of the 2,732 came in the repair after global
-  routing, for 203 endpoints with -9.0 ps at worst; the largest groups are
-  the inner partitions' return and neighbour outputs into the peak merge
-  and the neighbour relay, the register file's read data, the SRAM inputs
-  and scan paths between units (run hold_buffers_01,
-  `scripts/hold_buffers.py`). How much of the growth the gates make, and
-  why the repair after routing takes about eight buffers an endpoint, is
-  not known.
+  routing, in front of 1,068 endpoint pins (203 of them below 0 ps, -9.0 ps
+  at worst, and the rest below the repair's 10 ps margin); the largest
+  groups are the inner partitions' return and neighbour outputs into the
+  peak merge and the neighbour relay, the register file's read data, the
+  SRAM inputs and scan paths between units (run hold_buffers_01,
+  `scripts/hold_buffers.py`). How much of the growth the gates make is not
+  known.
 * The routed partition holds 36 um2 more standard cells than release
   3.0's (clock buffers, gates and enable flops, less the logic that the
   gates replaced), so its routed utilization reads 56.7% against
