@@ -96,7 +96,67 @@ Reading
   chains are stitched by location and do not visit each gate's registers
   in one run, as the partition's do.
 
-Not done: the same trace on release 3.0's top, the clock arrivals behind
-each group at the step after global routing, and a trial of the repair's
-margin or of chains grouped by gate at the top. The figure stays within its
-10% limit and is listed as open in the README.
+Trials
+------
+
+Two trials (run hold_trial_01) reran the top's tree and route steps (``make THREADS=4
+PART_STAGE=6_route top-cts top-route``) side by side in scratch copies of
+the build of run signoff_clean_11, each with one change to both steps'
+hold repair, and were judged on the router's own figures after detailed
+routing. Neither change is in the project: release 4.0's layout stays as
+signed off.
+
+* A: the kit's hold buffers ``HB1xp67`` to ``HB4xp67`` (RVT) freed for the
+  hold repair alone (``unset_dont_use`` before ``repair_timing -hold`` and
+  ``set_dont_use`` after it), where the layout steps bar every ``xp``
+  size.
+* B: the repair's hold margin at 5 ps in place of 10 ps.
+
+.. list-table:: Hold buffers of the routed top, and the router's slacks (ps)
+   :header-rows: 1
+
+   * - Run
+     - Hold cells
+     - Hold area (um2)
+     - Inserted at the tree / after global routing
+     - Setup func SS
+     - Hold func FF
+     - Hold shift FF
+     - Routing violations
+   * - Release 4.0 (run signoff_clean_11)
+     - 2,732 (BUFx2 1,705, BUFx4 1,026)
+     - 229.1
+     - 1,077 / 1,651
+     - +8.6
+     - +11.7
+     - +11.4
+     - 0
+   * - A, hold cells freed
+     - 2,566 (HB1xp67 2,044, HB2xp67 250, HB3xp67 181, HB4xp67 46, BUFx2 45)
+     - 161.2
+     - 799 / 1,760
+     - +26.9
+     - +10.7
+     - +11.5
+     - 0
+   * - B, margin 5 ps
+     - 2,720 (BUFx2 1,704, BUFx4 1,012)
+     - 227.9
+     - 1,069 / 1,647
+     - +7.4
+     - +11.3
+     - +9.6
+     - 0
+
+Trial A takes 68 um2 of hold cells out, which would bring the top's share
+from 8.2% to about 5.9% of its cell area, with 18 ps more setup slack on the
+router and no routing violation; the design area fell from 48,178 to
+48,115 um2. Trial B changes almost nothing, so the margin is not what makes
+the count. Neither trial was signed off, and trial A's cells were not
+judged against the reason the layout steps bar the ``xp`` sizes (their
+pins crowd the rows). Trial A is a candidate for the next base-layer
+release.
+
+Not done: the same trace on release 3.0's top, and the clock arrivals
+behind each group at the step after global routing. The figure stays within
+its 10% limit and is listed as open in the README.

@@ -151,7 +151,10 @@ These stay open and listed:
   peak merge and the neighbour relay, the register file's read data, the
   SRAM inputs and scan paths between units (run hold_buffers_01,
   `scripts/hold_buffers.py`). How much of the growth the gates make is not
-  known.
+  known. A trial that freed the kit's hold cells (`HB1xp67` to `HB4xp67`)
+  for the hold repair alone took the share to about 5.9% with no routing
+  violation on the router's figures (run hold_trial_01); it was not signed off and is not in
+  release 4.0.
 * The routed partition holds 36 um2 more standard cells than release
   3.0's (clock buffers, gates and enable flops, less the logic that the
   gates replaced), so its routed utilization reads 56.7% against
