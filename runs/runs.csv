@@ -69,3 +69,4 @@ signoff_clean_11,bedd639,make signoff PASS at the release commit of 4.0: SIGNOFF
 release_08,bedd639,release bars on the build of signoff_clean_11: PASS on corr_part_1250 and corr_part; FAIL on dd_tracker_1250 and dd_tracker on the mutant bar alone (23 of 30 against 26); a first run of dd_tracker_1250 also failed faults on a full disk,+14.5 (partition) and +14.8 (top),0.0,+9.9 and +11.2,0,0,
 hold_buffers_01,bedd639,trace of the top's 2732 hold buffers (8.2%): 1655 after global routing in front of 1068 endpoint pins; largest groups partition return and neighbour outputs into peak merge and neighbour relay,,,,,,
 hold_trial_01,bedd639 with the trial's two lines,trials of the top's hold repair in scratch copies of the signoff_clean_11 build (tree and route steps): HB1xp67 to HB4xp67 freed for hold repair 2566 hold cells and 161.2 um2 against 2732 and 229.1; margin 5 ps 2720 and 227.9; not signed off and not in the release,+26.9 (A) and +7.4 (B) router func SS,0.0,+10.7 (A) and +11.3 (B) router func FF,0,0 (router),161.2 and 227.9 (hold cells)
+ci_release40_02,b633cf5,CI 22 of 22 in a clean clone with an empty home folder in 14 minutes alone on the machine,,,,,,

@@ -123,7 +123,8 @@ release_08) pass on `corr_part_1250` and `corr_part` and fail on
 `dd_tracker_1250` and `dd_tracker` on the mutant bar alone, 23 of 30
 against 26, as the first item below says, so the tops are not signed off at
 a release. CI passed 22 of 22 steps in a clean clone of bedd639 with an
-empty home folder, in 17 minutes beside that run.
+empty home folder, in 17 minutes beside that run, and again at b633cf5,
+which adds only records and a report script, in 14 minutes.
 
 To rebuild release 3.0, check out 4d5ceec in a clean clone and run `make
 signoff` there. The lock now holds the limits of release 4.0, whose 1.25 GHz
