@@ -1,7 +1,7 @@
-# unit benches of the measurement port and the STATUS flags, on rtl/
+# unit benches of the measurement port, the STATUS flags and power-on reset, on rtl/
 # A bench passes only on its PASS line and a clean exit. One that stops with no verdict fails.
 UNIT_OUT ?= build/unit
-UNIT_BENCHES = meas_out status_flag
+UNIT_BENCHES = meas_out status_flag por_reset
 
 .PHONY: unit
 
