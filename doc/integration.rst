@@ -437,10 +437,13 @@ fabric's launches into the tracker, which must still reach the pins within
 tracker's outputs, which can change as early as that edge. A fabric with
 much insertion behind ``axi_aclk`` needs hold delay on those captures.
 
-The divider takes its phase from ``por_n`` alone. It stops with
-``axi_aclk`` low within four ``clk`` cycles after ``por_n`` falls, and
-restarts when ``por_n`` rises, so the first rising edge of ``axi_aclk``
-comes on the second rising edge of ``clk`` after the release. ``por_n`` is
+The divider takes its phase from ``por_n`` alone. It keeps running while
+``por_n`` is low, in the phase that it had, so that the AXI domain takes its
+reset on its own edges from any power-up state, and the fabric sees
+``axi_aclk`` running through the reset. In the first ``clk`` cycle in which
+``por_n`` is high, ``por_n`` itself holds the divider's clock gate shut, so
+the first rising edge of ``axi_aclk`` after the release comes on the second
+rising edge of ``clk`` and none on the first. ``por_n`` is
 common to the four trackers. Released in the same ``clk`` cycle at all
 four, within its 470 ps budget, it starts their dividers together, and the four AXI clocks then stay in
 phase, apart from the SoC's own ``clk`` skew between the trackers. A core
