@@ -26,7 +26,11 @@ command's rules on timing and levels and the setup reports of the 2.1
 rebuild at 941 ps, with nothing run. H1 to H5 were raised on the plan's
 revision for release 4.0, power recovery, read against the RTL of release
 3.0, the locked limits of the 1.25 GHz grade, the SRAM and gate views and
-the power tables of a clean rebuild of 3.0 at 1.25 GHz.
+the power tables of a clean rebuild of 3.0 at 1.25 GHz. J1 came from a
+two-state simulation of release 4.0 from random power-up states, and J2 to
+J4 from a reading of its fix by a reader who did not write it, with
+simulations of the divider and reset controller from every start state and
+a timing session on the routed top.
 
 .. list-table::
    :header-rows: 1
@@ -583,6 +587,39 @@ the power tables of a clean rebuild of 3.0 at 1.25 GHz.
      - The bench's reset runs, which transfer in the first cycle after
        ready, and its backpressure and exchange runs, with back-to-back
        transfers, on the gated RTL.
+   * - J1
+     - At power-on the divider's history of ``por_n`` can start at 000, so
+       ``axi_aclk`` stops before the AXI domain's reset has reached it, and
+       the master samples ``axi_bvalid`` (or ``axi_rvalid``,
+       ``axi_arready``, ``axi_awready``) high at the first edge after the
+       release. About one start state in eight fails.
+     - serious
+     - The divider runs while ``por_n`` is low, and ``por_n`` holds the
+       gate's enable low in the release cycle, so the first edge after the
+       release still comes on the second rising edge of ``clk``.
+     - Power-on unit bench, 256 random start states (``make unit``, run
+       por_reset_01).
+   * - J2
+     - The period of ``axi_aclk`` that ends on the first edge after the
+       release lasts three ``clk`` cycles in about half of all releases, and
+       nothing said so.
+     - minor
+     - The integration notes say so.
+     - None needed beyond the power-on bench, which holds every pulse two
+       cycles or more apart.
+   * - J3
+     - In a four-state simulation from unknown values ``axi_aclk`` is
+       unknown for the whole of ``por_n``.
+     - minor
+     - The integration notes say so. No register has a known value there.
+     - The four-state check, which judges after the reset.
+   * - J4
+     - The path from ``por_n`` to the gate's enable ends on a clock about
+       120 ps earlier than the port registers', and no document or clock
+       report shows it.
+     - minor
+     - The integration notes give the path and its slack.
+     - Sign-off timing of both grades (run signoff_clean_12).
 
 Reading of the spare-cell stage
 -------------------------------

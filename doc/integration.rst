@@ -373,6 +373,13 @@ mean at SS and FF in the run below. A SoC that balances to an interface's
 port-register insertion in place of the mean must allow for the difference
 on both sides of that interface's budgets.
 
+``por_n`` also reaches the enable of the AXI divider's clock gate, which
+holds the gate shut in the first cycle in which ``por_n`` is high. The
+gate's clock arrives ahead of the port registers' by the AXI tree's
+insertion, about 120 ps at SS, and the ``por_n`` budget is met against the
+gate's own clock, with +53.9 ps of setup at SS in the 1.25 GHz grade (run
+por_reset_01).
+
 The insertion is measured from the edge at the ``clk`` pin, with arrivals
 midway between early and late. A port register is one that an input of the
 interface reaches, or that reaches an output of the interface, through
@@ -443,7 +450,11 @@ reset on its own edges from any power-up state, and the fabric sees
 ``axi_aclk`` running through the reset. In the first ``clk`` cycle in which
 ``por_n`` is high, ``por_n`` itself holds the divider's clock gate shut, so
 the first rising edge of ``axi_aclk`` after the release comes on the second
-rising edge of ``clk`` and none on the first. ``por_n`` is
+rising edge of ``clk`` and none on the first. The period that ends on that
+edge lasts two or three ``clk`` cycles, by the phase that the divider had
+in the reset. In a four-state simulation from unknown values ``axi_aclk``
+is unknown while ``por_n`` is low, since the divider's phase is, and known
+from the first cycle in which ``por_n`` is high. ``por_n`` is
 common to the four trackers. Released in the same ``clk`` cycle at all
 four, within its 470 ps budget, it starts their dividers together, and the four AXI clocks then stay in
 phase, apart from the SoC's own ``clk`` skew between the trackers. A core

@@ -181,10 +181,10 @@ During and after each reset the tracker behaves as follows.
   reset always gets its own response.
 * A low ``por_n`` acts as ``rst_n`` and ``axi_rst_n`` together. The divider
   keeps running while ``por_n`` is low, so the AXI domain is reset on edges
-  of ``axi_aclk`` whatever state the tracker powers up in. The divider then
-  restarts so that the first rising edge of ``axi_aclk`` after ``por_n``
-  rises comes on the second rising edge of ``clk`` after the release, and
-  none comes on the first.
+  of ``axi_aclk`` whatever state the tracker powers up in. Its phase is then
+  set so that the first rising edge of ``axi_aclk`` after ``por_n`` rises
+  comes on the second rising edge of ``clk`` after the release, and none
+  comes on the first.
 * The first AXI transfer, sample or measurement handshake may come in the
   first cycle after the ready signal concerned is high again.
 

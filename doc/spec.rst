@@ -549,14 +549,15 @@ are clocked from the root by the clock tree builder, balanced to the
 partitions' insertion delay.
 
 The AXI clock ``axi_clk`` is the output of the clock gate in ``clk_div2``,
-whose enable toggles every core cycle, so it pulses on every second edge of
-``clk``. It is forwarded to the port ``axi_aclk``. Both clocks share the
+whose enable toggles every core cycle outside the release of the power-on
+reset, so it pulses on every second edge of ``clk``. It is forwarded to the port ``axi_aclk``. Both clocks share the
 tree up to that gate, so paths between them are single-cycle paths of one
 core period. The divider runs through every reset, the power-on reset
 included, so the AXI domain takes its reset on its own edges from any
 power-up state. It takes its phase from the power-on reset alone: in the
 first cycle in which ``por_n`` is high, ``por_n`` holds the gate's enable
-low, and the gate passes the next edge. In scan shift the gate's test
+low, so the gate blocks the first rising edge of ``clk`` after the release
+and passes the second. In scan shift the gate's test
 enable passes ``clk``.
 
 Clock gating

@@ -322,8 +322,8 @@ module por_reset_tb;
   endtask
 
   // power-on reset of 32 cycles, with rst_n and axi_rst_n either held high or low for their own lengths
-  // axi_rst_n is synchronous to axi_aclk, so it falls and rises just after a rising edge of axi_aclk. If the
-  // AXI clock stops in reset, it rises with por_n.
+  // axi_rst_n is synchronous to axi_aclk, so it falls and rises just after a rising edge of axi_aclk. Where no
+  // AXI edge comes in the reset, it rises with por_n.
   task automatic power_on_reset(input bit together, input bit at_power_on);
     int axi_low_cycle;
     axi_low_cycle = -1;
