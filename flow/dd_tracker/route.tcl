@@ -45,6 +45,51 @@ add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
 global_connect
 
+# H-tree root net in its planned corridors
+# The reserve stage clears the grid's via stacks from the corridors, but the global route took the trunk
+# along the branch buffers' row instead, round the stacks there, and one half came out 4 um longer than
+# the other. The root net's guides are replaced by boxes along the plan: a riser from the root to the
+# trunk, the trunk, a riser to each branch buffer, and a lane at the root for the top's two taps.
+set plan [[odb::dbStringProperty_find $block clock_tree_plan] getValue]
+set half [expr {[dict get $plan corridor] / 2}]
+set trunk_y [dict get $plan trunk_y]
+set tech [ord::get_db_tech]
+set dbu [$block getDbUnitsPerMicron]
+set root_net [$block findNet clk_htree_root]
+proc guide {layers x1 y1 x2 y2} {
+    global root_net tech dbu
+    set rect [odb::new_Rect [expr {round(min($x1, $x2) * $dbu)}] [expr {round(min($y1, $y2) * $dbu)}] \
+        [expr {round(max($x1, $x2) * $dbu)}] [expr {round(max($y1, $y2) * $dbu)}]]
+    foreach name $layers {
+        set layer [$tech findLayer $name]
+        odb::dbGuide_create $root_net $layer $layer $rect 0
+    }
+}
+proc pin_centre {iterm} {
+    global dbu
+    set box [$iterm getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+}
+$root_net clearGuides
+set stack {M1 M2 M3 M4 M5 M6 M7}
+lassign [pin_centre [[$block findInst htree_root] findITerm Y]] root_x root_y
+guide $stack [expr {$root_x - $half}] [expr {$root_y - $half}] [expr {$root_x + $half}] [expr {$root_y + $half}]
+guide M7 [expr {$root_x - $half}] [expr {$root_y - $half}] [expr {$root_x + $half}] [expr {$trunk_y + $half}]
+set lane_left $root_x
+set lane_right $root_x
+foreach iterm [$root_net getITerms] {
+    set name [[$iterm getInst] getName]
+    if {$name eq "htree_root"} continue
+    lassign [pin_centre $iterm] x y
+    guide $stack [expr {$x - $half}] [expr {$y - $half}] [expr {$x + $half}] [expr {$y + $half}]
+    if {[string match htree_* $name]} {
+        guide M6 [expr {$x - $half}] [expr {$trunk_y - $half}] $root_x [expr {$trunk_y + $half}]
+        guide M7 [expr {$x - $half}] [expr {$trunk_y - $half}] [expr {$x + $half}] [expr {$y + $half}]
+    } else {
+        guide M6 [expr {$x - $half}] [expr {$y - $half}] $root_x [expr {$y + $half}]
+    }
+}
+
 # detailed route
 detailed_route -output_drc $reports/route_drc.rpt -verbose 1
 
