@@ -83,9 +83,9 @@ a timing session on the routed top.
      - After an AXI reset, read data of a map read that was waiting in the
        core completes a new transfer with the wrong cell.
      - serious
-     - After ``axi_rst_n``, AWREADY and ARREADY stay low until the core's
-       slots are empty, and requests carry an epoch bit so unmatched read
-       data is discarded.
+     - After ``axi_rst_n``, AWREADY stays low until the core has finished a
+       write of before the reset, and ARREADY a read of before the reset,
+       and requests carry an epoch bit so unmatched read data is discarded.
      - Bench reset run with ``axi_rst_n`` during a pending map read and a
        pending code write, followed at once by a different read.
    * - R6

@@ -163,30 +163,35 @@ outer partitions, sees it.
 
 During and after each reset the tracker behaves as follows.
 
-* While ``rst_n`` is low, ``sample_valid`` is ignored, and ``meas_valid``
-  and ``nco_valid`` are low. ``axi_awready`` and ``axi_arready`` are low
-  while the core is in reset and for at most 8 cycles after ``rst_n`` rises. An
-  AXI transfer that was accepted before the core reset and has not been
+* ``sample_valid`` is ignored exactly in the cycles in which ``rst_n`` is
+  low, so a sample may come in the first cycle in which it is high.
+  ``meas_valid`` and ``nco_valid`` are low from the fourth rising edge of
+  ``clk`` at which ``rst_n`` is low. ``axi_awready`` and ``axi_arready`` are
+  low from the sixth such edge until at most 8 cycles after ``rst_n`` rises.
+  An AXI transfer that was accepted before the core reset and has not been
   answered is answered with SLVERR (read data 0) once the core reset is
-  seen. All registers return to their reset values, the code store keeps its
+  seen. A code store write answered so may or may not have been done. All
+  registers return to their reset values, the code store keeps its
   contents, the map keeps stale contents, and the tracker starts again with
   an empty sample ring (the first block needs 256 new samples).
-* While ``axi_rst_n`` is low, the AXI outputs ``axi_awready``,
-  ``axi_wready``, ``axi_bvalid``, ``axi_arready`` and ``axi_rvalid`` are
-  low. The reset is stretched so that the AXI domain sees at least 4 of its
-  own edges in reset. After it, ``axi_awready`` and ``axi_arready`` stay
-  low until the core has finished any access that it had started for a
-  transfer of before the reset. That access still takes effect (a write is
-  done), but its response is discarded, so a transfer accepted after the
-  reset always gets its own response.
+* The AXI outputs ``axi_awready``, ``axi_wready``, ``axi_bvalid``,
+  ``axi_arready`` and ``axi_rvalid`` are low from the third rising edge of
+  ``axi_aclk`` at which ``axi_rst_n`` is low, and the master keeps its
+  valids low while ``axi_rst_n`` is low. The reset is stretched so that the
+  AXI domain sees at least 4 of its own edges in reset. A transfer accepted
+  before ``axi_rst_n`` falls is carried out (a write is done), and its
+  response is discarded. After the reset, ``axi_awready`` stays low until
+  the core has finished a write of before the reset, and ``axi_arready`` a
+  read of before the reset, so a transfer accepted after the reset always
+  gets its own response.
 * A low ``por_n`` acts as ``rst_n`` and ``axi_rst_n`` together. The divider
   keeps running while ``por_n`` is low, so the AXI domain is reset on edges
   of ``axi_aclk`` whatever state the tracker powers up in. Its phase is then
   set so that the first rising edge of ``axi_aclk`` after ``por_n`` rises
   comes on the second rising edge of ``clk`` after the release, and none
   comes on the first.
-* The first AXI transfer, sample or measurement handshake may come in the
-  first cycle after the ready signal concerned is high again.
+* The first AXI transfer or measurement handshake may come in the first
+  cycle after the ready signal concerned is high again.
 
 Register map
 ------------
@@ -279,8 +284,9 @@ answered with SLVERR, and reads then return 0.
 Counters wrap, except ``MEAS_COUNT[31:16]``, which stops at 65,535 and
 holds that value until a core reset. A write to ``CONTROL``, ``DWELL``, ``SCALE`` or ``SEGMENT``
 applies to every block header that the top builds after the write's
-response. A header built while the write is in progress can see the old or
-the new value. A change of ``DWELL`` takes effect at the next dwell start.
+response, and ``AIDING_SHIFT`` to the NCO words issued after it. A header
+built or NCO words issued while the write is in progress can take the old
+or the new value. A change of ``DWELL`` takes effect at the next dwell start.
 
 Each of ``STATUS[4:1]`` is set by the event that it reports and cleared
 by a write to ``STATUS`` with ``axi_wstrb[0]`` high and a 1 in its bit. The
@@ -329,19 +335,23 @@ for reads. Responses come in order of acceptance within each channel.
 Where requests meet on one address or resource, the outcome is as follows.
 
 * When a write and a read are accepted in the same AXI cycle, the core
-  serves the write first, so the read returns the new value. In general the
-  core serves a waiting write before a waiting read.
+  serves the write first, so the read returns the new value. The core
+  serves a waiting write before a waiting read, whatever their addresses.
 * The code store is read for every code beat of a block's 8 passes, which
   follow each other without a gap. An AXI access to the code store waits
   for a cycle outside the passes. A write whose response has been sent
   therefore applies to every block whose code passes start after it, and
-  never changes part of a block.
+  never changes part of a block. The code store takes no AXI access from
+  575 to 2,630 cycles after the rising edge of ``clk`` that takes a block's
+  completing sample, so an access accepted up to 571 cycles after that edge
+  is served before the passes, and one accepted later waits for their end.
 * A map read is served on a free cycle of the map's read port in the
   partition concerned, and returns the cell as it was then. Outside a hold, cells are still being accumulated and a full
   readout can mix two dwells. Under a hold (``STATUS.HELD`` = 1) no cell is
   written and a readout is consistent.
 * Under a hold, held blocks are not broadcast, so every broadcast cycle is
-  free for read requests, and a map read completes in about 20 cycles.
+  free for read requests, and a map read is answered within 24 cycles of
+  its accept.
 * Map reads outside a hold wait for a broadcast cycle that carries neither
   samples nor code, and can wait for one block's code passes (about 2,100
   cycles).
@@ -351,12 +361,15 @@ Measurement
 
 One measurement is formed at the end of each dwell. It is offered on
 ``meas_*`` with valid/ready. The top has the output register and one holding
-register. A measurement that finds both full is lost. It is counted in
+register. A measurement is formed in the cycle of its ``nco_valid`` pulse,
+and is lost if both registers are full in that cycle, also when the output
+register is taken in it. It is counted in
 ``MEAS_COUNT[31:16]`` and sets ``STATUS.MEAS_LOST``. Its sequence number is
 still used, so the next measurement formed after the loss carries a ``SEQ``
 that skips the lost ones (modulo 1,024, so a run of 1,024 losses shows no
 gap).
-Measurements leave in the order formed.
+Measurements leave in the order formed. After each transfer ``meas_valid``
+is low for one cycle before the held measurement is offered.
 
 .. list-table::
    :header-rows: 1
@@ -406,7 +419,8 @@ Measurements leave in the order formed.
        held its rates.
    * - [127:118]
      - ``SEQ``
-     - Sequence number of the measurement, counting lost ones, modulo 1,024.
+     - Sequence number of the measurement, counting lost ones, modulo 1,024,
+       0 for the first measurement formed after a core reset.
 
 NCO words
 ---------
@@ -416,8 +430,9 @@ divided by 2\ :sup:`32`, so one Doppler bin of the 256-point transform is
 2\ :sup:`24`. ``nco_code_phase`` is the code phase in 1/256 sample.
 ``nco_code_freq`` is the carrier-aided code frequency word,
 ``nco_carrier_freq`` shifted right arithmetically by ``AIDING_SHIFT``. The
-words are issued once per dwell, with ``nco_valid``, at most 40 cycles
-after the dwell's last map write, and the down-converter applies them to the
+words are issued once per dwell, with ``nco_valid``, 2,953 cycles after the
+rising edge of ``clk`` that takes the sample completing the dwell's last
+block, and the down-converter applies them to the
 samples that follow the ``nco_valid`` cycle. After a reset all three words
 are 0.
 

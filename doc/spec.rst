@@ -40,7 +40,10 @@ The broadcast of a block takes one header beat, 256 sample beats, a gap of
 cycles a block completes every 2,688 cycles. A block that completes while
 the broadcast of the previous one is still in its code passes cannot be
 processed, because the ring is overwritten, and is dropped
-(``BLOCK_OVERRUN``).
+(``BLOCK_OVERRUN``). A block is dropped when it completes 2,624 cycles or
+less after the previous block that was broadcast, and kept at 2,625 or
+more. The top builds a block's header 5 cycles after the rising edge of
+``clk`` that takes the block's completing sample.
 
 At a partition's FFT input the block occupies:
 
@@ -69,7 +72,8 @@ Each block is one of three kinds, given by the header:
   marks the first block of a dwell, and ``LAST`` the last, after which the
   partitions find the peak.
 * A settling block (``WRITE`` = 0) is processed but not written. The three
-  blocks that follow the last block of a dwell are settling blocks. Their windows
+  blocks that follow the last block of a dwell are settling blocks, and a
+  dropped block counts toward them. Their windows
   hold samples received under the NCO words in force before the update
   that the dwell causes, which is issued within 40 cycles of the dwell's
   last map write, before the window of the fourth block starts.
@@ -86,7 +90,8 @@ Map hold
 While ``CONTROL.MAP_HOLD`` is 1 no dwell starts. A dwell in progress
 finishes, its measurement is formed, and the map then keeps that dwell's
 cells. Blocks that complete meanwhile are counted in ``HELD_COUNT``, and are
-not broadcast, so the broadcast is free for map reads. ``STATUS.HELD`` is 1
+not broadcast, so the broadcast is free for map reads. A block that
+completes under the hold is held, never dropped. ``STATUS.HELD`` is 1
 while the hold is set, no dwell is in progress and no block is being
 broadcast. A dwell is in progress from its first header until its
 measurement is formed. A settling block that started before the
@@ -221,6 +226,9 @@ peaks at bin ``16 + f - nco_carrier_freq / 2^24`` and lag
 words in force. The testbench applies a dwell's words from the window of the
 fourth block after the dwell, later than the down-converter, which only the
 settling blocks can see, and does not apply ``nco_code_freq``.
+``nco_code_phase`` spans 256 samples, so a delay that drifts past +-128
+samples is followed only with a code of period 256 samples (segments 2
+and 3 equal to 0 and 1).
 
 Top units
 ---------

@@ -70,3 +70,4 @@ release_08,bedd639,release bars on the build of signoff_clean_11: PASS on corr_p
 hold_buffers_01,bedd639,trace of the top's 2732 hold buffers (8.2%): 1655 after global routing in front of 1068 endpoint pins; largest groups partition return and neighbour outputs into peak merge and neighbour relay,,,,,,
 hold_trial_01,bedd639 with the trial's two lines,trials of the top's hold repair in scratch copies of the signoff_clean_11 build (tree and route steps): HB1xp67 to HB4xp67 freed for hold repair 2566 hold cells and 161.2 um2 against 2732 and 229.1; margin 5 ps 2720 and 227.9; not signed off and not in the release,+26.9 (A) and +7.4 (B) router func SS,0.0,+10.7 (A) and +11.3 (B) router func FF,0,0 (router),161.2 and 227.9 (hold cells)
 ci_release40_02,b633cf5,CI 22 of 22 in a clean clone with an empty home folder in 14 minutes alone on the machine,,,,,,
+doc_figures_01,1e87d6e,19 port statements of the interface manual and specification checked against the RTL by reading and two probe simulations; all as given except the AXI readies after rst_n (handshakes seen at the fifth clk edge so the manual gives the sixth),,,,,,
