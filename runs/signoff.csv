@@ -35,31 +35,31 @@ corr_part_1250,wire_length_um,139987
 dd_tracker,bench_block_cycles,2688
 dd_tracker,bench_steady_from_ns,25701
 dd_tracker,bench_steady_to_ns,62313
-dd_tracker,cell_area_um2,2873.12
+dd_tracker,cell_area_um2,2891.18
 dd_tracker,core_area_um2,58494.2
 dd_tracker,die_area_um2,59198.1
 dd_tracker,excepted_endpoints,0
 dd_tracker,exceptions,4
-dd_tracker,hold_slack_ns,0.011205
+dd_tracker,hold_slack_ns,0.007936
 dd_tracker,period_ns,0.941
-dd_tracker,power_mw,142.018
-dd_tracker,setup_slack_ns,0.078758
-dd_tracker,synth_cells,13446
-dd_tracker,timed_endpoints,16456
-dd_tracker,wire_length_um,106622
+dd_tracker,power_mw,141.971
+dd_tracker,setup_slack_ns,0.081905
+dd_tracker,synth_cells,13776
+dd_tracker,timed_endpoints,16448
+dd_tracker,wire_length_um,105511
 dd_tracker_1250,bench_block_cycles,2688
 dd_tracker_1250,bench_steady_from_ns,21850
 dd_tracker_1250,bench_steady_to_ns,52976
-dd_tracker_1250,cell_area_um2,2873.12
-dd_tracker_1250,cell_power_mw,2.8755
+dd_tracker_1250,cell_area_um2,2891.18
+dd_tracker_1250,cell_power_mw,2.82152
 dd_tracker_1250,core_area_um2,58494.2
 dd_tracker_1250,die_area_um2,59198.1
 dd_tracker_1250,excepted_endpoints,0
 dd_tracker_1250,exceptions,4
-dd_tracker_1250,hold_slack_ns,0.011205
+dd_tracker_1250,hold_slack_ns,0.007936
 dd_tracker_1250,period_ns,0.8
-dd_tracker_1250,power_mw,160.523
-dd_tracker_1250,setup_slack_ns,0.014759
-dd_tracker_1250,synth_cells,13446
-dd_tracker_1250,timed_endpoints,16456
-dd_tracker_1250,wire_length_um,106622
+dd_tracker_1250,power_mw,160.466
+dd_tracker_1250,setup_slack_ns,0.017905
+dd_tracker_1250,synth_cells,13776
+dd_tracker_1250,timed_endpoints,16448
+dd_tracker_1250,wire_length_um,105511
