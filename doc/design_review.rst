@@ -30,7 +30,8 @@ the power tables of a clean rebuild of 3.0 at 1.25 GHz. J1 came from a
 two-state simulation of release 4.0 from random power-up states, and J2 to
 J4 from a reading of its fix by a reader who did not write it, with
 simulations of the divider and reset controller from every start state and
-a timing session on the routed top.
+a timing session on the routed top. J5 came from the clock report of the
+first clean sign-off of the 4.1 top.
 
 .. list-table::
    :header-rows: 1
@@ -620,6 +621,17 @@ a timing session on the routed top.
      - minor
      - The integration notes give the path and its slack.
      - Sign-off timing of both grades (run signoff_clean_12).
+   * - J5
+     - The reserve step's obstructions keep the H-tree's corridors clear
+       only until the tree is built, and nothing then holds the router to
+       them. On the 4.1 top the global route took the trunk along the
+       branch buffers' row, round the grid's via stacks, and the
+       root-to-tap lengths differed by 2.21% against 2%.
+     - serious
+     - Before detailed routing the route step replaces the root net's
+       guides with the reserve step's corridors.
+     - The clock report of the clean sign-off, 0.59% (runs htree_route_01
+       and signoff_clean_12).
 
 Reading of the spare-cell stage
 -------------------------------

@@ -20,8 +20,54 @@ revision does not change them. Those that name run signoff_clean_02 are
 release 1.0's, measured again unchanged on release 1.1 in run
 signoff_clean_04. Release 3.0 adds a 1.25 GHz speed grade on new base
 layers (see *Release 3.0*), release 4.0 takes power out of both grades by
-clock gating (see *Release 4.0*), and the sections after them describe
-release 2.1.
+clock gating (see *Release 4.0*), release 4.1 mends power-on reset (see
+*Release 4.1*), and the sections after them describe release 2.1.
+
+Release 4.1
+-----------
+
+To a user of release 4.0, release 4.1 is the same tracker except at
+power-on. The AXI divider now runs while ``por_n`` is low, so the AXI
+domain takes its reset on its own edges whatever state the tracker powers
+up in (see *Forwarded AXI clock*). In release 4.0 about one power-up state
+in eight left the AXI outputs at their power-up values through the reset,
+and a master could sample ``axi_bvalid``, ``axi_rvalid``, ``axi_arready``
+or ``axi_awready`` high at the first ``axi_aclk`` edge after the release.
+The function after reset, the ports, the registers, ``ID``
+(``0x0DD70002``), the clocks, the port budgets of both grades, the outline
+and every pin's layer and place are those of release 4.0.
+
+The top is laid out again on new base layers, and the partition's layout
+and views are those of release 4.0, byte for byte, so only the top's masks
+change. ``por_n`` now also reaches the enable of the AXI divider's clock
+gate (see *Port budgets*). The port-register insertion that the SoC
+balances to comes up to 16 ps earlier at SS and 11 ps earlier at FF, and
+3 ps later for the samples at FF.
+
+.. list-table:: Port-register insertion of the 4.1 layout, SS and FF (ps, clock report of run signoff_clean_12)
+   :header-rows: 1
+
+   * - Interface
+     - Release 4.1
+     - Release 4.0
+   * - Samples
+     - 347.4 and 210.1
+     - 353.5 and 207.0
+   * - NCO words
+     - 342.1 and 198.0
+     - 356.8 and 204.8
+   * - Measurement
+     - 343.0 and 199.2
+     - 359.2 and 210.3
+   * - Resets and the top's scan inputs
+     - 343.8 and 201.1
+     - 354.8 and 208.8
+   * - AXI4-Lite port registers
+     - 340.6 and 188.7
+     - 353.5 and 196.6
+   * - ``axi_aclk`` at its pin, the AXI budgets' reference
+     - 366.8 and 202.4
+     - 380.7 and 211.2
 
 Release 4.0
 -----------
@@ -377,8 +423,9 @@ on both sides of that interface's budgets.
 holds the gate shut in the first cycle in which ``por_n`` is high. The
 gate's clock arrives ahead of the port registers' by the AXI tree's
 insertion, about 120 ps at SS, and the ``por_n`` budget is met against the
-gate's own clock, with +53.9 ps of setup at SS in the 1.25 GHz grade (run
-por_reset_01).
+gate's own clock, with +51.4 ps of setup at SS in the 1.25 GHz grade and
++122.4 ps in the 1.0625 GHz grade, and +88.7 ps of hold at FF (run
+signoff_clean_12).
 
 The insertion is measured from the edge at the ``clk`` pin, with arrivals
 midway between early and late. A port register is one that an input of the

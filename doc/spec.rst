@@ -552,7 +552,12 @@ Clocking
 M7 takes it from a root buffer above the pin to a branch buffer midway
 between the clock pins of each pair of partitions, and from there to the
 four partition clock pins, with equal cell types on each level and equal
-wire lengths from the root to each tap, within 2%. The top's own registers
+wire lengths from the root to each tap, within 2%. The reserve step plans
+the corridors of the root net (a riser on M7 from the root, the trunk on
+M6 and a riser on M7 to each branch buffer) and clears the grid's via
+stacks from them, and before detailed routing the route step replaces the
+root net's global routing guides with these corridors, so the detailed
+route cannot take the trunk round the stacks. The top's own registers
 are clocked from the root by the clock tree builder, balanced to the
 partitions' insertion delay.
 

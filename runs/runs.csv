@@ -71,3 +71,7 @@ hold_buffers_01,bedd639,trace of the top's 2732 hold buffers (8.2%): 1655 after 
 hold_trial_01,bedd639 with the trial's two lines,trials of the top's hold repair in scratch copies of the signoff_clean_11 build (tree and route steps): HB1xp67 to HB4xp67 freed for hold repair 2566 hold cells and 161.2 um2 against 2732 and 229.1; margin 5 ps 2720 and 227.9; not signed off and not in the release,+26.9 (A) and +7.4 (B) router func SS,0.0,+10.7 (A) and +11.3 (B) router func FF,0,0 (router),161.2 and 227.9 (hold cells)
 ci_release40_02,b633cf5,CI 22 of 22 in a clean clone with an empty home folder in 14 minutes alone on the machine,,,,,,
 doc_figures_01,1e87d6e,19 port statements of the interface manual and specification checked against the RTL by reading and two probe simulations; all as given except the AXI readies after rst_n (handshakes seen at the fifth clk edge so the manual gives the sixth),,,,,,
+por_reset_01,1e87d6e,power-on bench of 256 random start states of the whole top: 0 of 256 pass on the 4.0 divider (31 with AXI outputs high in the reset or at the first edges after it) and 256 of 256 on the divider that runs through por_n; por_n to the AXI gate's enable +53.9 ps setup SS at 1.25 GHz,+22.0 (top timing group),0.0,+8.8,,,
+htree_route_01,25cfc80,root net of the H-tree routed in its planned corridors: root-to-tap wire match 0.59% against 2.21% (trunks 158.78 and 158.50 um against 163.46 and 159.59); router setup +15.4 and hold +8.9 on the working build,+15.4 (router func SS),0.0,+8.9 (router func FF),0,0,
+ci_release41_01,9c0cd6f,CI 22 of 22 in a clean clone with an empty home folder in 16.5 minutes beside make signoff,,,,,,
+signoff_clean_12,9c0cd6f,make signoff PASS of release 4.1: SIGNOFF PASS on corr_part_1250 corr_part dd_tracker_1250 dd_tracker and every project check in 71 minutes; partition layout equal to 4.0's; top 160.47 mW at 1.25 GHz; H-tree wire match 0.59%,+14.5 (corr_part_1250) and +17.9 (dd_tracker_1250),0.0,+9.9 (partition) and +7.9 (top),0,0,2891 (top cells)
