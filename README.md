@@ -8,11 +8,12 @@ in ASAP7 as a top `dd_tracker` and four copies of one hardened partition
 `corr_part`, joined by a scripted clock H-tree, with 22 SRAM macros. One
 layout serves two speed grades of the SoC: 1.0625 GHz, the requirements'
 clock, and 1.25 GHz. Release 4.0 gates the clock of every unit and SRAM
-macro while it is idle.
+macro while it is idle, and release 4.1 puts the AXI domain into its reset
+at power-on from any start state.
 
-![Routed top of release 4.0, partitions west to east](runs/dd_tracker_route.png)
+![Routed top of release 4.1, partitions west to east](runs/dd_tracker_route.png)
 
-The routed top of release 4.0 (run signoff_clean_10, commit 4f2d2bd): the
+The routed top of release 4.1 (run signoff_clean_12, commit 9c0cd6f): the
 four partitions in one row, the left pair mirrored, and the centre region
 with the code store against the partitions' north edge, the sample ring on
 the die's middle line and the top's logic, all under the M8 and M9 power
@@ -26,43 +27,179 @@ Timing is at SS with 5% OCV and 30 ps of setup uncertainty, and hold also at
 FF, with parasitics extracted from the routed layouts. Power is taken over
 the workload's steady window at both levels. Figures that rest on the SRAM
 macros' typical-only views (memory paths, power, IR drop) are estimates.
-Release 4.0 figures come from run signoff_clean_11, a clean `make signoff`
-at the release commit bedd639, which built each level once and signed it
-off in both grades; its layouts and figures are those of run
-signoff_clean_10 at commit 4f2d2bd. Release 3.0 figures come from run signoff_clean_09 at its release
-commit 4d5ceec, and its power over the steady window from run
-power_baseline_01. Cells are counted without taps, spare cells and fill.
+Release 4.1 figures come from run signoff_clean_12, a clean `make signoff`
+at commit 9c0cd6f, whose design files are those of the release commit
+5a0d4d7. Release 4.0 figures come from run signoff_clean_11 at its release
+commit bedd639. Cells are counted without taps, spare cells and fill.
 
-| Target | Limit | Release 4.0, 1.25 GHz grade | Release 4.0, 1.0625 GHz grade | Release 3.0, 1.25 GHz grade |
+| Target | Limit | Release 4.1, 1.25 GHz grade | Release 4.1, 1.0625 GHz grade | Release 4.0, 1.25 GHz grade |
 |---|---|---|---|---|
 | Clocks `clk`, `axi_clk` | | 800 ps, 1,600 ps | 941 ps, 1,882 ps | 800 ps, 1,600 ps |
-| Partition sign-off | SIGNOFF PASS | PASS, setup +14.5 ps, hold +9.9 ps | PASS, setup +122.4 ps, hold +9.9 ps | PASS, setup +11.5 ps, hold +9.8 ps |
-| Top sign-off | SIGNOFF PASS | PASS, setup +14.8 ps, hold +11.2 ps | PASS, setup +78.8 ps, hold +11.2 ps | PASS, setup +63.5 ps, hold +7.8 ps |
-| Partition power (estimate) | at most 44.0 mW in the 1.25 GHz grade | 37.83 mW | 33.42 mW | 57.8 mW |
-| Partition standard-cell power (estimate) | at most 17.0 mW in the 1.25 GHz grade | 16.28 mW | 13.89 mW | 19.3 mW |
-| Tracker power (estimate) | at most 185 mW in the 1.25 GHz grade | 160.5 mW | 142.0 mW | 248.0 mW |
-| Top's own standard-cell power (estimate) | at most 4.0 mW in the 1.25 GHz grade | 2.88 mW | 2.46 mW | 6.86 mW |
-| Flat timing of both levels, both modes, SS and FF | no negative slack | setup +6.5 ps, hold +10.1 ps | setup +114.2 ps, hold +10.1 ps | setup +4.1 ps, hold +7.6 ps |
-| Hold on cross-partition paths | no negative slack | +18.7 ps at the worst, FF | +18.7 ps | +19.7 ps |
-| Register read path and measurement formation, setup at SS | 20 ps in the 1.25 GHz grade | +100.3 ps and +50.2 ps | +228.4 ps and +114.2 ps | +121.1 ps and +96.0 ps |
+| Partition sign-off | SIGNOFF PASS | PASS, setup +14.5 ps, hold +9.9 ps | PASS, setup +122.4 ps, hold +9.9 ps | PASS, setup +14.5 ps, hold +9.9 ps |
+| Top sign-off | SIGNOFF PASS | PASS, setup +17.9 ps, hold +7.9 ps | PASS, setup +81.9 ps, hold +7.9 ps | PASS, setup +14.8 ps, hold +11.2 ps |
+| Partition power (estimate) | at most 44.0 mW in the 1.25 GHz grade | 37.83 mW | 33.42 mW | 37.83 mW |
+| Partition standard-cell power (estimate) | at most 17.0 mW in the 1.25 GHz grade | 16.28 mW | 13.89 mW | 16.28 mW |
+| Tracker power (estimate) | at most 185 mW in the 1.25 GHz grade | 160.5 mW | 142.0 mW | 160.5 mW |
+| Top's own standard-cell power (estimate) | at most 4.0 mW in the 1.25 GHz grade | 2.82 mW | 2.41 mW | 2.88 mW |
+| Flat timing of both levels, both modes, SS and FF | no negative slack | setup +6.5 ps, hold +8.9 ps | setup +104.5 ps, hold +8.9 ps | setup +6.5 ps, hold +10.1 ps |
+| Hold on cross-partition paths | no negative slack | +26.0 ps at the worst, FF | +26.0 ps | +18.7 ps |
+| Register read path and measurement formation, setup at SS | 20 ps in the 1.25 GHz grade | +101.2 ps and +40.5 ps | +242.2 ps and +104.5 ps | +100.3 ps and +50.2 ps |
 | Throughput | 2,700 cycles a block | 2,688 | 2,688 | 2,688 |
-| Partition utilization | 54 +- 3% at the floorplan and routed | 54.1% at the floorplan, 55.1% placed, 56.7% routed | as 1.25 GHz (one layout) | 54.0% at the floorplan, 56.3% routed |
-| SLVT share, partition, top and die | 25% of cells | 11.9%, 0.0% and 10.1% | as 1.25 GHz | 10.3%, 0.0% and 8.8% |
-| Hold buffers | 10% of cell area | 2.1% and 8.2% | as 1.25 GHz | 2.0% and 2.0% |
-| Partition cells | estimate 26,000, ceiling 52,000 | 25,179 synthesized, 27,178 routed | as 1.25 GHz | 25,213 synthesized, 26,983 routed |
-| Top's own cells | estimate 14,000, ceiling 28,000 | 13,446 synthesized, 19,170 routed | as 1.25 GHz | 14,278 synthesized, 17,666 routed |
-| Clock gates | | partition 12 unit, 7 macro, 71 from synthesis; top 8 unit with the AXI divider's, 2 macro, 38 from synthesis | as 1.25 GHz | the AXI divider's alone |
-| H-tree root-to-tap wire | within 2% | 0.77% | as 1.25 GHz | 0.72% |
-| Tap-to-tap spread, SS and FF | 15 ps | 0.3 and 0.1 ps | as 1.25 GHz | 1.2 and 0.8 ps |
-| Insertion to partition flops, SS | 595 ps | 324.4 ps | as 1.25 GHz | 280.5 ps |
-| Insertion to AXI flops, SS | 420 ps | 354.2 ps | as 1.25 GHz | 299.9 ps |
-| Skew over both clocks, SS and FF | 100 ps | 78.5 and 35.1 ps | as 1.25 GHz | 43.6 and 24.6 ps |
-| Static IR drop of the partition, worst rail | 1.0% | 0.36% | 0.31% | 0.37% |
-| Static IR drop of the top, fed at the bumps, worst rail | 2.0% | 0.96% | 0.85% | 1.46% |
+| Partition utilization | 54 +- 3% at the floorplan and routed | 54.1% at the floorplan, 55.1% placed, 56.7% routed | as 1.25 GHz (one layout) | 54.1% at the floorplan, 55.1% placed, 56.7% routed |
+| SLVT share, partition, top and die | 25% of cells | 11.9%, 0.0% and 10.1% | as 1.25 GHz | 11.9%, 0.0% and 10.1% |
+| Hold buffers | 10% of cell area | 2.1% and 8.9% | as 1.25 GHz | 2.1% and 8.2% |
+| Partition cells | estimate 26,000, ceiling 52,000 | 25,179 synthesized, 27,178 routed | as 1.25 GHz | 25,179 synthesized, 27,178 routed |
+| Top's own cells | estimate 14,000, ceiling 28,000 | 13,776 synthesized, 19,567 routed | as 1.25 GHz | 13,446 synthesized, 19,170 routed |
+| Clock gates | | partition 12 unit, 7 macro, 71 from synthesis; top 8 unit with the AXI divider's, 2 macro, 38 from synthesis | as 1.25 GHz | as release 4.1 |
+| H-tree root-to-tap wire | within 2% | 0.59% | as 1.25 GHz | 0.77% |
+| Tap-to-tap spread, SS and FF | 15 ps | 1.1 and 0.8 ps | as 1.25 GHz | 0.3 and 0.1 ps |
+| Insertion to partition flops, SS | 595 ps | 326.4 ps | as 1.25 GHz | 324.4 ps |
+| Insertion to AXI flops, SS | 420 ps | 341.5 ps | as 1.25 GHz | 354.2 ps |
+| Skew over both clocks, SS and FF | 100 ps | 73.0 and 37.2 ps | as 1.25 GHz | 78.5 and 35.1 ps |
+| Static IR drop of the partition, worst rail | 1.0% | 0.36% | 0.31% | 0.36% |
+| Static IR drop of the top, fed at the bumps, worst rail | 2.0% | 0.99% | 0.87% | 0.96% |
 | Broadcast to the outer partitions | 5 cycles | 3 | 3 | 3 |
 | Last map write to NCO words | 40 cycles | 29 | 29 | 29 |
-| Scan chain length | 500 flops | 500 at the longest of 68 chains | as 1.25 GHz | 499 at the top, 495 in the partition |
-| Spare reach, partition | 15 um | 20.8 um (listed miss) | as 1.25 GHz | 20.6 um (listed miss) |
+| Scan chain length | 500 flops | 500 at the longest of 68 chains | as 1.25 GHz | 500 at the longest of 68 chains |
+| Spare reach, partition | 15 um | 20.8 um (listed miss) | as 1.25 GHz | 20.8 um (listed miss) |
+
+## Release 4.1
+
+Release 4.1 puts the AXI domain into its reset at power-on from any start
+state, with the function after reset, ports, registers, `ID`
+(`0x0DD70002`), clocks, port budgets, outline and pins of release 4.0
+(*Integration of the delay-Doppler tracker*, section *Release 4.1*).
+
+* Fault: in release 4.0 the AXI divider ran on into `por_n` only while
+  its history of `por_n` was not 000. At power-on that history starts at
+  any value, and where it started at 000 the clock stopped before the AXI
+  domain's reset had reached it, so the AXI outputs kept their power-up
+  values through the reset and at the first `axi_aclk` edge after it: 31
+  of 256 start states showed `axi_bvalid`, `axi_rvalid`, `axi_arready` or
+  `axi_awready` high there (run por_reset_01).
+* RTL: `rtl/clk_div2.sv` runs the divider while `por_n` is low, and in
+  the release cycle `por_n` itself holds the gate's enable low, so
+  `axi_aclk` still first rises on the second `clk` edge after the release.
+  The interface manual and the integration notes say that `axi_aclk` runs
+  while `por_n` is low, and that the `axi_aclk` period ending on the first
+  edge after the release lasts two or three `clk` cycles.
+* Test: `make unit` runs the power-on bench (`tests/unit/por_reset_tb.sv`),
+  256 start states of the whole top in two-state simulation with random
+  initial values, `por_n` low from the first edge for its 32-cycle
+  minimum, then a second `por_n` in mid-transfer. It fails every seed on
+  the divider of release 4.0 and passes 256 of 256 on release 4.1's.
+* Layout: the partition's layout and views are release 4.0's, byte for
+  byte. The top is laid out again, so no ECO was made and no ECO script or
+  patch belongs to this release. The route stage now routes the H-tree's
+  root net in the corridors that the reserve stage plans: on the first
+  clean sign-off of the new top the global route had taken the trunk round
+  the grid's via stacks, and the root-to-tap lengths differed by 2.21%
+  against 2% (run htree_route_01); they now match within 0.59%. The new
+  path from `por_n` to the AXI divider's clock gate has +51.4 ps of setup
+  at SS in the 1.25 GHz grade and +88.7 ps of hold at FF (run
+  signoff_clean_12).
+* Documents: the interface manual and the specification say what the
+  design does at the ports in 19 places where they were false or did not
+  settle the case, with no design change (commit 9c0cd6f, run
+  doc_figures_01).
+
+Release 4.1 is commit 5a0d4d7. One clean `make signoff` at 9c0cd6f (run
+signoff_clean_12, 71 minutes) gave SIGNOFF PASS on `corr_part_1250`,
+`corr_part`, `dd_tracker_1250` and `dd_tracker`, with every project check
+passing in both grades; 5a0d4d7 adds to 9c0cd6f only the figures that the
+run recorded and the picture of the routed top. In the same clone, at
+5a0d4d7 with the tree clean, `make handoff` built the 4.1 set (126 files)
+and the release bars ran (`signoff run --release`, run release_09): they
+pass on `corr_part_1250` and `corr_part` and fail on `dd_tracker_1250` and
+`dd_tracker` on the mutant bar alone, 23 of 30 against 26, as at release
+4.0 and as the first item below says, so the tops are not signed off at a
+release. CI passed 22 of 22 steps in a clean clone of 9c0cd6f with an empty
+home folder, in 16.5 minutes beside that run.
+
+To rebuild release 4.0, check out bedd639 in a clean clone and run `make
+signoff` there; the lock holds the limits of release 4.0, which release 4.1
+keeps.
+
+These stay open and listed:
+
+* The top's mutant bar at a release. The sign-off counts an extra bench
+  for coverage and mutants but not at a release, and the locked bench
+  cannot see a gate held open, so the release bars of `dd_tracker` and
+  `dd_tracker_1250` read 23 of 30 mutants caught, against 26, and fail (run
+  release_09; control logic 18 of 20, against 14), as in release
+  4.0 (run release_08). With the gate closure check as an extra bench the
+  top's mutants read 26 of 30 and 19 of 20 in control logic in both grades
+  (run signoff_clean_12). The check would have to join the locked bench.
+  No row stands in the sign-off's pending list, since the normal run
+  passes and the sign-off fails a row under which nothing fails.
+* The top's hold buffers take 8.9% of its cell area (limit 10%), against
+  8.2% in release 4.0 and 2.0% in release 3.0. On the 4.0 top, 1,655 of
+  the 2,732 came in the repair after global routing, in front of 1,068
+  endpoint pins; the largest groups are the inner partitions' return and
+  neighbour outputs into the peak merge and the neighbour relay, the
+  register file's read data, the SRAM inputs and scan paths between units
+  (run hold_buffers_01, `scripts/hold_buffers.py`). The trace was not run
+  again on the 4.1 top, and how much of the growth the gates make is not
+  known. A trial that freed the kit's hold cells (`HB1xp67` to `HB4xp67`)
+  for the hold repair alone took the 4.0 top's share to about 5.9% with no
+  routing violation on the router's figures (run hold_trial_01); it was
+  not signed off and is in no release.
+* The top synthesizes to 330 cells more than in release 4.0 (13,776
+  against 13,446) for a divider change of a few cells, since synthesis
+  maps the top's logic differently (run signoff_clean_12); the cause was
+  not traced.
+* The routed partition holds 36 um2 more standard cells than release
+  3.0's (clock buffers, gates and enable flops, less the logic that the
+  gates replaced), so its routed utilization reads 56.7% against
+  its 57% ceiling, while the synthesized cell area is within 0.1% of
+  release 3.0's (run gating_area_01). The plan's aim that the gated
+  netlist not grow the cell area holds for the netlist, not for the layout.
+* The gates lengthen the clock tree, so the port registers' insertion that
+  the SoC balances to grew by 54 to 69 ps at SS in release 4.0, of which
+  release 4.1 gives up to 16 ps back
+  (*Integration of the delay-Doppler tracker*, sections *Release 4.0* and
+  *Release 4.1*).
+* The gating check runs the workload alone. Three enable terms of the top
+  (`measurement_valid` of the measurement gate, `completion_hold` of the
+  intake gate, a header beat of the block gate) keep internal registers as
+  release 3.0 has them and change no port, so no test sees them removed.
+* The map banks' clocks are needed in 4 to 8% of the cycles of the
+  workload, against the plan's 19%; the goals rest on this workload.
+* The partition's 24 spare clusters reach 20.8 um at worst, against 15 um
+  (20.6 um in release 2.0). The spare check lists the miss up to 21.5 um.
+* The top's own share of the drop, planned at 0.5% inside the top's 2.0%,
+  read 0.87% on VDD and 0.73% on VSS in release 3.0 (run
+  dd_tracker_ir_04); the whole top reads 0.99% in release 4.1.
+* The fault that decodes the read of `STATUS` bit 4 on the low address bits
+  alone survives the top-level bench, since the AXI slave drives read data
+  to 0 on every SLVERR. Only the unit bench of the flag catches it.
+* Decap cells have no power view, so their leakage is not counted, and the
+  IR analysis is static, so their benefit is not claimed.
+* The bench's surviving mutants of release 3.0 (runs mutants_01 and
+  mutants_02); the top-level bench cannot reach 65,535 losses, so
+  saturation is tested by the unit bench of `meas_out` and the model's
+  tests.
+* The power-on bench draws 256 random start states in two-state
+  simulation, so a failing state rarer than about one in a hundred could
+  pass it. The runs of the divider, gate and reset controller from all
+  their start states that the reading of the fix made are not part of the
+  project (run por_reset_01).
+* OpenSTA reads up to about 40 ps more slack than the router on output
+  budgets that count from a register pin (runs handoff_sdc_01 and
+  handoff_sdc_02).
+* Flat timing reads the router's extraction of each level, which gives the
+  nets about 10% more capacitance than the sign-off's own extraction (run
+  flat_extraction_01, `make flat-timing-signoff-rc`).
+* The Vt stage estimates each swap's gain from fixed medians of the kit's
+  tables (run vt_stage_01).
+* Flat timing counts the top's output budgets from the mean arrival over
+  every register of `clk`, ahead of the mean over the top's own registers
+  that the top's sign-off and the integration notes use.
+* The figures that rest on the SRAMs' typical-only views are estimates, and
+  the sign-off DRC judges a sample of windows.
+
+No item stands open in the sign-off's pending list, and no locked limit
+was found to misstate the requirements.
 
 ## Release 4.0
 
@@ -121,7 +258,7 @@ reads the AXI gate's lookup by instance and keeps `scan_en` at 1 in shift
 (run handoff_sdc_03). The release bars (`signoff run --release`, run
 release_08) pass on `corr_part_1250` and `corr_part` and fail on
 `dd_tracker_1250` and `dd_tracker` on the mutant bar alone, 23 of 30
-against 26, as the first item below says, so the tops are not signed off at
+against 26, as the first item listed under release 4.1 says, so the tops are not signed off at
 a release. CI passed 22 of 22 steps in a clean clone of bedd639 with an
 empty home folder, in 17 minutes beside that run, and again at b633cf5,
 which adds only records and a report script, in 14 minutes.
@@ -132,75 +269,7 @@ grade adds power goals that the 3.0 layouts do not meet, so the rebuild runs
 either beside the lock of release 3.0 or with no lock beside the clone, in
 which case the lock check is the one item that does not pass.
 
-These stay open and listed:
-
-* The top's mutant bar at a release. The sign-off counts an extra bench
-  for coverage and mutants but not at a release, and the locked bench
-  cannot see a gate held open, so the release bars of `dd_tracker` and
-  `dd_tracker_1250` read 23 of 30 mutants caught, against 26, and fail (run
-  release_08; control logic 18 of 20, against 14). With the gate closure
-  check as an extra bench the top's mutants read 26 of 30 and 19 of 20 in
-  both grades (runs mutants_02 and signoff_clean_11). The check would have to
-  join the locked bench. No row stands in the sign-off's pending list, since
-  the normal run passes and the sign-off fails a row under which nothing
-  fails.
-* The top's hold buffers take 8.2% of its cell area (limit 10%) against
-  2.0% in release 3.0. 1,655 of the 2,732 came in the repair after global
-  routing, in front of 1,068 endpoint pins (203 of them below 0 ps, -9.0 ps
-  at worst, and the rest below the repair's 10 ps margin); the largest
-  groups are the inner partitions' return and neighbour outputs into the
-  peak merge and the neighbour relay, the register file's read data, the
-  SRAM inputs and scan paths between units (run hold_buffers_01,
-  `scripts/hold_buffers.py`). How much of the growth the gates make is not
-  known. A trial that freed the kit's hold cells (`HB1xp67` to `HB4xp67`)
-  for the hold repair alone took the share to about 5.9% with no routing
-  violation on the router's figures (run hold_trial_01); it was not signed off and is not in
-  release 4.0.
-* The routed partition holds 36 um2 more standard cells than release
-  3.0's (clock buffers, gates and enable flops, less the logic that the
-  gates replaced), so its routed utilization reads 56.7% against
-  its 57% ceiling, while the synthesized cell area is within 0.1% of
-  release 3.0's (run gating_area_01). The plan's aim that the gated
-  netlist not grow the cell area holds for the netlist, not for the layout.
-* The gates lengthen the clock tree, so the port registers' insertion that
-  the SoC balances to grows by 54 to 69 ps at SS
-  (*Integration of the delay-Doppler tracker*, section *Release 4.0*).
-* The gating check runs the workload alone. Three enable terms of the top
-  (`measurement_valid` of the measurement gate, `completion_hold` of the
-  intake gate, a header beat of the block gate) keep internal registers as
-  release 3.0 has them and change no port, so no test sees them removed.
-* The map banks' clocks are needed in 4 to 8% of the cycles of the
-  workload, against the plan's 19%; the goals rest on this workload.
-* The partition's 24 spare clusters reach 20.6 um at worst, against 15 um,
-  as in release 2.0. The spare check lists the miss up to 21.5 um.
-* The top's own share of the drop, planned at 0.5% inside the top's 2.0%,
-  read 0.87% on VDD and 0.73% on VSS in release 3.0 (run
-  dd_tracker_ir_04); the whole top reads 0.96% in release 4.0.
-* The fault that decodes the read of `STATUS` bit 4 on the low address bits
-  alone survives the top-level bench, since the AXI slave drives read data
-  to 0 on every SLVERR. Only the unit bench of the flag catches it.
-* Decap cells have no power view, so their leakage is not counted, and the
-  IR analysis is static, so their benefit is not claimed.
-* The bench's surviving mutants of release 3.0 (runs mutants_01 and
-  mutants_02); the top-level bench cannot reach 65,535 losses, so
-  saturation is tested by the unit bench of `meas_out` and the model's
-  tests.
-* OpenSTA reads up to about 40 ps more slack than the router on output
-  budgets that count from a register pin (runs handoff_sdc_01 and
-  handoff_sdc_02).
-* Flat timing reads the router's extraction of each level, which gives the
-  nets about 10% more capacitance than the sign-off's own extraction (run
-  flat_extraction_01, `make flat-timing-signoff-rc`).
-* The Vt stage estimates each swap's gain from fixed medians of the kit's
-  tables (run vt_stage_01).
-* Flat timing counts the top's output budgets from the mean arrival over
-  every register of `clk`, ahead of the mean over the top's own registers
-  that the top's sign-off and the integration notes use.
-* The figures that rest on the SRAMs' typical-only views are estimates, and
-  the sign-off DRC judges a sample of windows.
-
-No item stands open in the sign-off's pending list, and no locked limit
-was found to misstate the requirements.
+What stayed open at release 4.0 carries over to release 4.1, as listed there.
 
 ## Release 3.0
 
@@ -377,13 +446,13 @@ end. CI took 12.6 minutes alone in a clean clone of commit e13da93, against
 | `make spare-check-place`, `make spare-check` | spare cells of the placed partition, or of both routed levels, against the step that placed them |
 | `make top-check-floorplan`, `make top-check-pins-fault` | outline, partition row, released pins and chains of the placed top, and the pin check on a copy with one pin moved, which must fail |
 | `make spare-check-faults`, `make share-check-faults` | the spare check on thirteen bad copies of the placed top, and the share check with the fill counted as cells, each of which must fail |
-| `make unit` | unit benches of `meas_out` and the `STATUS` flag on `rtl/` |
+| `make unit` | unit benches of `meas_out`, the `STATUS` flag and power-on reset from random start states on `rtl/` |
 | `make gating-check`, `make gating-check-fault` | each clock gate's passed edges in the sustained workload against its unit's work, and the check on a copy with one gate held open, which must fail |
 | `make equiv` | the placed partition's netlist against its RTL, the spare cells taken out once their outputs are seen open |
 | `make handoff-sdc`, `make handoff-sdc-check`, `make handoff-sdc-paths` | stand-alone constraints of both levels in both grades from the routed layouts, their port slacks against the committed constraints in the router, and the ports that a plain OpenSTA session times |
 | `make handoff-sdc-fault`, `make handoff-budgets-fault` | the port slack comparison, the stand-alone writer and the port budget reader on bad inputs, each of which must fail |
 | `make signoff` | both levels from a clean checkout to GDS, the sign-off command with `--record` on `corr_part_1250`, `corr_part`, `dd_tracker_1250` and `dd_tracker`, and the checks above |
-| `make handoff` | the 4.0 set in `build/handoff/` with a manifest: GDS, LEF, netlist and SPEF of both levels, the partition's Liberty, the stand-alone SDCs and port budgets of both grades, the spare-cell lists, the H-tree script and the reports of all four sign-offs with their instance power tables, of flat timing in both grades and of the clock tree, refusing a missing or stale file |
+| `make handoff` | the 4.1 set in `build/handoff/` with a manifest: GDS, LEF, netlist and SPEF of both levels, the partition's Liberty, the stand-alone SDCs and port budgets of both grades, the spare-cell lists, the H-tree script and the reports of all four sign-offs with their instance power tables, of flat timing in both grades and of the clock tree, refusing a missing or stale file |
 | `make shell SCRIPT=file.tcl` | a router session with the partition's settings (`LEVEL_ENV=top` for the top's), for reading paths |
 
 The project needs the `signoff` command, the team's synthesis, layout,
