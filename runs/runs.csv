@@ -76,3 +76,4 @@ htree_route_01,25cfc80,root net of the H-tree routed in its planned corridors: r
 ci_release41_01,9c0cd6f,CI 22 of 22 in a clean clone with an empty home folder in 16.5 minutes beside make signoff,,,,,,
 signoff_clean_12,9c0cd6f,make signoff PASS of release 4.1: SIGNOFF PASS on corr_part_1250 corr_part dd_tracker_1250 dd_tracker and every project check in 71 minutes; partition layout equal to 4.0's; top 160.47 mW at 1.25 GHz; H-tree wire match 0.59%,+14.5 (corr_part_1250) and +17.9 (dd_tracker_1250),0.0,+9.9 (partition) and +7.9 (top),0,0,2891 (top cells)
 release_09,5a0d4d7,release bars on the build of signoff_clean_12: PASS on corr_part_1250 and corr_part; FAIL on dd_tracker_1250 and dd_tracker on the mutant bar alone (23 of 30 against 26) as at release 4.0; make handoff built 126 files from the clean tree,+14.5 (partition) and +17.9 (top),0.0,+9.9 and +7.9,0,0,
+ci_release41_02,52b2545,CI 22 of 22 in a clean clone with an empty home folder in 14 minutes alone on the machine,,,,,,

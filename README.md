@@ -114,7 +114,8 @@ pass on `corr_part_1250` and `corr_part` and fail on `dd_tracker_1250` and
 `dd_tracker` on the mutant bar alone, 23 of 30 against 26, as at release
 4.0 and as the first item below says, so the tops are not signed off at a
 release. CI passed 22 of 22 steps in a clean clone of 9c0cd6f with an empty
-home folder, in 16.5 minutes beside that run.
+home folder, in 16.5 minutes beside that run, and again at 52b2545, which
+adds only records, in 14 minutes alone on the machine.
 
 To rebuild release 4.0, check out bedd639 in a clean clone and run `make
 signoff` there; the lock holds the limits of release 4.0, which release 4.1
