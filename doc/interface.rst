@@ -343,8 +343,16 @@ Where requests meet on one address or resource, the outcome is as follows.
   therefore applies to every block whose code passes start after it, and
   never changes part of a block. The code store takes no AXI access from
   575 to 2,630 cycles after the rising edge of ``clk`` that takes a block's
-  completing sample, so an access accepted up to 571 cycles after that edge
-  is served before the passes, and one accepted later waits for their end.
+  completing sample, so a code store access accepted up to 571 cycles after
+  that edge is served before the passes, and one accepted later waits for
+  their end. As the core serves a waiting write first and the code store
+  one access at a time, a code store read accepted up to 571 also waits
+  when a code store write was accepted from 566 on, in the read's AXI cycle
+  or an earlier one, or a register write at 571 in the read's AXI cycle,
+  and a code store write accepted up to 571 also waits when a code store
+  read was accepted from 567 on in an earlier AXI cycle. A read of any
+  address accepted while a code store write waits for the passes waits
+  with it.
 * A map read is served on a free cycle of the map's read port in the
   partition concerned, and returns the cell as it was then. Outside a hold, cells are still being accumulated and a full
   readout can mix two dwells. Under a hold (``STATUS.HELD`` = 1) no cell is
@@ -432,9 +440,12 @@ divided by 2\ :sup:`32`, so one Doppler bin of the 256-point transform is
 ``nco_carrier_freq`` shifted right arithmetically by ``AIDING_SHIFT``. The
 words are issued once per dwell, with ``nco_valid``, 2,953 cycles after the
 rising edge of ``clk`` that takes the sample completing the dwell's last
-block, and the down-converter applies them to the
-samples that follow the ``nco_valid`` cycle. After a reset all three words
-are 0.
+block, or 2,954 when a partition sends map read data on its return chain in
+the cycle in which it would send its peak record, and the record one cycle
+later. Only a map read answered 2,943 to 2,945 cycles after that edge does
+so, and no map read delays the words by more than one cycle. The
+down-converter applies them to the samples that follow the ``nco_valid``
+cycle. After a reset all three words are 0.
 
 Partition ports
 ---------------

@@ -1228,7 +1228,8 @@ Sizes and margins
      - outer partition to its record on the chain 12, inner merge and
        record 3 more, top capture 1, top merge, interpolation and
        prediction 14
-     - 30 cycles, against 40
+     - 30 cycles, 31 when map read data takes a peak record's cycle on
+       the return chain, against 40
    * - Block period
      - header, 256 samples, gap of 320 and 2,048 code beats, against 128
        samples at one every 21 cycles
