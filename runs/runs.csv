@@ -78,3 +78,4 @@ signoff_clean_12,9c0cd6f,make signoff PASS of release 4.1: SIGNOFF PASS on corr_
 release_09,5a0d4d7,release bars on the build of signoff_clean_12: PASS on corr_part_1250 and corr_part; FAIL on dd_tracker_1250 and dd_tracker on the mutant bar alone (23 of 30 against 26) as at release 4.0; make handoff built 126 files from the clean tree,+14.5 (partition) and +17.9 (top),0.0,+9.9 and +7.9,0,0,
 ci_release41_02,52b2545,CI 22 of 22 in a clean clone with an empty home folder in 14 minutes alone on the machine,,,,,,
 doc_figures_02,fb34f48,code store window and nco_valid latency of the interface manual checked against the RTL by reading and probe simulations (1868 blocks; 37328 dwells with one map read; three runs of random map reads); lone accesses as given with three cases of a pair that wait and the reads behind a waiting write added; nco_valid at 2953 or 2954 and never later,,,,,,
+ci_doc_figures_01,4630523,CI 22 of 22 in a clean clone with an empty home folder in 15.5 minutes alone on the machine,,,,,,
