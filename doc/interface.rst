@@ -348,10 +348,11 @@ Where requests meet on one address or resource, the outcome is as follows.
   their end. As the core serves a waiting write first and the code store
   one access at a time, a code store read accepted up to 571 also waits
   when a code store write was accepted from 566 on, in the read's AXI cycle
-  or an earlier one, or a register write at 571 in the read's AXI cycle,
-  and a code store write accepted up to 571 also waits when a code store
-  read was accepted from 567 on in an earlier AXI cycle. A read of any
-  address accepted while a code store write waits for the passes waits
+  or an earlier one, or a write to any other address (a register, the map
+  region or an address outside every region) at 571 in the read's AXI
+  cycle, and a code store write accepted up to 571 also waits when a code
+  store read was accepted from 567 on in an earlier AXI cycle. A read of
+  any address accepted while a code store write waits for the passes waits
   with it.
 * A map read is served on a free cycle of the map's read port in the
   partition concerned, and returns the cell as it was then. Outside a hold, cells are still being accumulated and a full
