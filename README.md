@@ -102,8 +102,8 @@ state, with the function after reset, ports, registers, `ID`
   design does at the ports in 19 places where they were false or did not
   settle the case, with no design change (commit 9c0cd6f, run
   doc_figures_01), and the manual gives the code store's window for AXI
-  accesses and the latency of `nco_valid` for every case (run
-  doc_figures_02).
+  accesses and the latency of `nco_valid` for every case (runs
+  doc_figures_02 and doc_figures_03).
 
 Release 4.1 is commit 5a0d4d7. One clean `make signoff` at 9c0cd6f (run
 signoff_clean_12, 71 minutes) gave SIGNOFF PASS on `corr_part_1250`,
