@@ -80,3 +80,4 @@ ci_release41_02,52b2545,CI 22 of 22 in a clean clone with an empty home folder i
 doc_figures_02,fb34f48,code store window and nco_valid latency of the interface manual checked against the RTL by reading and probe simulations (1868 blocks; 37328 dwells with one map read; three runs of random map reads); lone accesses as given with three cases of a pair that wait and the reads behind a waiting write added; nco_valid at 2953 or 2954 and never later,,,,,,
 ci_doc_figures_01,4630523,CI 22 of 22 in a clean clone with an empty home folder in 15.5 minutes alone on the machine,,,,,,
 doc_figures_03,84c9053,code store window of the interface manual checked against the RTL by reading reg_file and a probe simulation (1260 blocks): a code store read accepted at 571 waits behind a write to any address outside the code store in its AXI cycle; no other write or read outside the code store changes the sentence's figures,,,,,,
+ci_doc_figures_02,41705bd,CI 22 of 22 in a clean clone with an empty home folder in 14 minutes alone on the machine,,,,,,
