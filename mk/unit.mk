@@ -1,7 +1,7 @@
-# unit benches of the measurement port, the STATUS flags and power-on reset, on rtl/
+# unit benches of the measurement port, the STATUS flags, power-on reset and map reads outside a hold, on rtl/
 # A bench passes only on its PASS line and a clean exit. One that stops with no verdict fails.
 UNIT_OUT ?= build/unit
-UNIT_BENCHES = meas_out status_flag por_reset
+UNIT_BENCHES = meas_out status_flag por_reset map_read
 
 .PHONY: unit
 

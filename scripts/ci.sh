@@ -57,7 +57,7 @@ background_step signoff_part signoff run signoff/corr_part.toml --only lock,desi
 background_step signoff_top_1250 signoff run signoff/dd_tracker_1250.toml --only lock,design,bench,mutants --out "$out/signoff_top_1250"
 background_step signoff_part_1250 signoff run signoff/corr_part_1250.toml --only lock,design,bench,mutants --out "$out/signoff_part_1250"
 
-# unit benches of the measurement port, the STATUS flags and power-on reset
+# unit benches of the measurement port, the STATUS flags, power-on reset and map reads outside a hold
 step unit make unit UNIT_OUT="$out/unit"
 
 # partition flow through placement, with its own checks of constraints, macros and supplies
