@@ -81,3 +81,4 @@ doc_figures_02,fb34f48,code store window and nco_valid latency of the interface 
 ci_doc_figures_01,4630523,CI 22 of 22 in a clean clone with an empty home folder in 15.5 minutes alone on the machine,,,,,,
 doc_figures_03,84c9053,code store window of the interface manual checked against the RTL by reading reg_file and a probe simulation (1260 blocks): a code store read accepted at 571 waits behind a write to any address outside the code store in its AXI cycle; no other write or read outside the code store changes the sentence's figures,,,,,,
 ci_doc_figures_02,41705bd,CI 22 of 22 in a clean clone with an empty home folder in 14 minutes alone on the machine,,,,,,
+map_read_01,e2dba9e,unit bench of map reads outside a hold at the top ports: 80 reads in every part of the broadcast in both axi_aclk phases answered OKAY within the block schedule bound and equal to their cells under a hold; the issue fault caught (faults 27 of 27); probe with blocks 2625 cycles apart: a read waited 2322 cycles against about 2100 in the interface manual,,,,,,

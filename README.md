@@ -104,6 +104,16 @@ state, with the function after reset, ports, registers, `ID`
   doc_figures_01), and the manual gives the code store's window for AXI
   accesses and the latency of `nco_valid` for every case (runs
   doc_figures_02 and doc_figures_03).
+* Tests: `make unit` also runs a bench of map reads outside a hold at the
+  top's ports (`tests/unit/map_read_tb.sv`, run map_read_01 at commit
+  e2dba9e). While blocks stream, 80 reads are accepted before the header,
+  in the header and samples, in the gap, in the code passes and after
+  them, in both phases of `axi_aclk`; each must be answered OKAY within 24
+  cycles of the first broadcast cycle that carries no header, samples or
+  code, and with the value that its cell reads under a hold. The fault
+  that takes map reads on every broadcast cycle but the gap's is a
+  `[[fault]]` row of the top's configuration: the bench catches it and the
+  locked bench, which reads the map only under a hold, does not.
 
 Release 4.1 is commit 5a0d4d7. One clean `make signoff` at 9c0cd6f (run
 signoff_clean_12, 71 minutes) gave SIGNOFF PASS on `corr_part_1250`,
@@ -176,6 +186,14 @@ These stay open and listed:
 * The fault that decodes the read of `STATUS` bit 4 on the low address bits
   alone survives the top-level bench, since the AXI slave drives read data
   to 0 on every SLVERR. Only the unit bench of the flag catches it.
+* The interface manual's *AXI transfers* says that a map read outside a
+  hold can wait for one block's code passes (about 2,100 cycles). When a
+  block completes exactly 2,625 cycles after the block before it, which
+  samples 20 cycles apart or more allow, no idle cycle parts the two
+  broadcasts, and a read accepted 581 cycles after a block's completing
+  sample waited 2,322 cycles, through the next block's header and
+  samples, in a probe simulation (run map_read_01). The manual is not corrected yet, and the
+  map read bench runs blocks 2,688 cycles apart only.
 * Decap cells have no power view, so their leakage is not counted, and the
   IR analysis is static, so their benefit is not claimed.
 * The bench's surviving mutants of release 3.0 (runs mutants_01 and
@@ -429,8 +447,9 @@ proof that the placed partition equals its RTL, the early constraint checks
 of both levels in both grades, the port budget reader and its faults, the
 floorplan checks of both levels, the four-state, latency and scan shift
 checks, and the gating check with its run on a gate held open. The top's
-run also plants the faults of releases 1.1 and 2.1 and expects the bench
-or the unit benches to catch each.
+run also plants the faults of releases 1.1 and 2.1 and one in the map
+reads' broadcast slot, and expects the bench or the unit benches to catch
+each.
 The four sign-off runs read only the sources, so they run in the
 background beside the flow's steps, and their verdicts are counted at the
 end. CI took 12.6 minutes alone in a clean clone of commit e13da93, against
@@ -449,7 +468,7 @@ end. CI took 12.6 minutes alone in a clean clone of commit e13da93, against
 | `make spare-check-place`, `make spare-check` | spare cells of the placed partition, or of both routed levels, against the step that placed them |
 | `make top-check-floorplan`, `make top-check-pins-fault` | outline, partition row, released pins and chains of the placed top, and the pin check on a copy with one pin moved, which must fail |
 | `make spare-check-faults`, `make share-check-faults` | the spare check on thirteen bad copies of the placed top, and the share check with the fill counted as cells, each of which must fail |
-| `make unit` | unit benches of `meas_out`, the `STATUS` flag and power-on reset from random start states on `rtl/` |
+| `make unit` | unit benches of `meas_out`, the `STATUS` flag, power-on reset from random start states and map reads outside a hold at the top's ports, on `rtl/` |
 | `make gating-check`, `make gating-check-fault` | each clock gate's passed edges in the sustained workload against its unit's work, and the check on a copy with one gate held open, which must fail |
 | `make equiv` | the placed partition's netlist against its RTL, the spare cells taken out once their outputs are seen open |
 | `make handoff-sdc`, `make handoff-sdc-check`, `make handoff-sdc-paths` | stand-alone constraints of both levels in both grades from the routed layouts, their port slacks against the committed constraints in the router, and the ports that a plain OpenSTA session times |
