@@ -173,9 +173,11 @@ module map_read_tb;
     axi_bready = 1'b0;
   endtask
 
-  // A read presented at the AXI edge before `at` or on it is accepted on the next edge with
-  // axi_arready high. accepted and answered are the edges of the accept and of the first
-  // axi_rvalid; answered stays -1 when no response comes within NO_ANSWER_CYCLES.
+  // The read is presented after the first AXI edge at or after `at` - 6. The slave raises
+  // axi_arready on the AXI edge after the one that registers axi_arvalid, so an idle slave
+  // accepts on the third AXI edge, at `at` or `at` + 1. accepted and answered are the edges of
+  // the accept and of the first axi_rvalid; answered stays -1 when no response comes within
+  // NO_ANSWER_CYCLES.
   task automatic axi_read(input logic [15:0] address, input int at, output logic [31:0] data,
                           output logic [1:0] response, output int accepted, output int answered);
     answered = -1;
