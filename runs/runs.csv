@@ -82,3 +82,4 @@ ci_doc_figures_01,4630523,CI 22 of 22 in a clean clone with an empty home folder
 doc_figures_03,84c9053,code store window of the interface manual checked against the RTL by reading reg_file and a probe simulation (1260 blocks): a code store read accepted at 571 waits behind a write to any address outside the code store in its AXI cycle; no other write or read outside the code store changes the sentence's figures,,,,,,
 ci_doc_figures_02,41705bd,CI 22 of 22 in a clean clone with an empty home folder in 14 minutes alone on the machine,,,,,,
 map_read_01,e2dba9e,unit bench of map reads outside a hold at the top ports: 80 reads in every part of the broadcast in both axi_aclk phases answered OKAY within the block schedule bound and equal to their cells under a hold; the issue fault caught (faults 27 of 27); probe with blocks 2625 cycles apart: a read waited 2322 cycles against about 2100 in the interface manual,,,,,,
+ci_map_read_01,0b55f4c,CI 22 of 22 in a clean clone with an empty home folder in 16.7 minutes alone on the machine; unit benches with map_read pass and the top faults 27 of 27,,,,,,
