@@ -81,5 +81,6 @@ doc_figures_02,fb34f48,code store window and nco_valid latency of the interface 
 ci_doc_figures_01,4630523,CI 22 of 22 in a clean clone with an empty home folder in 15.5 minutes alone on the machine,,,,,,
 doc_figures_03,84c9053,code store window of the interface manual checked against the RTL by reading reg_file and a probe simulation (1260 blocks): a code store read accepted at 571 waits behind a write to any address outside the code store in its AXI cycle; no other write or read outside the code store changes the sentence's figures,,,,,,
 ci_doc_figures_02,41705bd,CI 22 of 22 in a clean clone with an empty home folder in 14 minutes alone on the machine,,,,,,
-map_read_01,e2dba9e,unit bench of map reads outside a hold at the top ports: 80 reads in every part of the broadcast in both axi_aclk phases answered OKAY within the block schedule bound and equal to their cells under a hold; the issue fault caught (faults 27 of 27); probe with blocks 2625 cycles apart: a read waited 2322 cycles against about 2100 in the interface manual,,,,,,
+map_read_01,e2dba9e,unit bench of map reads outside a hold at the top ports: 80 reads in every part of the broadcast in both axi_aclk phases answered OKAY within the block schedule bound and equal to their cells under a hold; the issue fault caught (faults 27 of 27); probe with blocks 2625 cycles apart: a read waited 2322 cycles through the next block's header and samples (interface manual corrected after run map_read_02),,,,,,
 ci_map_read_01,0b55f4c,CI 22 of 22 in a clean clone with an empty home folder in 16.7 minutes alone on the machine; unit benches with map_read pass and the top faults 27 of 27,,,,,,
+map_read_02,a4dceeb,probe of map reads outside a hold with blocks 2625 cycles apart (11730 reads in 52 runs): longest wait 2330 cycles (accepts 580 and 581 in both axi_aclk phases) and 2332 with a write outside the code store or 2338 with a waiting code store write in the read AXI cycle; interface manual AXI transfers corrected,,,,,,
