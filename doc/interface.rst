@@ -361,9 +361,25 @@ Where requests meet on one address or resource, the outcome is as follows.
 * Under a hold, held blocks are not broadcast, so every broadcast cycle is
   free for read requests, and a map read is answered within 24 cycles of
   its accept.
-* Map reads outside a hold wait for a broadcast cycle that carries neither
-  samples nor code, and can wait for one block's code passes (about 2,100
-  cycles).
+* Map reads outside a hold wait for a broadcast cycle that carries no
+  header, samples or code. A map read accepted from 580 cycles after the
+  rising edge of ``clk`` that takes a block's completing sample until the
+  block's code passes end, 2,630 cycles after that edge, with no write
+  accepted in its AXI cycle or waiting, has missed the block's gap and
+  waits for the end of the passes. When the next block completes 2,625
+  cycles after that edge, its header follows the last code beat, and the
+  read also waits for that header and its 256 sample beats, up to the next
+  block's gap; when it completes later, the first idle cycle after the
+  passes carries the read. A map read outside a hold is therefore answered
+  within 2,330 cycles of its accept; the longest waits are those of reads
+  accepted at 580 and 581, in the two phases of ``axi_aclk``, and answered
+  at 2,910 and 2,911. It is answered within 2,332 cycles when a write to an
+  address outside the code store is accepted in its AXI cycle, which the
+  core serves first (a read accepted at 579), and within 2,338 when it
+  waits with a code store write (a read accepted at 572 or 573 with the
+  write in its AXI cycle). These waits, like the 24 cycles under a hold,
+  are counted in cycles of ``clk`` from the edge that accepts the read to
+  the edge that transfers its response, with ``axi_rready`` high.
 
 Measurement
 -----------

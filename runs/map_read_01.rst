@@ -108,10 +108,10 @@ the shortest period at which a block is kept. No idle cycle then parts two
 broadcasts. All 80 reads were answered OKAY with their cells' values, but
 a read waiting in the code passes waited on through the next block's
 header and samples: a read accepted at 581 waited 2,322 cycles, at 590
-2,314 cycles. The interface manual's *AXI transfers* says such a read can
-wait for one block's code passes (about 2,100 cycles), which holds at
-blocks 2,688 cycles apart (2,066 at most above). The manual was not
-changed.
+2,314 cycles, where at blocks 2,688 cycles apart the wait ends with the
+code passes (2,066 at most above). The interface manual's *AXI transfers*
+then bounded the wait by the code passes alone; run map_read_02 measured
+the longest wait, which the manual now gives.
 
 Not checked
 -----------

@@ -16,11 +16,13 @@
 //
 // Block schedule (specification, Block schedule): the header is built 5 cycles after the edge
 // that takes the completing sample, then come 256 sample beats, a gap of 320 beats and 2,048 code
-// beats. A map read waits for a broadcast cycle that carries neither samples nor code (interface
+// beats. A map read waits for a broadcast cycle that carries no header, samples or code (interface
 // manual, AXI transfers), and under a hold it is answered within 24 cycles of its accept. The
 // bench takes a read to reach the broadcast REACH cycles after its accept, to be carried by the
 // first cycle from then on that carries no header, samples or code, and to be answered within
-// FREE_LATENCY - REACH cycles of that cycle.
+// FREE_LATENCY - REACH cycles of that cycle. The bench counts a wait to the edge that raises
+// axi_rvalid, one AXI cycle (two cycles of clk) before the edge that transfers the response, to
+// which the manual counts.
 
 module map_read_tb;
 

@@ -103,7 +103,10 @@ state, with the function after reset, ports, registers, `ID`
   settle the case, with no design change (commit 9c0cd6f, run
   doc_figures_01), and the manual gives the code store's window for AXI
   accesses and the latency of `nco_valid` for every case (runs
-  doc_figures_02 and doc_figures_03).
+  doc_figures_02 and doc_figures_03) and the longest wait of a map read
+  outside a hold: 2,330 cycles, 2,332 with another write in its AXI cycle
+  and 2,338 with a code store write waiting (run map_read_02 at commit
+  a4dceeb).
 * Tests: `make unit` also runs a bench of map reads outside a hold at the
   top's ports (`tests/unit/map_read_tb.sv`, run map_read_01 at commit
   e2dba9e). While blocks stream, 80 reads are accepted before the header,
@@ -186,14 +189,11 @@ These stay open and listed:
 * The fault that decodes the read of `STATUS` bit 4 on the low address bits
   alone survives the top-level bench, since the AXI slave drives read data
   to 0 on every SLVERR. Only the unit bench of the flag catches it.
-* The interface manual's *AXI transfers* says that a map read outside a
-  hold can wait for one block's code passes (about 2,100 cycles). When a
-  block completes exactly 2,625 cycles after the block before it, which
-  samples 20 cycles apart or more allow, no idle cycle parts the two
-  broadcasts, and a read accepted 581 cycles after a block's completing
-  sample waited 2,322 cycles, through the next block's header and
-  samples, in a probe simulation (run map_read_01). The manual is not corrected yet, and the
-  map read bench runs blocks 2,688 cycles apart only.
+* The map read bench checks a read under a hold against 24 cycles to the
+  rise of `axi_rvalid`, two more than the interface manual's bound counted
+  to that edge, and runs blocks 2,688 cycles apart only; the longest waits
+  at blocks 2,625 cycles apart were measured by a probe kept outside the
+  project (run map_read_02).
 * Decap cells have no power view, so their leakage is not counted, and the
   IR analysis is static, so their benefit is not claimed.
 * The bench's surviving mutants of release 3.0 (runs mutants_01 and
