@@ -84,3 +84,4 @@ ci_doc_figures_02,41705bd,CI 22 of 22 in a clean clone with an empty home folder
 map_read_01,e2dba9e,unit bench of map reads outside a hold at the top ports: 80 reads in every part of the broadcast in both axi_aclk phases answered OKAY within the block schedule bound and equal to their cells under a hold; the issue fault caught (faults 27 of 27); probe with blocks 2625 cycles apart: a read waited 2322 cycles through the next block's header and samples (interface manual corrected after run map_read_02),,,,,,
 ci_map_read_01,0b55f4c,CI 22 of 22 in a clean clone with an empty home folder in 16.7 minutes alone on the machine; unit benches with map_read pass and the top faults 27 of 27,,,,,,
 map_read_02,a4dceeb,probe of map reads outside a hold with blocks 2625 cycles apart (11730 reads in 52 runs): longest wait 2330 cycles (accepts 580 and 581 in both axi_aclk phases) and 2332 with a write outside the code store or 2338 with a waiting code store write in the read AXI cycle; interface manual AXI transfers corrected,,,,,,
+ci_map_read_02,e288f64,CI 22 of 22 in a clean clone with an empty home folder in 18.3 minutes alone on the machine; documents of the map read wait,,,,,,
